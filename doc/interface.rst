@@ -1,0 +1,402 @@
+t2_estimator interface
+======================
+
+This document lists what you can see at the ports and in the registers of ``t2_estimator``. The specification gives the arithmetic behind each result. Together they are enough to verify the macro from its ports.
+
+Ports
+-----
+
+The pin order on each edge follows the table, from west to east on the north and south edges and from south to north on the west and east edges. Budgets count from the mean clock arrival at the registers, and every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Edge
+     - Clock
+     - Budget in ``func``
+     - Meaning
+   * - ``clk_dsp``
+     - in
+     - 1
+     - west
+     -
+     -
+     - datapath clock, 9.114 ns
+   * - ``clk_ring``
+     - in
+     - 1
+     - west
+     -
+     -
+     - ring clock, 40 ns
+   * - ``rst_dsp_n``
+     - in
+     - 1
+     - west
+     - ``clk_dsp``
+     - asynchronous
+     - datapath reset, low active
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - west
+     - ``clk_ring``
+     - asynchronous
+     - ring reset, low active
+   * - ``scan_mode``
+     - in
+     - 1
+     - west
+     -
+     - static
+     - 1 in the ``shift`` mode
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     -
+     - static
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - west
+     -
+     - false path
+     - scan chain inputs, chains 0 to 6 on ``clk_dsp``, chain 7 on ``clk_ring``
+   * - ``scan_out``
+     - out
+     - 8
+     - west
+     -
+     - false path
+     - scan chain outputs
+   * - ``smp_valid``
+     - in
+     - 1
+     - west
+     - ``clk_dsp``
+     - 4.6 ns
+     - a sample is present, at most one every 12 cycles
+   * - ``smp_re``, ``smp_im``
+     - in
+     - 10 each
+     - west
+     - ``clk_dsp``
+     - 4.6 ns
+     - time-domain sample
+   * - ``p1_valid``
+     - out
+     - 1
+     - west
+     - ``clk_dsp``
+     - 4.6 ns
+     - one-cycle pulse, a P1 was found
+   * - ``p1_position``
+     - out
+     - 16
+     - west
+     - ``clk_dsp``
+     - 4.6 ns
+     - sample number of the peak, modulo 65,536, held until the next report
+   * - ``p1_ffo``
+     - out
+     - 12
+     - west
+     - ``clk_dsp``
+     - 4.6 ns
+     - angle of the A-B correlation at the peak, units of pi / 2048, held
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - west
+     - ``clk_ring``
+     - 20 ns
+     - a frame is present
+   * - ``ring_in_write``
+     - in
+     - 1
+     - west
+     - ``clk_ring``
+     - 20 ns
+     - 1 for a write, 0 for a read
+   * - ``ring_in_addr``
+     - in
+     - 8
+     - west
+     - ``clk_ring``
+     - 20 ns
+     - node in bits 7:4, register in bits 3:0
+   * - ``ring_in_data``
+     - in
+     - 16
+     - west
+     - ``clk_ring``
+     - 20 ns
+     - write data
+   * - ``ring_out_valid``, ``ring_out_write``, ``ring_out_addr``, ``ring_out_data``
+     - out
+     - 1, 1, 8, 16
+     - east
+     - ``clk_ring``
+     - 20 ns
+     - the frame after the last node, with read data filled in
+   * - ``fft_valid``
+     - in
+     - 1
+     - north
+     - ``clk_dsp``
+     - 3.6 ns
+     - a carrier is present
+   * - ``fft_ready``
+     - out
+     - 1
+     - north
+     - ``clk_dsp``
+     - 3.6 ns
+     - the carrier is accepted when both are high
+   * - ``fft_p2``
+     - in
+     - 1
+     - north
+     - ``clk_dsp``
+     - 3.6 ns
+     - the carrier belongs to a P2 symbol
+   * - ``fft_pn``
+     - in
+     - 1
+     - north
+     - ``clk_dsp``
+     - 3.6 ns
+     - the frame's PN bit for this symbol
+   * - ``fft_symbol``
+     - in
+     - 12
+     - north
+     - ``clk_dsp``
+     - 3.6 ns
+     - symbol index l in the frame, P2 symbols first
+   * - ``fft_carrier``
+     - in
+     - 15
+     - north
+     - ``clk_dsp``
+     - 3.6 ns
+     - carrier index k, 0 to Nc - 1 in order within a symbol
+   * - ``fft_re``, ``fft_im``
+     - in
+     - 12 each
+     - north
+     - ``clk_dsp``
+     - 3.6 ns
+     - FFT output
+   * - ``est_valid``
+     - out
+     - 1
+     - south
+     - ``clk_dsp``
+     - 3.6 ns
+     - an estimate is present, one cycle per estimate, never stalled
+   * - ``est_last``
+     - out
+     - 1
+     - south
+     - ``clk_dsp``
+     - 3.6 ns
+     - the estimate is for carrier Nc - 1
+   * - ``est_kind``
+     - out
+     - 2
+     - south
+     - ``clk_dsp``
+     - 3.6 ns
+     - 0 data, 1 scattered pilot, 2 continual pilot, 3 P2 pilot
+   * - ``est_carrier``
+     - out
+     - 15
+     - south
+     - ``clk_dsp``
+     - 3.6 ns
+     - carrier index k of the estimate
+   * - ``est_re``, ``est_im``
+     - out
+     - 10 each
+     - south
+     - ``clk_dsp``
+     - 3.6 ns
+     - channel estimate
+
+Inputs are driven by sg13g2_buf_4. Loads are 10 fF on ``fft_*`` and ``est_*``, 30 fF on ``p1_*`` and 20 fF on the rest. In the ``shift`` mode every port has 20 ns.
+
+The FFT stream
+^^^^^^^^^^^^^^
+
+A carrier is accepted at a rising edge of ``clk_dsp`` where ``fft_valid`` and ``fft_ready`` are both high. While ``fft_valid`` is high and ``fft_ready`` low, the FFT must hold every ``fft_*`` input. Within a symbol, carriers arrive in index order from 0 to Nc - 1, and ``fft_symbol``, ``fft_p2`` and ``fft_pn`` are constant. ``fft_ready`` is high during a symbol. It can be low only before a symbol's carrier 0, for these reasons:
+
+- ``rst_dsp_n`` is asserted, or the apply that follows its release has not landed.
+- The weight set that the symbol wants is being reloaded, or waits for the previous symbol's last estimate.
+- The statistics of the data symbol two before it are not yet complete.
+
+The estimate stream
+^^^^^^^^^^^^^^^^^^^
+
+``est_valid`` is high for one cycle per estimate, and the equalizer must take every estimate. Estimates come in carrier order within a symbol and in symbol order, one for every accepted carrier of a seeded symbol. The estimate of carrier k is never registered before carrier k + 96 of the same symbol is accepted, or before the symbol's last carrier if that comes first. A data symbol that arrives before any P2 since ``rst_dsp_n`` gives no estimates, and neither do the carriers discarded after a release until the first carrier 0.
+
+Registers
+---------
+
+All registers are 16 bits and belong to the ``clk_ring`` domain. A register that the table marks as applied is copied to the ``clk_dsp`` side by ``APPLY`` and takes effect at the next symbol's first carrier. Unused bits and unlisted addresses read 0, and writes to them do nothing. ``rst_ring_n`` returns every register to its reset value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Applied
+     - Fields
+   * - 0x00
+     - ``APPLY``
+     - W, R
+     - 0
+     - no
+     - a write starts an apply. Bit 0 reads 1 while an apply is pending or in flight (``APPLY_BUSY``)
+   * - 0x01
+     - ``STATUS``
+     - R
+     - 0
+     - no
+     - bits 1:0 class and bit 2 cubic of the latest symbol started, bit 3 history seeded, bit 4 weight set valid, bits 15:8 count of P1 reports modulo 256
+   * - 0x10
+     - ``CARRIERS``
+     - W, R
+     - 27841
+     - yes
+     - bits 14:0 Nc
+   * - 0x11
+     - ``PATTERN``
+     - W, R
+     - 0x0011
+     - yes
+     - bits 1:0 Dx (0: 3, 1: 6, 2: 12, 3: 24), bits 3:2 Dy (0: 2, 1: 4, 2: 16), bit 4 Dp (0: 3, 1: 6)
+   * - 0x12
+     - ``COLUMNS``
+     - W, R
+     - 4641
+     - yes
+     - bits 12:0 C
+   * - 0x13
+     - ``SYMBOL_WORDS``
+     - W, R
+     - 774
+     - yes
+     - bits 10:0 W
+   * - 0x14
+     - ``CP_GRID``
+     - W, R
+     - 0
+     - yes
+     - bits 7:0 ``CP_SPACING`` (0 for none), bits 15:8 ``CP_OFFSET``
+   * - 0x20
+     - ``GAIN_P2``
+     - W, R
+     - 2048
+     - yes
+     - bits 11:0
+   * - 0x21
+     - ``GAIN_SP``
+     - W, R
+     - 2048
+     - yes
+     - bits 11:0
+   * - 0x22
+     - ``GAIN_CP``
+     - W, R
+     - 2048
+     - yes
+     - bits 11:0
+   * - 0x30
+     - ``MODE_FORCE``
+     - W, R
+     - 0
+     - yes
+     - bits 1:0, 0 or 3 from the Doppler metric, 1 linear, 2 cubic
+   * - 0x31
+     - ``CLASS_FORCE``
+     - W, R
+     - 0
+     - yes
+     - bit 2 force, bits 1:0 class
+   * - 0x32
+     - ``DOPPLER_SHIFT``
+     - W, R
+     - 3
+     - yes
+     - bits 3:0
+   * - 0x33
+     - ``CLASS_SHIFTS``
+     - W, R
+     - 0x0124
+     - yes
+     - bits 3:0 ``CLASS_SHIFT0``, bits 7:4 ``CLASS_SHIFT1``, bits 11:8 ``CLASS_SHIFT2``
+   * - 0x40
+     - ``TABLE_ADDRESS``
+     - W, R
+     - 0
+     - no
+     - bits 8:0 word of the weight table
+   * - 0x41 to 0x44
+     - ``TABLE_DATA0`` to ``TABLE_DATA3``
+     - W, R
+     - 0
+     - no
+     - bits 15:0 to 63:48 of the word
+   * - 0x45
+     - ``TABLE_WRITE``
+     - W, R
+     - 0
+     - no
+     - a write starts a table write of ``TABLE_DATA`` to ``TABLE_ADDRESS``. Bit 0 reads 1 while it is pending or in flight (``TABLE_BUSY``)
+   * - 0x50
+     - ``P1_THRESHOLD``
+     - W, R
+     - 65535
+     - yes
+     - bits 15:0
+
+The nodes stand in the ring in the order 0, 1, 2, 3, 4, 5, so a frame reaches ``ring_out_*`` six ``clk_ring`` cycles after it enters. A read returns the register's value at the cycle in which the frame passes its node. ``STATUS`` is refreshed from the ``clk_dsp`` side by the status crossing, so it can be a few ``clk_ring`` cycles old.
+
+A write to ``APPLY`` or ``TABLE_WRITE`` while the same operation is busy is ignored, so software polls the busy bit first. Software must not change ``TABLE_ADDRESS`` or ``TABLE_DATA`` while ``TABLE_BUSY`` is set, nor an applied register while ``APPLY_BUSY`` is set, because the held data is captured when the request rises and a change in the same cycle is taken or not.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A bank write and a bank read in one cycle, one bank
+     - The write goes first and the read follows in the next cycle. Estimates are unchanged and the output does not stall.
+   * - A ring table write and a reload read in one cycle
+     - The write goes first and the read follows in the next cycle.
+   * - A ring table write into the set being reloaded
+     - The reload starts again from its first word, so the loaded weights equal the table.
+   * - A ring table write into the loaded set, between reloads
+     - Valid clears. The symbol in progress keeps its weights, and the next symbol reloads the set.
+   * - An apply that lands during a symbol
+     - The symbol in progress keeps its parameters. The next symbol's first carrier takes the new ones.
+   * - ``rst_dsp_n`` alone, in mid-traffic
+     - ``fft_ready``, ``est_valid`` and ``p1_valid`` drop at once. Estimates of the interrupted symbols are lost. After release, the apply is requested again, carriers are discarded until the next carrier 0, data symbols give no estimates until a P2 has passed, and P1 results wait for 2,048 samples. The ring's registers are unchanged. A table write not yet acknowledged is dropped and ``TABLE_BUSY`` clears.
+   * - The first cycle after ``rst_dsp_n`` rises
+     - ``fft_ready`` is still low, since the apply has not landed. The reset synchronizer releases at the second rising edge of ``clk_dsp`` after ``rst_dsp_n`` rises, so the first sample taken is one presented at the third edge or later. It becomes sample 0. A sample offered earlier is ignored.
+   * - ``rst_ring_n`` alone, in mid-traffic
+     - The ring's registers return to their reset values and ``ring_out_valid`` is low. Frames presented during the reset are lost. The datapath keeps its applied configuration and streams on. A table write or apply already requested completes with its own data.
+   * - The first cycle after ``rst_ring_n`` rises
+     - The reset synchronizer releases at the second rising edge of ``clk_ring`` after ``rst_ring_n`` rises, so the first frame taken is one presented at the third edge or later. A frame presented earlier is ignored.
+   * - Both resets together
+     - Each behaves as above. The apply that ``rst_dsp_n`` requests waits for ``rst_ring_n`` to be released and then carries the reset values of the ring's registers.

@@ -1,0 +1,511 @@
+t2_estimator specification
+==========================
+
+The t2_estimator macro is the P1 detector and the scattered-pilot channel estimator of a single-tuner DVB-T2 demodulator for 8 MHz channels. It is hardened flat on IHP SG13G2 as one level, ``t2_estimator``, and sits in a strip between the FFT to the north and the equalizer and time deinterleaver to the south.
+
+Two streams pass through it. Time-domain samples enter on the west edge at 9.142857 MS/s and feed the P1 detector, which reports the P1 position and the fractional frequency offset. FFT carriers enter on the north edge at one carrier per cycle. The estimator removes the reference sequence and the boost from the pilots, keeps a history of scattered pilots in four SRAM banks, interpolates it in time, filters it in frequency with a Wiener filter, and delivers one channel estimate for every accepted carrier on the south edge. A register ring on its own clock configures both and reads their status.
+
+Every result is bit-exact to the reference model in ``model/``. The ports and registers are listed in the interface document, which is the reference for verification.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Value
+   * - ``clk_dsp``
+     - clock port
+     - 9.114 ns (109.714 MHz, 12 times the sample rate)
+   * - ``clk_ring``
+     - clock port
+     - 40 ns (25 MHz), asynchronous to ``clk_dsp``
+   * - ``rst_dsp_n``
+     - reset port
+     - asynchronous assertion, synchronous release in the ``clk_dsp`` domain
+   * - ``rst_ring_n``
+     - reset port
+     - asynchronous assertion, synchronous release in the ``clk_ring`` domain
+   * - ``func``
+     - mode
+     - ``scan_mode`` = 0, ``scan_en`` = 0, both clocks at their own periods
+   * - ``shift``
+     - mode
+     - ``scan_mode`` = 1, ``scan_en`` = 1, both clocks at 40 ns
+
+Setup uncertainty is 0.27 ns and hold uncertainty 50 ps on every clock in every mode. Setup is judged at slow_1p08V_125C and hold at both the slow and the fast corner, with 5% OCV.
+
+Each reset acts on its own domain alone.
+
+While ``rst_dsp_n`` is asserted, ``fft_ready``, ``est_valid`` and ``p1_valid`` are low. The reset returns the ``clk_dsp`` copy of the configuration to its reset values, marks the pilot history and the loaded weight set empty, clears the channel statistics and the P1 sample count, and clears both ends of every crossing's handshake. After release, the ``clk_dsp`` side asks the ring for one apply of the configuration held there, and ``fft_ready`` stays low until that apply lands. It then accepts and discards carriers until the first carrier whose ``fft_carrier`` is 0, so no bank is written from a partial symbol. Data estimates resume after the next P2 symbol has seeded the history. P1 results resume once 2,048 samples have been received after release.
+
+While ``rst_ring_n`` is asserted, the ring ignores ``ring_in_*``, drives ``ring_out_valid`` low and returns its registers to their reset values. The datapath keeps the configuration that it last applied. The held data, address and request of each crossing are not reset by ``rst_ring_n``, so a transfer whose request has been raised completes with its own data. The reset only blocks new requests. The first frame on ``ring_in_*`` that is taken after release is the one presented at the third rising edge of ``clk_ring`` after ``rst_ring_n`` rises, since the reset synchronizer releases at the second.
+
+In ``shift`` mode every reset synchronizer is bypassed, so ``rst_dsp_n`` and ``rst_ring_n`` reach the registers directly, and every clock gate is forced open.
+
+Number formats
+--------------
+
+Every value is two's complement. Every narrowing rounds half away from zero and then saturates:
+
+.. code-block:: text
+
+   rnd(x, s) = (x + 2^(s-1)) >> s            for x >= 0
+             = -((-x + 2^(s-1)) >> s)        for x < 0
+   sat(x, b) = min(max(x, -2^(b-1)), 2^(b-1) - 1)
+
+A complex value is a pair (re, im), and every complex operation rounds and saturates each part on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - FFT carrier ``fft_re``, ``fft_im``
+     - 12 bits signed
+   * - Least-squares estimate, interpolated pilot, estimate
+     - 10 bits signed, each part
+   * - Pilot gain (``GAIN_P2``, ``GAIN_SP``, ``GAIN_CP``)
+     - 12 bits unsigned, the estimate is Y times gain over 2^13
+   * - Time-interpolation coefficient
+     - 14 bits signed, 10 fractional bits
+   * - Filter weight
+     - 12 bits signed, 10 fractional bits
+   * - Sample ``smp_re``, ``smp_im``
+     - 10 bits signed
+
+Symbol parameters
+-----------------
+
+A symbol takes the pattern registers of the applied configuration at its first carrier, and keeps them to its last estimate. An apply that lands during a symbol therefore takes effect at the next symbol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol
+     - Meaning
+   * - Nc
+     - active carriers, ``CARRIERS`` (carrier index k runs from 0 to Nc - 1)
+   * - Dx, Dy
+     - scattered-pilot spacing in carriers (3, 6, 12 or 24) and in symbols (2, 4 or 16)
+   * - Dp
+     - P2 pilot spacing (3 or 6)
+   * - C
+     - columns of the Dx grid, floor((Nc - 1) / Dx) + 1, written by software as ``COLUMNS``
+   * - W
+     - words of one stored symbol, ceil(ceil(C / Dy) / 3), written by software as ``SYMBOL_WORDS``
+   * - l
+     - symbol index in the frame, ``fft_symbol`` (P2 symbols first)
+   * - l0
+     - index of the first data symbol after the last P2 symbol
+   * - m
+     - data symbol number in the frame, l - l0
+   * - g
+     - group of a data symbol, floor(m / Dy) + 1. The P2 symbol is group 0.
+
+The pattern, Dx, Dy and Dp, and the sizes C and W are written by software. The specification does not check that they agree with Nc. The DVB-T2 patterns map onto them as follows (PP1 3/4, PP2 6/2, PP3 6/4, PP4 12/2, PP5 12/4, PP6 24/2, PP7 24/4, PP8 6/16).
+
+Pilot extractor
+---------------
+
+Classification
+^^^^^^^^^^^^^^
+
+Each carrier k of symbol l is of one kind, which ``est_kind`` later repeats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Code
+     - Rule
+   * - data
+     - 0
+     - none of the others
+   * - scattered pilot
+     - 1
+     - data symbol, and k mod (Dx Dy) = Dx (l mod Dy)
+   * - continual pilot
+     - 2
+     - data symbol, not scattered, ``CP_SPACING`` is not 0, and k mod ``CP_SPACING`` = ``CP_OFFSET``
+   * - P2 pilot
+     - 3
+     - P2 symbol, and k mod Dp = 0
+
+The continual-pilot positions of the standard are tables. The macro takes a programmable regular grid in their place, and the equalizer's own table remains the reference for common-phase tracking.
+
+Reference sequence
+^^^^^^^^^^^^^^^^^^
+
+An 11-bit register x[10:0] is set to all ones at carrier 0 of every symbol. At carrier k the reference bit is
+
+.. code-block:: text
+
+   w(k) = x[10]
+   x    <- {x[9:0], x[10] ^ x[1]}       after each carrier (x^11 + x^2 + 1)
+   r(k) = w(k) ^ fft_pn
+
+where ``fft_pn`` is the frame's PN bit for the symbol, given with each carrier by the upstream frame controller.
+
+Least-squares estimate
+^^^^^^^^^^^^^^^^^^^^^^
+
+A pilot was sent as +A for r = 0 and -A for r = 1, with its boost A. The estimate removes both with the gain register of its kind, G = ``GAIN_P2``, ``GAIN_SP`` or ``GAIN_CP`` (nominally 2^11 / A):
+
+.. code-block:: text
+
+   s    = r(k) ? -1 : +1
+   h.re = sat(rnd(s * Y.re * G, 13), 10)
+   h.im = sat(rnd(s * Y.im * G, 13), 10)
+
+Continual-pilot estimates feed the statistics' pilot count only through the scattered grid. They are not stored.
+
+Pilot history
+-------------
+
+Layout
+^^^^^^
+
+The history holds scattered pilots on the Dx grid, column c = k / Dx. A data symbol carries column c when c mod Dy = l mod Dy. A stored symbol holds the columns that one symbol carries, in ascending order. Column c has slot rho = c mod Dy and index j = floor(c / Dy) in its stored symbol, and lies in word w = floor(j / 3) at lane f = j mod 3.
+
+.. code-block:: text
+
+   word bits [20f + 9  : 20f]      h.re of lane f
+   word bits [20f + 19 : 20f + 10] h.im of lane f
+   word bits [63:60]               tag, g mod 16
+
+Each estimate is written alone, with the bit mask of its lane and of the tag, so a word never needs assembling.
+
+The Dy stored symbols of one group use the same bank or banks, slot after slot. The bank layout depends on the size of a group, Dy W words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Condition
+     - Bank of group g
+     - Address of column c
+   * - one bank a group
+     - Dy W <= 1024
+     - g mod 4
+     - rho W + w
+   * - two banks a group
+     - 1024 < Dy W <= 2048
+     - 2 (g mod 2) + (rho >= Dy/2)
+     - (rho mod Dy/2) W + w
+
+With one bank a group, the banks hold the last four groups, and with two banks a group, the last two.
+
+P2 as group 0
+^^^^^^^^^^^^^
+
+The P2 symbol's pilot spacing Dp divides Dx for every DVB-T2 pattern, so P2 has a pilot on every column of the Dx grid. While a P2 symbol streams, its pilot on each column c is written to group 0, slot c mod Dy. Group 0 is therefore the stored symbols that the first Dy data symbols would otherwise look back to, in the order in which they revisit their columns, and the circular store overwrites each P2 slot only when a data symbol carries that slot's columns again.
+
+The first carrier of a P2 symbol marks the previous frame's history empty. With several P2 symbols in a frame, each one seeds group 0 again, so the last one counts. l0 is the index of the first data symbol after it.
+
+Taps
+^^^^
+
+For column c of data symbol l, with t = m mod Dy and q = floor(m / Dy):
+
+.. code-block:: text
+
+   d  = (l - c) mod Dy                 symbols since the column's latest occurrence
+   g1 = (d <= t) ? q + 1 : q           group of that occurrence
+   tap i (i = 0 .. T-1) is in group g1 - i, at the address of column c
+
+All taps of a column lie at one address, each in a different bank. T is 2 for linear and 4 for cubic interpolation. Tap i is available when g1 - i >= 0 and the tag of the word read equals (g1 - i) mod 16. A missing tap takes the value of the nearest available newer tap. If tap 0 is missing, the column's interpolated value is 0.
+
+When d = 0, tap 0 is the pilot that the current symbol has just written.
+
+Interpolation mode
+^^^^^^^^^^^^^^^^^^
+
+Cubic needs four groups in the store, which only the one-bank-a-group case gives. A symbol therefore runs cubic only when Dy W <= 1024, whatever the Doppler metric or ``MODE_FORCE`` asks for. This is a limit of the specified memory. At the DVB-T2 sizes it makes these patterns linear only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - FFT
+     - Patterns that run linear only
+   * - 32K
+     - PP2, PP3, PP8 (PP2: Dy W = 2 x 774 = 1,548)
+   * - 16K
+     - PP1 (4 x 387 = 1,548), PP2, PP3, PP8
+   * - 8K and below
+     - none
+
+Time interpolator
+-----------------
+
+With u = d / Dy, the interpolator extrapolates the taps, which lie at -d, -d - Dy, -d - 2Dy and -d - 3Dy symbols, to the current symbol with Lagrange coefficients:
+
+.. code-block:: text
+
+   linear  L0 = 1 + u, L1 = -u
+   cubic   Li = product over j != i of (u + j) / (j - i),  i, j in 0..3
+   Ci      = round half away from zero of 1024 Li        (14 bits signed)
+   T(c)    = sat(rnd(sum over i of Ci * tap_i, 10), 10)  each part
+
+At d = 0 the linear coefficients are (1024, 0) and the cubic (1024, 0, 0, 0), so a carried column passes its own pilot. The largest cubic coefficient, at u = 15/16, is -5.42.
+
+For a P2 symbol there is no time interpolation. T(c) is the P2 pilot estimate at carrier c Dp, and the P2 columns are numbered on the Dp grid.
+
+Tap network and frequency filter
+--------------------------------
+
+The filter has ``FILTER_TAPS`` = F taps, 4 to 6, chosen at synthesis (6 in this design). For carrier k of a symbol with grid spacing D (Dx, or Dp for P2) and Cs columns:
+
+.. code-block:: text
+
+   c      = floor(k / D)                 column at or left of the carrier
+   p      = k mod D                      phase
+   a      = (F >= 5) ? 2 : 1             taps to the left
+   col_i  = min(max(c - a + i, 0), Cs - 1)       i = 0 .. F-1
+   est(k) = sat(rnd(sum over i of w[6p + i] * T(col_i), 10), 10)   each part
+
+The weights w[e], e = 6p + i, are the loaded set's. Columns beyond either edge repeat the edge column.
+
+Weight store
+^^^^^^^^^^^^
+
+The weight table holds 16 sets of 32 words. Set s = 4 x class + spacing code, with spacing codes 0, 1, 2 and 3 for D = 3, 6, 12 and 24. Weight e of set s lies in word 32 s + floor(e / 5), at bits [12 f + 11 : 12 f] with f = e mod 5. Bits 63:60 are not used. A set for spacing D has 6 D weights in ceil(6 D / 5) words (29 words for D = 24).
+
+The weights of the loaded set are held in flops, beside a loaded-set register of class, spacing code and valid. A symbol wants the set of its class and its spacing. At each symbol's first carrier, if the wanted set differs from the loaded one or valid is clear, the set is reloaded before the symbol is accepted:
+
+1. The reload waits for the previous symbol's last estimate, since the flops are in use until then.
+2. It reads the set's words in order and loads the weights.
+3. If a table write into the set being reloaded lands during the reload, the reload starts again from its first word.
+4. It sets valid and the loaded-set register.
+
+``fft_ready`` is low from the symbol's first carrier until the reload ends.
+
+A table write lands in the ``clk_dsp`` domain as described under Crossings. A write into the 32 words of the loaded set clears valid, so the next symbol reloads it. The symbol in progress finishes with the weights that it started with. When a table write and a reload read meet at the table port in one cycle, the write goes first and the read follows in the next cycle.
+
+``rst_dsp_n`` clears valid.
+
+Channel statistics
+------------------
+
+For every data symbol, the statistics accumulate over its carried columns c (d = 0) in order, with h = tap 0:
+
+.. code-block:: text
+
+   P  += h.re^2 + h.im^2                                  every carried column whose tap 1 is available
+   Rt += h.re * h1.re + h.im * h1.im                      the same columns, h1 = tap 1
+   Rf += h.re * hp.re + h.im * hp.im                      every carried column after the first,
+                                                          hp = tap 0 of the previous carried column
+
+The sums are 32 bits, P unsigned and Rt and Rf signed, and saturate. After the symbol's last carried column:
+
+.. code-block:: text
+
+   cubic_wanted = (P - Rt) > (P >> DOPPLER_SHIFT)
+   class        = [(P - Rf) > (P >> CLASS_SHIFT0)] + [(P - Rf) > (P >> CLASS_SHIFT1)] + [(P - Rf) > (P >> CLASS_SHIFT2)]
+
+A data symbol uses the decisions of the data symbol two before it. The two are kept by the parity of a data-symbol count, which ``rst_dsp_n`` clears with both decisions set to linear and class 0. P2 symbols use the class of the latest decision taken and update nothing. ``MODE_FORCE`` and ``CLASS_FORCE`` override the decisions. A symbol's first carrier is not accepted until the statistics of the data symbol two before it are complete, which they always are unless that symbol's tail is still in the pipeline.
+
+Estimate stream
+---------------
+
+Estimates leave in carrier order, one for each carrier accepted, for every symbol whose history is seeded (a P2 symbol, or a data symbol after a P2 since reset). A data symbol that arrives with an empty history is accepted and gives no estimates.
+
+The output lags the input by L = 96 carriers. The estimate of carrier k is registered no earlier than the cycle in which carrier k + L of the same symbol is accepted. The last L carriers of a symbol follow its last input carrier without waiting. The next symbol's carriers can be accepted meanwhile, and its estimates follow the previous symbol's in order.
+
+L covers the largest look-ahead: with F = 6 and Dx = 24, carrier 24c needs column c + 3, whose current pilot arrives 72 carriers later, then passes the extractor and the bank write (4 cycles) and the read and the interpolation (6 cycles). A P2 symbol's pilots wait for the same lag in a delay line of 40 estimates, since P2 does not pass the banks.
+
+With the FFT offering a carrier every cycle, a 32K symbol of 27,841 carriers therefore takes 27,841 + L + 9 cycles from its first accepted carrier to its last estimate, against the limit of 27,841 + 512 = 28,353.
+
+Estimate pipeline
+^^^^^^^^^^^^^^^^^
+
+The read sequencer runs ahead of the filter. It reads a column when the window has room for it and its current pilot, if any, has been written. Edge 0 is the clock edge at which a bank's address register loads with a read address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register loaded
+     - Placed at
+   * - 0
+     - read address, one for each bank
+     - center
+   * - 1
+     - the SRAM samples the address, and the access starts (7.3 to 7.5 ns at the slow corner)
+     - bank
+   * - 2
+     - bank output register, 64 bits
+     - bank pin edge
+   * - 3
+     - center input register, 64 bits from each bank
+     - center
+   * - 4
+     - time-interpolation products
+     - center
+   * - 5
+     - time-interpolation sums, rounded and saturated
+     - center
+   * - 6
+     - tap network output, the F aligned taps of a carrier
+     - center
+   * - 7
+     - filter products
+     - center
+   * - 8
+     - filter partial sums
+     - center
+   * - 9
+     - estimate, rounded and saturated, driving ``est_*``
+     - south of center
+
+When the filter waits for a column, its first estimate is registered exactly 9 cycles after that column's read address. When a bank write and a read meet on one bank in one cycle, the write goes first and the read follows in the next cycle. The window holds two columns beyond the filter's reach, so such a delay does not stall the output. The bound is checked by an assertion in the RTL.
+
+P1 detector
+-----------
+
+P1 is C-A-B: A is a 1K symbol of 1,024 samples, C repeats the first 542 samples of A and B the last 482, both shifted up by one carrier. The detector correlates C with A and A with B, and combines the two.
+
+Samples arrive on ``smp_*`` at most one every 12 cycles. Sample n is s(n), with n = 0 for the first sample after ``rst_dsp_n`` is released. Any sample older than n = 0 reads as 0, whatever the SRAMs hold.
+
+.. code-block:: text
+
+   tw(n)    = (round(2047 cos(2 pi n / 1024)), round(-2047 sin(2 pi n / 1024)))   12 bits, a table of 1,024
+   ss(n)    = sat(rnd(s(n) * tw(n mod 1024), 11), 10)                           shifted sample
+   x1(n)    = sat(rnd(s(n) * conj(ss(n - 542)), 4), 16)                         C-A product
+   x2(n)    = sat(rnd(ss(n) * conj(s(n - 482)), 4), 16)                         A-B product
+   S1(n)    = S1(n - 1) + x1(n) - x1(n - 542)                                   26 bits
+   S2(n)    = S2(n - 1) + x2(n) - x2(n - 482)                                   26 bits
+   mag(z)   = max(|re|, |im|) + floor(min(|re|, |im|) / 2)
+   M1(n)    = min(rnd(mag(S1(n)), 9), 65535)
+   M(n)     = M1(n - 964) + min(rnd(mag(S2(n)), 9), 65535)                      17 bits
+
+The products of negative index are 0. The leaving x2(n - 482) is computed again from the sample SRAM, so it equals the value that was added.
+
+The sample SRAM holds s(n) at address n mod 1024. The product SRAM holds x1(n) at address n mod 542, and M1(n) at word 542 + floor(e / 2), half e mod 2, with e = n mod 964.
+
+The peak search starts at the first sample n >= 2047 with M(n) >= ``P1_THRESHOLD``. It keeps the largest M over that sample and the next 1,023 (the first of equal values), with its n and S2(n). At the last of them it drives ``p1_valid`` high for one cycle, with ``p1_position`` = n mod 65536 and ``p1_ffo`` the angle of S2 at the peak. A new search can start 1,024 samples after a report.
+
+The angle comes from a CORDIC in vectoring mode, in units of pi / 65536:
+
+.. code-block:: text
+
+   if re < 0:  x = -re, y = -im, z = (im >= 0) ? 65536 : -65536
+   else:       x = re,  y = im,  z = 0
+   for i in 0 .. 13:
+       if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + atan_i
+       else:       x, y, z = x - (y >>> i), y + (x >>> i), z - atan_i
+   atan_i  = round(65536 atan(2^-i) / pi)
+   p1_ffo  = sat(rnd(z, 5), 12)                       units of pi / 2048
+
+With a frequency offset of df carriers, the A-B product turns by 2 pi df 482 / 1024, so df = p1_ffo / 2048 x 1024 / 964. Software makes that conversion.
+
+Register ring
+-------------
+
+The ring carries one frame a ``clk_ring`` cycle: valid, write, an 8-bit address and 16 bits of data. The address holds the node in bits 7:4 and the register in bits 3:0. Each node registers the frame. A frame addressed to a node writes the register, or for a read returns it in the data field. Every frame passes on to ``ring_out_*``, one cycle later for each node. The register map is in the interface document.
+
+The ring holds its own copy of the configuration. Writing ``APPLY`` copies it to the ``clk_dsp`` side, and writing ``TABLE_WRITE`` writes a word of the weight table.
+
+Crossings
+^^^^^^^^^
+
+Every crossing is held data qualified by a request and an acknowledge, each through a two-stage synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Direction
+     - Held data
+   * - apply
+     - ``clk_ring`` to ``clk_dsp``
+     - the ring's copy of the configuration, captured when the request rises
+   * - table write
+     - ``clk_ring`` to ``clk_dsp``
+     - table address and 64-bit word
+   * - status
+     - ``clk_dsp`` to ``clk_ring``
+     - class, mode, P1 count and the apply state, captured when the request rises
+
+The sender raises its request with the held data stable, and holds both until the acknowledge returns. The receiver takes the data when it sees the request and raises its acknowledge, and the sender then drops the request. A new request waits for the acknowledge to fall, and the ``clk_ring`` side raises one only while ``rst_ring_n`` is released.
+
+Both ends of every handshake, the request and the pending command behind it on the ``clk_ring`` side included, are reset by ``rst_dsp_n``, through a reset synchronizer on the ``clk_ring`` side. ``rst_ring_n`` reaches none of them, and the held data has no reset. A transfer whose request has been raised therefore completes with its own data through any ``rst_ring_n``. A table write that is not acknowledged when ``rst_dsp_n`` asserts is dropped, ``TABLE_BUSY`` clears, and software writes the word again. An apply is requested again after the release anyway. The held data starts unknown at power-up and is never read before its first request.
+
+Floorplan
+---------
+
+The outline is a 5:1 rectangle. Until RTL freeze it is taken from the plan's estimate, 4,930 by 986 um, which the freeze replaces with the value derived from the measured cell area at 46% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Row
+     - West edge (um from the core's west edge)
+     - Orientation
+   * - ``u_p1_sample_ram``
+     - north
+     - 0
+     - R0
+   * - ``u_p1_product_ram``
+     - south
+     - 0
+     - MX
+   * - ``u_bank0``
+     - north
+     - 1,350
+     - R0
+   * - ``u_bank2``
+     - south
+     - 1,350
+     - MX
+   * - ``u_bank1``
+     - north
+     - 2,695
+     - R0
+   * - ``u_bank3``
+     - south
+     - 2,695
+     - MX
+   * - ``u_weight_table``
+     - north
+     - 3,539
+     - R0
+
+The banks stand in a 2 x 2 cluster around a center column 560 um wide (x from 2,134 to 2,695 um) that runs from the north edge to the south edge. The 1024 x 64 macro is 784.5 by 336.5 um, so two rows leave a channel of 986 - 2 x 336.5 = 313 um between them. The center column holds the extractor at its north end under the FFT pins, then the bank controller, the interpolator, the tap network and the filter, with the weight flops on its east side and the estimate registers at its south end over the equalizer pins. The P1 detector fills the west end beside its SRAMs and its pins. The ring runs west to east along the channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Derivation
+     - Value
+   * - Macro area
+     - 2 x 140,200 + 4 x 263,900 + 150,100
+     - 1,486,000 um2
+   * - Core at 46%
+     - (macros + cells) / 0.46, about 750,000 um2 of cells
+     - about 4.86 mm2
+   * - Outline
+     - 5:1 at that area
+     - 4,930 x 986 um
+   * - Longest bank bus
+     - Manhattan distance from the farthest DOUT pin to the center register
+     - about 1.2 mm
+   * - Table bus
+     - the same, from the weight table
+     - about 2.1 mm, used only for reloads
+
+The bank read from edge 1 to edge 2 holds 7.4 ns of SRAM access, 0.37 ns of derate and 0.27 ns of uncertainty in the 9.114 ns period, which leaves about 0.5 ns for the register's setup, the wire and the clock. The bank output registers therefore sit in the first rows at each bank's pins. The SRAM inputs need about 1.05 ns of hold at the slow corner, so the write and address paths carry delay cells, with over 5 ns of setup to spare.
+
+Signals use Metal2 to Metal5, and TopMetal2 is left to the chip. The power grid has Metal1 followpins, horizontal Metal5 straps that also cross every SRAM's Metal4 supply pins, and vertical TopMetal1 straps, which are the block's supply pins. Static IR drop must stay within 3% of the supply on each rail under the sustained workload.
+
+Limits of this specification
+----------------------------
+
+- Cubic interpolation is limited to the one-bank-a-group case, as listed under Interpolation mode.
+- The continual pilots are a regular grid, not the standard's tables.
+- The statistics of a data symbol act two data symbols later.
+- A class change between symbols holds ``fft_ready`` low for the previous symbol's last L carriers and the reload, up to about 140 cycles.
