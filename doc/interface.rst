@@ -370,7 +370,7 @@ All registers are 16 bits and belong to the ``clk_ring`` domain. A register that
 
 The nodes stand in the ring in the order 0, 1, 2, 3, 4, 5, so a frame reaches ``ring_out_*`` six ``clk_ring`` cycles after it enters. A read returns the register's value at the cycle in which the frame passes its node. ``STATUS`` is refreshed from the ``clk_dsp`` side by the status crossing, so it can be a few ``clk_ring`` cycles old.
 
-A write to ``APPLY`` or ``TABLE_WRITE`` while the same operation is busy is ignored, so software polls the busy bit first. Software must not change ``TABLE_ADDRESS`` or ``TABLE_DATA`` while ``TABLE_BUSY`` is set, nor an applied register while ``APPLY_BUSY`` is set, because the held data is captured when the request rises and a change in the same cycle is taken or not.
+Any write to ``APPLY`` or ``TABLE_WRITE`` starts the operation, whatever its data. A write while the same operation is busy is ignored, so software polls the busy bit first. The apply request rises five ``clk_ring`` cycles after ``APPLY`` passes node 0, so every register written by an earlier frame is included. ``APPLY_BUSY`` reads 1 from then until the apply lands, and also while ``rst_dsp_n`` is asserted, since the ``clk_dsp`` side's own apply is pending then. An ``APPLY`` that ``rst_ring_n`` catches in those five cycles is still raised after the release, and carries the reset values. Software must not change ``TABLE_ADDRESS`` or ``TABLE_DATA`` while ``TABLE_BUSY`` is set, nor an applied register while ``APPLY_BUSY`` is set, because the held data is captured when the request rises and a change in the same cycle is taken or not.
 
 Requests that meet
 ------------------

@@ -385,7 +385,7 @@ The products of negative index are 0. The leaving x2(n - 482) is computed again 
 
 The sample SRAM holds s(n) at address n mod 1024. The product SRAM holds x1(n) at address n mod 542, and M1(n) at word 542 + floor(e / 2), half e mod 2, with e = n mod 964.
 
-The peak search starts at the first sample n >= 2047 with M(n) >= ``P1_THRESHOLD``. It keeps the largest M over that sample and the next 1,023 (the first of equal values), with its n and S2(n). At the last of them it drives ``p1_valid`` high for one cycle, with ``p1_position`` = n mod 65536 and ``p1_ffo`` the angle of S2 at the peak. A new search can start 1,024 samples after a report.
+The peak search starts at the first sample n >= 2047 with M(n) >= ``P1_THRESHOLD``. It keeps the largest M over that sample and the next 1,023 (the first of equal values), with its n and S2(n). After the last of them it drives ``p1_valid`` high for one cycle, with ``p1_position`` = n mod 65536 and ``p1_ffo`` the angle of S2 at the peak.
 
 The angle comes from a CORDIC in vectoring mode, in units of pi / 65536:
 
@@ -399,7 +399,21 @@ The angle comes from a CORDIC in vectoring mode, in units of pi / 65536:
    atan_i  = round(65536 atan(2^-i) / pi)
    p1_ffo  = sat(rnd(z, 5), 12)                       units of pi / 2048
 
-With a frequency offset of df carriers, the A-B product turns by 2 pi df 482 / 1024, so df = p1_ffo / 2048 x 1024 / 964. Software makes that conversion.
+The twiddles count from sample 0, so the angle also holds the P1's start. With a frequency offset of df carriers and a P1 that starts at sample n0 = p1_position - 2047, the A-B product turns by 2 pi df 964 / 1024 - 2 pi n0 / 1024. Software removes the start term first, adding 4 ((p1_position + 1) mod 1024) units modulo 4096, and then takes df = p1_ffo / 2048 x 1024 / 964.
+
+The report follows the window's last sample by a fixed 49 cycles of ``clk_dsp``, and a ``rst_dsp_n`` in that time loses it. A new search can start at the sample 1,024 after the one that ended the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM word
+     - Bits
+   * - sample
+     - s.re in 9:0, s.im in 19:10, 31:20 zero
+   * - C-A product
+     - x1.re in 15:0, x1.im in 31:16
+   * - C-A magnitude
+     - half 0 in 15:0, half 1 in 31:16
 
 Register ring
 -------------
@@ -427,7 +441,7 @@ Every crossing is held data qualified by a request and an acknowledge, each thro
      - table address and 64-bit word
    * - status
      - ``clk_dsp`` to ``clk_ring``
-     - class, mode, P1 count and the apply state, captured when the request rises
+     - class, mode, seeded history, weight set valid and P1 count, captured when the request rises
 
 The sender raises its request with the held data stable, and holds both until the acknowledge returns. The receiver takes the data when it sees the request and raises its acknowledge, and the sender then drops the request. A new request waits for the acknowledge to fall, and the ``clk_ring`` side raises one only while ``rst_ring_n`` is released.
 

@@ -223,7 +223,7 @@ module t2_estimator #(
     .table_enable        (table_enable),
     .table_write         (table_write),
     .table_address       (table_address),
-    .table_write_data    (table_sram_write_data),
+    .table_sram_write_data (table_sram_write_data),
     .table_write_mask    (table_write_mask),
     .table_read_data     (table_read_data)
   );

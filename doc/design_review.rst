@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed before design work, from the requirements and the plan alone, and a second time later from the same two documents. Each finding below is a failing case that the review showed on the plan. The specification carries every fix. The last column names the testbench run (``+test=NAME``) or the flow run that covers it. A run is named here only if it exists in ``tb/t2_estimator_tests.svh`` or ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Code
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - In PP2 one address holds different carriers in even and odd symbols, so a read of all four banks at one address mixes carriers and cubic interpolation cannot exist.
+     - high
+     - The history is laid out by group and slot, so all taps of a column lie at one address in different banks. Each bank has its own address register. Cubic runs only where four groups fit.
+     - ``patterns_a``, ``patterns_b`` (every pattern family, time-varying channel, against the model)
+   * - O2
+     - The first data symbols of a frame interpolate across P1 and P2 with the previous frame's pilots.
+     - high
+     - The P2 symbol marks the history empty and is stored as group 0, the newest occurrence of every column for the first data symbols.
+     - ``frames`` (two frames with different channels)
+   * - O3
+     - A frequency-only fallback after reset needs more weights than a set holds.
+     - medium
+     - No frequency-only mode. After ``rst_dsp_n`` data estimates resume only after a P2.
+     - ``reset_dsp``
+   * - O4
+     - The two P1 branches peak 964 samples apart and the product SRAM has no room for the delay.
+     - medium
+     - The leaving A-B product is computed again from the sample SRAM, and the freed words hold the C-A magnitude, two to a word.
+     - ``frames`` (P1 at a known position and offset, against the model)
+   * - O5
+     - P2 and data estimates collide at a symbol boundary when their lags differ.
+     - medium
+     - One lag of 96 carriers for every symbol, and one output sequence in symbol order.
+     - ``frames``, ``workload`` (back-to-back symbols, one estimate per carrier in order)
+   * - L1
+     - The P1 moving sums keep stale SRAM history after a reset.
+     - high
+     - History older than the first sample after release reads as 0, and ``p1_valid`` waits for 2,048 samples.
+     - ``reset_dsp``, and gate simulation from random SRAM contents
+   * - L2
+     - ``rst_ring_n`` clears a crossing in flight, which then lands reset values or a mix of bits.
+     - high
+     - The held data has no reset and the handshakes belong to ``rst_dsp_n``.
+     - ``reset_ring``
+   * - L3
+     - The weight flops reload only on a change of class, so a reset or a table rewrite of the loaded set is never picked up.
+     - high
+     - A loaded-set register with valid, cleared by ``rst_dsp_n`` and by a table write into the set, and a reload on any difference.
+     - ``weights``
+   * - L4
+     - The ``clk_dsp`` configuration is unknown after power-up.
+     - medium
+     - ``rst_dsp_n`` resets it and requests an apply, and ``fft_ready`` waits for it.
+     - ``reset_dsp``, four-state simulation
+   * - L5
+     - A partial symbol after reset passes as a stored symbol.
+     - medium
+     - Carriers are discarded until the next carrier 0, and a data symbol needs a P2 since reset.
+     - ``reset_dsp``
+   * - B1
+     - The center logic does not fit in the channel between the bank rows.
+     - high
+     - A center column 560 um wide from the north edge to the south edge between the bank pairs.
+     - trial placement density and congestion map of the center (``runs/``)
+   * - B2
+     - The bus lengths were understated.
+     - medium
+     - Lengths are measured from the farthest pin, and the table bus counts in the channel's track budget.
+     - routed bus report (``runs/``), open until routing
+   * - R1
+     - In 32K PP8 the circular history overwrites P2 pilots that are still needed, from data symbol 27 on.
+     - high
+     - P2 is stored as group 0 by slot, and a slot is overwritten only when a data symbol carries its columns again.
+     - ``wrap``
+   * - R2
+     - Cubic interpolation in 16K PP1 does not fit the history.
+     - high
+     - Cubic only when Dy W <= 1024, whatever the metric or the force register asks.
+     - ``pp1_16k``
+   * - R3
+     - A ring write into the set being reloaded leaves an old weight marked valid.
+     - high
+     - The reload starts again from its first word when a write into its set lands.
+     - ``weights``
+   * - R4
+     - P1 results resume after reset while the delayed C-A sums are still incomplete or from SRAM never written.
+     - high
+     - History older than the first sample after release reads as 0, and ``p1_valid`` waits for 2,048 samples.
+     - ``reset_dsp``

@@ -1,0 +1,74 @@
+// Configuration apply crossing
+
+module apply_crossing #(
+  parameter t2_pkg::config_t RESET_CONFIG = '0
+) (
+  input  logic            clk_ring,
+  input  logic            clk_dsp,
+  input  logic            ring_reset_n,
+  input  logic            crossing_reset_n,
+  input  logic            dsp_reset_n,
+  input  logic            apply_start,
+  input  t2_pkg::config_t ring_config,
+  output logic            apply_busy,
+  output t2_pkg::config_t dsp_config,
+  output logic            config_ready
+);
+
+  import t2_pkg::*;
+
+  logic [3:0] apply_delay;
+  logic       apply_pending;
+  logic       launch;
+  logic       handshake_busy;
+  logic       landing;
+  config_t    held_config;
+
+  assign apply_busy = apply_pending || (|apply_delay) || handshake_busy;
+
+  // Delay the request until earlier frames have passed nodes 1 to 5
+  // APPLY sits in node 0, so a register write sent just before it lands up to four cycles later.
+  // The pending flag resets to 1 because every rst_dsp_n release is followed by one apply.
+  always_ff @(posedge clk_ring or negedge crossing_reset_n) begin
+    if (!crossing_reset_n) begin
+      apply_delay <= '0;
+      apply_pending <= 1'b1;
+    end else begin
+      apply_delay <= {apply_delay[2:0], apply_start && !apply_busy};
+      if (apply_delay[3]) begin
+        apply_pending <= 1'b1;
+      end else if (launch) begin
+        apply_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Raise the request only while the ring is out of reset
+  assign launch = apply_pending && !handshake_busy && ring_reset_n;
+
+  handshake_crossing #(
+    .WIDTH ($bits(config_t))
+  ) u_handshake (
+    .source_clk          (clk_ring),
+    .source_reset_n      (crossing_reset_n),
+    .launch              (launch),
+    .source_data         (ring_config),
+    .source_busy         (handshake_busy),
+    .destination_clk     (clk_dsp),
+    .destination_reset_n (dsp_reset_n),
+    .landing             (landing),
+    .held_data           (held_config)
+  );
+
+  // Applied configuration
+  always_ff @(posedge clk_dsp or negedge dsp_reset_n) begin
+    if (!dsp_reset_n) begin
+      dsp_config <= RESET_CONFIG;
+      config_ready <= 1'b0;
+    end else if (landing) begin
+      dsp_config <= held_config;
+      config_ready <= 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,225 @@
+// Pilot extractor
+
+module pilot_extractor (
+  input  logic            clk,
+  input  logic            reset_n,
+  input  t2_pkg::config_t dsp_config,
+  input  logic            carrier_valid,
+  input  logic            carrier_p2,
+  input  logic            carrier_pn,
+  input  logic [11:0]     carrier_symbol,
+  input  logic [14:0]     carrier_index,
+  input  logic [11:0]     carrier_re,
+  input  logic [11:0]     carrier_im,
+  output logic            pilot_valid,
+  output logic            pilot_p2,
+  output logic [11:0]     pilot_symbol,
+  output logic [14:0]     pilot_index,
+  output logic [1:0]      pilot_kind,
+  output logic [9:0]      pilot_re,
+  output logic [9:0]      pilot_im
+);
+
+  localparam logic [1:0] KIND_DATA = 2'd0;
+  localparam logic [1:0] KIND_SCATTERED = 2'd1;
+  localparam logic [1:0] KIND_CONTINUAL = 2'd2;
+  localparam logic [1:0] KIND_P2 = 2'd3;
+
+  logic        first;
+  logic [1:0]  held_dx_code;
+  logic [1:0]  held_dy_code;
+  logic        held_dp_code;
+  logic [7:0]  held_cp_spacing;
+  logic [7:0]  held_cp_offset;
+  logic [11:0] held_gain_p2;
+  logic [11:0] held_gain_sp;
+  logic [11:0] held_gain_cp;
+
+  logic [1:0]  dx_code;
+  logic [1:0]  dy_code;
+  logic        dp_code;
+  logic [7:0]  cp_spacing;
+  logic [7:0]  cp_offset;
+  logic [11:0] gain_p2;
+  logic [11:0] gain_sp;
+  logic [11:0] gain_cp;
+
+  logic [4:0]  phase;
+  logic [3:0]  column;
+  logic [2:0]  p2_phase;
+  logic [7:0]  cp_phase;
+  logic [10:0] sequence_state;
+
+  logic [4:0]  phase_now;
+  logic [3:0]  column_now;
+  logic [2:0]  p2_phase_now;
+  logic [7:0]  cp_phase_now;
+  logic [10:0] sequence_now;
+
+  logic [4:0]  dx_last;
+  logic [2:0]  dp_last;
+  logic [3:0]  dy_mask;
+  logic        scattered;
+  logic        continual;
+  logic        p2_pilot;
+  logic [1:0]  kind;
+  logic [11:0] gain;
+  logic        negate;
+
+  logic                valid_1;
+  logic [1:0]          kind_1;
+  logic                negate_1;
+  logic                p2_1;
+  logic [11:0]         symbol_1;
+  logic [14:0]         index_1;
+  logic signed [23:0]  product_re_1;
+  logic signed [23:0]  product_im_1;
+
+  assign first = carrier_index == 15'd0;
+
+  // Hold the pattern and gains of the symbol
+  always_ff @(posedge clk) begin
+    if (carrier_valid && first) begin
+      held_dx_code <= dsp_config.dx_code;
+      held_dy_code <= dsp_config.dy_code;
+      held_dp_code <= dsp_config.dp_code;
+      held_cp_spacing <= dsp_config.cp_spacing;
+      held_cp_offset <= dsp_config.cp_offset;
+      held_gain_p2 <= dsp_config.gain_p2;
+      held_gain_sp <= dsp_config.gain_sp;
+      held_gain_cp <= dsp_config.gain_cp;
+    end
+  end
+
+  // Use the fresh configuration at carrier 0
+  assign dx_code = first ? dsp_config.dx_code : held_dx_code;
+  assign dy_code = first ? dsp_config.dy_code : held_dy_code;
+  assign dp_code = first ? dsp_config.dp_code : held_dp_code;
+  assign cp_spacing = first ? dsp_config.cp_spacing : held_cp_spacing;
+  assign cp_offset = first ? dsp_config.cp_offset : held_cp_offset;
+  assign gain_p2 = first ? dsp_config.gain_p2 : held_gain_p2;
+  assign gain_sp = first ? dsp_config.gain_sp : held_gain_sp;
+  assign gain_cp = first ? dsp_config.gain_cp : held_gain_cp;
+
+  // Restart the position counters at carrier 0
+  assign phase_now = first ? 5'd0 : phase;
+  assign column_now = first ? 4'd0 : column;
+  assign p2_phase_now = first ? 3'd0 : p2_phase;
+  assign cp_phase_now = first ? 8'd0 : cp_phase;
+  assign sequence_now = first ? 11'h7ff : sequence_state;
+
+  // Decode the spacings
+  always_comb begin
+    case (dx_code)
+      2'd0:    dx_last = 5'd2;
+      2'd1:    dx_last = 5'd5;
+      2'd2:    dx_last = 5'd11;
+      default: dx_last = 5'd23;
+    endcase
+  end
+
+  // Dy code 3 is not defined and is taken as 16
+  always_comb begin
+    case (dy_code)
+      2'd0:    dy_mask = 4'h1;
+      2'd1:    dy_mask = 4'h3;
+      default: dy_mask = 4'hf;
+    endcase
+  end
+
+  assign dp_last = dp_code ? 3'd5 : 3'd2;
+
+  // Classify the carrier
+  assign scattered = !carrier_p2 && phase_now == 5'd0 && (column_now & dy_mask) == (carrier_symbol[3:0] & dy_mask);
+  assign continual = !carrier_p2 && !scattered && cp_spacing != 8'd0 && cp_phase_now == cp_offset;
+  assign p2_pilot = carrier_p2 && p2_phase_now == 3'd0;
+
+  always_comb begin
+    if (p2_pilot) begin
+      kind = KIND_P2;
+    end else if (scattered) begin
+      kind = KIND_SCATTERED;
+    end else if (continual) begin
+      kind = KIND_CONTINUAL;
+    end else begin
+      kind = KIND_DATA;
+    end
+  end
+
+  // Pick the gain from the symbol type and the scattered test alone to keep the multiplier input short
+  assign gain = carrier_p2 ? gain_p2 : (scattered ? gain_sp : gain_cp);
+
+  assign negate = sequence_now[10] ^ carrier_pn;
+
+  // Advance the counters and the reference sequence
+  always_ff @(posedge clk) begin
+    if (carrier_valid) begin
+      phase <= (phase_now == dx_last) ? 5'd0 : phase_now + 5'd1;
+      column <= (phase_now == dx_last) ? column_now + 4'd1 : column_now;
+      p2_phase <= (p2_phase_now == dp_last) ? 3'd0 : p2_phase_now + 3'd1;
+      cp_phase <= (cp_phase_now == cp_spacing - 8'd1) ? 8'd0 : cp_phase_now + 8'd1;
+      sequence_state <= {sequence_now[9:0], sequence_now[10] ^ sequence_now[1]};
+    end
+  end
+
+  // Multiply by the gain
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      valid_1 <= 1'b0;
+    end else begin
+      valid_1 <= carrier_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (carrier_valid) begin
+      kind_1 <= kind;
+      negate_1 <= negate;
+      p2_1 <= carrier_p2;
+      symbol_1 <= carrier_symbol;
+      index_1 <= carrier_index;
+      product_re_1 <= 24'($signed(carrier_re) * $signed({1'b0, gain}));
+      product_im_1 <= 24'($signed(carrier_im) * $signed({1'b0, gain}));
+    end
+  end
+
+  // Round, apply the sign and saturate
+  function automatic logic [9:0] scale(input logic signed [23:0] product, input logic negate_value);
+    logic signed [23:0] biased;
+    logic signed [11:0] rounded;
+    logic signed [11:0] signed_value;
+    biased = product + 24'sd4096 - 24'(product[23]);
+    rounded = 12'(biased >>> 13);
+    signed_value = negate_value ? -rounded : rounded;
+    if (signed_value > 12'sd511) begin
+      return 10'h1ff;
+    end else if (signed_value < -12'sd512) begin
+      return 10'h200;
+    end else begin
+      return signed_value[9:0];
+    end
+  endfunction
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      pilot_valid <= 1'b0;
+      pilot_kind <= KIND_DATA;
+    end else begin
+      pilot_valid <= valid_1;
+      if (valid_1) begin
+        pilot_kind <= kind_1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_1) begin
+      pilot_p2 <= p2_1;
+      pilot_symbol <= symbol_1;
+      pilot_index <= index_1;
+      pilot_re <= (kind_1 == KIND_DATA) ? 10'd0 : scale(product_re_1, negate_1);
+      pilot_im <= (kind_1 == KIND_DATA) ? 10'd0 : scale(product_im_1, negate_1);
+    end
+  end
+
+endmodule
