@@ -234,7 +234,7 @@ Inputs are driven by sg13g2_buf_4. Loads are 10 fF on ``fft_*`` and ``est_*``, 3
 The FFT stream
 ^^^^^^^^^^^^^^
 
-A carrier is accepted at a rising edge of ``clk_dsp`` where ``fft_valid`` and ``fft_ready`` are both high. While ``fft_valid`` is high and ``fft_ready`` low, the FFT must hold every ``fft_*`` input. Within a symbol, carriers arrive in index order from 0 to Nc - 1, and ``fft_symbol``, ``fft_p2`` and ``fft_pn`` are constant. ``fft_ready`` is high during a symbol. It can be low only before a symbol's carrier 0, for these reasons:
+A carrier is accepted at a rising edge of ``clk_dsp`` where ``fft_valid`` and ``fft_ready`` are both high. While ``fft_valid`` is high and ``fft_ready`` low, the FFT must hold every ``fft_*`` input. Within a symbol, carriers arrive in index order from 0 to Nc - 1, and ``fft_symbol``, ``fft_p2`` and ``fft_pn`` are constant. ``fft_ready`` is high during a symbol. It is low for one cycle after every symbol's last carrier, while the next carrier 0 is examined, and can stay low before that carrier 0 for these reasons:
 
 - ``rst_dsp_n`` is asserted, or the apply that follows its release has not landed.
 - The weight set that the symbol wants is being reloaded, or waits for the previous symbol's last estimate.
@@ -283,12 +283,6 @@ All registers are 16 bits and belong to the ``clk_ring`` domain. A register that
      - 0x0011
      - yes
      - bits 1:0 Dx (0: 3, 1: 6, 2: 12, 3: 24), bits 3:2 Dy (0: 2, 1: 4, 2: 16), bit 4 Dp (0: 3, 1: 6)
-   * - 0x12
-     - ``COLUMNS``
-     - W, R
-     - 4641
-     - yes
-     - bits 12:0 C
    * - 0x13
      - ``SYMBOL_WORDS``
      - W, R

@@ -79,7 +79,7 @@ A complex value is a pair (re, im), and every complex operation rounds and satur
 Symbol parameters
 -----------------
 
-A symbol takes the pattern registers of the applied configuration at its first carrier, and keeps them to its last estimate. An apply that lands during a symbol therefore takes effect at the next symbol.
+A symbol takes the pattern registers of the configuration applied by the cycle in which its first carrier is examined, one cycle before it is accepted, and keeps them to its last estimate. An apply that lands during a symbol therefore takes effect at the next symbol.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +93,7 @@ A symbol takes the pattern registers of the applied configuration at its first c
    * - Dp
      - P2 pilot spacing (3 or 6)
    * - C
-     - columns of the Dx grid, floor((Nc - 1) / Dx) + 1, written by software as ``COLUMNS``
+     - columns of the Dx grid, floor((Nc - 1) / Dx) + 1, derived by the hardware from Nc
    * - W
      - words of one stored symbol, ceil(ceil(C / Dy) / 3), written by software as ``SYMBOL_WORDS``
    * - l
@@ -105,7 +105,7 @@ A symbol takes the pattern registers of the applied configuration at its first c
    * - g
      - group of a data symbol, floor(m / Dy) + 1. The P2 symbol is group 0.
 
-The pattern, Dx, Dy and Dp, and the sizes C and W are written by software. The specification does not check that they agree with Nc. The DVB-T2 patterns map onto them as follows (PP1 3/4, PP2 6/2, PP3 6/4, PP4 12/2, PP5 12/4, PP6 24/2, PP7 24/4, PP8 6/16).
+The pattern, Dx, Dy and Dp, and the size W are written by software, which must keep W equal to its formula. The hardware does not check it. The DVB-T2 patterns map onto them as follows (PP1 3/4, PP2 6/2, PP3 6/4, PP4 12/2, PP5 12/4, PP6 24/2, PP7 24/4, PP8 6/16).
 
 Pilot extractor
 ---------------
@@ -305,7 +305,7 @@ The sums are 32 bits, P unsigned and Rt and Rf signed, and saturate. After the s
    cubic_wanted = (P - Rt) > (P >> DOPPLER_SHIFT)
    class        = [(P - Rf) > (P >> CLASS_SHIFT0)] + [(P - Rf) > (P >> CLASS_SHIFT1)] + [(P - Rf) > (P >> CLASS_SHIFT2)]
 
-A data symbol uses the decisions of the data symbol two before it. The two are kept by the parity of a data-symbol count, which ``rst_dsp_n`` clears with both decisions set to linear and class 0. P2 symbols use the class of the latest decision taken and update nothing. ``MODE_FORCE`` and ``CLASS_FORCE`` override the decisions. A symbol's first carrier is not accepted until the statistics of the data symbol two before it are complete, which they always are unless that symbol's tail is still in the pipeline.
+A data symbol uses the decisions of the data symbol two before it. The two are kept by the parity of a count of the data symbols that follow a P2, which ``rst_dsp_n`` clears with both decisions set to linear and class 0. A P2 symbol uses the class that the next data symbol will use, by the same parity, and updates nothing. ``MODE_FORCE`` and ``CLASS_FORCE`` override the decisions. A symbol's first carrier is not accepted until the statistics of the data symbol two before it are complete, which they always are unless that symbol's tail is still in the pipeline.
 
 Estimate stream
 ---------------
@@ -316,7 +316,7 @@ The output lags the input by L = 96 carriers. The estimate of carrier k is regis
 
 L covers the largest look-ahead: with F = 6 and Dx = 24, carrier 24c needs column c + 3, whose current pilot arrives 72 carriers later, then passes the extractor and the bank write (4 cycles) and the read and the interpolation (6 cycles). A P2 symbol's pilots wait for the same lag in a delay line of 40 estimates, since P2 does not pass the banks.
 
-With the FFT offering a carrier every cycle, a 32K symbol of 27,841 carriers therefore takes 27,841 + L + 9 cycles from its first accepted carrier to its last estimate, against the limit of 27,841 + 512 = 28,353.
+The estimate of carrier k is registered 5 cycles after carrier k + L is accepted. With the FFT offering a carrier every cycle, a 32K symbol of 27,841 carriers therefore takes 27,841 + L + 4 = 27,941 cycles from its first accepted carrier to its last estimate, against the limit of 27,841 + 512 = 28,353.
 
 Estimate pipeline
 ^^^^^^^^^^^^^^^^^
@@ -339,7 +339,7 @@ The read sequencer runs ahead of the filter. It reads a column when the window h
      - bank output register, 64 bits
      - bank pin edge
    * - 3
-     - center input register, 64 bits from each bank
+     - center input register, 60 data bits from each bank and the result of its tag check
      - center
    * - 4
      - time-interpolation products
@@ -360,7 +360,7 @@ The read sequencer runs ahead of the filter. It reads a column when the window h
      - estimate, rounded and saturated, driving ``est_*``
      - south of center
 
-When the filter waits for a column, its first estimate is registered exactly 9 cycles after that column's read address. When a bank write and a read meet on one bank in one cycle, the write goes first and the read follows in the next cycle. The window holds two columns beyond the filter's reach, so such a delay does not stall the output. The bound is checked by an assertion in the RTL.
+When the filter waits for a column, its first estimate is registered exactly 9 cycles after that column's read address. When a bank write and a read meet on one bank in one cycle, the write goes first and the read follows in the next cycle. The window holds three columns beyond the filter's reach, so such a delay does not stall the output. With two, a Dx of 3 leaves no slack, and every delayed read would stall the output by a cycle. The bound is checked by an assertion in the RTL.
 
 P1 detector
 -----------

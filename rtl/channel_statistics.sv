@@ -249,13 +249,19 @@ module channel_statistics (
                      + 2'(frequency_distance > $signed({2'b00, decide_power >> end_class_shift2}));
 
   // Keep the decisions by parity
+  // The class halves are written with constant selects. Yosys writes a variable part-select back out with a negative
+  // base for odd parity, and Verilator reads that select as zero, so the written netlist would lose odd-parity classes.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       decision_cubic <= 2'b00;
       decision_class <= 4'd0;
     end else if (decide) begin
       decision_cubic[end_parity] <= cubic_wanted;
-      decision_class[2 * end_parity +: 2] <= delay_class;
+      if (end_parity) begin
+        decision_class[3:2] <= delay_class;
+      end else begin
+        decision_class[1:0] <= delay_class;
+      end
     end
   end
 

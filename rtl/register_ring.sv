@@ -33,7 +33,6 @@ module register_ring (
     reset_config.dx_code = 2'd1;
     reset_config.dy_code = 2'd0;
     reset_config.dp_code = 1'b1;
-    reset_config.columns = 13'd4641;
     reset_config.symbol_words = 11'd774;
     reset_config.gain_p2 = 12'd2048;
     reset_config.gain_sp = 12'd2048;

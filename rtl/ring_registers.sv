@@ -40,7 +40,6 @@ module ring_registers #(
             ring_config.dy_code <= access_data[1][3:2];
             ring_config.dp_code <= access_data[1][4];
           end
-          4'h2: ring_config.columns <= access_data[1][12:0];
           4'h3: ring_config.symbol_words <= access_data[1][10:0];
           4'h4: begin
             ring_config.cp_spacing <= access_data[1][7:0];
@@ -104,7 +103,6 @@ module ring_registers #(
     case (access_register[1])
       4'h0: read_value[1] = {1'b0, ring_config.carriers};
       4'h1: read_value[1] = {11'd0, ring_config.dp_code, ring_config.dy_code, ring_config.dx_code};
-      4'h2: read_value[1] = {3'd0, ring_config.columns};
       4'h3: read_value[1] = {5'd0, ring_config.symbol_words};
       4'h4: read_value[1] = {ring_config.cp_offset, ring_config.cp_spacing};
       default: ;

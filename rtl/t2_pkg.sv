@@ -11,7 +11,6 @@ package t2_pkg;
     logic [1:0]  dx_code;
     logic [1:0]  dy_code;
     logic        dp_code;
-    logic [12:0] columns;
     logic [10:0] symbol_words;
     logic [7:0]  cp_spacing;
     logic [7:0]  cp_offset;

@@ -1,0 +1,254 @@
+// Pilot bank controller
+
+module bank_controller
+  import estimate_pkg::*;
+(
+  input  logic             clk,
+  input  logic             reset_n,
+
+  input  symbol_t          input_symbol,
+  input  logic             symbol_start,
+  input  logic             pilot_valid,
+  input  logic [1:0]       pilot_kind,
+  input  logic [14:0]      pilot_index,
+  input  logic [9:0]       pilot_re,
+  input  logic [9:0]       pilot_im,
+  output logic [1:0]       written_id,
+  output logic [14:0]      written_carrier,
+  output logic             written_done,
+  output logic             delay_push,
+
+  output logic [3:0]       write_banks,
+  input  logic             read_issue,
+  input  logic [3:0]       read_banks,
+  input  logic [9:0]       read_address,
+  input  column_t          read_column,
+
+  output logic [3:0]       bank_enable,
+  output logic [3:0]       bank_write,
+  output logic [3:0][9:0]  bank_address,
+  output logic [3:0][63:0] bank_write_data,
+  output logic [3:0][63:0] bank_write_mask,
+  input  logic [3:0][63:0] bank_read_data,
+
+  input  logic [19:0]      delay_head,
+  output logic             delay_pop,
+
+  output logic             column_busy,
+  output column_t          returned_column,
+  output logic [3:0]       tap_match,
+  output column_t          center_column,
+  output logic [3:0][59:0] center_data
+);
+
+  localparam logic [1:0] KIND_SCATTERED = 2'd1;
+  localparam logic [1:0] KIND_P2 = 2'd3;
+
+  logic [4:0]  grid_phase;
+  logic [3:0]  write_slot;
+  logic [1:0]  write_lane;
+  logic [9:0]  write_word;
+  logic [10:0] slot_base;
+
+  logic [3:0]  mask;
+  logic [3:0]  half_mask;
+  logic [3:0]  base_mask;
+  logic        data_write;
+  logic        p2_write;
+  logic        write_valid;
+  logic [3:0]  write_group;
+  logic [1:0]  write_bank;
+  logic [9:0]  write_address;
+  logic [3:0]  write_tag;
+
+  logic [3:0]  write_hit;
+  logic [3:0]  read_hit;
+  logic [3:0]  held_tag;
+  logic [19:0] held_pilot;
+  logic [2:0]  held_lanes;
+
+  logic             sampled_valid;
+  logic             returned_valid;
+  logic             center_valid;
+  column_t          column_sampled;
+  column_t          column_returned;
+  column_t          center_fields;
+  logic [3:0][63:0] bank_output;
+
+  // Classify the pilot for the history
+  assign mask = slot_mask(input_symbol.dy_code);
+  assign half_mask = mask ^ (mask >> 1);
+  assign base_mask = input_symbol.two_bank ? (mask >> 1) : mask;
+  assign data_write = pilot_valid && input_symbol.estimating && !input_symbol.p2 && pilot_kind == KIND_SCATTERED;
+  assign p2_write = pilot_valid && input_symbol.p2 && pilot_kind == KIND_P2 && grid_phase == 5'd0;
+  assign write_valid = data_write || p2_write;
+  assign delay_push = pilot_valid && input_symbol.p2 && pilot_kind == KIND_P2;
+
+  // Place it in the current group, or in group 0 during P2
+  assign write_group = input_symbol.group + 4'd1;
+
+  always_comb begin
+    if (input_symbol.p2) begin
+      write_bank = input_symbol.two_bank ? {1'b0, |(write_slot & half_mask)} : 2'd0;
+      write_address = 10'(slot_base) + write_word;
+      write_tag = 4'd0;
+    end else begin
+      write_bank = input_symbol.two_bank ? {write_group[0], |(input_symbol.slot & half_mask)} : write_group[1:0];
+      write_address = 10'(input_symbol.write_base) + write_word;
+      write_tag = write_group;
+    end
+  end
+
+  assign write_banks = write_valid ? (4'b0001 << write_bank) : 4'b0000;
+
+  // Step through the columns, one slot after another for P2
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      grid_phase <= 5'd0;
+      write_slot <= 4'd0;
+      write_lane <= 2'd0;
+      write_word <= 10'd0;
+      slot_base <= 11'd0;
+    end else if (symbol_start) begin
+      grid_phase <= 5'd0;
+      write_slot <= 4'd0;
+      write_lane <= 2'd0;
+      write_word <= 10'd0;
+      slot_base <= 11'd0;
+    end else begin
+      if (pilot_valid) begin
+        grid_phase <= (grid_phase == grid_spacing(input_symbol.dx_code) - 5'd1) ? 5'd0 : grid_phase + 5'd1;
+      end
+      if (write_valid) begin
+        if (input_symbol.p2) begin
+          write_slot <= (write_slot == mask) ? 4'd0 : write_slot + 4'd1;
+          slot_base <= ((write_slot & base_mask) == base_mask) ? 11'd0 : slot_base + input_symbol.symbol_words;
+        end
+        if (!input_symbol.p2 || write_slot == mask) begin
+          write_lane <= (write_lane == 2'd2) ? 2'd0 : write_lane + 2'd1;
+          write_word <= (write_lane == 2'd2) ? write_word + 10'd1 : write_word;
+        end
+      end
+    end
+  end
+
+  // Report how far the history has been written
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      written_id <= 2'd0;
+      written_carrier <= 15'd0;
+      written_done <= 1'b1;
+    end else if (pilot_valid && input_symbol.estimating) begin
+      written_id <= input_symbol.id;
+      written_carrier <= pilot_index;
+      written_done <= pilot_index + 15'd1 == input_symbol.carriers;
+    end
+  end
+
+  // Give each bank its own address register, a write ahead of a read
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      write_hit[bank] = write_valid && write_bank == 2'(bank);
+      read_hit[bank] = read_issue && read_banks[bank];
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bank_enable <= 4'b0000;
+      bank_write <= 4'b0000;
+    end else begin
+      bank_enable <= write_hit | read_hit;
+      bank_write <= write_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_address[bank] <= write_hit[bank] ? write_address : read_address;
+    end
+  end
+
+  // Share one write word between the banks, the mask picks the lane and the tag
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      held_tag <= write_tag;
+      held_pilot <= {pilot_im, pilot_re};
+      held_lanes <= 3'b001 << write_lane;
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_write_data[bank] = {held_tag, held_pilot, held_pilot, held_pilot};
+      bank_write_mask[bank] = {4'hf, {20{held_lanes[2]}}, {20{held_lanes[1]}}, {20{held_lanes[0]}}};
+    end
+  end
+
+  // Follow the read through the macros, the data registers following the valid bits
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      sampled_valid <= 1'b0;
+      returned_valid <= 1'b0;
+      center_valid <= 1'b0;
+    end else begin
+      sampled_valid <= read_column.valid;
+      returned_valid <= sampled_valid;
+      center_valid <= returned_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    column_sampled <= read_column;
+    column_returned <= column_sampled;
+    center_fields <= column_returned;
+  end
+
+  assign column_busy = sampled_valid || returned_valid || center_valid;
+
+  always_comb begin
+    center_column = center_fields;
+    center_column.valid = center_valid;
+  end
+
+  // Register each bank output right at the macro
+  // The macro holds its output between reads, so the register needs no enable.
+  always_ff @(posedge clk) begin
+    bank_output <= bank_read_data;
+  end
+
+  // Check each tap's tag against its group
+  always_comb begin
+    returned_column = column_returned;
+    returned_column.valid = returned_valid;
+    for (int tap = 0; tap < 4; tap++) begin
+      if (column_returned.p2) begin
+        tap_match[tap] = tap == 0;
+      end else begin
+        tap_match[tap] = column_returned.taps[tap]
+                      && bank_output[tap_bank(column_returned, tap)][63:60] == column_returned.group - 4'(tap);
+      end
+    end
+  end
+
+  // Bring the words to the center, with the P2 estimate in lane 0 of bank 0
+  assign delay_pop = returned_valid && column_returned.p2;
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      center_data[bank] <= bank_output[bank][59:0];
+    end
+    if (column_returned.p2) begin
+      center_data[0][19:0] <= delay_head;
+    end
+  end
+
+  // Check the arbitration
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!read_issue || (read_banks & write_banks) == 4'b0000)
+        else $error("read issued into a bank that is being written");
+    end
+  end
+
+endmodule

@@ -1,0 +1,425 @@
+// Carrier path
+
+module estimate_path
+  import estimate_pkg::*;
+#(
+  parameter int FILTER_TAPS = 6
+) (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic             test_enable,
+  input  t2_pkg::config_t  dsp_config,
+  input  logic             config_ready,
+  input  logic             table_write_valid,
+  input  logic [8:0]       table_write_address,
+  input  logic [63:0]      table_write_data,
+  output logic [1:0]       symbol_class,
+  output logic             cubic,
+  output logic             seeded,
+  output logic             set_valid,
+
+  input  logic             fft_valid,
+  output logic             fft_ready,
+  input  logic             fft_p2,
+  input  logic             fft_pn,
+  input  logic [11:0]      fft_symbol,
+  input  logic [14:0]      fft_carrier,
+  input  logic [11:0]      fft_re,
+  input  logic [11:0]      fft_im,
+
+  output logic             est_valid,
+  output logic             est_last,
+  output logic [1:0]       est_kind,
+  output logic [14:0]      est_carrier,
+  output logic [9:0]       est_re,
+  output logic [9:0]       est_im,
+
+  output logic [3:0]       bank_enable,
+  output logic [3:0]       bank_write,
+  output logic [3:0][9:0]  bank_address,
+  output logic [3:0][63:0] bank_write_data,
+  output logic [3:0][63:0] bank_write_mask,
+  input  logic [3:0][63:0] bank_read_data,
+
+  output logic             table_enable,
+  output logic             table_write,
+  output logic [8:0]       table_address,
+  output logic [63:0]      table_sram_write_data,
+  output logic [63:0]      table_write_mask,
+  input  logic [63:0]      table_read_data
+);
+
+  logic            accept;
+  logic            carrier_keep;
+  logic            carrier_valid;
+  logic            carrier_p2;
+  logic            carrier_pn;
+  logic [11:0]     carrier_symbol;
+  logic [14:0]     carrier_index;
+  logic [11:0]     carrier_re;
+  logic [11:0]     carrier_im;
+  t2_pkg::config_t held_config;
+
+  logic            pilot_valid;
+  logic            pilot_p2;
+  logic [11:0]     pilot_symbol;
+  logic [14:0]     pilot_index;
+  logic [1:0]      pilot_kind;
+  logic [9:0]      pilot_re;
+  logic [9:0]      pilot_im;
+
+  logic            reload_start;
+  logic [3:0]      reload_set;
+  logic            reload_busy;
+  logic [3:0]      loaded_set;
+  logic [24*FILTER_TAPS*12-1:0] weights;
+
+  logic [1:0]      decision_cubic;
+  logic [3:0]      decision_class;
+  logic            statistics_busy;
+  logic            statistics_parity;
+
+  symbol_t         input_symbol;
+  logic            symbol_start;
+  logic            input_pending;
+  logic [1:0]      progress_id;
+  logic [14:0]     progress_carrier;
+  logic            progress_done;
+  logic            output_idle;
+
+  logic [1:0]      written_id;
+  logic [14:0]     written_carrier;
+  logic            written_done;
+  logic            delay_push;
+  logic            delay_available;
+  logic            delay_pop;
+  logic [19:0]     delay_head;
+  logic [3:0]      write_banks;
+
+  symbol_t         read_symbol;
+  logic            read_take;
+  logic            read_loaded;
+  logic            read_issue;
+  logic [3:0]      read_banks;
+  logic [9:0]      read_address;
+  column_t         read_column;
+  logic            column_busy;
+  logic            window_room;
+
+  column_t          returned_column;
+  logic [3:0]       tap_match;
+  column_t          center_column;
+  logic [3:0][59:0] center_data;
+
+  logic            product_valid;
+  logic            window_write;
+  logic            window_last;
+  logic [19:0]     window_value;
+  logic            column_valid;
+  logic            column_first;
+  logic [9:0]      tap0_re;
+  logic [9:0]      tap0_im;
+  logic            tap1_available;
+  logic [9:0]      tap1_re;
+  logic [9:0]      tap1_im;
+  logic            symbol_end;
+
+  logic [1:0]                   finished_id;
+  logic                         tap_valid;
+  logic [FILTER_TAPS-1:0][19:0] tap_value;
+  logic [FILTER_TAPS-1:0][11:0] tap_weight;
+  logic                         tap_last;
+  logic [1:0]                   tap_kind;
+  logic [14:0]                  tap_carrier;
+  logic                         filter_busy;
+
+  // Register the carrier at the accepting edge
+  assign accept = fft_valid && fft_ready;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      carrier_valid <= 1'b0;
+    end else begin
+      carrier_valid <= accept && carrier_keep;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      carrier_p2 <= fft_p2;
+      carrier_pn <= fft_pn;
+      carrier_symbol <= fft_symbol;
+      carrier_index <= fft_carrier;
+      carrier_re <= fft_re;
+      carrier_im <= fft_im;
+    end
+  end
+
+  // Input side
+  symbol_control u_symbol_control (
+    .clk               (clk),
+    .reset_n           (reset_n),
+    .dsp_config        (dsp_config),
+    .config_ready      (config_ready),
+    .fft_valid         (fft_valid),
+    .fft_p2            (fft_p2),
+    .fft_carrier       (fft_carrier),
+    .fft_ready         (fft_ready),
+    .carrier_keep      (carrier_keep),
+    .held_config       (held_config),
+    .carrier_valid     (carrier_valid),
+    .carrier_p2        (carrier_p2),
+    .carrier_symbol    (carrier_symbol),
+    .carrier_index     (carrier_index),
+    .reload_start      (reload_start),
+    .reload_set        (reload_set),
+    .reload_busy       (reload_busy),
+    .loaded_set        (loaded_set),
+    .loaded_valid      (set_valid),
+    .decision_cubic    (decision_cubic),
+    .decision_class    (decision_class),
+    .statistics_busy   (statistics_busy),
+    .statistics_parity (statistics_parity),
+    .input_symbol      (input_symbol),
+    .symbol_start      (symbol_start),
+    .input_pending     (input_pending),
+    .read_take         (read_take),
+    .progress_id       (progress_id),
+    .progress_carrier  (progress_carrier),
+    .progress_done     (progress_done),
+    .output_idle       (output_idle),
+    .symbol_class      (symbol_class),
+    .cubic             (cubic),
+    .seeded            (seeded)
+  );
+
+  pilot_extractor u_pilot_extractor (
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .dsp_config     (held_config),
+    .carrier_valid  (carrier_valid),
+    .carrier_p2     (carrier_p2),
+    .carrier_pn     (carrier_pn),
+    .carrier_symbol (carrier_symbol),
+    .carrier_index  (carrier_index),
+    .carrier_re     (carrier_re),
+    .carrier_im     (carrier_im),
+    .pilot_valid    (pilot_valid),
+    .pilot_p2       (pilot_p2),
+    .pilot_symbol   (pilot_symbol),
+    .pilot_index    (pilot_index),
+    .pilot_kind     (pilot_kind),
+    .pilot_re       (pilot_re),
+    .pilot_im       (pilot_im)
+  );
+
+  // Pilot history
+  bank_controller u_bank_controller (
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .input_symbol    (input_symbol),
+    .symbol_start    (symbol_start),
+    .pilot_valid     (pilot_valid),
+    .pilot_kind      (pilot_kind),
+    .pilot_index     (pilot_index),
+    .pilot_re        (pilot_re),
+    .pilot_im        (pilot_im),
+    .written_id      (written_id),
+    .written_carrier (written_carrier),
+    .written_done    (written_done),
+    .delay_push      (delay_push),
+    .write_banks     (write_banks),
+    .read_issue      (read_issue),
+    .read_banks      (read_banks),
+    .read_address    (read_address),
+    .read_column     (read_column),
+    .bank_enable     (bank_enable),
+    .bank_write      (bank_write),
+    .bank_address    (bank_address),
+    .bank_write_data (bank_write_data),
+    .bank_write_mask (bank_write_mask),
+    .bank_read_data  (bank_read_data),
+    .delay_head      (delay_head),
+    .delay_pop       (delay_pop),
+    .column_busy     (column_busy),
+    .returned_column (returned_column),
+    .tap_match       (tap_match),
+    .center_column   (center_column),
+    .center_data     (center_data)
+  );
+
+  p2_delay_line u_p2_delay_line (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .test_enable (test_enable),
+    .push        (delay_push),
+    .push_value  ({pilot_im, pilot_re}),
+    .reserve     (read_issue && read_symbol.p2),
+    .available   (delay_available),
+    .pop         (delay_pop),
+    .head        (delay_head)
+  );
+
+  read_sequencer u_read_sequencer (
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .input_symbol    (input_symbol),
+    .input_pending   (input_pending),
+    .read_take       (read_take),
+    .read_symbol     (read_symbol),
+    .read_loaded     (read_loaded),
+    .written_id      (written_id),
+    .written_carrier (written_carrier),
+    .written_done    (written_done),
+    .write_banks     (write_banks),
+    .window_room     (window_room),
+    .delay_available (delay_available),
+    .pipeline_busy   (column_busy || product_valid),
+    .read_issue      (read_issue),
+    .read_banks      (read_banks),
+    .read_address    (read_address),
+    .read_column     (read_column)
+  );
+
+  // Interpolation and statistics
+  time_interpolator u_time_interpolator (
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .returned_column (returned_column),
+    .tap_match      (tap_match),
+    .center_column  (center_column),
+    .center_data    (center_data),
+    .product_valid  (product_valid),
+    .window_write   (window_write),
+    .window_last    (window_last),
+    .window_value   (window_value),
+    .column_valid   (column_valid),
+    .column_first   (column_first),
+    .tap0_re        (tap0_re),
+    .tap0_im        (tap0_im),
+    .tap1_available (tap1_available),
+    .tap1_re        (tap1_re),
+    .tap1_im        (tap1_im),
+    .symbol_end     (symbol_end)
+  );
+
+  channel_statistics u_channel_statistics (
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .doppler_shift  (read_symbol.doppler_shift),
+    .class_shift0   (read_symbol.class_shift0),
+    .class_shift1   (read_symbol.class_shift1),
+    .class_shift2   (read_symbol.class_shift2),
+    .column_valid   (column_valid),
+    .column_first   (column_first),
+    .tap0_re        (tap0_re),
+    .tap0_im        (tap0_im),
+    .tap1_available (tap1_available),
+    .tap1_re        (tap1_re),
+    .tap1_im        (tap1_im),
+    .symbol_end     (symbol_end),
+    .symbol_parity  (read_symbol.parity),
+    .decision_cubic (decision_cubic),
+    .decision_class (decision_class),
+    .busy           (statistics_busy),
+    .busy_parity    (statistics_parity)
+  );
+
+  // Frequency filter
+  tap_network #(
+    .FILTER_TAPS (FILTER_TAPS)
+  ) u_tap_network (
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .read_symbol      (read_symbol),
+    .read_loaded      (read_loaded),
+    .read_issue       (read_issue),
+    .window_room      (window_room),
+    .window_write     (window_write),
+    .window_last      (window_last),
+    .window_value     (window_value),
+    .progress_id      (progress_id),
+    .progress_carrier (progress_carrier),
+    .progress_done    (progress_done),
+    .weights          (weights),
+    .finished_id      (finished_id),
+    .tap_valid        (tap_valid),
+    .tap_value        (tap_value),
+    .tap_weight       (tap_weight),
+    .tap_last         (tap_last),
+    .tap_kind         (tap_kind),
+    .tap_carrier      (tap_carrier)
+  );
+
+  frequency_filter #(
+    .FILTER_TAPS (FILTER_TAPS)
+  ) u_frequency_filter (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .tap_valid   (tap_valid),
+    .tap_value   (tap_value),
+    .tap_weight  (tap_weight),
+    .tap_last    (tap_last),
+    .tap_kind    (tap_kind),
+    .tap_carrier (tap_carrier),
+    .busy        (filter_busy),
+    .est_valid   (est_valid),
+    .est_last    (est_last),
+    .est_kind    (est_kind),
+    .est_carrier (est_carrier),
+    .est_re      (est_re),
+    .est_im      (est_im)
+  );
+
+  // Reload only when every accepted symbol has left the filter
+  assign output_idle = progress_id == finished_id && !filter_busy;
+
+  weight_store #(
+    .FILTER_TAPS (FILTER_TAPS)
+  ) u_weight_store (
+    .clk                   (clk),
+    .reset_n               (reset_n),
+    .test_enable           (test_enable),
+    .reload_start          (reload_start),
+    .reload_set            (reload_set),
+    .reload_busy           (reload_busy),
+    .loaded_set            (loaded_set),
+    .loaded_valid          (set_valid),
+    .table_write_valid     (table_write_valid),
+    .table_write_address   (table_write_address),
+    .table_write_data      (table_write_data),
+    .weights               (weights),
+    .table_enable          (table_enable),
+    .table_write           (table_write),
+    .table_address         (table_address),
+    .table_sram_write_data (table_sram_write_data),
+    .table_write_mask      (table_write_mask),
+    .table_read_data       (table_read_data)
+  );
+
+  // Hold the 9-cycle bound from a read address to its estimate
+  // A read reaches the window exactly 5 edges after its address, and an issued carrier reaches est_* exactly 3 edges
+  // after its taps, so a filter waiting for a column registers its estimate 9 cycles after that column's read address.
+  logic [4:0] read_history;
+  logic [2:0] issue_history;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      read_history <= '0;
+      issue_history <= '0;
+    end else begin
+      read_history <= {read_history[3:0], read_issue};
+      issue_history <= {issue_history[1:0], tap_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (window_write == read_history[4])
+        else $error("column reached the window off its slot");
+      assert (est_valid == issue_history[2])
+        else $error("estimate registered off its slot");
+    end
+  end
+
+endmodule

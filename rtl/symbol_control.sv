@@ -1,0 +1,300 @@
+// Symbol control
+
+module symbol_control
+  import estimate_pkg::*;
+(
+  input  logic            clk,
+  input  logic            reset_n,
+  input  t2_pkg::config_t dsp_config,
+  input  logic            config_ready,
+
+  input  logic            fft_valid,
+  input  logic            fft_p2,
+  input  logic [14:0]     fft_carrier,
+  output logic            fft_ready,
+  output logic            carrier_keep,
+  output t2_pkg::config_t held_config,
+
+  input  logic            carrier_valid,
+  input  logic            carrier_p2,
+  input  logic [11:0]     carrier_symbol,
+  input  logic [14:0]     carrier_index,
+
+  output logic            reload_start,
+  output logic [3:0]      reload_set,
+  input  logic            reload_busy,
+  input  logic [3:0]      loaded_set,
+  input  logic            loaded_valid,
+
+  input  logic [1:0]      decision_cubic,
+  input  logic [3:0]      decision_class,
+  input  logic            statistics_busy,
+  input  logic            statistics_parity,
+
+  output symbol_t         input_symbol,
+  output logic            symbol_start,
+  output logic            input_pending,
+  input  logic            read_take,
+  output logic [1:0]      progress_id,
+  output logic [14:0]     progress_carrier,
+  output logic            progress_done,
+  input  logic            output_idle,
+
+  output logic [1:0]      symbol_class,
+  output logic            cubic,
+  output logic            seeded
+);
+
+  typedef enum logic [1:0] {
+    WAIT_CONFIG,
+    EXAMINE,
+    OPEN
+  } input_state_t;
+
+  input_state_t state;
+  logic         accept;
+  logic         discarding;
+  logic         next_last;
+  logic [14:0]  expected_index;
+  logic         carrier_last;
+
+  logic         data_parity;
+  logic [1:0]   outstanding;
+  logic [1:0]   finished;
+  logic         statistics_busy_last;
+  logic         statistics_parity_last;
+  logic [11:0]  first_data_symbol;
+  logic [1:0]   last_id;
+
+  logic         presented_start;
+  logic [1:0]   wanted_class;
+  logic [1:0]   wanted_spacing;
+  logic         reload_needed;
+  logic         statistics_wait;
+  logic         mode_cubic;
+  logic         cubic_allowed;
+  logic         ready_to_open;
+  logic [1:0]   pending_class;
+  logic         pending_cubic;
+
+  logic [3:0]   start_mask;
+  logic [2:0]   start_shift;
+  logic [11:0]  start_data_index;
+  logic [11:0]  start_quotient;
+  logic [3:0]   start_slot;
+  logic         start_two_bank;
+  logic [3:0]   start_write_slot;
+  logic         start_estimating;
+  logic         current_estimating;
+
+  assign accept = fft_valid && fft_ready;
+  assign carrier_keep = !discarding;
+
+  // Decide on the presented carrier 0 from the applied configuration
+  assign presented_start = fft_valid && fft_carrier == 15'd0;
+  assign wanted_class = dsp_config.class_force[2] ? dsp_config.class_force[1:0] : decision_class[2 * data_parity +: 2];
+  assign wanted_spacing = fft_p2 ? {1'b0, dsp_config.dp_code} : dsp_config.dx_code;
+  assign reload_set = {wanted_class, wanted_spacing};
+  assign reload_needed = !loaded_valid || loaded_set != reload_set;
+  assign statistics_wait = seeded && outstanding[data_parity];
+
+  always_comb begin
+    case (dsp_config.mode_force)
+      2'd1:    mode_cubic = 1'b0;
+      2'd2:    mode_cubic = 1'b1;
+      default: mode_cubic = decision_cubic[data_parity];
+    endcase
+  end
+
+  // Cubic needs four groups in the store, so only the one-bank layout
+  assign cubic_allowed = (23'(dsp_config.symbol_words) << slot_shift(dsp_config.dy_code)) <= 23'd1024;
+
+  assign ready_to_open = state == EXAMINE && presented_start && !statistics_wait && !reload_busy;
+  assign reload_start = ready_to_open && reload_needed && output_idle;
+
+  // Sequence the input stream
+  // fft_ready drops after every last carrier, because a registered ready cannot hold a carrier 0 that needs a
+  // reload or older statistics unless it has been seen first.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      state <= WAIT_CONFIG;
+      fft_ready <= 1'b0;
+      discarding <= 1'b1;
+      next_last <= 1'b0;
+      expected_index <= 15'd0;
+    end else begin
+      case (state)
+        WAIT_CONFIG: begin
+          if (config_ready) begin
+            state <= EXAMINE;
+          end
+        end
+        EXAMINE: begin
+          if (fft_valid && fft_carrier != 15'd0) begin
+            state <= OPEN;
+            fft_ready <= 1'b1;
+            discarding <= 1'b1;
+            expected_index <= fft_carrier;
+            next_last <= fft_carrier + 15'd1 == dsp_config.carriers;
+          end else if (ready_to_open && !reload_needed) begin
+            state <= OPEN;
+            fft_ready <= 1'b1;
+            discarding <= 1'b0;
+            expected_index <= 15'd0;
+            next_last <= dsp_config.carriers == 15'd1;
+          end
+        end
+        default: begin
+          if (accept) begin
+            if (next_last) begin
+              state <= EXAMINE;
+              fft_ready <= 1'b0;
+            end else begin
+              expected_index <= expected_index + 15'd1;
+              next_last <= expected_index + 15'd2 == held_config.carriers;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // Hold the configuration that the next symbol takes
+  // It is sampled in every examining cycle, so the last sample is the one that the decision to open used.
+  always_ff @(posedge clk) begin
+    if (state == EXAMINE) begin
+      held_config <= dsp_config;
+      pending_class <= wanted_class;
+      pending_cubic <= !fft_p2 && mode_cubic && cubic_allowed;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      carrier_last <= 1'b0;
+    end else begin
+      carrier_last <= accept && next_last;
+    end
+  end
+
+  // Derive the group position of a data symbol
+  assign symbol_start = carrier_valid && carrier_index == 15'd0;
+  assign start_mask = slot_mask(held_config.dy_code);
+  assign start_shift = slot_shift(held_config.dy_code);
+  assign start_data_index = carrier_symbol - first_data_symbol;
+  assign start_quotient = start_data_index >> start_shift;
+  assign start_slot = carrier_symbol[3:0] & start_mask;
+  assign start_two_bank = (23'(held_config.symbol_words) << start_shift) > 23'd1024;
+  assign start_write_slot = start_two_bank ? (start_slot & (start_mask >> 1)) : start_slot;
+  assign start_estimating = carrier_p2 || seeded;
+
+  always_ff @(posedge clk) begin
+    if (symbol_start) begin
+      input_symbol.id <= start_estimating ? last_id + 2'd1 : last_id;
+      input_symbol.p2 <= carrier_p2;
+      input_symbol.estimating <= start_estimating;
+      input_symbol.dx_code <= held_config.dx_code;
+      input_symbol.dp_code <= held_config.dp_code;
+      input_symbol.dy_code <= held_config.dy_code;
+      input_symbol.carriers <= held_config.carriers;
+      input_symbol.symbol_words <= held_config.symbol_words;
+      input_symbol.two_bank <= start_two_bank;
+      input_symbol.slot <= start_slot;
+      input_symbol.group_offset <= start_data_index[3:0] & start_mask;
+      input_symbol.group <= start_quotient[3:0];
+      input_symbol.group_floor <= (start_quotient > 12'd3) ? 2'd3 : start_quotient[1:0];
+      input_symbol.write_base <= 15'(start_write_slot * held_config.symbol_words);
+      input_symbol.cubic <= pending_cubic;
+      input_symbol.parity <= data_parity;
+      input_symbol.doppler_shift <= held_config.doppler_shift;
+      input_symbol.class_shift0 <= held_config.class_shift0;
+      input_symbol.class_shift1 <= held_config.class_shift1;
+      input_symbol.class_shift2 <= held_config.class_shift2;
+      input_symbol.cp_spacing <= held_config.cp_spacing;
+      input_symbol.cp_offset <= held_config.cp_offset;
+    end
+  end
+
+  // Number the symbols that give estimates and hand them to the read side
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      last_id <= 2'd0;
+      input_pending <= 1'b0;
+      seeded <= 1'b0;
+      first_data_symbol <= 12'd0;
+      data_parity <= 1'b0;
+      symbol_class <= 2'd0;
+      cubic <= 1'b0;
+    end else begin
+      if (read_take) begin
+        input_pending <= 1'b0;
+      end
+      if (symbol_start) begin
+        symbol_class <= pending_class;
+        cubic <= pending_cubic;
+        if (carrier_p2) begin
+          seeded <= 1'b1;
+          first_data_symbol <= carrier_symbol + 12'd1;
+        end else if (seeded) begin
+          data_parity <= !data_parity;
+        end
+        if (start_estimating) begin
+          last_id <= last_id + 2'd1;
+          input_pending <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Track input progress of the latest symbol that gives estimates
+  assign current_estimating = symbol_start ? start_estimating : input_symbol.estimating;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      progress_id <= 2'd0;
+      progress_carrier <= 15'd0;
+      progress_done <= 1'b1;
+    end else if (carrier_valid && current_estimating) begin
+      if (symbol_start) begin
+        progress_id <= last_id + 2'd1;
+      end
+      progress_carrier <= carrier_index;
+      progress_done <= carrier_last;
+    end
+  end
+
+  // Follow the statistics of each parity from the symbol start to its decisions
+  always_comb begin
+    for (int parity = 0; parity < 2; parity++) begin
+      finished[parity] = statistics_busy_last && statistics_parity_last == 1'(parity)
+                      && !(statistics_busy && statistics_parity == 1'(parity));
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      statistics_busy_last <= 1'b0;
+      statistics_parity_last <= 1'b0;
+      outstanding <= 2'b00;
+    end else begin
+      statistics_busy_last <= statistics_busy;
+      statistics_parity_last <= statistics_parity;
+      for (int parity = 0; parity < 2; parity++) begin
+        if (symbol_start && !carrier_p2 && seeded && data_parity == 1'(parity)) begin
+          outstanding[parity] <= 1'b1;
+        end else if (finished[parity]) begin
+          outstanding[parity] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Check the hand-off
+  always_ff @(posedge clk) begin
+    if (reset_n && symbol_start && start_estimating) begin
+      assert (!input_pending || read_take)
+        else $error("symbol started before the read side took the previous one");
+    end
+  end
+
+endmodule

@@ -1,0 +1,150 @@
+// Time interpolator
+
+module time_interpolator
+  import estimate_pkg::*;
+(
+  input  logic             clk,
+  input  logic             reset_n,
+  input  column_t          returned_column,
+  input  logic [3:0]       tap_match,
+  input  column_t          center_column,
+  input  logic [3:0][59:0] center_data,
+
+  output logic             product_valid,
+  output logic             window_write,
+  output logic             window_last,
+  output logic [19:0]      window_value,
+
+  output logic             column_valid,
+  output logic             column_first,
+  output logic [9:0]       tap0_re,
+  output logic [9:0]       tap0_im,
+  output logic             tap1_available,
+  output logic [9:0]       tap1_re,
+  output logic [9:0]       tap1_im,
+  output logic             symbol_end
+);
+
+  function automatic logic [15:0][3:0][13:0] cubic_table();
+    logic [15:0][3:0][13:0] table_value;
+    for (int fraction = 0; fraction < 16; fraction++) begin
+      for (int tap = 0; tap < 4; tap++) begin
+        table_value[fraction][tap] = cubic_coefficient(fraction, tap);
+      end
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [15:0][3:0][13:0] CUBIC = cubic_table();
+
+  logic [3:0][3:0]          source_bank;
+  logic                     source_zero;
+  logic                     source_second;
+  logic signed [13:0]       coefficient [4];
+  logic [3:0][19:0]         lane_value;
+  logic [3:0][19:0]         tap_value;
+
+  logic                     product_last;
+  logic                     product_zero;
+  logic                     product_p2;
+  logic signed [23:0]       product_re [4];
+  logic signed [23:0]       product_im [4];
+  logic signed [25:0]       sum_re;
+  logic signed [25:0]       sum_im;
+
+  // Look up the Lagrange coefficients of the column
+  always_comb begin
+    if (center_column.cubic) begin
+      for (int tap = 0; tap < 4; tap++) begin
+        coefficient[tap] = $signed(CUBIC[center_column.fraction][tap]);
+      end
+    end else begin
+      coefficient[0] = 14'sd1024 + 14'(center_column.fraction) * 14'sd64;
+      coefficient[1] = -(14'(center_column.fraction) * 14'sd64);
+      coefficient[2] = 14'sd0;
+      coefficient[3] = 14'sd0;
+    end
+  end
+
+  // Stand in the nearest available newer tap for a missing one
+  function automatic logic [1:0] stand_in(input logic [3:0] available, input int tap);
+    for (int newer = tap; newer > 0; newer--) begin
+      if (available[newer]) begin
+        return 2'(newer);
+      end
+    end
+    return 2'd0;
+  endfunction
+
+  // Decide the source bank of each tap beside the center input registers, so that the products see only a
+  // one-hot select from flops ahead of the multipliers
+  always_ff @(posedge clk) begin
+    for (int tap = 0; tap < 4; tap++) begin
+      source_bank[tap] <= 4'b0001 << tap_bank(returned_column, int'(stand_in(tap_match, tap)));
+    end
+    source_zero <= !tap_match[0];
+    source_second <= tap_match[1];
+  end
+
+  // Select the lane of every bank, then the bank of every tap
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      lane_value[bank] = center_data[bank][20 * center_column.lane +: 20];
+    end
+    for (int tap = 0; tap < 4; tap++) begin
+      tap_value[tap] = '0;
+      for (int bank = 0; bank < 4; bank++) begin
+        tap_value[tap] = tap_value[tap] | (source_bank[tap][bank] ? lane_value[bank] : 20'd0);
+      end
+    end
+  end
+
+  // Multiply, with the data registers loaded every cycle since only valid columns are used
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      product_valid <= 1'b0;
+      column_valid <= 1'b0;
+    end else begin
+      product_valid <= center_column.valid;
+      column_valid <= center_column.valid && center_column.carried;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_last <= center_column.last;
+    product_zero <= source_zero;
+    product_p2 <= center_column.p2;
+    for (int tap = 0; tap < 4; tap++) begin
+      product_re[tap] <= coefficient[tap] * $signed(tap_value[tap][9:0]);
+      product_im[tap] <= coefficient[tap] * $signed(tap_value[tap][19:10]);
+    end
+  end
+
+  // Hand the carried columns to the statistics
+  always_ff @(posedge clk) begin
+    column_first <= center_column.first;
+    tap0_re <= tap_value[0][9:0];
+    tap0_im <= tap_value[0][19:10];
+    tap1_available <= source_second;
+    tap1_re <= tap_value[1][9:0];
+    tap1_im <= tap_value[1][19:10];
+  end
+
+  // Sum, round and saturate straight into the window
+  assign sum_re = 26'(product_re[0]) + 26'(product_re[1]) + 26'(product_re[2]) + 26'(product_re[3]);
+  assign sum_im = 26'(product_im[0]) + 26'(product_im[1]) + 26'(product_im[2]) + 26'(product_im[3]);
+
+  assign window_write = product_valid;
+  assign window_last = product_last;
+  assign window_value = product_zero ? 20'd0 : {round_saturate(28'(sum_im)), round_saturate(28'(sum_re))};
+
+  // End the symbol's statistics one cycle after its last column
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      symbol_end <= 1'b0;
+    end else begin
+      symbol_end <= product_valid && product_last && !product_p2;
+    end
+  end
+
+endmodule

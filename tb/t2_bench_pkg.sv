@@ -1,0 +1,330 @@
+// Testbench stimulus and bookkeeping
+
+package t2_bench_pkg;
+
+  import t2_model_pkg::*;
+
+  localparam real PI = 3.14159265358979323846;
+
+  // Unit amplitude of a carrier in FFT counts
+  localparam real UNIT = 900.0;
+
+  // Pilot boosts, with the gains that remove them
+  localparam real BOOST_P2 = 1.30;
+  localparam real BOOST_SP = 4.0 / 3.0;
+  localparam real BOOST_CP = 1.50;
+
+  function automatic int gain_of_boost(real boost);
+    return int'(round_real(2048.0 / boost));
+  endfunction
+
+  // Reproducible random numbers, independent of the simulator's own
+  class random_source;
+    int unsigned state;
+
+    function new(int unsigned seed);
+      state = (seed == 0) ? 32'h1234_5678 : seed;
+    endfunction
+
+    function int unsigned next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      return state;
+    endfunction
+
+    function int below(int limit);
+      return int'(next() % limit);
+    endfunction
+
+    // Sum of four uniforms, scaled to unit variance
+    function real gaussian();
+      int unsigned a;
+      int unsigned b;
+      a = next();
+      b = next();
+      return (real'(a[15:0]) + real'(a[31:16]) + real'(b[15:0]) + real'(b[31:16]) - 131070.0) / 37837.0;
+    endfunction
+  endclass
+
+  // Multipath channel whose taps turn slowly from symbol to symbol
+  class channel_model;
+    int taps;
+    real delay[8];
+    real gain_re[8];
+    real gain_im[8];
+    real doppler[8];
+    real noise;
+    real response_re[MAX_CARRIERS];
+    real response_im[MAX_CARRIERS];
+
+    function new();
+      taps = 0;
+      noise = 0.0;
+    endfunction
+
+    function void add_tap(real tap_delay, real magnitude, real phase, real tap_doppler);
+      delay[taps] = tap_delay;
+      gain_re[taps] = magnitude * $cos(phase);
+      gain_im[taps] = magnitude * $sin(phase);
+      doppler[taps] = tap_doppler;
+      taps++;
+    endfunction
+
+    // Response at every carrier of a symbol, by rotating each tap from carrier to carrier
+    function void symbol_response(int fft_size, int carriers, real time_index);
+      for (int k = 0; k < carriers; k++) begin
+        response_re[k] = 0.0;
+        response_im[k] = 0.0;
+      end
+      for (int p = 0; p < taps; p++) begin
+        real angle;
+        real tap_re;
+        real tap_im;
+        real step_re;
+        real step_im;
+        real next_re;
+        angle = 2.0 * PI * doppler[p] * time_index + 2.0 * PI * delay[p] * real'(carriers / 2) / real'(fft_size);
+        tap_re = gain_re[p] * $cos(angle) - gain_im[p] * $sin(angle);
+        tap_im = gain_re[p] * $sin(angle) + gain_im[p] * $cos(angle);
+        step_re = $cos(2.0 * PI * delay[p] / real'(fft_size));
+        step_im = -$sin(2.0 * PI * delay[p] / real'(fft_size));
+        for (int k = 0; k < carriers; k++) begin
+          response_re[k] += tap_re;
+          response_im[k] += tap_im;
+          next_re = tap_re * step_re - tap_im * step_im;
+          tap_im = tap_re * step_im + tap_im * step_re;
+          tap_re = next_re;
+        end
+      end
+    endfunction
+  endclass
+
+  function automatic int clip(real x, int bits);
+    return int'(saturate(round_real(x), bits));
+  endfunction
+
+  // Received carriers of one symbol, with pilots, boosts and noise
+  function automatic void make_symbol(model_config_t c, bit p2, bit pn, int index, int fft_size,
+                                      real time_index, channel_model channel, random_source random,
+                                      symbol_record s);
+    bit reference_bit[MAX_CARRIERS];
+    reference_bits(c.carriers, reference_bit);
+    channel.symbol_response(fft_size, c.carriers, time_index);
+    for (int k = 0; k < c.carriers; k++) begin
+      real x_re;
+      real x_im;
+      real y_re;
+      real y_im;
+      int kind;
+      kind = carrier_kind(c, p2, index, k);
+      case (kind)
+        KIND_DATA: begin
+          x_re = (random.next() & 32'h100) ? 0.7071 : -0.7071;
+          x_im = (random.next() & 32'h100) ? 0.7071 : -0.7071;
+        end
+        KIND_SCATTERED: begin
+          x_re = (reference_bit[k] ^ pn) ? -BOOST_SP : BOOST_SP;
+          x_im = 0.0;
+        end
+        KIND_CONTINUAL: begin
+          x_re = (reference_bit[k] ^ pn) ? -BOOST_CP : BOOST_CP;
+          x_im = 0.0;
+        end
+        default: begin
+          x_re = (reference_bit[k] ^ pn) ? -BOOST_P2 : BOOST_P2;
+          x_im = 0.0;
+        end
+      endcase
+      y_re = UNIT * (x_re * channel.response_re[k] - x_im * channel.response_im[k]) + channel.noise * random.gaussian();
+      y_im = UNIT * (x_re * channel.response_im[k] + x_im * channel.response_re[k]) + channel.noise * random.gaussian();
+      s.re[k] = clip(y_re, 12);
+      s.im[k] = clip(y_im, 12);
+    end
+  endfunction
+
+  // Frequency interpolation weights of one class and spacing
+  function automatic void class_weights(int symbol_class, int spacing, int variant,
+                                        output int weight[MAX_WEIGHTS]);
+    for (int e = 0; e < MAX_WEIGHTS; e++)
+      weight[e] = 0;
+    for (int phase = 0; phase < spacing; phase++) begin
+      real x;
+      real node[6];
+      real value[6];
+      x = real'(phase) / real'(spacing);
+      for (int i = 0; i < 6; i++) begin
+        node[i] = real'(i - 2);
+        value[i] = 0.0;
+      end
+      case (symbol_class)
+        0: begin
+          value[2] = 1.0 - x;
+          value[3] = x;
+        end
+        1: begin
+          // Cubic Lagrange on columns c - 1 to c + 2
+          for (int i = 1; i <= 4; i++) begin
+            value[i] = 1.0;
+            for (int j = 1; j <= 4; j++)
+              if (j != i)
+                value[i] = value[i] * (x - node[j]) / (node[i] - node[j]);
+          end
+        end
+        2: begin
+          // Quintic Lagrange on all six columns
+          for (int i = 0; i < 6; i++) begin
+            value[i] = 1.0;
+            for (int j = 0; j < 6; j++)
+              if (j != i)
+                value[i] = value[i] * (x - node[j]) / (node[i] - node[j]);
+          end
+        end
+        default: begin
+          // Linear, smoothed over the neighbouring columns
+          value[1] = 0.25 * (1.0 - x);
+          value[2] = 0.5 * (1.0 - x) + 0.25 * x;
+          value[3] = 0.25 * (1.0 - x) + 0.5 * x;
+          value[4] = 0.25 * x;
+        end
+      endcase
+      for (int i = 0; i < 6; i++)
+        weight[WEIGHT_STRIDE * phase + i] = int'(round_real(1024.0 * value[i])) + ((i == 2) ? variant : 0);
+    end
+  endfunction
+
+  // Pack the weights of a set into its table words
+  function automatic void pack_weights(int spacing, input int weight[MAX_WEIGHTS], output bit [63:0] words[32]);
+    for (int w = 0; w < 32; w++)
+      words[w] = 64'd0;
+    for (int e = 0; e < 6 * spacing; e++)
+      words[e / 5][12 * (e % 5) +: 12] = 12'(weight[e]);
+  endfunction
+
+  // Time-domain samples with P1 symbols at known positions and a frequency offset
+  class sample_source;
+    int p1_start[$];
+    real p1_offset[$];
+    int loud_from;
+    int loud_to;
+    real offset;
+    real level;
+    real noise;
+    real a_re[1024];
+    real a_im[1024];
+    random_source random;
+    int current_p1;
+
+    function new(int unsigned seed);
+      random = new(seed);
+      offset = 0.0;
+      loud_from = 0;
+      loud_to = 0;
+      level = 110.0;
+      noise = 8.0;
+      current_p1 = -1;
+    endfunction
+
+    function void new_p1_symbol();
+      for (int i = 0; i < 1024; i++) begin
+        a_re[i] = level * random.gaussian();
+        a_im[i] = level * random.gaussian();
+      end
+    endfunction
+
+    function void add_p1(int start, real p1_frequency_offset);
+      p1_start.push_back(start);
+      p1_offset.push_back(p1_frequency_offset);
+    endfunction
+
+    // Sample n of the stream, counted from the detector's sample 0
+    function void sample(int n, output int re, output int im);
+      real s_re;
+      real s_im;
+      real angle;
+      real r_re;
+      real r_im;
+      real stream_offset;
+      int position;
+
+      // Each P1 brings its own frequency offset, kept until the next
+      stream_offset = offset;
+      foreach (p1_start[p])
+        if (n >= p1_start[p])
+          stream_offset = p1_offset[p];
+
+      // Noise, clipped to full scale in the loud stretch
+      s_re = level * random.gaussian();
+      s_im = level * random.gaussian();
+      if (n >= loud_from && n < loud_to) begin
+        s_re = 30.0 * s_re;
+        s_im = 30.0 * s_im;
+      end
+      foreach (p1_start[p]) begin
+        position = n - p1_start[p];
+        if (position >= 0 && position < 2048) begin
+          if (current_p1 != p) begin
+            new_p1_symbol();
+            current_p1 = p;
+          end
+          if (position < 542) begin
+            angle = 2.0 * PI * n / 1024.0;
+            s_re = a_re[position] * $cos(angle) - a_im[position] * $sin(angle);
+            s_im = a_re[position] * $sin(angle) + a_im[position] * $cos(angle);
+          end else if (position < 1566) begin
+            s_re = a_re[position - 542];
+            s_im = a_im[position - 542];
+          end else begin
+            angle = 2.0 * PI * n / 1024.0;
+            s_re = a_re[position - 1024] * $cos(angle) - a_im[position - 1024] * $sin(angle);
+            s_im = a_re[position - 1024] * $sin(angle) + a_im[position - 1024] * $cos(angle);
+          end
+        end
+      end
+      angle = 2.0 * PI * stream_offset * n / 1024.0;
+      r_re = s_re * $cos(angle) - s_im * $sin(angle) + noise * random.gaussian();
+      r_im = s_re * $sin(angle) + s_im * $cos(angle) + noise * random.gaussian();
+      re = clip(r_re, 10);
+      im = clip(r_im, 10);
+    endfunction
+  endclass
+
+  // A symbol for the FFT driver to send
+  class symbol_job;
+    bit p2;
+    int index;
+    real time_index;
+    channel_model channel;
+
+    function new(bit p2_symbol, int symbol_index, real symbol_time, channel_model symbol_channel);
+      p2 = p2_symbol;
+      index = symbol_index;
+      time_index = symbol_time;
+      channel = symbol_channel;
+    endfunction
+  endclass
+
+  // A symbol whose estimates are due, and what has come out of it
+  class tracked_symbol;
+    symbol_record record;
+    int outputs;
+    shortint got_re[MAX_CARRIERS];
+    shortint got_im[MAX_CARRIERS];
+    int alive;
+    int mismatches;
+    longint first_cycle;
+    bit measured;
+    int serial;
+
+    function new(symbol_record r, longint cycle, int symbol_serial);
+      record = r;
+      serial = symbol_serial;
+      outputs = 0;
+      alive = (1 << r.candidates) - 1;
+      mismatches = 0;
+      first_cycle = cycle;
+      measured = 0;
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,892 @@
+// Estimator top-level testbench
+
+module t2_estimator_tb;
+
+  import t2_model_pkg::*;
+  import t2_bench_pkg::*;
+
+  // Ports
+
+  logic        clk_dsp = 0;
+  logic        clk_ring = 0;
+  logic        rst_dsp_n = 0;
+  logic        rst_ring_n = 0;
+  logic        scan_mode = 0;
+  logic        scan_en = 0;
+  logic [7:0]  scan_in = 0;
+  logic [7:0]  scan_out;
+  logic        smp_valid = 0;
+  logic [9:0]  smp_re = 0;
+  logic [9:0]  smp_im = 0;
+  logic        p1_valid;
+  logic [15:0] p1_position;
+  logic [11:0] p1_ffo;
+  logic        fft_valid = 0;
+  logic        fft_ready;
+  logic        fft_p2 = 0;
+  logic        fft_pn = 0;
+  logic [11:0] fft_symbol = 0;
+  logic [14:0] fft_carrier = 0;
+  logic [11:0] fft_re = 0;
+  logic [11:0] fft_im = 0;
+  logic        est_valid;
+  logic        est_last;
+  logic [1:0]  est_kind;
+  logic [14:0] est_carrier;
+  logic [9:0]  est_re;
+  logic [9:0]  est_im;
+  logic        ring_in_valid = 0;
+  logic        ring_in_write = 0;
+  logic [7:0]  ring_in_addr = 0;
+  logic [15:0] ring_in_data = 0;
+  logic        ring_out_valid;
+  logic        ring_out_write;
+  logic [7:0]  ring_out_addr;
+  logic [15:0] ring_out_data;
+
+  t2_estimator dut (
+    .clk_dsp        (clk_dsp),
+    .clk_ring       (clk_ring),
+    .rst_dsp_n      (rst_dsp_n),
+    .rst_ring_n     (rst_ring_n),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .smp_valid      (smp_valid),
+    .smp_re         (smp_re),
+    .smp_im         (smp_im),
+    .p1_valid       (p1_valid),
+    .p1_position    (p1_position),
+    .p1_ffo         (p1_ffo),
+    .fft_valid      (fft_valid),
+    .fft_ready      (fft_ready),
+    .fft_p2         (fft_p2),
+    .fft_pn         (fft_pn),
+    .fft_symbol     (fft_symbol),
+    .fft_carrier    (fft_carrier),
+    .fft_re         (fft_re),
+    .fft_im         (fft_im),
+    .est_valid      (est_valid),
+    .est_last       (est_last),
+    .est_kind       (est_kind),
+    .est_carrier    (est_carrier),
+    .est_re         (est_re),
+    .est_im         (est_im),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_write  (ring_in_write),
+    .ring_in_addr   (ring_in_addr),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_write (ring_out_write),
+    .ring_out_addr  (ring_out_addr),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // Test selection and clocks
+
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real period_ns = 9.114;
+
+  initial begin
+    #1;
+    forever begin
+      #(period_ns / 2.0);
+      clk_dsp = ~clk_dsp;
+    end
+  end
+
+  initial begin
+    #3;
+    forever begin
+      #20;
+      clk_ring = ~clk_ring;
+    end
+  end
+
+  // Models and bench state
+
+  ring_model ring = new();
+  estimator_model model = new();
+  p1_model p1 = new();
+  random_source random;
+  channel_model channel;
+  sample_source source;
+  model_config_t dsp_config;
+  model_config_t apply_config;
+
+  int errors = 0;
+  longint dsp_cycle = 0;
+  longint ring_cycle = 0;
+  int dsp_edges = 0;
+  int ring_edges = 0;
+  int dsp_reset_edges = 0;
+  int ring_reset_edges = 0;
+
+  bit apply_pending = 0;
+  bit table_pending = 0;
+  bit allow_table_overlap = 0;
+  bit status_known = 0;
+  int fft_size = 32768;
+  int gap_percent = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    $display("ERROR at %0.1f ns: %s", $realtime, text);
+    if (errors >= 30) begin
+      $display("too many errors, stopping");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  // FFT stream monitor and estimate checker
+
+  bit fft_taken = 0;
+  symbol_record open_symbol = null;
+  tracked_symbol due[$];
+  int discarded = 0;
+  int symbols_accepted = 0;
+  int symbols_checked = 0;
+  int estimates_checked = 0;
+  int unseeded_symbols = 0;
+  longint figure_cycles = -1;
+  int class_seen[4] = '{0, 0, 0, 0};
+  int cubic_symbols = 0;
+  int linear_symbols = 0;
+  bit measure_throughput = 0;
+
+  function automatic void compare_estimate(tracked_symbol t, int k);
+    symbol_record r;
+    int still;
+    r = t.record;
+    still = 0;
+    for (int c = 0; c < r.candidates; c++)
+      if (t.alive[c] && r.expected_re[c][k] == t.got_re[k] && r.expected_im[c][k] == t.got_im[k])
+        still |= 1 << c;
+    if (still == 0) begin
+      string kind_text;
+      kind_text = r.p2 ? "P2" : "data";
+      t.mismatches++;
+      if (t.mismatches <= 3)
+        fail($sformatf("symbol %0d (%s, l = %0d) carrier %0d kind %0d: expected (%0d, %0d), got (%0d, %0d)",
+                       t.serial, kind_text, r.index, k, r.kind[k], r.expected_re[0][k], r.expected_im[0][k],
+                       t.got_re[k], t.got_im[k]));
+      return;
+    end
+    t.alive = still;
+  endfunction
+
+  function automatic void finish_symbol(tracked_symbol t);
+    symbol_record r;
+    r = t.record;
+    symbols_checked++;
+    if (t.mismatches > 3)
+      $display("  symbol %0d: %0d mismatching estimates in all", t.serial, t.mismatches);
+    if (r.candidates > 1)
+      $display("  symbol %0d (l = %0d) matched weight candidates %0b of %0d", t.serial, r.index, t.alive,
+               r.candidates);
+  endfunction
+
+  function automatic void take_estimate();
+    tracked_symbol t;
+    symbol_record r;
+    int k;
+    if (due.size() == 0) begin
+      fail($sformatf("estimate for carrier %0d with none due", est_carrier));
+      return;
+    end
+    t = due[0];
+    r = t.record;
+    k = t.outputs;
+
+    // Order, lag and flags
+    if (est_carrier != k)
+      fail($sformatf("symbol %0d: estimate for carrier %0d, expected carrier %0d", r.index, est_carrier, k));
+    if (!(r.carriers_in > k + OUTPUT_LAG || r.carriers_in == r.cfg.carriers))
+      fail($sformatf("symbol %0d: estimate of carrier %0d registered with only %0d carriers accepted",
+                     r.index, k, r.carriers_in));
+    if (est_last != (k == r.cfg.carriers - 1))
+      fail($sformatf("symbol %0d carrier %0d: est_last %0d", r.index, k, est_last));
+    if (est_kind != carrier_kind(r.cfg, r.p2, r.index, k))
+      fail($sformatf("symbol %0d carrier %0d: est_kind %0d, expected %0d", r.index, k, est_kind,
+                     carrier_kind(r.cfg, r.p2, r.index, k)));
+
+    // Values, now or once the symbol is complete
+    t.got_re[k] = shortint'($signed(est_re));
+    t.got_im[k] = shortint'($signed(est_im));
+    if (r.computed)
+      compare_estimate(t, k);
+    estimates_checked++;
+    t.outputs++;
+    if (t.outputs == r.cfg.carriers) begin
+      if (t.measured) begin
+        longint cycles;
+        cycles = dsp_cycle - 1 - t.first_cycle;
+        if (cycles > figure_cycles)
+          figure_cycles = cycles;
+        $display("  symbol %0d: %0d cycles from its first accepted carrier to its last estimate", r.index, cycles);
+      end
+      finish_symbol(t);
+      void'(due.pop_front());
+    end
+  endfunction
+
+  function automatic void take_carrier();
+    int k;
+    k = fft_carrier;
+    if (k == 0) begin
+      if (open_symbol != null)
+        fail($sformatf("symbol %0d restarted at carrier %0d", open_symbol.index, open_symbol.carriers_in));
+      open_symbol = new(dsp_config, fft_p2, fft_pn, fft_symbol);
+      model.begin_symbol(open_symbol);
+      if (model.error_text != "") begin
+        fail(model.error_text);
+        model.error_text = "";
+      end
+      symbols_accepted++;
+      begin
+        string text;
+        text = open_symbol.p2 ? "P2" : (open_symbol.cubic ? "data, cubic" : "data, linear");
+        if (!open_symbol.seeded)
+          text = {text, ", unseeded"};
+        $display("  symbol %0d: l = %0d, %s, class %0d, weight candidates %0d", symbols_accepted, open_symbol.index,
+                 text, open_symbol.symbol_class, open_symbol.candidates);
+      end
+      if (!open_symbol.p2) begin
+        class_seen[open_symbol.symbol_class]++;
+        if (open_symbol.cubic)
+          cubic_symbols++;
+        else
+          linear_symbols++;
+      end
+      if (open_symbol.seeded) begin
+        tracked_symbol t;
+        t = new(open_symbol, dsp_cycle, symbols_accepted);
+        t.measured = measure_throughput && !open_symbol.p2;
+        due.push_back(t);
+      end else begin
+        unseeded_symbols++;
+      end
+    end
+    if (open_symbol == null) begin
+      discarded++;
+      return;
+    end
+    if (k != open_symbol.carriers_in)
+      fail($sformatf("symbol %0d: carrier %0d accepted after %0d", open_symbol.index, k, open_symbol.carriers_in));
+    open_symbol.re[k] = int'($signed(fft_re));
+    open_symbol.im[k] = int'($signed(fft_im));
+    open_symbol.carriers_in++;
+    if (open_symbol.carriers_in == open_symbol.cfg.carriers) begin
+      model.end_symbol(open_symbol);
+      if (model.error_text != "") begin
+        fail(model.error_text);
+        model.error_text = "";
+      end
+      if (!open_symbol.p2 && !open_symbol.seeded && open_symbol.frequency_correlation < 0)
+        $display("NOTE symbol %0d: unseeded symbol with negative frequency correlation, its decision depends on reading",
+                 open_symbol.index);
+      foreach (due[i])
+        if (due[i].record == open_symbol)
+          for (int j = 0; j < due[i].outputs; j++)
+            compare_estimate(due[i], j);
+      open_symbol = null;
+    end
+  endfunction
+
+  // P1 monitor
+
+  int p1_due_position[$];
+  int p1_due_ffo[$];
+  longint p1_due_cycle[$];
+  int p1_reports_seen = 0;
+  int p1_reports_since_reset = 0;
+  bit p1_held_known = 0;
+  logic [15:0] p1_held_position;
+  logic [11:0] p1_held_ffo;
+
+  function automatic void take_sample();
+    int position;
+    int ffo;
+    if (p1.push(int'($signed(smp_re)), int'($signed(smp_im)), dsp_config.p1_threshold, position, ffo)) begin
+      p1_due_position.push_back(position);
+      p1_due_ffo.push_back(ffo);
+      p1_due_cycle.push_back(dsp_cycle);
+      $display("  P1 expected at sample %0d: position %0d, ffo %0d", p1.count - 1, position, ffo);
+    end
+  endfunction
+
+  function automatic void take_p1_report();
+    if (p1_due_position.size() == 0) begin
+      fail($sformatf("p1_valid with no report due (position %0d, ffo %0d)", p1_position, $signed(p1_ffo)));
+    end else begin
+      int position;
+      int ffo;
+      position = p1_due_position.pop_front();
+      ffo = p1_due_ffo.pop_front();
+      void'(p1_due_cycle.pop_front());
+      if (p1_position != position || $signed(p1_ffo) != ffo)
+        fail($sformatf("P1 report: expected position %0d ffo %0d, got position %0d ffo %0d",
+                       position, ffo, p1_position, $signed(p1_ffo)));
+      else
+        $display("  P1 report matches: position %0d, ffo %0d", position, ffo);
+    end
+    p1_reports_seen++;
+    p1_reports_since_reset++;
+  endfunction
+
+  always @(posedge clk_dsp) begin
+    dsp_cycle++;
+    fft_taken = 0;
+    if (!rst_dsp_n) begin
+      dsp_edges = 0;
+      dsp_reset_edges++;
+      if (dsp_reset_edges > 2 && (fft_ready || est_valid || p1_valid))
+        fail("fft_ready, est_valid or p1_valid high in reset");
+    end else begin
+      dsp_edges++;
+      dsp_reset_edges = 0;
+      if (est_valid)
+        take_estimate();
+      if (dsp_edges <= 2 && fft_ready)
+        fail($sformatf("fft_ready high at edge %0d after release", dsp_edges));
+      if (open_symbol != null)
+        if (open_symbol.carriers_in > 0 && !fft_ready)
+          fail($sformatf("fft_ready low inside symbol %0d at carrier %0d", open_symbol.index, open_symbol.carriers_in));
+      if (fft_valid && fft_ready) begin
+        fft_taken = 1;
+        take_carrier();
+      end
+      if (smp_valid && dsp_edges >= 3)
+        take_sample();
+      if (p1_valid) begin
+        take_p1_report();
+        p1_held_known = 1;
+        p1_held_position = p1_position;
+        p1_held_ffo = p1_ffo;
+      end else if (p1_held_known && (p1_position != p1_held_position || p1_ffo != p1_held_ffo)) begin
+        fail("p1_position or p1_ffo changed without a report");
+        p1_held_known = 0;
+      end
+      if (p1_due_cycle.size() != 0 && dsp_cycle - p1_due_cycle[0] > 120)
+        fail("P1 report missing 120 cycles after its last sample");
+      if (p1_due_cycle.size() != 0 && dsp_cycle - p1_due_cycle[0] > 120) begin
+        void'(p1_due_cycle.pop_front());
+        void'(p1_due_position.pop_front());
+        void'(p1_due_ffo.pop_front());
+      end
+    end
+  end
+
+  // Datapath reset, as the bench sees it
+  always @(negedge rst_dsp_n) begin
+    #0.1;
+    if (fft_ready || est_valid || p1_valid)
+      fail("fft_ready, est_valid or p1_valid still high just after rst_dsp_n fell");
+    if (due.size() != 0)
+      $display("  rst_dsp_n: estimates of %0d symbols lost", due.size());
+    due.delete();
+    open_symbol = null;
+    model.reset();
+    model.table_drop();
+    p1.reset();
+    p1_due_position.delete();
+    p1_due_ffo.delete();
+    p1_due_cycle.delete();
+    p1_held_known = 0;
+    p1_reports_since_reset = 0;
+    table_pending = 0;
+    status_known = 0;
+    dsp_config = reset_config();
+  end
+
+  // The apply after release carries the ring's copy
+  always @(posedge rst_dsp_n) begin
+    dsp_config = ring.applied();
+  end
+
+  // Ring monitor
+
+  typedef struct {
+    bit write;
+    int address;
+    int data;
+    int mask;
+    longint cycle;
+    int tag;
+  } frame_t;
+
+  frame_t ring_due[$];
+  int ring_result[int];
+  int ring_tag = 0;
+  int ring_latency = -1;
+  int ring_frames = 0;
+
+  function automatic void take_frame();
+    frame_t f;
+    f.write = ring_in_write;
+    f.address = ring_in_addr;
+    f.cycle = ring_cycle;
+    f.tag = ring_tag;
+    if (ring_in_write) begin
+      f.data = ring_in_data;
+      f.mask = 'hffff;
+      ring.write(ring_in_addr, ring_in_data);
+    end else begin
+      f.data = ring.read(ring_in_addr);
+      f.mask = 'hffff;
+      if (ring_in_addr == REG_APPLY || ring_in_addr == REG_TABLE_WRITE)
+        f.mask = 'hfffe;
+      if (ring_in_addr == REG_STATUS)
+        f.mask = status_known ? status_mask() : 0;
+      if (ring_in_addr == REG_STATUS)
+        f.data = status_value();
+    end
+    ring_due.push_back(f);
+  endfunction
+
+  function automatic int status_value();
+    return model.status_class | (int'(model.status_cubic) << 2) | (int'(model.seeded) << 3) |
+           (int'(model.weights.loaded_valid) << 4) | ((p1_reports_since_reset & 'hff) << 8);
+  endfunction
+
+  // The cubic bit is compared only after a data symbol
+  function automatic int status_mask();
+    return model.status_data ? 'hff1f : 'hff1b;
+  endfunction
+
+  always @(posedge clk_ring) begin
+    ring_cycle++;
+    if (!rst_ring_n) begin
+      ring_edges = 0;
+      ring_reset_edges++;
+      if (ring_reset_edges > 2 && ring_out_valid)
+        fail("ring_out_valid high in ring reset");
+      ring_due.delete();
+    end else begin
+      ring_edges++;
+      ring_reset_edges = 0;
+      if (ring_out_valid) begin
+        if (ring_due.size() == 0) begin
+          fail($sformatf("ring frame out with none due (address %02h)", ring_out_addr));
+        end else begin
+          frame_t f;
+          int latency;
+          f = ring_due.pop_front();
+          latency = int'(ring_cycle - f.cycle);
+          if (ring_latency < 0)
+            ring_latency = latency;
+          if (latency != ring_latency || latency < 5 || latency > 7)
+            fail($sformatf("ring frame to %02h took %0d cycles, earlier %0d", f.address, latency, ring_latency));
+          if (ring_out_write != f.write || ring_out_addr != f.address[7:0] ||
+              ((ring_out_data ^ f.data) & f.mask) != 0)
+            fail($sformatf("ring frame out: expected %s %02h data %04h (mask %04h), got %s %02h data %04h",
+                           f.write ? "write" : "read", f.address, f.data, f.mask,
+                           ring_out_write ? "write" : "read", ring_out_addr, ring_out_data));
+          ring_result[f.tag] = ring_out_data;
+          ring_frames++;
+        end
+      end
+      if (ring_in_valid && ring_edges >= 3)
+        take_frame();
+    end
+  end
+
+  always @(negedge rst_ring_n) begin
+    ring.reset();
+  end
+
+  // Ring driver, one operation at a time from a queue
+
+  localparam int RING_WRITE = 0;
+  localparam int RING_READ = 1;
+  localparam int RING_FRAME = 2;
+  localparam int RING_SETTLE = 3;
+
+  int ring_op_kind[$];
+  bit ring_op_write[$];
+  int ring_op_address[$];
+  int ring_op_data[$];
+  int ring_ops_issued = 0;
+  int ring_ops_done = 0;
+  int ring_reply = 0;
+  int ring_last_tag = 0;
+  bit ring_manual = 0;
+
+  initial begin : ring_driver
+    forever begin
+      @(negedge clk_ring);
+      if (ring_op_kind.size() == 0) begin
+        if (!ring_manual) begin
+          ring_in_valid = 0;
+          ring_in_write = 0;
+        end
+      end else begin
+        int kind;
+        int waited;
+        kind = ring_op_kind.pop_front();
+
+        // Present a frame for one cycle, except when only settling a burst
+        if (kind != RING_SETTLE) begin
+          ring_tag++;
+          ring_last_tag = ring_tag;
+          ring_in_valid = 1;
+          ring_in_write = ring_op_write[0];
+          ring_in_addr = ring_op_address[0][7:0];
+          ring_in_data = ring_op_data[0][15:0];
+        end
+        void'(ring_op_write.pop_front());
+        void'(ring_op_address.pop_front());
+        void'(ring_op_data.pop_front());
+
+        // Wait for the frame to leave the ring
+        if (kind != RING_FRAME) begin
+          if (kind != RING_SETTLE) begin
+            @(negedge clk_ring);
+            ring_in_valid = 0;
+            ring_in_write = 0;
+          end
+          waited = 0;
+          while (!ring_result.exists(ring_last_tag) && waited < 40) begin
+            @(posedge clk_ring);
+            waited++;
+          end
+          #1;
+          if (ring_result.exists(ring_last_tag)) begin
+            ring_reply = ring_result[ring_last_tag];
+            ring_result.delete();
+          end else begin
+            fail($sformatf("ring frame %0d never came out", ring_last_tag));
+            ring_reply = 0;
+          end
+        end
+        ring_ops_done++;
+      end
+    end
+  end
+
+  // Queue a ring operation and wait for it
+  task automatic ring_call(int kind, int address, int data);
+    int id;
+    ring_ops_issued++;
+    id = ring_ops_issued;
+    ring_op_kind.push_back(kind);
+    ring_op_write.push_back(kind == RING_WRITE);
+    ring_op_address.push_back(address);
+    ring_op_data.push_back(data);
+    while (ring_ops_done < id)
+      @(posedge clk_ring);
+  endtask
+
+  task automatic ring_write(int address, int data);
+    ring_call(RING_WRITE, address, data);
+  endtask
+
+  task automatic ring_read(int address, output int data);
+    ring_call(RING_READ, address, 0);
+    data = ring_reply;
+  endtask
+
+  // Frames back to back, then settle on the last
+  task automatic ring_burst_frame(bit write, int address, int data);
+    ring_ops_issued++;
+    ring_op_kind.push_back(RING_FRAME);
+    ring_op_write.push_back(write);
+    ring_op_address.push_back(address);
+    ring_op_data.push_back(data);
+  endtask
+
+  task automatic ring_burst_settle();
+    ring_call(RING_SETTLE, 0, 0);
+  endtask
+
+  task automatic wait_not_busy(int address, string what);
+    int data;
+    int tries;
+    data = 1;
+    tries = 0;
+    while ((data & 1) != 0 && tries < 50) begin
+      ring_read(address, data);
+      tries++;
+    end
+    if ((data & 1) != 0)
+      fail($sformatf("%s stays busy", what));
+  endtask
+
+  task automatic apply();
+    wait_not_busy(REG_APPLY, "APPLY");
+    apply_config = ring.applied();
+    apply_pending = 1;
+    ring_write(REG_APPLY, 1);
+    wait_not_busy(REG_APPLY, "APPLY");
+    dsp_config = apply_config;
+    apply_pending = 0;
+  endtask
+
+  task automatic table_stage(int address, bit [63:0] word);
+    wait_not_busy(REG_TABLE_WRITE, "TABLE_WRITE");
+    ring_burst_frame(1, REG_TABLE_ADDRESS, address);
+    ring_burst_frame(1, REG_TABLE_DATA0, int'(word[15:0]));
+    ring_burst_frame(1, REG_TABLE_DATA0 + 1, int'(word[31:16]));
+    ring_burst_frame(1, REG_TABLE_DATA0 + 2, int'(word[47:32]));
+    ring_burst_frame(1, REG_TABLE_DATA0 + 3, int'(word[63:48]));
+    ring_burst_settle();
+  endtask
+
+  task automatic table_trigger();
+    model.table_issue(ring.read(REG_TABLE_ADDRESS), ring.table_word());
+    table_pending = 1;
+    ring_write(REG_TABLE_WRITE, 1);
+  endtask
+
+  task automatic table_finish();
+    wait_not_busy(REG_TABLE_WRITE, "TABLE_WRITE");
+    if (table_pending)
+      model.table_land();
+    table_pending = 0;
+  endtask
+
+  task automatic table_write(int address, bit [63:0] word);
+    table_stage(address, word);
+    table_trigger();
+    table_finish();
+  endtask
+
+  // Write every set of the given spacing codes, for all four classes
+  task automatic load_weights(int codes, int variant);
+    for (int code = 0; code < 4; code++) begin
+      for (int symbol_class = 0; symbol_class < 4; symbol_class++) begin
+        int weight[MAX_WEIGHTS];
+        bit [63:0] words[32];
+        int spacing;
+        if (!codes[code])
+          continue;
+        spacing = spacing_of_code(code);
+        class_weights(symbol_class, spacing, variant, weight);
+        pack_weights(spacing, weight, words);
+        for (int w = 0; w < weight_store::set_words(spacing); w++)
+          table_write(32 * (4 * symbol_class + code) + w, words[w]);
+      end
+    end
+  endtask
+
+  // Write the pattern registers of an FFT size and pattern, then apply
+  task automatic configure(int size, int carriers, int dx_code, int dy_code, int dp_code, int mode_force,
+                           int class_force);
+    int dx;
+    int dy;
+    int columns;
+    fft_size = size;
+    dx = spacing_of_code(dx_code);
+    dy = dy_of_code(dy_code);
+    columns = (carriers - 1) / dx + 1;
+    ring_burst_frame(1, REG_CARRIERS, carriers);
+    ring_burst_frame(1, REG_PATTERN, dx_code | (dy_code << 2) | (dp_code << 4));
+    ring_burst_frame(1, REG_COLUMNS, columns);
+    ring_burst_frame(1, REG_SYMBOL_WORDS, ((columns + dy - 1) / dy + 2) / 3);
+    ring_burst_frame(1, REG_CP_GRID, (dx * dy + 5) | (7 << 8));
+    ring_burst_frame(1, REG_GAIN_P2, gain_of_boost(BOOST_P2));
+    ring_burst_frame(1, REG_GAIN_SP, gain_of_boost(BOOST_SP));
+    ring_burst_frame(1, REG_GAIN_CP, gain_of_boost(BOOST_CP));
+    ring_burst_frame(1, REG_MODE_FORCE, mode_force);
+    ring_burst_frame(1, REG_CLASS_FORCE, class_force);
+    ring_burst_settle();
+    apply();
+    $display("  configured FFT %0d, Nc %0d, Dx %0d, Dy %0d, Dp %0d, C %0d, W %0d", size, carriers, dx, dy,
+             dp_code ? 6 : 3, columns, ((columns + dy - 1) / dy + 2) / 3);
+  endtask
+
+  task automatic set_forces(int mode_force, int class_force);
+    ring_burst_frame(1, REG_MODE_FORCE, mode_force);
+    ring_burst_frame(1, REG_CLASS_FORCE, class_force);
+    ring_burst_settle();
+    apply();
+  endtask
+
+  // FFT driver, sending queued symbols back to back on the falling edge
+
+  symbol_job fft_jobs[$];
+  int fft_jobs_issued = 0;
+  int fft_jobs_done = 0;
+
+  initial begin : fft_driver
+    symbol_record source_symbol;
+    symbol_job job;
+    model_config_t c;
+    @(negedge clk_dsp);
+    forever begin
+      if (fft_jobs.size() == 0) begin
+        fft_valid = 0;
+        @(negedge clk_dsp);
+      end else begin
+        job = fft_jobs.pop_front();
+        c = apply_pending ? apply_config : dsp_config;
+        source_symbol = new(c, job.p2, job.index % 2, job.index);
+        make_symbol(c, job.p2, job.index % 2, job.index, fft_size, job.time_index, job.channel, random,
+                    source_symbol);
+        for (int k = 0; k < c.carriers; k++) begin
+          if (k == 0)
+            while (apply_pending || (table_pending && !allow_table_overlap)) begin
+              fft_valid = 0;
+              @(negedge clk_dsp);
+            end
+          if (gap_percent != 0 && random.below(100) < gap_percent) begin
+            fft_valid = 0;
+            repeat (1 + random.below(4))
+              @(negedge clk_dsp);
+          end
+          fft_valid = 1;
+          fft_p2 = job.p2;
+          fft_pn = job.index[0];
+          fft_symbol = job.index[11:0];
+          fft_carrier = k[14:0];
+          fft_re = source_symbol.re[k][11:0];
+          fft_im = source_symbol.im[k][11:0];
+          do
+            @(negedge clk_dsp);
+          while (!fft_taken);
+        end
+        fft_valid = 0;
+        fft_jobs_done++;
+      end
+    end
+  end
+
+  task automatic queue_symbol(bit p2, int index, real time_index);
+    symbol_job job;
+    job = new(p2, index, time_index, channel);
+    fft_jobs.push_back(job);
+    fft_jobs_issued++;
+  endtask
+
+  task automatic wait_symbols();
+    while (fft_jobs_done < fft_jobs_issued)
+      @(negedge clk_dsp);
+  endtask
+
+  task automatic send_symbol(bit p2, int index, real time_index);
+    queue_symbol(p2, index, time_index);
+    wait_symbols();
+  endtask
+
+  task automatic dsp_wait(int cycles);
+    repeat (cycles)
+      @(negedge clk_dsp);
+  endtask
+
+  // Wait until every due estimate has left
+  task automatic drain();
+    int waited;
+    wait_symbols();
+    waited = 0;
+    while ((due.size() != 0 || open_symbol != null) && waited < 3000) begin
+      @(negedge clk_dsp);
+      waited++;
+    end
+    if (due.size() != 0 || open_symbol != null) begin
+      fail($sformatf("estimates stopped with %0d symbols due", due.size()));
+      due.delete();
+    end
+    dsp_wait(20);
+  endtask
+
+  // Sample driver, one sample every 12 cycles while enabled
+  bit samples_enable = 0;
+
+  initial begin : sample_driver
+    forever begin
+      @(negedge clk_dsp);
+      if (samples_enable && rst_dsp_n) begin
+        int re;
+        int im;
+        source.sample(p1.count, re, im);
+        smp_valid = 1;
+        smp_re = re[9:0];
+        smp_im = im[9:0];
+        @(negedge clk_dsp);
+        smp_valid = 0;
+        repeat (10)
+          @(negedge clk_dsp);
+      end
+    end
+  end
+
+  task automatic stop_samples();
+    samples_enable = 0;
+    dsp_wait(12);
+  endtask
+
+  // Channels
+
+  function automatic channel_model make_channel(real spread, real doppler, real noise);
+    channel_model ch;
+    ch = new();
+    ch.add_tap(0.0, 0.75, 0.3, doppler);
+    ch.add_tap(spread * 0.4, 0.35, 2.1, -0.6 * doppler);
+    ch.add_tap(spread, 0.2, -1.2, 0.3 * doppler);
+    ch.noise = noise;
+    return ch;
+  endfunction
+
+
+  `include "t2_estimator_tests.svh"
+
+  // Run one test with a watchdog
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    random = new(seed);
+    source = new(seed + 17);
+    channel = make_channel(4.0, 0.002, 3.0);
+    dsp_config = reset_config();
+    apply_config = dsp_config;
+    $display("test %s, seed %0d, clk_dsp period %0.3f ns", test_name, seed, period_ns);
+
+    fork
+      begin
+        #(watchdog_ns(test_name));
+        fail("watchdog expired");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    // Release both resets at the falling edges
+    #100;
+    @(negedge clk_ring);
+    rst_ring_n = 1;
+    @(negedge clk_dsp);
+    rst_dsp_n = 1;
+    dsp_config = ring.applied();
+    repeat (4)
+      @(negedge clk_ring);
+
+    run_test(test_name);
+
+    // Final checks
+    drain();
+    if (p1_due_position.size() != 0)
+      fail($sformatf("%0d P1 reports never came", p1_due_position.size()));
+    repeat (10)
+      @(negedge clk_ring);
+    if (ring_due.size() != 0)
+      fail($sformatf("%0d ring frames never came out", ring_due.size()));
+    $display("summary: %0d symbols accepted, %0d unseeded, %0d checked, %0d estimates, %0d carriers discarded",
+             symbols_accepted, unseeded_symbols, symbols_checked, estimates_checked, discarded);
+    $display("summary: classes %0d %0d %0d %0d, cubic %0d, linear %0d, weight reloads %0d, P1 reports %0d, ring frames %0d",
+             class_seen[0], class_seen[1], class_seen[2], class_seen[3], cubic_symbols, linear_symbols,
+             model.weights.reloads, p1_reports_seen, ring_frames);
+    if (figure_cycles >= 0)
+      $display("FIGURE symbol_cycles %0d", figure_cycles);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,549 @@
+// Estimator testbench cases
+
+  function automatic real watchdog_ns(string name);
+    case (name)
+      "workload": return 3.0e6;
+      "wrap": return 12.0e6;
+      default: return 2.5e6;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "frames": test_frames();
+      "patterns_a": test_patterns(0);
+      "patterns_b": test_patterns(1);
+      "weights": test_weights();
+      "reset_dsp": test_reset_dsp();
+      "reset_ring": test_reset_ring();
+      "pp1_16k": test_pp1_16k();
+      "wrap": test_wrap();
+      "ring": test_ring();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  task automatic set_threshold(int threshold);
+    ring_write(REG_P1_THRESHOLD, threshold);
+    apply();
+  endtask
+
+  // Check that the model finds the P1 symbols that the stimulus holds
+  task automatic check_p1_found(int expected_reports);
+    if (p1_reports_seen != expected_reports)
+      fail($sformatf("%0d P1 reports seen, %0d expected from the stimulus", p1_reports_seen, expected_reports));
+  endtask
+
+  task automatic wait_samples(int count);
+    while (p1.count < count)
+      dsp_wait(120);
+  endtask
+
+  // Status, read when the datapath is idle
+  task automatic check_status(string where);
+    int data;
+    dsp_wait(60);
+    status_known = 1;
+    ring_read(REG_STATUS, data);
+    status_known = 0;
+    $display("  STATUS %s: %04h (class %0d, cubic %0d, seeded %0d, set valid %0d, P1 count %0d)", where, data,
+             data & 3, (data >> 2) & 1, (data >> 3) & 1, (data >> 4) & 1, data >> 8);
+  endtask
+
+  // 32K PP2 data symbols back to back after a P2, with samples running
+
+  task automatic test_workload();
+    int symbols;
+    symbols = 3;
+    void'($value$plusargs("symbols=%d", symbols));
+    $display("workload: 32K PP2, P2 and %0d data symbols back to back", symbols);
+    configure(32768, 27841, 1, 0, 1, 0, 0);
+    set_threshold(1500);
+    load_weights(4'b0010, 0);
+    channel = make_channel(12.0, 0.004, 3.0);
+    source.add_p1(300, 0.02);
+    samples_enable = 1;
+    measure_throughput = 1;
+    queue_symbol(1, 0, 0.0);
+    for (int l = 1; l <= symbols; l++)
+      queue_symbol(0, l, real'(l));
+    drain();
+    stop_samples();
+    check_status("after the workload");
+  endtask
+
+  // Two frames with different channels, two P2 symbols in the second, P1 symbols alongside
+
+  task automatic test_frames();
+    $display("frames: 8K PP3, two frames back to back, P1 at samples 600 and 4300, offsets 0.1 and -0.8 carrier");
+    configure(8192, 6817, 1, 1, 1, 0, 0);
+    set_threshold(1500);
+    load_weights(4'b0010, 0);
+    source.add_p1(600, 0.1);
+    source.add_p1(4300, -0.8);
+    samples_enable = 1;
+
+    // First frame
+    channel = make_channel(6.0, 0.01, 3.0);
+    queue_symbol(1, 0, 0.0);
+    for (int l = 1; l <= 5; l++)
+      queue_symbol(0, l, real'(l));
+
+    // Second frame, with another channel and two P2 symbols
+    channel = make_channel(20.0, 0.02, 3.0);
+    queue_symbol(1, 0, 6.0);
+    queue_symbol(1, 1, 7.0);
+    for (int l = 2; l <= 5; l++)
+      queue_symbol(0, l, real'(6 + l));
+    drain();
+
+    wait_samples(7300);
+    stop_samples();
+    check_p1_found(2);
+    check_status("after two frames");
+  endtask
+
+  // Every pattern family, by the metric, forced cubic and forced linear, in a time-varying channel
+
+  task automatic run_pattern(string name, int size, int carriers, int dx_code, int dy_code, int dp_code,
+                             int symbols, real spread);
+    $display("pattern %s", name);
+    configure(size, carriers, dx_code, dy_code, dp_code, 0, 0);
+    channel = make_channel(spread, 0.12 / dy_of_code(dy_code), 3.0);
+    queue_symbol(1, 0, 0.0);
+    for (int l = 1; l <= symbols; l++) begin
+      if (l == symbols / 2) begin
+        wait_symbols();
+        set_forces(2, 0);
+      end
+      if (l == 3 * symbols / 4) begin
+        wait_symbols();
+        set_forces(1, 0);
+      end
+      queue_symbol(0, l, real'(l));
+    end
+    drain();
+  endtask
+
+  task automatic test_patterns(int half);
+    int gaps;
+    load_weights(4'b1111, 0);
+    gaps = half ? 10 : 0;
+    void'($value$plusargs("gaps=%d", gaps));
+    gap_percent = gaps;
+    if (half == 0) begin
+      run_pattern("PP1 1K", 1024, 853, 0, 1, 0, 20, 3.0);
+      run_pattern("PP2 2K", 2048, 1705, 1, 0, 1, 12, 6.0);
+      run_pattern("PP3 1K", 1024, 853, 1, 1, 1, 20, 2.0);
+      run_pattern("PP4 2K", 2048, 1705, 2, 0, 1, 12, 4.0);
+    end else begin
+      run_pattern("PP5 1K", 1024, 853, 2, 1, 1, 20, 2.0);
+      run_pattern("PP6 2K", 2048, 1705, 3, 0, 1, 12, 3.0);
+      run_pattern("PP7 2K", 2048, 1705, 3, 1, 1, 20, 3.0);
+      run_pattern("PP8 1K", 1024, 853, 1, 2, 1, 36, 1.0);
+    end
+    if (cubic_symbols == 0 || linear_symbols == 0)
+      fail($sformatf("patterns ran %0d cubic and %0d linear symbols, both are needed", cubic_symbols, linear_symbols));
+  endtask
+
+  // Class changes, a rewrite of the loaded set, a reset, and table writes into a set being reloaded
+
+  task automatic test_weights();
+    int index;
+    int weight[MAX_WEIGHTS];
+    bit [63:0] words[32];
+    $display("weights: 1K PP7, class changes, table rewrites and a reset");
+    configure(1024, 853, 3, 1, 1, 0, 0);
+    load_weights(4'b1010, 0);
+    channel = make_channel(4.0, 0.01, 3.0);
+    send_symbol(1, 0, 0.0);
+    send_symbol(0, 1, 1.0);
+    send_symbol(0, 2, 2.0);
+
+    // Forced class changes
+    set_forces(0, 4 | 1);
+    send_symbol(0, 3, 3.0);
+    set_forces(0, 4 | 2);
+    send_symbol(0, 4, 4.0);
+
+    // Rewrite a word of the loaded set between symbols
+    class_weights(2, 24, 5, weight);
+    pack_weights(24, weight, words);
+    table_write(32 * (4 * 2 + 3) + 3, words[3]);
+    drain();
+    check_status("after a write into the loaded set");
+    send_symbol(0, 5, 5.0);
+    send_symbol(0, 6, 6.0);
+
+    // Class 2 is loaded; the ring's copy goes back to the decisions, then rst_dsp_n
+    ring_write(REG_CLASS_FORCE, 0);
+    drain();
+    @(negedge clk_dsp);
+    rst_dsp_n = 0;
+    dsp_wait(20);
+    rst_dsp_n = 1;
+    send_symbol(1, 0, 7.0);
+    for (int l = 1; l <= 3; l++)
+      send_symbol(0, l, real'(7 + l));
+    drain();
+    check_status("after the reset");
+
+    // Table writes that land around the reload of the set that they write
+    index = 4;
+    for (int trial = 0; trial < 8; trial++) begin
+      int waited;
+      set_forces(0, 4 | 1);
+      send_symbol(0, index, real'(7 + index));
+      index++;
+      set_forces(0, 4 | 3);
+      class_weights(3, 24, (trial % 2) ? 9 : -9, weight);
+      pack_weights(24, weight, words);
+      table_stage(32 * (4 * 3 + 3) + 14, words[14]);
+      allow_table_overlap = 1;
+      queue_symbol(0, index, real'(7 + index));
+      index++;
+      waited = 0;
+      while (!(fft_valid && fft_carrier == 0 && !fft_ready) && waited < 400) begin
+        @(negedge clk_dsp);
+        waited++;
+      end
+      repeat (trial)
+        @(negedge clk_ring);
+      table_trigger();
+      wait_symbols();
+      allow_table_overlap = 0;
+      table_finish();
+      send_symbol(0, index, real'(7 + index));
+      index++;
+    end
+    drain();
+  endtask
+
+  // rst_dsp_n alone in mid-traffic, with a table write in flight and accesses in the first cycle after release
+
+  task automatic test_reset_dsp();
+    int data;
+    int weight[MAX_WEIGHTS];
+    bit [63:0] words[32];
+    $display("reset_dsp: 2K PP4, rst_dsp_n during a data symbol, a table write and a P1");
+    configure(2048, 1705, 2, 0, 1, 0, 0);
+    set_threshold(1500);
+    source.add_p1(100, 0.3);
+    source.loud_from = 400;
+    source.loud_to = 700;
+    samples_enable = 1;
+    load_weights(4'b0110, 0);
+    channel = make_channel(4.0, 0.01, 3.0);
+    send_symbol(1, 0, 0.0);
+    send_symbol(0, 1, 1.0);
+    send_symbol(0, 2, 2.0);
+
+    // Reset in the middle of symbol 3 and of a P1, with a table write just sent
+    class_weights(1, 12, 3, weight);
+    pack_weights(12, weight, words);
+    table_stage(32 * (4 * 1 + 2) + 1, words[1]);
+    queue_symbol(0, 3, 3.0);
+    dsp_wait(800);
+    samples_enable = 0;
+    table_trigger();
+    @(negedge clk_dsp);
+    rst_dsp_n = 0;
+    $display("  rst_dsp_n asserted at cycle %0d, in symbol 3 and at sample %0d", dsp_cycle, p1.count);
+    dsp_wait(30);
+
+    // A sample and a carrier in the first cycle after release; the sample is ignored
+    source.p1_start.delete();
+    source.p1_offset.delete();
+    source.add_p1(20, 0.9);
+    source.loud_to = 0;
+    source.current_p1 = -1;
+    rst_dsp_n = 1;
+    smp_valid = 1;
+    smp_re = 10'h155;
+    smp_im = 10'h0aa;
+    @(negedge clk_dsp);
+    smp_valid = 0;
+    dsp_wait(11);
+    samples_enable = 1;
+    wait_symbols();
+    $display("  %0d carriers discarded after release", discarded);
+
+    // TABLE_BUSY clears, and the ring kept its registers
+    wait_not_busy(REG_TABLE_WRITE, "TABLE_WRITE after rst_dsp_n");
+    table_write(32 * (4 * 1 + 2) + 1, words[1]);
+    ring_read(REG_CARRIERS, data);
+    ring_read(REG_PATTERN, data);
+    ring_read(REG_P1_THRESHOLD, data);
+
+    // Unseeded data symbols give nothing, then a P2 seeds the history
+    queue_symbol(0, 4, 4.0);
+    queue_symbol(0, 5, 5.0);
+    queue_symbol(1, 0, 6.0);
+    for (int l = 1; l <= 3; l++)
+      queue_symbol(0, l, real'(6 + l));
+    drain();
+    wait_samples(20 + 2047 + 1100);
+    stop_samples();
+    check_p1_found(1);
+
+    // Reset while idle, carrier 0 in the first cycle after release and the first sample at the third edge
+    @(negedge clk_dsp);
+    rst_dsp_n = 0;
+    dsp_wait(12);
+    source.p1_start.delete();
+    source.p1_offset.delete();
+    source.add_p1(0, -0.3);
+    source.current_p1 = -1;
+    queue_symbol(0, 10, 10.0);
+    queue_symbol(1, 0, 11.0);
+    queue_symbol(0, 1, 12.0);
+    rst_dsp_n = 1;
+    dsp_wait(1);
+    samples_enable = 1;
+    drain();
+    wait_samples(2047 + 1100);
+    stop_samples();
+    check_p1_found(2);
+    check_status("after the resets");
+  endtask
+
+  // Present three frames from the release of rst_ring_n; only the third is taken
+  task automatic ring_release_with_frames(int first, int second, int third);
+    int waited;
+    int tag;
+    ring_manual = 1;
+    @(negedge clk_ring);
+    rst_ring_n = 1;
+    ring_tag++;
+    ring_in_valid = 1;
+    ring_in_write = 0;
+    ring_in_addr = first[7:0];
+    @(negedge clk_ring);
+    ring_tag++;
+    ring_in_addr = second[7:0];
+    @(negedge clk_ring);
+    ring_tag++;
+    tag = ring_tag;
+    ring_in_addr = third[7:0];
+    @(negedge clk_ring);
+    ring_in_valid = 0;
+    ring_manual = 0;
+    waited = 0;
+    while (!ring_result.exists(tag) && waited < 20) begin
+      @(posedge clk_ring);
+      waited++;
+    end
+    #1;
+    if (!ring_result.exists(tag))
+      fail("the frame at the third edge after rst_ring_n rose did not come out");
+    ring_result.delete(tag);
+    if (ring_result.size() != 0) begin
+      fail("a frame presented in the first two cycles after rst_ring_n rose was taken");
+      ring_result.delete();
+    end
+  endtask
+
+  task automatic ring_reset_pulse();
+    ring_manual = 1;
+    @(negedge clk_ring);
+    rst_ring_n = 0;
+    $display("  rst_ring_n asserted at ring cycle %0d", ring_cycle);
+    ring_tag++;
+    ring_in_valid = 1;
+    ring_in_write = 1;
+    ring_in_addr = REG_GAIN_P2;
+    ring_in_data = 16'h0123;
+    @(negedge clk_ring);
+    ring_in_valid = 0;
+    ring_in_write = 0;
+    repeat (4)
+      @(negedge clk_ring);
+  endtask
+
+  // Write back the registers that rst_ring_n returned to their reset values
+  task automatic restore_registers(ring_model saved);
+    int addresses[13] = '{REG_CARRIERS, REG_PATTERN, REG_COLUMNS, REG_SYMBOL_WORDS, REG_CP_GRID, REG_GAIN_P2,
+                          REG_GAIN_SP, REG_GAIN_CP, REG_MODE_FORCE, REG_CLASS_FORCE, REG_DOPPLER_SHIFT,
+                          REG_CLASS_SHIFTS, REG_P1_THRESHOLD};
+    foreach (addresses[i])
+      ring_burst_frame(1, addresses[i], int'(saved.read(addresses[i])));
+    ring_burst_settle();
+  endtask
+
+  // rst_ring_n alone in mid-traffic, during a table write and during an apply
+
+  task automatic test_reset_ring();
+    int data;
+    int weight[MAX_WEIGHTS];
+    bit [63:0] words[32];
+    ring_model saved;
+    $display("reset_ring: 1K PP3, rst_ring_n during a table write and during an apply");
+    configure(1024, 853, 1, 1, 1, 0, 4 | 0);
+    load_weights(4'b0010, 0);
+    channel = make_channel(3.0, 0.01, 3.0);
+    saved = new();
+    saved.value = ring.value;
+    allow_table_overlap = 1;
+    queue_symbol(1, 0, 0.0);
+    for (int l = 1; l <= 14; l++)
+      queue_symbol(0, l, real'(l));
+    dsp_wait(2000);
+
+    // Table write into the class 1 set, then rst_ring_n as its frame leaves the ring
+    class_weights(1, 6, 11, weight);
+    pack_weights(6, weight, words);
+    table_stage(32 * (4 * 1 + 1) + 2, words[2]);
+    table_trigger();
+    ring_reset_pulse();
+    ring_release_with_frames(REG_TABLE_ADDRESS, REG_CARRIERS, REG_PATTERN);
+    ring_read(REG_TABLE_DATA0, data);
+    table_finish();
+    restore_registers(saved);
+
+    // The class 1 set holds the word written through the reset
+    set_forces(0, 4 | 1);
+    saved.value = ring.value;
+    dsp_wait(2000);
+
+    // Apply of a new gain, then rst_ring_n as the APPLY frame leaves the ring
+    ring_write(REG_GAIN_SP, 1400);
+    wait_not_busy(REG_APPLY, "APPLY");
+    apply_config = ring.applied();
+    apply_pending = 1;
+    ring_write(REG_APPLY, 1);
+    ring_reset_pulse();
+    ring_release_with_frames(REG_GAIN_SP, REG_GAIN_SP, REG_GAIN_SP);
+    wait_not_busy(REG_APPLY, "APPLY after rst_ring_n");
+    dsp_config = apply_config;
+    apply_pending = 0;
+    saved.value[REG_GAIN_SP] = 1400;
+    restore_registers(saved);
+    $display("  gain 1400 applied through rst_ring_n");
+    wait_symbols();
+    allow_table_overlap = 0;
+    drain();
+
+    // Both resets, the ring released last; the apply waits for it and carries the reset values
+    ring_manual = 1;
+    @(negedge clk_ring);
+    rst_ring_n = 0;
+    @(negedge clk_dsp);
+    rst_dsp_n = 0;
+    dsp_wait(20);
+    rst_dsp_n = 1;
+    fft_size = 32768;
+    queue_symbol(1, 0, 20.0);
+    repeat (60) begin
+      @(negedge clk_dsp);
+      if (fft_ready)
+        fail("fft_ready rose while rst_ring_n held the apply back");
+    end
+    @(negedge clk_ring);
+    rst_ring_n = 1;
+    ring_manual = 0;
+    $display("  both resets: rst_dsp_n released first, rst_ring_n 60 cycles later");
+    drain();
+  endtask
+
+  // 16K PP1 with cubic forced runs linear
+
+  task automatic test_pp1_16k();
+    $display("pp1_16k: 16K PP1 with MODE_FORCE cubic");
+    configure(16384, 13921, 0, 1, 0, 2, 0);
+    load_weights(4'b0001, 0);
+    channel = make_channel(8.0, 0.02, 3.0);
+    queue_symbol(1, 0, 0.0);
+    for (int l = 1; l <= 4; l++)
+      queue_symbol(0, l, real'(l));
+    drain();
+    if (cubic_symbols != 0)
+      fail("a 16K PP1 symbol ran cubic in the model");
+    check_status("after 16K PP1");
+  endtask
+
+  // 32K PP8 over enough data symbols to wrap the history
+
+  task automatic test_wrap();
+    int symbols;
+    symbols = 31;
+    void'($value$plusargs("symbols=%d", symbols));
+    $display("wrap: 32K PP8, P2 and %0d data symbols", symbols);
+    configure(32768, 27841, 1, 2, 1, 0, 0);
+    load_weights(4'b0010, 0);
+    channel = make_channel(10.0, 0.002, 3.0);
+    queue_symbol(1, 0, 0.0);
+    for (int l = 1; l <= symbols; l++)
+      queue_symbol(0, l, real'(l));
+    drain();
+  endtask
+
+  // Register access, frame order and an apply during a symbol
+
+  task automatic test_ring();
+    int data;
+    int listed[18] = '{REG_APPLY, REG_CARRIERS, REG_PATTERN, REG_COLUMNS, REG_SYMBOL_WORDS, REG_CP_GRID,
+                       REG_GAIN_P2, REG_GAIN_SP, REG_GAIN_CP, REG_MODE_FORCE, REG_CLASS_FORCE, REG_DOPPLER_SHIFT,
+                       REG_CLASS_SHIFTS, REG_TABLE_ADDRESS, REG_TABLE_DATA0, 'h44, REG_TABLE_WRITE,
+                       REG_P1_THRESHOLD};
+    int unlisted[10] = '{'h02, 'h0f, 'h15, 'h1f, 'h23, 'h34, 'h3f, 'h46, 'h4f, 'h51};
+    $display("ring: registers, frames and an apply during a symbol");
+
+    // Reset values
+    check_status("after power-up");
+    foreach (listed[i])
+      ring_burst_frame(0, listed[i], 0);
+    foreach (unlisted[i])
+      ring_burst_frame(0, unlisted[i], 0);
+    ring_burst_settle();
+
+    // Field masks, and writes that do nothing
+    foreach (listed[i]) begin
+      if (listed[i] == REG_APPLY || listed[i] == REG_TABLE_WRITE)
+        continue;
+      ring_burst_frame(1, listed[i], 'hffff);
+      ring_burst_frame(0, listed[i], 0);
+      ring_burst_frame(1, listed[i], 'h5a5a);
+      ring_burst_frame(0, listed[i], 0);
+    end
+    foreach (unlisted[i]) begin
+      ring_burst_frame(1, unlisted[i], 'hffff);
+      ring_burst_frame(0, unlisted[i], 0);
+    end
+    ring_burst_frame(1, REG_STATUS, 'hffff);
+    ring_burst_frame(1, 'h9c, 'hbeef);
+    ring_burst_frame(0, 'h9c, 'hbeef);
+    ring_burst_frame(0, REG_GAIN_SP, 'h1234);
+    ring_burst_settle();
+
+    // Back to the reset values
+    ring.reset();
+    restore_registers(ring);
+    ring_burst_frame(1, REG_TABLE_ADDRESS, 0);
+    for (int i = 0; i < 4; i++)
+      ring_burst_frame(1, REG_TABLE_DATA0 + i, 0);
+    ring_burst_settle();
+
+    // An apply during a data symbol takes effect at the next symbol
+    configure(1024, 853, 1, 0, 1, 0, 0);
+    load_weights(4'b0010, 0);
+    channel = make_channel(3.0, 0.01, 3.0);
+    queue_symbol(1, 0, 0.0);
+    for (int l = 1; l <= 5; l++)
+      queue_symbol(0, l, real'(l));
+    while (symbols_accepted < 3 || open_symbol == null)
+      @(negedge clk_dsp);
+    while (open_symbol.carriers_in < 300)
+      @(negedge clk_dsp);
+    ring_burst_frame(1, REG_GAIN_SP, 1300);
+    ring_burst_frame(1, REG_CP_GRID, 17 | (3 << 8));
+    ring_burst_frame(1, REG_MODE_FORCE, 1);
+    ring_burst_settle();
+    apply();
+    if (symbols_accepted != 3)
+      fail("the apply did not land inside the symbol");
+    if (open_symbol != null)
+      $display("  apply landed at carrier %0d of symbol 2", open_symbol.carriers_in);
+    drain();
+    check_status("after the apply");
+  endtask
