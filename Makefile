@@ -6,7 +6,7 @@ SHELL := /bin/bash
 DESIGN := t2_estimator
 BUILD := build/$(DESIGN)
 THREADS ?= 8
-FILTER_TAPS ?= 6
+FILTER_TAPS ?= 4
 
 read_design = import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))
 RTL_FILES ?= $(shell python3 -c '$(read_design)' design.json files)
@@ -22,15 +22,17 @@ OPENROAD := openroad -no_init -threads $(THREADS) -exit
 FLOW_TCL := flow/common.tcl flow/settings.tcl
 PIN_ORDER := $(wildcard flow/pins/*_order.txt)
 
-.PHONY: synth floorplan place cts route final clean FORCE
+.PHONY: synth floorplan place picture cts route eco final buses clean FORCE
 
 synth: $(BUILD)/synth/1_synth.v
 floorplan: $(BUILD)/floorplan/2_floorplan.odb
 place: $(BUILD)/place/3_place.odb
 
-cts route final:
-	@echo "The $@ stage is not part of the flow yet"
-	@exit 1
+cts: $(BUILD)/cts/4_cts.odb
+route: $(BUILD)/route/5_route.odb
+eco: $(BUILD)/eco/5_eco.odb
+final: $(BUILD)/final/$(DESIGN)_fast_1p32V_m40C.lib
+buses: $(BUILD)/final/6_final.buses.rpt
 
 # A stage reruns when the content of its inputs changes, not their dates.
 # Each inputs.sha256 is rewritten only when the hashes differ.
@@ -66,6 +68,59 @@ $(BUILD)/place/inputs.sha256: FORCE | $(BUILD)/floorplan/2_floorplan.odb
 
 $(BUILD)/place/3_place.odb: $(BUILD)/place/inputs.sha256
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/place/place.log
+
+# Layout picture of the placed design, flops coloured by unit
+PYTHON_EXE ?= python3
+picture: $(BUILD)/place/3_place.odb
+	LAYOUT_DATABASE=$(BUILD)/place/3_place.odb LAYOUT_BOXES=$(BUILD)/place/boxes.txt \
+	  $(OPENROAD) scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/place/boxes.txt $(BUILD)/place/layout.png 1600
+
+# The stages after placement take their folder from FLOW_BUILD
+LATE_TCL := $(FLOW_TCL) flow/stages.tcl
+LATE_OPENROAD := FLOW_BUILD=$(BUILD) $(OPENROAD)
+
+# Clock trees, SRAM clocks and timing repair at both corners
+$(BUILD)/cts/inputs.sha256: FORCE | $(BUILD)/place/3_place.odb
+	$(call hash_inputs,$(BUILD)/place/3_place.odb $(BUILD)/synth/views.tcl flow/cts.tcl $(LATE_TCL) constraints/func.sdc)
+
+$(BUILD)/cts/4_cts.odb: $(BUILD)/cts/inputs.sha256
+	$(LATE_OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts/cts.log
+
+# Global route, congestion map, antennas, detailed route and fill,
+# then parasitics at three corners for the ECO
+$(BUILD)/route/inputs.sha256: FORCE | $(BUILD)/cts/4_cts.odb
+	$(call hash_inputs,$(BUILD)/cts/4_cts.odb $(BUILD)/synth/views.tcl flow/route.tcl flow/extract.tcl $(LATE_TCL) constraints/func.sdc)
+
+$(BUILD)/route/5_route.odb: $(BUILD)/route/inputs.sha256
+	QT_QPA_PLATFORM=offscreen $(LATE_OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route/route.log
+	EXTRACT_DATABASE=$(BUILD)/route/5_route.odb $(LATE_OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/route/extract.log
+
+# Setup and hold ECO on the extracted routed database
+$(BUILD)/eco/inputs.sha256: FORCE | $(BUILD)/route/5_route.odb
+	$(call hash_inputs,$(BUILD)/route/5_route.odb $(BUILD)/synth/views.tcl flow/eco.tcl $(LATE_TCL) constraints/func.sdc)
+
+$(BUILD)/eco/5_eco.odb: $(BUILD)/eco/inputs.sha256
+	$(LATE_OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log
+
+# Final database, DEF, netlist, abstract, constraints and GDS, then
+# parasitics and a Liberty view for each corner, one session a corner.
+# The fast view is written last and stands for the whole stage.
+$(BUILD)/final/inputs.sha256: FORCE | $(BUILD)/eco/5_eco.odb
+	$(call hash_inputs,$(BUILD)/eco/5_eco.odb $(BUILD)/synth/views.tcl flow/final.tcl flow/stream_gds.py flow/extract.tcl flow/timing_view.tcl $(LATE_TCL) constraints/func.sdc constraints/shift.sdc)
+
+$(BUILD)/final/$(DESIGN)_fast_1p32V_m40C.lib: $(BUILD)/final/inputs.sha256
+	rm -f $@
+	$(LATE_OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final/final.log
+	EXTRACT_DATABASE=$(BUILD)/final/6_final.odb $(LATE_OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/final/extract.log
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner $(LATE_OPENROAD) flow/timing_view.tcl 2>&1 | tee $(BUILD)/final/view_$$corner.log || exit 1; \
+	done
+	test -s $@
+
+# Length and slack of the bank and table buses
+$(BUILD)/final/6_final.buses.rpt: $(BUILD)/final/$(DESIGN)_fast_1p32V_m40C.lib scripts/bus_report.tcl
+	BUS_DATABASE=$(BUILD)/final/6_final.odb $(LATE_OPENROAD) scripts/bus_report.tcl 2>&1 | tee $(BUILD)/final/buses.log
 
 clean:
 	rm -rf $(BUILD) $(ORFS_WORK)

@@ -65,7 +65,8 @@
             "files": ["model/t2_model_pkg.sv", "tb/t2_bench_pkg.sv", "tb/t2_estimator_tb.sv"],
             "inc": ["tb"], "data": [], "seconds": 16,
             "plusargs": ["+test=workload", "+test=frames", "+test=patterns_a", "+test=patterns_b", "+test=weights",
-                         "+test=reset_dsp", "+test=reset_ring", "+test=pp1_16k", "+test=wrap", "+test=ring"]},
+                         "+test=reset_dsp", "+test=reset_ring", "+test=pp1_16k", "+test=wrap", "+test=ring",
+                         "+test=p1", "+test=decisions"]},
   "spec": "doc/specification.rst",
   "model": "model/t2_model_pkg.sv",
   "macros": [

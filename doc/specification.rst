@@ -256,7 +256,7 @@ For a P2 symbol there is no time interpolation. T(c) is the P2 pilot estimate at
 Tap network and frequency filter
 --------------------------------
 
-The filter has ``FILTER_TAPS`` = F taps, 4 to 6, chosen at synthesis (6 in this design). For carrier k of a symbol with grid spacing D (Dx, or Dp for P2) and Cs columns:
+The filter has ``FILTER_TAPS`` = F taps, 4 to 6. The design uses F = 4, the size nearest the planned cell count after the trial synthesis (``runs/``). For carrier k of a symbol with grid spacing D (Dx, or Dp for P2) and Cs columns:
 
 .. code-block:: text
 
@@ -314,7 +314,7 @@ Estimates leave in carrier order, one for each carrier accepted, for every symbo
 
 The output lags the input by L = 96 carriers. The estimate of carrier k is registered no earlier than the cycle in which carrier k + L of the same symbol is accepted. The last L carriers of a symbol follow its last input carrier without waiting. The next symbol's carriers can be accepted meanwhile, and its estimates follow the previous symbol's in order.
 
-L covers the largest look-ahead: with F = 6 and Dx = 24, carrier 24c needs column c + 3, whose current pilot arrives 72 carriers later, then passes the extractor and the bank write (4 cycles) and the read and the interpolation (6 cycles). A P2 symbol's pilots wait for the same lag in a delay line of 40 estimates, since P2 does not pass the banks.
+L covers the largest look-ahead of any filter size, so F can change without moving the lag: with F = 6 and Dx = 24, carrier 24c needs column c + 3, whose current pilot arrives 72 carriers later, then passes the extractor and the bank write (4 cycles) and the read and the interpolation (6 cycles). A P2 symbol's pilots wait for the same lag in a delay line of 40 estimates, since P2 does not pass the banks.
 
 The estimate of carrier k is registered 5 cycles after carrier k + L is accepted. With the FFT offering a carrier every cycle, a 32K symbol of 27,841 carriers therefore takes 27,841 + L + 4 = 27,941 cycles from its first accepted carrier to its last estimate, against the limit of 27,841 + 512 = 28,353.
 
@@ -339,7 +339,7 @@ The read sequencer runs ahead of the filter. It reads a column when the window h
      - bank output register, 64 bits
      - bank pin edge
    * - 3
-     - center input register, 60 data bits from each bank and the result of its tag check
+     - center input register: from each bank the 20-bit lane of the column, chosen at the bank side, after the tag check and the stand-in rule, with its coefficient
      - center
    * - 4
      - time-interpolation products
@@ -354,11 +354,13 @@ The read sequencer runs ahead of the filter. It reads a column when the window h
      - filter products
      - center
    * - 8
-     - filter partial sums
+     - filter sum, with the rounding half added
      - center
    * - 9
      - estimate, rounded and saturated, driving ``est_*``
      - south of center
+
+Each bank's 64-bit output register sits at its pins, and the lane that the column needs is chosen there by a one-hot select loaded at edge 2. Only 20 bits of each bank cross the block to the center, which keeps the four converging buses narrow where they cross the carrier flow. The coefficients depend only on d, Dy and the mode, so they are looked up at edge 2 and registered at edge 3 with the taps, and the product stage holds only the multipliers.
 
 When the filter waits for a column, its first estimate is registered exactly 9 cycles after that column's read address. When a bank write and a read meet on one bank in one cycle, the write goes first and the read follows in the next cycle. The window holds three columns beyond the filter's reach, so such a delay does not stall the output. With two, a Dx of 3 leaves no slack, and every delayed read would stall the output by a cycle. The bound is checked by an assertion in the RTL.
 

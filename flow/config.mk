@@ -15,7 +15,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
 
 # Size parameter
-FILTER_TAPS ?= 6
+FILTER_TAPS ?= 4
 export VERILOG_TOP_PARAMS = FILTER_TAPS $(FILTER_TAPS)
 
 # SRAM views from the PDK. The platform's copies of the 1024x64 and 512x64

@@ -3,11 +3,11 @@
 package t2_model_pkg;
 
   localparam int OUTPUT_LAG = 96;
-  localparam int FILTER_TAPS = 6;
-  localparam int TAPS_LEFT = 2;
+  localparam int FILTER_TAPS = 4;
+  localparam int TAPS_LEFT = (FILTER_TAPS >= 5) ? 2 : 1;
   localparam int WEIGHT_STRIDE = 6;
   localparam int MAX_WEIGHTS = 144;
-  localparam int MAX_CANDIDATES = 4;
+  localparam int MAX_CANDIDATES = 2;
   localparam int MAX_CARRIERS = 32768;
   localparam int MAX_COLUMNS = 8192;
 
@@ -128,7 +128,6 @@ package t2_model_pkg;
   localparam int REG_STATUS = 'h01;
   localparam int REG_CARRIERS = 'h10;
   localparam int REG_PATTERN = 'h11;
-  localparam int REG_COLUMNS = 'h12;
   localparam int REG_SYMBOL_WORDS = 'h13;
   localparam int REG_CP_GRID = 'h14;
   localparam int REG_GAIN_P2 = 'h20;
@@ -154,7 +153,6 @@ package t2_model_pkg;
       case (address)
         REG_CARRIERS: return 'h7fff;
         REG_PATTERN: return 'h001f;
-        REG_COLUMNS: return 'h1fff;
         REG_SYMBOL_WORDS: return 'h07ff;
         REG_CP_GRID: return 'hffff;
         REG_GAIN_P2, REG_GAIN_SP, REG_GAIN_CP: return 'h0fff;
@@ -180,7 +178,6 @@ package t2_model_pkg;
         value[a] = 0;
       value[REG_CARRIERS] = 27841;
       value[REG_PATTERN] = 'h0011;
-      value[REG_COLUMNS] = 4641;
       value[REG_SYMBOL_WORDS] = 774;
       value[REG_GAIN_P2] = 2048;
       value[REG_GAIN_SP] = 2048;
@@ -211,7 +208,7 @@ package t2_model_pkg;
       c.dx = spacing_of_code(c.dx_code);
       c.dy = dy_of_code(c.dy_code);
       c.dp = (c.dp_code != 0) ? 6 : 3;
-      c.columns = value[REG_COLUMNS];
+      c.columns = (c.carriers - 1) / c.dx + 1;
       c.symbol_words = value[REG_SYMBOL_WORDS];
       c.cp_spacing = value[REG_CP_GRID] & 'hff;
       c.cp_offset = (value[REG_CP_GRID] >> 8) & 'hff;
@@ -441,8 +438,6 @@ package t2_model_pkg;
     int data_count;
     bit decision_cubic[2];
     int decision_class[2];
-    int latest_class;
-    int previous_class;
     int status_class;
     bit status_cubic;
     bit status_data;
@@ -454,6 +449,13 @@ package t2_model_pkg;
     int ls_im[MAX_CARRIERS];
     int column_re[MAX_COLUMNS];
     int column_im[MAX_COLUMNS];
+    int carried_count;
+    int carried_column[MAX_COLUMNS];
+    int carried_re[MAX_COLUMNS];
+    int carried_im[MAX_COLUMNS];
+    bit carried_has_tap1[MAX_COLUMNS];
+    int carried_tap1_re[MAX_COLUMNS];
+    int carried_tap1_im[MAX_COLUMNS];
 
     function new();
       weights = new();
@@ -470,8 +472,6 @@ package t2_model_pkg;
       decision_cubic[1] = 0;
       decision_class[0] = 0;
       decision_class[1] = 0;
-      latest_class = 0;
-      previous_class = 0;
       status_class = 0;
       status_cubic = 0;
       status_data = 0;
@@ -500,33 +500,28 @@ package t2_model_pkg;
     // Decide the symbol's mode, class and weight candidates at its first carrier
     function void begin_symbol(symbol_record s);
       int spacing;
-      int classes[2];
-      int class_count;
-      int table_count;
-      bit [63:0] saved[$];
+      int symbol_class;
+      int set;
       spacing = s.spacing();
 
+      // Mode and class, with P2 taking the class of the next data symbol
       if (s.p2) begin
         seeded = 1;
         have_first_data = 0;
         s.seeded = 1;
         s.cubic = 0;
-        classes[0] = latest_class;
-        classes[1] = previous_class;
-        class_count = (latest_class != previous_class) ? 2 : 1;
-        if (s.cfg.class_force[2]) begin
-          classes[0] = s.cfg.class_force & 3;
-          class_count = 1;
-        end
+        symbol_class = decision_class[data_count % 2];
       end else begin
         if (seeded && !have_first_data) begin
           have_first_data = 1;
           first_data = s.index;
         end
+        // Only data symbols after a P2 are counted, and only they decide
         s.seeded = seeded;
         s.data_number = seeded ? s.index - first_data : 0;
         s.parity = data_count % 2;
-        data_count++;
+        if (seeded)
+          data_count++;
         case (s.cfg.mode_force)
           1: s.cubic = 0;
           2: s.cubic = 1;
@@ -534,53 +529,39 @@ package t2_model_pkg;
         endcase
         if (!cubic_allowed(s.cfg))
           s.cubic = 0;
-        classes[0] = s.cfg.class_force[2] ? (s.cfg.class_force & 3) : decision_class[s.parity];
-        class_count = 1;
+        symbol_class = decision_class[s.parity];
       end
-      s.symbol_class = classes[0];
-      status_class = s.symbol_class;
+      if (s.cfg.class_force[2])
+        symbol_class = s.cfg.class_force & 3;
+      s.symbol_class = symbol_class;
+      status_class = symbol_class;
       status_cubic = s.cubic;
       status_data = !s.p2;
 
-      // Loaded set first, then the sets that a table write in flight or a late decision could give
-      weights.select(classes[0], spacing);
+      // Loaded set first, then the set that a table write in flight could give
+      set = 4 * symbol_class + spacing_code(spacing);
+      weights.select(symbol_class, spacing);
       s.candidates = 1;
       s.weight[0] = weights.loaded;
-      s.candidate_class[0] = classes[0];
-      table_count = (pending_address.size() != 0) ? 2 : 1;
-      for (int ci = 0; ci < class_count; ci++) begin
-        for (int ti = 0; ti < table_count; ti++) begin
-          int trial[MAX_WEIGHTS];
-          bit same;
-          int set;
-          if (ci == 0 && ti == 0)
-            continue;
-          set = 4 * classes[ci] + spacing_code(spacing);
-          if (ti == 1) begin
-            foreach (pending_address[p]) begin
-              saved.push_back(weights.table_word[pending_address[p]]);
-              weights.table_word[pending_address[p]] = pending_data[p];
-            end
-          end
-          weights.read_set(set, spacing, trial);
-          if (ti == 1) begin
-            for (int p = pending_address.size() - 1; p >= 0; p--)
-              weights.table_word[pending_address[p]] = saved.pop_back();
-          end
-          same = 0;
-          for (int other = 0; other < s.candidates; other++)
-            if (trial == s.weight[other])
-              same = 1;
-          if (!same && s.candidates < MAX_CANDIDATES) begin
-            s.weight[s.candidates] = trial;
-            s.candidate_class[s.candidates] = classes[ci];
-            s.candidates++;
-          end
+      s.candidate_class[0] = symbol_class;
+      if (pending_address.size() != 0) begin
+        int trial[MAX_WEIGHTS];
+        bit [63:0] saved[$];
+        foreach (pending_address[p]) begin
+          saved.push_back(weights.table_word[pending_address[p]]);
+          weights.table_word[pending_address[p]] = pending_data[p];
+        end
+        weights.read_set(set, spacing, trial);
+        for (int p = pending_address.size() - 1; p >= 0; p--)
+          weights.table_word[pending_address[p]] = saved.pop_back();
+        if (trial != s.weight[0]) begin
+          s.weight[1] = trial;
+          s.candidate_class[1] = symbol_class;
+          s.candidates = 2;
         end
       end
-      if (!weights.set_known(4 * classes[0] + spacing_code(spacing), spacing))
-        error_text = $sformatf("symbol %0d wants weight set %0d, which was never written",
-                               s.index, 4 * classes[0] + spacing_code(spacing));
+      if (!weights.set_known(set, spacing))
+        error_text = $sformatf("symbol %0d wants weight set %0d, which was never written", s.index, set);
     endfunction
 
     function bit history_read(model_config_t c, int group, int column, output int re, output int im);
@@ -619,6 +600,52 @@ package t2_model_pkg;
       word[63:60] = 4'(group);
       bank_word[bank][address] = word;
       bank_written[bank][address] = 1;
+    endfunction
+
+    // Pilots of a data symbol's carried columns, each with its tap 1 from the group before
+    function void gather_carried(symbol_record s, int group);
+      model_config_t c;
+      c = s.cfg;
+      carried_count = 0;
+      for (int column = s.index % c.dy; column < c.columns; column += c.dy) begin
+        int k;
+        int n;
+        k = column * c.dx;
+        n = carried_count;
+        carried_column[n] = column;
+        carried_re[n] = least_squares(s.re[k], c.gain_sp, reference_bit[k] ^ s.pn);
+        carried_im[n] = least_squares(s.im[k], c.gain_sp, reference_bit[k] ^ s.pn);
+        carried_has_tap1[n] = s.seeded && history_read(c, group - 1, column, carried_tap1_re[n], carried_tap1_im[n]);
+        carried_count++;
+      end
+    endfunction
+
+    // Power, time and frequency correlation over the gathered columns, saturating as the hardware does
+    function void carried_sums(output longint p, output longint rt, output longint rf);
+      p = 0;
+      rt = 0;
+      rf = 0;
+      for (int n = 0; n < carried_count; n++) begin
+        longint h_re;
+        longint h_im;
+        h_re = carried_re[n];
+        h_im = carried_im[n];
+        if (carried_has_tap1[n]) begin
+          p = p + h_re * h_re + h_im * h_im;
+          if (p > 64'hffff_ffff)
+            p = 64'hffff_ffff;
+          rt = saturate(rt + h_re * carried_tap1_re[n] + h_im * carried_tap1_im[n], 32);
+        end
+        if (n > 0)
+          rf = saturate(rf + h_re * carried_re[n - 1] + h_im * carried_im[n - 1], 32);
+      end
+    endfunction
+
+    // Group that the next data symbol will write, as begin_symbol will find it
+    function int next_group(model_config_t c, int index);
+      int number;
+      number = (seeded && have_first_data) ? index - first_data : 0;
+      return number / c.dy + 1;
     endfunction
 
     // Expected estimates and statistics once every carrier of the symbol is in
@@ -664,9 +691,6 @@ package t2_model_pkg;
         int slot;
         int q;
         int t;
-        int previous_re;
-        int previous_im;
-        bit have_previous;
         longint p;
         longint rt;
         longint rf;
@@ -719,29 +743,8 @@ package t2_model_pkg;
         end
 
         // Accumulate the statistics over the carried columns
-        p = 0;
-        rt = 0;
-        rf = 0;
-        have_previous = 0;
-        for (int column = slot; column < c.columns; column += c.dy) begin
-          int h_re;
-          int h_im;
-          int h1_re;
-          int h1_im;
-          h_re = ls_re[column * c.dx];
-          h_im = ls_im[column * c.dx];
-          if (s.seeded && history_read(c, group - 1, column, h1_re, h1_im)) begin
-            p = p + h_re * h_re + h_im * h_im;
-            if (p > 64'hffff_ffff)
-              p = 64'hffff_ffff;
-            rt = saturate(rt + h_re * h1_re + h_im * h1_im, 32);
-          end
-          if (have_previous)
-            rf = saturate(rf + h_re * previous_re + h_im * previous_im, 32);
-          previous_re = h_re;
-          previous_im = h_im;
-          have_previous = 1;
-        end
+        gather_carried(s, group);
+        carried_sums(p, rt, rf);
         s.power = p;
         s.time_correlation = rt;
         s.frequency_correlation = rf;
@@ -749,10 +752,10 @@ package t2_model_pkg;
         s.decided_class = (((p - rf) > (p >>> c.class_shift0)) ? 1 : 0) +
                           (((p - rf) > (p >>> c.class_shift1)) ? 1 : 0) +
                           (((p - rf) > (p >>> c.class_shift2)) ? 1 : 0);
-        decision_cubic[s.parity] = s.decided_cubic;
-        decision_class[s.parity] = s.decided_class;
-        previous_class = latest_class;
-        latest_class = s.decided_class;
+        if (s.seeded) begin
+          decision_cubic[s.parity] = s.decided_cubic;
+          decision_class[s.parity] = s.decided_class;
+        end
       end
 
       // Filter in frequency
@@ -815,6 +818,9 @@ package t2_model_pkg;
     int next_search;
     int reports;
     int last_metric;
+    int ca_point[1024];
+    int last_ab_point;
+    int last_ca_point;
 
     function new();
       real pi;
@@ -847,6 +853,11 @@ package t2_model_pkg;
       if (a > b)
         return a + b / 2;
       return b + a / 2;
+    endfunction
+
+    // Place of a magnitude between two metric steps; 0 and 511 lie next to a step
+    static function int rounding_point(longint re, longint im);
+      return int'((magnitude(re, im) + 256) % 512);
     endfunction
 
     static function int metric(longint re, longint im);
@@ -942,6 +953,9 @@ package t2_model_pkg;
       m = ((n >= 964) ? ca_metric[(n - 964) % 1024] : 0) + metric(ab_sum_re, ab_sum_im);
       ca_metric[n % 1024] = metric(ca_sum_re, ca_sum_im);
       last_metric = m;
+      last_ab_point = rounding_point(ab_sum_re, ab_sum_im);
+      last_ca_point = (n >= 964) ? ca_point[(n - 964) % 1024] : 256;
+      ca_point[n % 1024] = rounding_point(ca_sum_re, ca_sum_im);
       count++;
 
       // Peak search

@@ -37,8 +37,8 @@ module bank_controller
   output logic             column_busy,
   output column_t          returned_column,
   output logic [3:0]       tap_match,
-  output column_t          center_column,
-  output logic [3:0][59:0] center_data
+  output logic [3:0][19:0] returned_lanes,
+  output column_t          center_column
 );
 
   localparam logic [1:0] KIND_SCATTERED = 2'd1;
@@ -74,6 +74,7 @@ module bank_controller
   column_t          column_returned;
   column_t          center_fields;
   logic [3:0][63:0] bank_output;
+  logic [2:0]       lane_select;
 
   // Classify the pilot for the history
   assign mask = slot_mask(input_symbol.dy_code);
@@ -202,6 +203,7 @@ module bank_controller
     column_sampled <= read_column;
     column_returned <= column_sampled;
     center_fields <= column_returned;
+    lane_select <= 3'b001 << column_sampled.lane;
   end
 
   assign column_busy = sampled_valid || returned_valid || center_valid;
@@ -231,15 +233,19 @@ module bank_controller
     end
   end
 
-  // Bring the words to the center, with the P2 estimate in lane 0 of bank 0
+  // Select the column's lane of each word, with the P2 estimate in bank 0
+  // The select is a one-hot copy of the lane loaded at edge 2, and the multiplexer sits at the bank side of the
+  // bus, so only 20 bits of each bank travel to the center input register in the interpolator.
   assign delay_pop = returned_valid && column_returned.p2;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      center_data[bank] <= bank_output[bank][59:0];
+      returned_lanes[bank] = ({20{lane_select[0]}} & bank_output[bank][19:0])
+                           | ({20{lane_select[1]}} & bank_output[bank][39:20])
+                           | ({20{lane_select[2]}} & bank_output[bank][59:40]);
     end
     if (column_returned.p2) begin
-      center_data[0][19:0] <= delay_head;
+      returned_lanes[0] = delay_head;
     end
   end
 

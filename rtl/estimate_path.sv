@@ -3,7 +3,7 @@
 module estimate_path
   import estimate_pkg::*;
 #(
-  parameter int FILTER_TAPS = 6
+  parameter int FILTER_TAPS = 4
 ) (
   input  logic             clk,
   input  logic             reset_n,
@@ -49,8 +49,9 @@ module estimate_path
   input  logic [63:0]      table_read_data
 );
 
-  logic            accept;
   logic            carrier_keep;
+  logic            carrier_offered;
+  logic            carrier_taken;
   logic            carrier_valid;
   logic            carrier_p2;
   logic            carrier_pn;
@@ -108,8 +109,8 @@ module estimate_path
 
   column_t          returned_column;
   logic [3:0]       tap_match;
+  logic [3:0][19:0] returned_lanes;
   column_t          center_column;
-  logic [3:0][59:0] center_data;
 
   logic            product_valid;
   logic            window_write;
@@ -133,26 +134,28 @@ module estimate_path
   logic [14:0]                  tap_carrier;
   logic                         filter_busy;
 
-  // Register the carrier at the accepting edge
-  assign accept = fft_valid && fft_ready;
-
+  // Register the carrier
+  // The data registers load in every cycle and the valid bit qualifies them, so that the fft_* inputs see no
+  // enable multiplexer. The ready side of the accept is registered beside fft_valid and joined after the flops.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      carrier_valid <= 1'b0;
+      carrier_offered <= 1'b0;
+      carrier_taken <= 1'b0;
     end else begin
-      carrier_valid <= accept && carrier_keep;
+      carrier_offered <= fft_valid;
+      carrier_taken <= fft_ready && carrier_keep;
     end
   end
 
+  assign carrier_valid = carrier_offered && carrier_taken;
+
   always_ff @(posedge clk) begin
-    if (accept) begin
-      carrier_p2 <= fft_p2;
-      carrier_pn <= fft_pn;
-      carrier_symbol <= fft_symbol;
-      carrier_index <= fft_carrier;
-      carrier_re <= fft_re;
-      carrier_im <= fft_im;
-    end
+    carrier_p2 <= fft_p2;
+    carrier_pn <= fft_pn;
+    carrier_symbol <= fft_symbol;
+    carrier_index <= fft_carrier;
+    carrier_re <= fft_re;
+    carrier_im <= fft_im;
   end
 
   // Input side
@@ -244,8 +247,8 @@ module estimate_path
     .column_busy     (column_busy),
     .returned_column (returned_column),
     .tap_match       (tap_match),
-    .center_column   (center_column),
-    .center_data     (center_data)
+    .returned_lanes  (returned_lanes),
+    .center_column   (center_column)
   );
 
   p2_delay_line u_p2_delay_line (
@@ -287,8 +290,8 @@ module estimate_path
     .reset_n        (reset_n),
     .returned_column (returned_column),
     .tap_match      (tap_match),
+    .returned_lanes (returned_lanes),
     .center_column  (center_column),
-    .center_data    (center_data),
     .product_valid  (product_valid),
     .window_write   (window_write),
     .window_last    (window_last),

@@ -77,14 +77,11 @@ package estimate_pkg;
     return column.two_bank ? {group[0], column.half} : group[1:0];
   endfunction
 
-  // Round half away from zero by 2^10, then saturate to 10 bits
-  // The half is added ahead of the shift so that it merges into the caller's adder tree, and a negative value
-  // that lands exactly on a half is taken one lower afterwards.
-  function automatic logic [9:0] round_saturate(input logic signed [27:0] value);
-    logic signed [27:0] biased;
+  // Finish rounding by 2^10 a value that already holds the added half, then saturate to 10 bits
+  // A negative value that lands exactly on a half is taken one lower here.
+  function automatic logic [9:0] saturate_biased(input logic signed [27:0] biased);
     logic signed [17:0] whole;
     logic               borrow;
-    biased = value + 28'sd512;
     whole = biased[27:10];
     borrow = biased[9:0] == 10'd0 && (biased[27] || whole == 18'sd0);
     if (whole > 18'sd511) begin
@@ -94,6 +91,12 @@ package estimate_pkg;
     end else begin
       return whole[9:0] - 10'(borrow);
     end
+  endfunction
+
+  // Round half away from zero by 2^10, then saturate to 10 bits
+  // The half is added ahead of the shift so that it merges into the caller's adder tree.
+  function automatic logic [9:0] round_saturate(input logic signed [27:0] value);
+    return saturate_biased(value + 28'sd512);
   endfunction
 
   // Cubic Lagrange coefficient of tap i at u = n / 16, times 1024, rounded half away from zero

@@ -24,8 +24,6 @@ module frequency_filter
   output logic [9:0]                   est_im
 );
 
-  localparam int LOWER = (FILTER_TAPS + 1) / 2;
-
   logic                product_valid;
   logic                product_last;
   logic [1:0]          product_kind;
@@ -33,29 +31,25 @@ module frequency_filter
   logic signed [21:0]  product_re [FILTER_TAPS];
   logic signed [21:0]  product_im [FILTER_TAPS];
 
-  logic                partial_valid;
-  logic                partial_last;
-  logic [1:0]          partial_kind;
-  logic [14:0]         partial_carrier;
-  logic signed [24:0]  lower_re;
-  logic signed [24:0]  lower_im;
-  logic signed [24:0]  upper_re;
-  logic signed [24:0]  upper_im;
-  logic signed [24:0]  lower_re_next;
-  logic signed [24:0]  lower_im_next;
-  logic signed [24:0]  upper_re_next;
-  logic signed [24:0]  upper_im_next;
+  logic                sum_valid;
+  logic                sum_last;
+  logic [1:0]          sum_kind;
+  logic [14:0]         sum_carrier;
+  logic signed [24:0]  sum_re;
+  logic signed [24:0]  sum_im;
+  logic signed [24:0]  sum_re_next;
+  logic signed [24:0]  sum_im_next;
 
-  assign busy = tap_valid || product_valid || partial_valid;
+  assign busy = tap_valid || product_valid || sum_valid;
 
   // Multiply each tap by its weight, the data registers following the valid bit without an enable
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       product_valid <= 1'b0;
-      partial_valid <= 1'b0;
+      sum_valid <= 1'b0;
     end else begin
       product_valid <= tap_valid;
-      partial_valid <= product_valid;
+      sum_valid <= product_valid;
     end
   end
 
@@ -69,31 +63,23 @@ module frequency_filter
     end
   end
 
-  // Add the products in two halves
+  // Add the products and the rounding half
+  // The whole sum is formed here, so the estimate stage keeps only the saturation.
   always_comb begin
-    lower_re_next = '0;
-    lower_im_next = '0;
-    upper_re_next = '0;
-    upper_im_next = '0;
+    sum_re_next = 25'sd512;
+    sum_im_next = 25'sd512;
     for (int tap = 0; tap < FILTER_TAPS; tap++) begin
-      if (tap < LOWER) begin
-        lower_re_next = lower_re_next + 25'(product_re[tap]);
-        lower_im_next = lower_im_next + 25'(product_im[tap]);
-      end else begin
-        upper_re_next = upper_re_next + 25'(product_re[tap]);
-        upper_im_next = upper_im_next + 25'(product_im[tap]);
-      end
+      sum_re_next = sum_re_next + 25'(product_re[tap]);
+      sum_im_next = sum_im_next + 25'(product_im[tap]);
     end
   end
 
   always_ff @(posedge clk) begin
-    partial_last <= product_last;
-    partial_kind <= product_kind;
-    partial_carrier <= product_carrier;
-    lower_re <= lower_re_next;
-    lower_im <= lower_im_next;
-    upper_re <= upper_re_next;
-    upper_im <= upper_im_next;
+    sum_last <= product_last;
+    sum_kind <= product_kind;
+    sum_carrier <= product_carrier;
+    sum_re <= sum_re_next;
+    sum_im <= sum_im_next;
   end
 
   // Round and saturate into the estimate register
@@ -106,13 +92,13 @@ module frequency_filter
       est_re <= 10'd0;
       est_im <= 10'd0;
     end else begin
-      est_valid <= partial_valid;
-      if (partial_valid) begin
-        est_last <= partial_last;
-        est_kind <= partial_kind;
-        est_carrier <= partial_carrier;
-        est_re <= round_saturate(28'(lower_re) + 28'(upper_re));
-        est_im <= round_saturate(28'(lower_im) + 28'(upper_im));
+      est_valid <= sum_valid;
+      if (sum_valid) begin
+        est_last <= sum_last;
+        est_kind <= sum_kind;
+        est_carrier <= sum_carrier;
+        est_re <= saturate_biased(28'(sum_re));
+        est_im <= saturate_biased(28'(sum_im));
       end
     end
   end

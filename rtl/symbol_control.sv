@@ -56,6 +56,10 @@ module symbol_control
   logic         discarding;
   logic         next_last;
   logic [14:0]  expected_index;
+  logic         following_last;
+  logic [14:0]  last_index;
+  logic         presented_other;
+  logic         taken_last;
   logic         carrier_last;
 
   logic         data_parity;
@@ -68,7 +72,10 @@ module symbol_control
 
   logic         presented_start;
   logic [1:0]   wanted_class;
-  logic [1:0]   wanted_spacing;
+  logic [3:0]   data_set;
+  logic [3:0]   p2_set;
+  logic         data_reload_needed;
+  logic         p2_reload_needed;
   logic         reload_needed;
   logic         statistics_wait;
   logic         mode_cubic;
@@ -91,11 +98,17 @@ module symbol_control
   assign carrier_keep = !discarding;
 
   // Decide on the presented carrier 0 from the applied configuration
+  // Both candidate sets are compared from registers, and the presented carrier only picks one of the results,
+  // because the fft_* inputs arrive late in the cycle.
   assign presented_start = fft_valid && fft_carrier == 15'd0;
+  assign presented_other = fft_valid && fft_carrier != 15'd0;
   assign wanted_class = dsp_config.class_force[2] ? dsp_config.class_force[1:0] : decision_class[2 * data_parity +: 2];
-  assign wanted_spacing = fft_p2 ? {1'b0, dsp_config.dp_code} : dsp_config.dx_code;
-  assign reload_set = {wanted_class, wanted_spacing};
-  assign reload_needed = !loaded_valid || loaded_set != reload_set;
+  assign data_set = {wanted_class, dsp_config.dx_code};
+  assign p2_set = {wanted_class, 1'b0, dsp_config.dp_code};
+  assign data_reload_needed = !loaded_valid || loaded_set != data_set;
+  assign p2_reload_needed = !loaded_valid || loaded_set != p2_set;
+  assign reload_set = fft_p2 ? p2_set : data_set;
+  assign reload_needed = fft_p2 ? p2_reload_needed : data_reload_needed;
   assign statistics_wait = seeded && outstanding[data_parity];
 
   always_comb begin
@@ -112,6 +125,10 @@ module symbol_control
   assign ready_to_open = state == EXAMINE && presented_start && !statistics_wait && !reload_busy;
   assign reload_start = ready_to_open && reload_needed && output_idle;
 
+  // Find the last carrier of the symbol from registers
+  assign last_index = dsp_config.carriers - 15'd1;
+  assign following_last = expected_index + 15'd2 == held_config.carriers;
+
   // Sequence the input stream
   // fft_ready drops after every last carrier, because a registered ready cannot hold a carrier 0 that needs a
   // reload or older statistics unless it has been seen first.
@@ -120,8 +137,6 @@ module symbol_control
       state <= WAIT_CONFIG;
       fft_ready <= 1'b0;
       discarding <= 1'b1;
-      next_last <= 1'b0;
-      expected_index <= 15'd0;
     end else begin
       case (state)
         WAIT_CONFIG: begin
@@ -130,32 +145,39 @@ module symbol_control
           end
         end
         EXAMINE: begin
-          if (fft_valid && fft_carrier != 15'd0) begin
+          if (presented_other) begin
             state <= OPEN;
             fft_ready <= 1'b1;
             discarding <= 1'b1;
-            expected_index <= fft_carrier;
-            next_last <= fft_carrier + 15'd1 == dsp_config.carriers;
           end else if (ready_to_open && !reload_needed) begin
             state <= OPEN;
             fft_ready <= 1'b1;
             discarding <= 1'b0;
-            expected_index <= 15'd0;
-            next_last <= dsp_config.carriers == 15'd1;
           end
         end
         default: begin
-          if (accept) begin
-            if (next_last) begin
-              state <= EXAMINE;
-              fft_ready <= 1'b0;
-            end else begin
-              expected_index <= expected_index + 15'd1;
-              next_last <= expected_index + 15'd2 == held_config.carriers;
-            end
+          if (accept && next_last) begin
+            state <= EXAMINE;
+            fft_ready <= 1'b0;
           end
         end
       endcase
+    end
+  end
+
+  // Count the carriers up to the symbol's last
+  // While examining, the counter loads the presented index in every cycle, whether the symbol opens or not. An
+  // opening carrier 0 loads the same values as a reset count would, and the index never waits for the decision.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      next_last <= 1'b0;
+      expected_index <= 15'd0;
+    end else if (state == EXAMINE) begin
+      expected_index <= fft_carrier;
+      next_last <= fft_carrier == last_index;
+    end else if (state == OPEN && accept && !next_last) begin
+      expected_index <= expected_index + 15'd1;
+      next_last <= following_last;
     end
   end
 
@@ -169,13 +191,16 @@ module symbol_control
     end
   end
 
+  // Mark the last carrier from the ready side alone, since carrier_valid already holds fft_valid
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      carrier_last <= 1'b0;
+      taken_last <= 1'b0;
     end else begin
-      carrier_last <= accept && next_last;
+      taken_last <= fft_ready && next_last;
     end
   end
+
+  assign carrier_last = carrier_valid && taken_last;
 
   // Derive the group position of a data symbol
   assign symbol_start = carrier_valid && carrier_index == 15'd0;

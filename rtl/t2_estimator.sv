@@ -1,7 +1,7 @@
 // DVB-T2 P1 detector and channel estimator
 
 module t2_estimator #(
-  parameter int FILTER_TAPS = 6
+  parameter int FILTER_TAPS = 4
 ) (
   input  logic        clk_dsp,
   input  logic        clk_ring,

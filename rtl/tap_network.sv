@@ -35,8 +35,9 @@ module tap_network
   localparam int RIGHT = FILTER_TAPS - 1 - LEFT;
 
   // Three columns beyond the filter's reach, so that a read delayed by a bank write still lands in time at Dx = 3
+  // The counts carry one value beyond SLOTS, so that the overfill check still sees an overflow at F = 4.
   localparam int SLOTS = FILTER_TAPS + 3;
-  localparam int COUNT_BITS = $clog2(SLOTS + 1);
+  localparam int COUNT_BITS = $clog2(SLOTS + 2);
 
   localparam logic [1:0] KIND_DATA = 2'd0;
   localparam logic [1:0] KIND_SCATTERED = 2'd1;

@@ -7,8 +7,8 @@ module time_interpolator
   input  logic             reset_n,
   input  column_t          returned_column,
   input  logic [3:0]       tap_match,
+  input  logic [3:0][19:0] returned_lanes,
   input  column_t          center_column,
-  input  logic [3:0][59:0] center_data,
 
   output logic             product_valid,
   output logic             window_write,
@@ -37,11 +37,10 @@ module time_interpolator
 
   localparam logic [15:0][3:0][13:0] CUBIC = cubic_table();
 
-  logic [3:0][3:0]          source_bank;
   logic                     source_zero;
   logic                     source_second;
+  logic signed [13:0]       returned_coefficient [4];
   logic signed [13:0]       coefficient [4];
-  logic [3:0][19:0]         lane_value;
   logic [3:0][19:0]         tap_value;
 
   logic                     product_last;
@@ -54,15 +53,15 @@ module time_interpolator
 
   // Look up the Lagrange coefficients of the column
   always_comb begin
-    if (center_column.cubic) begin
+    if (returned_column.cubic) begin
       for (int tap = 0; tap < 4; tap++) begin
-        coefficient[tap] = $signed(CUBIC[center_column.fraction][tap]);
+        returned_coefficient[tap] = $signed(CUBIC[returned_column.fraction][tap]);
       end
     end else begin
-      coefficient[0] = 14'sd1024 + 14'(center_column.fraction) * 14'sd64;
-      coefficient[1] = -(14'(center_column.fraction) * 14'sd64);
-      coefficient[2] = 14'sd0;
-      coefficient[3] = 14'sd0;
+      returned_coefficient[0] = 14'sd1024 + 14'(returned_column.fraction) * 14'sd64;
+      returned_coefficient[1] = -(14'(returned_column.fraction) * 14'sd64);
+      returned_coefficient[2] = 14'sd0;
+      returned_coefficient[3] = 14'sd0;
     end
   end
 
@@ -76,27 +75,16 @@ module time_interpolator
     return 2'd0;
   endfunction
 
-  // Decide the source bank of each tap beside the center input registers, so that the products see only a
-  // one-hot select from flops ahead of the multipliers
+  // Register each tap and its coefficient at the center input
+  // The tag check, the stand-in and the bank select finish ahead of edge 3, so the product stage is the
+  // multiplier alone between two registers.
   always_ff @(posedge clk) begin
     for (int tap = 0; tap < 4; tap++) begin
-      source_bank[tap] <= 4'b0001 << tap_bank(returned_column, int'(stand_in(tap_match, tap)));
+      coefficient[tap] <= returned_coefficient[tap];
+      tap_value[tap] <= returned_lanes[tap_bank(returned_column, int'(stand_in(tap_match, tap)))];
     end
     source_zero <= !tap_match[0];
     source_second <= tap_match[1];
-  end
-
-  // Select the lane of every bank, then the bank of every tap
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      lane_value[bank] = center_data[bank][20 * center_column.lane +: 20];
-    end
-    for (int tap = 0; tap < 4; tap++) begin
-      tap_value[tap] = '0;
-      for (int bank = 0; bank < 4; bank++) begin
-        tap_value[tap] = tap_value[tap] | (source_bank[tap][bank] ? lane_value[bank] : 20'd0);
-      end
-    end
   end
 
   // Multiply, with the data registers loaded every cycle since only valid columns are used

@@ -143,53 +143,50 @@ package t2_bench_pkg;
     end
   endfunction
 
-  // Frequency interpolation weights of one class and spacing
+  // Lagrange weight of node i at x, over the nodes first .. last
+  function automatic real lagrange(real x, int i, int first, int last);
+    real value;
+    value = 1.0;
+    for (int j = first; j <= last; j++)
+      if (j != i)
+        value = value * (x - real'(j)) / real'(i - j);
+    return value;
+  endfunction
+
+  // Frequency interpolation weights of one class and spacing, for the filter's taps
   function automatic void class_weights(int symbol_class, int spacing, int variant,
                                         output int weight[MAX_WEIGHTS]);
     for (int e = 0; e < MAX_WEIGHTS; e++)
       weight[e] = 0;
     for (int phase = 0; phase < spacing; phase++) begin
       real x;
-      real node[6];
-      real value[6];
+      real value[WEIGHT_STRIDE];
       x = real'(phase) / real'(spacing);
-      for (int i = 0; i < 6; i++) begin
-        node[i] = real'(i - 2);
+      for (int i = 0; i < WEIGHT_STRIDE; i++)
         value[i] = 0.0;
+
+      // Tap i filters column c + i - TAPS_LEFT
+      for (int i = 0; i < FILTER_TAPS; i++) begin
+        int node;
+        node = i - TAPS_LEFT;
+        case (symbol_class)
+          0: value[i] = (node == 0) ? 1.0 - x : (node == 1) ? x : 0.0;
+          1: value[i] = (node >= -1 && node <= 1) ? lagrange(x, node, -1, 1) : 0.0;
+          2: value[i] = lagrange(x, node, -TAPS_LEFT, FILTER_TAPS - 1 - TAPS_LEFT);
+          default: begin
+            // Linear, smoothed over the neighbouring columns
+            case (node)
+              -1: value[i] = 0.25 * (1.0 - x);
+              0: value[i] = 0.5 * (1.0 - x) + 0.25 * x;
+              1: value[i] = 0.25 * (1.0 - x) + 0.5 * x;
+              2: value[i] = 0.25 * x;
+              default: value[i] = 0.0;
+            endcase
+          end
+        endcase
       end
-      case (symbol_class)
-        0: begin
-          value[2] = 1.0 - x;
-          value[3] = x;
-        end
-        1: begin
-          // Cubic Lagrange on columns c - 1 to c + 2
-          for (int i = 1; i <= 4; i++) begin
-            value[i] = 1.0;
-            for (int j = 1; j <= 4; j++)
-              if (j != i)
-                value[i] = value[i] * (x - node[j]) / (node[i] - node[j]);
-          end
-        end
-        2: begin
-          // Quintic Lagrange on all six columns
-          for (int i = 0; i < 6; i++) begin
-            value[i] = 1.0;
-            for (int j = 0; j < 6; j++)
-              if (j != i)
-                value[i] = value[i] * (x - node[j]) / (node[i] - node[j]);
-          end
-        end
-        default: begin
-          // Linear, smoothed over the neighbouring columns
-          value[1] = 0.25 * (1.0 - x);
-          value[2] = 0.5 * (1.0 - x) + 0.25 * x;
-          value[3] = 0.25 * (1.0 - x) + 0.5 * x;
-          value[4] = 0.25 * x;
-        end
-      endcase
-      for (int i = 0; i < 6; i++)
-        weight[WEIGHT_STRIDE * phase + i] = int'(round_real(1024.0 * value[i])) + ((i == 2) ? variant : 0);
+      for (int i = 0; i < FILTER_TAPS; i++)
+        weight[WEIGHT_STRIDE * phase + i] = int'(round_real(1024.0 * value[i])) + ((i == TAPS_LEFT) ? variant : 0);
     end
   endfunction
 
@@ -205,6 +202,7 @@ package t2_bench_pkg;
   class sample_source;
     int p1_start[$];
     real p1_offset[$];
+    real p1_level[$];
     int loud_from;
     int loud_to;
     real offset;
@@ -225,16 +223,24 @@ package t2_bench_pkg;
       current_p1 = -1;
     endfunction
 
-    function void new_p1_symbol();
+    function void new_p1_symbol(real amplitude);
       for (int i = 0; i < 1024; i++) begin
-        a_re[i] = level * random.gaussian();
-        a_im[i] = level * random.gaussian();
+        a_re[i] = amplitude * random.gaussian();
+        a_im[i] = amplitude * random.gaussian();
       end
     endfunction
 
-    function void add_p1(int start, real p1_frequency_offset);
+    function void add_p1(int start, real p1_frequency_offset, real amplitude = -1.0);
       p1_start.push_back(start);
       p1_offset.push_back(p1_frequency_offset);
+      p1_level.push_back((amplitude < 0.0) ? level : amplitude);
+    endfunction
+
+    function void clear_p1();
+      p1_start.delete();
+      p1_offset.delete();
+      p1_level.delete();
+      current_p1 = -1;
     endfunction
 
     // Sample n of the stream, counted from the detector's sample 0
@@ -264,7 +270,7 @@ package t2_bench_pkg;
         position = n - p1_start[p];
         if (position >= 0 && position < 2048) begin
           if (current_p1 != p) begin
-            new_p1_symbol();
+            new_p1_symbol(p1_level[p]);
             current_p1 = p;
           end
           if (position < 542) begin
@@ -295,12 +301,14 @@ package t2_bench_pkg;
     int index;
     real time_index;
     channel_model channel;
+    int tune;
 
-    function new(bit p2_symbol, int symbol_index, real symbol_time, channel_model symbol_channel);
+    function new(bit p2_symbol, int symbol_index, real symbol_time, channel_model symbol_channel, int tune_kind);
       p2 = p2_symbol;
       index = symbol_index;
       time_index = symbol_time;
       channel = symbol_channel;
+      tune = tune_kind;
     endfunction
   endclass
 
@@ -308,6 +316,7 @@ package t2_bench_pkg;
   class tracked_symbol;
     symbol_record record;
     int outputs;
+    longint accepted_at[MAX_CARRIERS];
     shortint got_re[MAX_CARRIERS];
     shortint got_im[MAX_CARRIERS];
     int alive;

@@ -130,6 +130,7 @@ module t2_estimator_tb;
   bit status_known = 0;
   int fft_size = 32768;
   int gap_percent = 0;
+  int tuned_symbols[4] = '{0, 0, 0, 0};
 
   function automatic void fail(string text);
     errors++;
@@ -144,7 +145,9 @@ module t2_estimator_tb;
   // FFT stream monitor and estimate checker
 
   bit fft_taken = 0;
+  bit ready_low_due = 0;
   symbol_record open_symbol = null;
+  tracked_symbol open_tracked = null;
   tracked_symbol due[$];
   int discarded = 0;
   int symbols_accepted = 0;
@@ -152,10 +155,15 @@ module t2_estimator_tb;
   int estimates_checked = 0;
   int unseeded_symbols = 0;
   longint figure_cycles = -1;
+  int lag_errors = 0;
+  int kind_seen[4] = '{0, 0, 0, 0};
   int class_seen[4] = '{0, 0, 0, 0};
   int cubic_symbols = 0;
   int linear_symbols = 0;
   bit measure_throughput = 0;
+
+  // Estimate of carrier k registered 5 cycles after carrier k + L is accepted, seen by the monitor one edge later
+  localparam int ESTIMATE_DELAY = 6;
 
   function automatic void compare_estimate(tracked_symbol t, int k);
     symbol_record r;
@@ -193,6 +201,9 @@ module t2_estimator_tb;
     tracked_symbol t;
     symbol_record r;
     int k;
+    int last;
+    longint due_cycle;
+    due_cycle = -1;
     if (due.size() == 0) begin
       fail($sformatf("estimate for carrier %0d with none due", est_carrier));
       return;
@@ -201,14 +212,34 @@ module t2_estimator_tb;
     r = t.record;
     k = t.outputs;
 
-    // Order, lag and flags
+    // Order and flags
     if (est_carrier != k)
       fail($sformatf("symbol %0d: estimate for carrier %0d, expected carrier %0d", r.index, est_carrier, k));
-    if (!(r.carriers_in > k + OUTPUT_LAG || r.carriers_in == r.cfg.carriers))
-      fail($sformatf("symbol %0d: estimate of carrier %0d registered with only %0d carriers accepted",
-                     r.index, k, r.carriers_in));
+
+    // Check the lag exactly, from the edge at which carrier k + L, or the last carrier, was accepted
+    last = r.cfg.carriers - 1;
+    if (k + OUTPUT_LAG <= last) begin
+      if (r.carriers_in <= k + OUTPUT_LAG)
+        fail($sformatf("symbol %0d: estimate of carrier %0d registered with only %0d carriers accepted",
+                       r.index, k, r.carriers_in));
+      else
+        due_cycle = t.accepted_at[k + OUTPUT_LAG] + ESTIMATE_DELAY;
+    end else begin
+      if (r.carriers_in <= last)
+        fail($sformatf("symbol %0d: estimate of carrier %0d registered before the last carrier was accepted",
+                       r.index, k));
+      else
+        due_cycle = t.accepted_at[last] + ESTIMATE_DELAY + (k + OUTPUT_LAG - last);
+    end
+    if (due_cycle >= 0 && dsp_cycle != due_cycle) begin
+      lag_errors++;
+      if (lag_errors <= 3)
+        fail($sformatf("symbol %0d: estimate of carrier %0d at cycle %0d, due at cycle %0d", r.index, k, dsp_cycle,
+                       due_cycle));
+    end
     if (est_last != (k == r.cfg.carriers - 1))
       fail($sformatf("symbol %0d carrier %0d: est_last %0d", r.index, k, est_last));
+    kind_seen[est_kind]++;
     if (est_kind != carrier_kind(r.cfg, r.p2, r.index, k))
       fail($sformatf("symbol %0d carrier %0d: est_kind %0d, expected %0d", r.index, k, est_kind,
                      carrier_kind(r.cfg, r.p2, r.index, k)));
@@ -261,11 +292,11 @@ module t2_estimator_tb;
         else
           linear_symbols++;
       end
+      open_tracked = null;
       if (open_symbol.seeded) begin
-        tracked_symbol t;
-        t = new(open_symbol, dsp_cycle, symbols_accepted);
-        t.measured = measure_throughput && !open_symbol.p2;
-        due.push_back(t);
+        open_tracked = new(open_symbol, dsp_cycle, symbols_accepted);
+        open_tracked.measured = measure_throughput && !open_symbol.p2;
+        due.push_back(open_tracked);
       end else begin
         unseeded_symbols++;
       end
@@ -278,21 +309,22 @@ module t2_estimator_tb;
       fail($sformatf("symbol %0d: carrier %0d accepted after %0d", open_symbol.index, k, open_symbol.carriers_in));
     open_symbol.re[k] = int'($signed(fft_re));
     open_symbol.im[k] = int'($signed(fft_im));
+    if (open_tracked != null)
+      open_tracked.accepted_at[k] = dsp_cycle;
     open_symbol.carriers_in++;
     if (open_symbol.carriers_in == open_symbol.cfg.carriers) begin
+      ready_low_due = 1;
       model.end_symbol(open_symbol);
       if (model.error_text != "") begin
         fail(model.error_text);
         model.error_text = "";
       end
-      if (!open_symbol.p2 && !open_symbol.seeded && open_symbol.frequency_correlation < 0)
-        $display("NOTE symbol %0d: unseeded symbol with negative frequency correlation, its decision depends on reading",
-                 open_symbol.index);
       foreach (due[i])
         if (due[i].record == open_symbol)
           for (int j = 0; j < due[i].outputs; j++)
             compare_estimate(due[i], j);
       open_symbol = null;
+      open_tracked = null;
     end
   endfunction
 
@@ -306,6 +338,9 @@ module t2_estimator_tb;
   bit p1_held_known = 0;
   logic [15:0] p1_held_position;
   logic [11:0] p1_held_ffo;
+
+  // Report registered 49 cycles after the window's last sample, seen by the monitor one edge later
+  localparam int P1_REPORT_DELAY = 50;
 
   function automatic void take_sample();
     int position;
@@ -326,6 +361,8 @@ module t2_estimator_tb;
       int ffo;
       position = p1_due_position.pop_front();
       ffo = p1_due_ffo.pop_front();
+      if (dsp_cycle - p1_due_cycle[0] != P1_REPORT_DELAY)
+        fail($sformatf("P1 report %0d cycles after the window's last sample", dsp_cycle - p1_due_cycle[0]));
       void'(p1_due_cycle.pop_front());
       if (p1_position != position || $signed(p1_ffo) != ffo)
         fail($sformatf("P1 report: expected position %0d ffo %0d, got position %0d ffo %0d",
@@ -355,6 +392,9 @@ module t2_estimator_tb;
       if (open_symbol != null)
         if (open_symbol.carriers_in > 0 && !fft_ready)
           fail($sformatf("fft_ready low inside symbol %0d at carrier %0d", open_symbol.index, open_symbol.carriers_in));
+      if (ready_low_due && fft_ready)
+        fail("fft_ready high in the cycle after a symbol's last carrier");
+      ready_low_due = 0;
       if (fft_valid && fft_ready) begin
         fft_taken = 1;
         take_carrier();
@@ -370,9 +410,9 @@ module t2_estimator_tb;
         fail("p1_position or p1_ffo changed without a report");
         p1_held_known = 0;
       end
-      if (p1_due_cycle.size() != 0 && dsp_cycle - p1_due_cycle[0] > 120)
-        fail("P1 report missing 120 cycles after its last sample");
-      if (p1_due_cycle.size() != 0 && dsp_cycle - p1_due_cycle[0] > 120) begin
+      if (p1_due_cycle.size() != 0 && dsp_cycle - p1_due_cycle[0] >= P1_REPORT_DELAY) begin
+        fail($sformatf("P1 report at sample position %0d missing %0d cycles after the window's last sample",
+                       p1_due_position[0], P1_REPORT_DELAY));
         void'(p1_due_cycle.pop_front());
         void'(p1_due_position.pop_front());
         void'(p1_due_ffo.pop_front());
@@ -389,6 +429,8 @@ module t2_estimator_tb;
       $display("  rst_dsp_n: estimates of %0d symbols lost", due.size());
     due.delete();
     open_symbol = null;
+    open_tracked = null;
+    ready_low_due = 0;
     model.reset();
     model.table_drop();
     p1.reset();
@@ -512,6 +554,7 @@ module t2_estimator_tb;
   int ring_ops_issued = 0;
   int ring_ops_done = 0;
   int ring_reply = 0;
+  int burst_result[int];
   int ring_last_tag = 0;
   bit ring_manual = 0;
 
@@ -556,6 +599,7 @@ module t2_estimator_tb;
           #1;
           if (ring_result.exists(ring_last_tag)) begin
             ring_reply = ring_result[ring_last_tag];
+            burst_result = ring_result;
             ring_result.delete();
           end else begin
             fail($sformatf("ring frame %0d never came out", ring_last_tag));
@@ -684,7 +728,6 @@ module t2_estimator_tb;
     columns = (carriers - 1) / dx + 1;
     ring_burst_frame(1, REG_CARRIERS, carriers);
     ring_burst_frame(1, REG_PATTERN, dx_code | (dy_code << 2) | (dp_code << 4));
-    ring_burst_frame(1, REG_COLUMNS, columns);
     ring_burst_frame(1, REG_SYMBOL_WORDS, ((columns + dy - 1) / dy + 2) / 3);
     ring_burst_frame(1, REG_CP_GRID, (dx * dy + 5) | (7 << 8));
     ring_burst_frame(1, REG_GAIN_P2, gain_of_boost(BOOST_P2));
@@ -704,6 +747,146 @@ module t2_estimator_tb;
     ring_burst_settle();
     apply();
   endtask
+
+  // Symbols whose statistics sit exactly at a decision threshold
+
+  localparam int TUNE_NONE = 0;
+  localparam int TUNE_MODE = 1;
+  localparam int TUNE_CLASS = 2;
+  localparam int TUNE_ALTERNATE = 3;
+  localparam int TUNE_LIMIT = 380;
+
+  // Carrier value whose least-squares estimate is the wanted one
+  function automatic int carrier_for(int wanted, int gain, bit negate);
+    int guess;
+    guess = int'(round_real(real'(wanted) * 8192.0 / real'(gain)));
+    if (negate)
+      guess = -guess;
+    for (int step = 0; step < 16; step++)
+      for (int sign = -1; sign <= 1; sign += 2) begin
+        int y;
+        y = guess + sign * step;
+        if (y >= -2048 && y <= 2047 && least_squares(y, gain, negate) == wanted)
+          return y;
+      end
+    fail($sformatf("no carrier value gives the estimate %0d", wanted));
+    return 0;
+  endfunction
+
+  // Distance of the symbol's decision quantity above its threshold
+  function automatic longint decision_margin(model_config_t c, int kind);
+    longint p;
+    longint rt;
+    longint rf;
+    model.carried_sums(p, rt, rf);
+    if (kind == TUNE_MODE)
+      return (p - rt) - (p >>> c.doppler_shift);
+    return (p - rf) - (p >>> c.class_shift0);
+  endfunction
+
+  // Move one scattered pilot so that the mode or class decision of the symbol sits exactly at its threshold:
+  // the margin is 0 (not taken) or 1 (taken) in turn, so a change of one LSB in any sum flips the decision
+  function automatic void tune_symbol(model_config_t c, symbol_job job, symbol_record s);
+    int kind;
+    int margin;
+    int n;
+    int best_re;
+    int best_im;
+    longint best_cost;
+    longint p0;
+    longint rt0;
+    longint rf0;
+    int tap_re;
+    int tap_im;
+    int side_re;
+    int side_im;
+    int k;
+    bit negate;
+    bit reference[MAX_CARRIERS];
+    kind = job.tune;
+    s.seeded = model.seeded;
+    model.gather_carried(s, model.next_group(c, job.index));
+    reference_bits(c.carriers, reference);
+
+    // Alternate the sign of the pilots from column to column, for a negative frequency correlation
+    if (kind == TUNE_ALTERNATE) begin
+      for (n = 0; n < model.carried_count; n++) begin
+        k = model.carried_column[n] * c.dx;
+        negate = reference[k] ^ s.pn;
+        s.re[k] = carrier_for((n % 2) ? -120 : 120, c.gain_sp, negate);
+        s.im[k] = carrier_for(0, c.gain_sp, negate);
+      end
+      model.gather_carried(s, model.next_group(c, job.index));
+      model.carried_sums(p0, rt0, rf0);
+      $display("  symbol l = %0d: pilots of alternate sign, frequency correlation %0d", job.index, rf0);
+      return;
+    end
+    margin = tuned_symbols[kind] % 2;
+    tuned_symbols[kind]++;
+
+    // Try the columns from the middle out, each with tap 1 and both neighbours
+    best_cost = -1;
+    for (int trial = 0; trial < model.carried_count && best_cost < 0; trial++) begin
+      int original_re;
+      int original_im;
+      n = model.carried_count / 2 + ((trial % 2) ? -(trial + 1) / 2 : trial / 2);
+      if (n <= 0 || n >= model.carried_count - 1 || !model.carried_has_tap1[n])
+        continue;
+
+      // Take the column's own part out of the sums
+      tap_re = model.carried_tap1_re[n];
+      tap_im = model.carried_tap1_im[n];
+      side_re = model.carried_re[n - 1] + model.carried_re[n + 1];
+      side_im = model.carried_im[n - 1] + model.carried_im[n + 1];
+      original_re = model.carried_re[n];
+      original_im = model.carried_im[n];
+      model.carried_re[n] = 0;
+      model.carried_im[n] = 0;
+      model.carried_sums(p0, rt0, rf0);
+      model.carried_re[n] = original_re;
+      model.carried_im[n] = original_im;
+
+      // Search the pilot value nearest the channel that puts the margin where it is wanted
+      for (int re = -TUNE_LIMIT; re <= TUNE_LIMIT; re++)
+        for (int im = -TUNE_LIMIT; im <= TUNE_LIMIT; im++) begin
+          longint p;
+          longint value;
+          longint cost;
+          p = p0 + re * re + im * im;
+          if (kind == TUNE_MODE)
+            value = (p - (rt0 + re * tap_re + im * tap_im)) - (p >>> c.doppler_shift);
+          else
+            value = (p - (rf0 + re * side_re + im * side_im)) - (p >>> c.class_shift0);
+          if (value != margin)
+            continue;
+          cost = (re - original_re) * (re - original_re) + (im - original_im) * (im - original_im);
+          if (best_cost < 0 || cost < best_cost) begin
+            best_cost = cost;
+            best_re = re;
+            best_im = im;
+          end
+        end
+    end
+    if (best_cost < 0) begin
+      fail($sformatf("symbol %0d: no pilot value puts the decision at its threshold", job.index));
+      return;
+    end
+
+    // Write the carrier and check the margin with the whole symbol
+    k = model.carried_column[n] * c.dx;
+    negate = reference[k] ^ s.pn;
+    s.re[k] = carrier_for(best_re, c.gain_sp, negate);
+    s.im[k] = carrier_for(best_im, c.gain_sp, negate);
+    model.gather_carried(s, model.next_group(c, job.index));
+    if (decision_margin(c, kind) != margin)
+      fail($sformatf("symbol %0d: tuned margin %0d, wanted %0d", job.index, decision_margin(c, kind), margin));
+    if (kind == TUNE_MODE)
+      $display("  symbol l = %0d: Doppler margin %0d with carrier %0d set to (%0d, %0d)", job.index, margin, k,
+               s.re[k], s.im[k]);
+    else
+      $display("  symbol l = %0d: class margin %0d with carrier %0d set to (%0d, %0d)", job.index, margin, k,
+               s.re[k], s.im[k]);
+  endfunction
 
   // FFT driver, sending queued symbols back to back on the falling edge
 
@@ -726,16 +909,25 @@ module t2_estimator_tb;
         source_symbol = new(c, job.p2, job.index % 2, job.index);
         make_symbol(c, job.p2, job.index % 2, job.index, fft_size, job.time_index, job.channel, random,
                     source_symbol);
+        if (job.tune != TUNE_NONE)
+          tune_symbol(c, job, source_symbol);
         for (int k = 0; k < c.carriers; k++) begin
           if (k == 0)
             while (apply_pending || (table_pending && !allow_table_overlap)) begin
               fft_valid = 0;
               @(negedge clk_dsp);
             end
+          // Drive random values on the other FFT inputs in a gap, which the estimator must ignore
           if (gap_percent != 0 && random.below(100) < gap_percent) begin
             fft_valid = 0;
-            repeat (1 + random.below(4))
+            repeat (1 + random.below(4)) begin
+              {fft_p2, fft_pn} = 2'(random.next());
+              fft_symbol = 12'(random.next());
+              fft_carrier = 15'(random.next());
+              fft_re = 12'(random.next());
+              fft_im = 12'(random.next());
               @(negedge clk_dsp);
+            end
           end
           fft_valid = 1;
           fft_p2 = job.p2;
@@ -754,9 +946,9 @@ module t2_estimator_tb;
     end
   end
 
-  task automatic queue_symbol(bit p2, int index, real time_index);
+  task automatic queue_symbol(bit p2, int index, real time_index, int tune = TUNE_NONE);
     symbol_job job;
-    job = new(p2, index, time_index, channel);
+    job = new(p2, index, time_index, channel, tune);
     fft_jobs.push_back(job);
     fft_jobs_issued++;
   endtask
@@ -880,6 +1072,8 @@ module t2_estimator_tb;
     $display("summary: classes %0d %0d %0d %0d, cubic %0d, linear %0d, weight reloads %0d, P1 reports %0d, ring frames %0d",
              class_seen[0], class_seen[1], class_seen[2], class_seen[3], cubic_symbols, linear_symbols,
              model.weights.reloads, p1_reports_seen, ring_frames);
+    $display("summary: estimates of kind data %0d, scattered %0d, continual %0d, P2 %0d", kind_seen[0], kind_seen[1],
+             kind_seen[2], kind_seen[3]);
     if (figure_cycles >= 0)
       $display("FIGURE symbol_cycles %0d", figure_cycles);
     if (errors == 0)

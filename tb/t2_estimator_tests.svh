@@ -4,6 +4,7 @@
     case (name)
       "workload": return 3.0e6;
       "wrap": return 12.0e6;
+      "p1": return 4.0e6;
       default: return 2.5e6;
     endcase
   endfunction
@@ -20,6 +21,8 @@
       "pp1_16k": test_pp1_16k();
       "wrap": test_wrap();
       "ring": test_ring();
+      "p1": test_p1();
+      "decisions": test_decisions();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -253,11 +256,9 @@
     dsp_wait(30);
 
     // A sample and a carrier in the first cycle after release; the sample is ignored
-    source.p1_start.delete();
-    source.p1_offset.delete();
+    source.clear_p1();
     source.add_p1(20, 0.9);
     source.loud_to = 0;
-    source.current_p1 = -1;
     rst_dsp_n = 1;
     smp_valid = 1;
     smp_re = 10'h155;
@@ -276,8 +277,8 @@
     ring_read(REG_PATTERN, data);
     ring_read(REG_P1_THRESHOLD, data);
 
-    // Unseeded data symbols give nothing, then a P2 seeds the history
-    queue_symbol(0, 4, 4.0);
+    // Unseeded data symbols give nothing and decide nothing, though the first would pick class 3
+    queue_symbol(0, 4, 4.0, TUNE_ALTERNATE);
     queue_symbol(0, 5, 5.0);
     queue_symbol(1, 0, 6.0);
     for (int l = 1; l <= 3; l++)
@@ -291,10 +292,8 @@
     @(negedge clk_dsp);
     rst_dsp_n = 0;
     dsp_wait(12);
-    source.p1_start.delete();
-    source.p1_offset.delete();
+    source.clear_p1();
     source.add_p1(0, -0.3);
-    source.current_p1 = -1;
     queue_symbol(0, 10, 10.0);
     queue_symbol(1, 0, 11.0);
     queue_symbol(0, 1, 12.0);
@@ -363,9 +362,9 @@
 
   // Write back the registers that rst_ring_n returned to their reset values
   task automatic restore_registers(ring_model saved);
-    int addresses[13] = '{REG_CARRIERS, REG_PATTERN, REG_COLUMNS, REG_SYMBOL_WORDS, REG_CP_GRID, REG_GAIN_P2,
-                          REG_GAIN_SP, REG_GAIN_CP, REG_MODE_FORCE, REG_CLASS_FORCE, REG_DOPPLER_SHIFT,
-                          REG_CLASS_SHIFTS, REG_P1_THRESHOLD};
+    int addresses[12] = '{REG_CARRIERS, REG_PATTERN, REG_SYMBOL_WORDS, REG_CP_GRID, REG_GAIN_P2, REG_GAIN_SP,
+                          REG_GAIN_CP, REG_MODE_FORCE, REG_CLASS_FORCE, REG_DOPPLER_SHIFT, REG_CLASS_SHIFTS,
+                          REG_P1_THRESHOLD};
     foreach (addresses[i])
       ring_burst_frame(1, addresses[i], int'(saved.read(addresses[i])));
     ring_burst_settle();
@@ -482,11 +481,11 @@
 
   task automatic test_ring();
     int data;
-    int listed[18] = '{REG_APPLY, REG_CARRIERS, REG_PATTERN, REG_COLUMNS, REG_SYMBOL_WORDS, REG_CP_GRID,
-                       REG_GAIN_P2, REG_GAIN_SP, REG_GAIN_CP, REG_MODE_FORCE, REG_CLASS_FORCE, REG_DOPPLER_SHIFT,
+    int listed[17] = '{REG_APPLY, REG_CARRIERS, REG_PATTERN, REG_SYMBOL_WORDS, REG_CP_GRID, REG_GAIN_P2,
+                       REG_GAIN_SP, REG_GAIN_CP, REG_MODE_FORCE, REG_CLASS_FORCE, REG_DOPPLER_SHIFT,
                        REG_CLASS_SHIFTS, REG_TABLE_ADDRESS, REG_TABLE_DATA0, 'h44, REG_TABLE_WRITE,
                        REG_P1_THRESHOLD};
-    int unlisted[10] = '{'h02, 'h0f, 'h15, 'h1f, 'h23, 'h34, 'h3f, 'h46, 'h4f, 'h51};
+    int unlisted[11] = '{'h02, 'h0f, 'h12, 'h15, 'h1f, 'h23, 'h34, 'h3f, 'h46, 'h4f, 'h51};
     $display("ring: registers, frames and an apply during a symbol");
 
     // Reset values
@@ -546,4 +545,186 @@
       $display("  apply landed at carrier %0d of symbol 2", open_symbol.carriers_in);
     drain();
     check_status("after the apply");
+
+    // A second APPLY or TABLE_WRITE while the first is busy is ignored
+    busy_write_ignored(REG_APPLY, "APPLY");
+    busy_write_ignored(REG_TABLE_WRITE, "TABLE_WRITE");
+    dsp_wait(100);
+  endtask
+
+  localparam int BUSY_FRAMES = 24;
+
+  // Busy bit after each frame of a burst that starts with a write of the register
+  task automatic busy_trace(int address, int second, output bit busy[BUSY_FRAMES]);
+    int first_tag;
+    first_tag = ring_tag + 1;
+    ring_burst_frame(1, address, 1);
+    for (int i = 1; i < BUSY_FRAMES; i++)
+      ring_burst_frame(i == second, address, (i == second) ? 1 : 0);
+    ring_burst_settle();
+    for (int i = 0; i < BUSY_FRAMES; i++)
+      busy[i] = (i != 0 && i != second && burst_result.exists(first_tag + i)) ? burst_result[first_tag + i][0] : 0;
+  endtask
+
+  task automatic busy_write_ignored(int address, string what);
+    bit single[BUSY_FRAMES];
+    bit twice[BUSY_FRAMES];
+    int first;
+    int last;
+    int second;
+    string text;
+
+    // One request alone: the frames that read busy
+    if (address == REG_TABLE_WRITE)
+      model.table_issue(ring.read(REG_TABLE_ADDRESS), ring.table_word());
+    busy_trace(address, -1, single);
+    if (address == REG_TABLE_WRITE)
+      model.table_land();
+    first = -1;
+    last = -1;
+    for (int i = 0; i < BUSY_FRAMES; i++)
+      if (single[i]) begin
+        if (first < 0)
+          first = i;
+        last = i;
+      end
+    if (first < 0 || last >= BUSY_FRAMES - 8) begin
+      fail($sformatf("%s busy from frame %0d to %0d of a burst", what, first, last));
+      return;
+    end
+
+    // The same with a second write in the middle of the busy time, which must not lengthen it
+    second = (first + last) / 2;
+    if (address == REG_TABLE_WRITE)
+      model.table_issue(ring.read(REG_TABLE_ADDRESS), ring.table_word());
+    busy_trace(address, second, twice);
+    if (address == REG_TABLE_WRITE)
+      model.table_land();
+    text = "";
+    for (int i = 0; i < BUSY_FRAMES; i++)
+      text = {text, (i == 0 || i == second) ? "w" : twice[i] ? "1" : "0"};
+    $display("  %s busy after one write from frame %0d to %0d; with a second write at frame %0d: %s", what, first,
+             last, second, text);
+    if (!twice[second - 1] || !twice[second + 1])
+      fail($sformatf("the second %s write did not fall in the busy time", what));
+    for (int i = 1; i < BUSY_FRAMES; i++)
+      if (i != second && twice[i] != single[i])
+        fail($sformatf("%s busy at frame %0d is %0d after a second write, %0d after one", what, i, twice[i],
+                       single[i]));
+  endtask
+
+  // P1 symbols at full scale and at low SNR, each threshold set at a metric value next to a rounding step
+
+  localparam int P1_COUNT = 5;
+  localparam int P1_SAMPLES = 20400;
+
+  task automatic test_p1();
+    int start[P1_COUNT] = '{1200, 5300, 9400, 13500, 17600};
+    real offset[P1_COUNT] = '{0.35, -0.2, 0.05, -0.45, 0.15};
+    real amplitude[P1_COUNT] = '{420.0, 45.0, 110.0, 32.0, 60.0};
+    int threshold[P1_COUNT];
+    int window_end[P1_COUNT];
+    int metric[P1_SAMPLES];
+    bit step_down[P1_SAMPLES];
+    bit step_up[P1_SAMPLES];
+    sample_source probe_source;
+    p1_model probe;
+    int eligible;
+    $display("p1: five P1 symbols, the first at full scale, two at low SNR");
+
+    // Run the same samples through a second model to find the metric
+    probe_source = new(seed + 17);
+    probe = new();
+    foreach (start[i]) begin
+      source.add_p1(start[i], offset[i], amplitude[i]);
+      probe_source.add_p1(start[i], offset[i], amplitude[i]);
+    end
+    for (int n = 0; n < P1_SAMPLES; n++) begin
+      int re;
+      int im;
+      int position;
+      int ffo;
+      probe_source.sample(n, re, im);
+      void'(probe.push(re, im, 65535, position, ffo));
+      metric[n] = probe.last_metric;
+      step_down[n] = probe.last_ab_point <= 1 || probe.last_ca_point <= 1;
+      step_up[n] = probe.last_ab_point >= 510 || probe.last_ca_point >= 510;
+    end
+
+    // Pick each threshold so that the search starts at a sample whose metric sits next to a rounding step
+    eligible = 2047;
+    foreach (start[i]) begin
+      int running;
+      int chosen;
+      int fallback;
+      running = 0;
+      chosen = -1;
+      fallback = -1;
+      for (int n = eligible; n < start[i] + 2600; n++) begin
+        if (n >= start[i] + 1000 && metric[n] > running) begin
+          bit below_up;
+          below_up = 0;
+          for (int m = eligible; m < n; m++)
+            if (metric[m] == metric[n] - 1 && step_up[m])
+              below_up = 1;
+          if (fallback < 0 && n >= start[i] + 1500)
+            fallback = n;
+          if (step_down[n] || below_up) begin
+            chosen = n;
+            break;
+          end
+        end
+        if (metric[n] > running)
+          running = metric[n];
+      end
+      if (chosen < 0) begin
+        chosen = fallback;
+        $display("  P1 %0d: no metric next to a rounding step in the rise", i);
+      end
+      threshold[i] = metric[chosen];
+      window_end[i] = chosen + 1023;
+      eligible = window_end[i] + 1024;
+      $display("  P1 %0d at sample %0d, level %0.0f: threshold %0d starts the search at sample %0d", i, start[i],
+               amplitude[i], threshold[i], chosen);
+      if (i + 1 < P1_COUNT && eligible > start[i + 1] + 1000)
+        fail("P1 symbols too close for the planned searches");
+    end
+
+    // Send the samples, with each threshold applied only while its P1 can be found
+    samples_enable = 1;
+    foreach (start[i]) begin
+      wait_samples(start[i] + 200);
+      set_threshold(threshold[i]);
+      wait_samples(window_end[i] + 60);
+      set_threshold(65535);
+    end
+    stop_samples();
+    check_p1_found(P1_COUNT);
+    check_status("after the P1 symbols");
+  endtask
+
+  // Mode and class decisions set exactly at their thresholds, each showing in the estimates two symbols later
+
+  task automatic test_decisions();
+    $display("decisions: 1K PP3, every data symbol's Doppler or class sum one LSB from its threshold");
+    configure(1024, 853, 1, 1, 1, 0, 0);
+    ring_burst_frame(1, REG_DOPPLER_SHIFT, 2);
+    ring_burst_frame(1, REG_CLASS_SHIFTS, 'h0412);
+    ring_burst_settle();
+    apply();
+    load_weights(4'b0010, 0);
+
+    // A weak channel, so that one pilot can move the sums of a whole symbol
+    channel = new();
+    channel.add_tap(0.0, 0.3, 0.3, 0.03);
+    channel.add_tap(2.4, 0.14, 2.1, -0.018);
+    channel.add_tap(6.0, 0.08, -1.2, 0.009);
+    channel.noise = 3.0;
+    queue_symbol(1, 0, 0.0);
+    for (int l = 1; l <= 18; l++)
+      queue_symbol(0, l, real'(l), (l < 3) ? TUNE_NONE : (l % 2 == 0) ? TUNE_MODE : TUNE_CLASS);
+    drain();
+    if (cubic_symbols == 0 || linear_symbols == 0 || class_seen[0] == 0 || class_seen[1] == 0)
+      fail("the tuned decisions did not give both modes and both classes");
+    check_status("after the tuned decisions");
   endtask
