@@ -31,7 +31,7 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - The two P1 branches peak 964 samples apart and the product SRAM has no room for the delay.
      - medium
      - The leaving A-B product is computed again from the sample SRAM, and the freed words hold the C-A magnitude, two to a word.
-     - ``frames`` (P1 at a known position and offset, against the model)
+     - ``frames``, ``p1`` (P1 at known positions and offsets, against the model)
    * - O5
      - P2 and data estimates collide at a symbol boundary when their lags differ.
      - medium

@@ -305,7 +305,7 @@ The sums are 32 bits, P unsigned and Rt and Rf signed, and saturate. After the s
    cubic_wanted = (P - Rt) > (P >> DOPPLER_SHIFT)
    class        = [(P - Rf) > (P >> CLASS_SHIFT0)] + [(P - Rf) > (P >> CLASS_SHIFT1)] + [(P - Rf) > (P >> CLASS_SHIFT2)]
 
-A data symbol uses the decisions of the data symbol two before it. The two are kept by the parity of a count of the data symbols that follow a P2, which ``rst_dsp_n`` clears with both decisions set to linear and class 0. A P2 symbol uses the class that the next data symbol will use, by the same parity, and updates nothing. ``MODE_FORCE`` and ``CLASS_FORCE`` override the decisions. A symbol's first carrier is not accepted until the statistics of the data symbol two before it are complete, which they always are unless that symbol's tail is still in the pipeline.
+A data symbol uses the decisions of the data symbol two before it. The two are kept by the parity of a count of the data symbols that follow a P2, which ``rst_dsp_n`` clears with both decisions set to linear and class 0. A data symbol that arrives before any P2 since ``rst_dsp_n`` neither counts nor accumulates statistics, since it has no history. A P2 symbol uses the class that the next data symbol will use, by the same parity, and updates nothing. ``MODE_FORCE`` and ``CLASS_FORCE`` override the decisions. A symbol's first carrier is not accepted until the statistics of the data symbol two before it are complete, which they always are unless that symbol's tail is still in the pipeline.
 
 Estimate stream
 ---------------

@@ -1,0 +1,44 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Its record, in this folder, gives the tool's lines, the diagnosis and what followed. Timing is at slow_1p08V_125C (setup) and at both corners (hold) unless the record says otherwise. A dash means that the run did not reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - 001 trial synthesis
+     - ``a33b49b``
+     - synthesis, F = 6 and 4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 54,323 and 48,804 logic cells
+   * - 002 trial placement
+     - ``76ae598``
+     - placement, F = 6, no repair
+     - -0.752
+     - -8.2
+     - -0.633 (slow, before repair)
+     - -
+     - -
+     - 51.9% of 4,930 x 986 um
+   * - 003 placement
+     - ``746bafe``
+     - placement, F = 4, no repair
+     - -0.316
+     - -2.0
+     - -0.641 (slow, before repair)
+     - -
+     - -
+     - 49% of 4,930 x 986 um
