@@ -1,0 +1,59 @@
+Integration notes
+=================
+
+This note is for you if you place ``t2_estimator`` in the demodulator's strip. The interface document defines the ports and registers. The specification defines the behaviour and derives the sizes used here.
+
+Outline and pins
+----------------
+
+The core is 4,930.08 x 986.58 um (10,271 sites of 0.48 um by 261 rows of 3.78 um), with a margin of 11.52 um in x and 11.34 um in y to the die. This is the trial outline. It is fixed at RTL freeze from the measured cell area, and the final figure will replace it here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Order file
+     - Layer
+   * - north
+     - ``fft_*``, over the center column
+     - ``flow/pins/fft_order.txt``, the FFT's order, west to east
+     - Metal4
+   * - south
+     - ``est_*``, under the center column
+     - ``flow/pins/est_order.txt``, the equalizer's order, west to east
+     - Metal4
+   * - west
+     - clocks, resets, scan, ``smp_*``, ``p1_*``, ``ring_in_*``
+     - ``flow/pins/west_order.txt``, south to north
+     - Metal3
+   * - east
+     - ``ring_out_*``
+     - ``flow/pins/east_order.txt``, south to north
+     - Metal3
+
+Bus bits run from bit 0 first in each order file. Both neighbours' pin orders are written from the interface document's tables, so a change of a neighbour's order is made in these files and in that document together.
+
+Layers and power
+----------------
+
+Signals use Metal2 to Metal5 inside the block. The power grid uses Metal1 followpins, horizontal Metal5 straps, which also cross the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps at a pitch of 75.6 um. The TopMetal1 straps are the block's supply pins, ``VDD`` and ``VSS``. TopMetal2 is free for the chip, which joins the TopMetal1 straps from above.
+
+The limit of 3% static IR drop applies to the block under the sustained workload, fed at its TopMetal1 pins. The chip's own drop down to those pins adds to it, so the chip's budget must leave room for the block's measured figure, which the sign-off run will give.
+
+Clocks and resets
+-----------------
+
+``clk_dsp`` and ``clk_ring`` are asynchronous, and every crossing between them is a request and acknowledge handshake with held data. Port budgets count from the mean clock arrival at the registers, so the chip's clock tree must deliver both clocks with the insertion delay that the block's Liberty views give.
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer inside the block. You can release them in either order. After ``rst_dsp_n`` is released, the block takes one apply of the ring's configuration before it accepts carriers, so the ring must be out of reset for the datapath to start.
+
+Scan
+----
+
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 6 on ``clk_dsp`` and chain 7 on ``clk_ring``, so that no chain crosses a clock domain. Shift with ``scan_mode`` and ``scan_en`` high and both clocks at 40 ns. ``scan_mode`` bypasses the reset synchronizers and opens every clock gate. In the functional mode, tie ``scan_mode`` and ``scan_en`` low.
+
+Hand-off views
+--------------
+
+The hand-off is the GDS, an abstract LEF, Liberty at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, the final netlist, SPEF, the SDC of both modes and the two pin-order files. The block is not routed yet, so only the pin-order files and the SDC exist. The README says which views are built and from which commit.
