@@ -36,7 +36,7 @@ Closed:
 - Synthesis with the filter size set to 4 taps (runs/001), and placement on the planned floorplan within 5% of the period (runs/003).
 - CI: lock, design, bench and mutants, the flow through placement, `signoff --early` on the placed database and the placed-design check.
 
-Open, each listed in `signoff/pending` or `tb/pending` where `signoff` judges it:
+Open, each listed in `signoff/pending` with its reason:
 
 - Clock trees, routing, antenna repair, fill, GDS and the hand-off views (GDS, abstract LEF, Liberty at three corners, netlist, SPEF, SDC).
 - Timing repair at both corners and the ECO stage.
