@@ -57,6 +57,7 @@ module estimate_path
   logic            carrier_pn;
   logic [11:0]     carrier_symbol;
   logic [14:0]     carrier_index;
+  logic            carrier_first;
   logic [11:0]     carrier_re;
   logic [11:0]     carrier_im;
   t2_pkg::config_t held_config;
@@ -154,6 +155,7 @@ module estimate_path
     carrier_pn <= fft_pn;
     carrier_symbol <= fft_symbol;
     carrier_index <= fft_carrier;
+    carrier_first <= fft_carrier == 15'd0;
     carrier_re <= fft_re;
     carrier_im <= fft_im;
   end
@@ -205,6 +207,7 @@ module estimate_path
     .carrier_pn     (carrier_pn),
     .carrier_symbol (carrier_symbol),
     .carrier_index  (carrier_index),
+    .carrier_first  (carrier_first),
     .carrier_re     (carrier_re),
     .carrier_im     (carrier_im),
     .pilot_valid    (pilot_valid),

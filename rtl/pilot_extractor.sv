@@ -9,6 +9,7 @@ module pilot_extractor (
   input  logic            carrier_pn,
   input  logic [11:0]     carrier_symbol,
   input  logic [14:0]     carrier_index,
+  input  logic            carrier_first,
   input  logic [11:0]     carrier_re,
   input  logic [11:0]     carrier_im,
   output logic            pilot_valid,
@@ -75,7 +76,8 @@ module pilot_extractor (
   logic signed [23:0]  product_re_1;
   logic signed [23:0]  product_im_1;
 
-  assign first = carrier_index == 15'd0;
+  // The index decode is registered with the carrier, off the gain path
+  assign first = carrier_first;
 
   // Hold the pattern and gains of the symbol
   always_ff @(posedge clk) begin
