@@ -73,7 +73,7 @@ module bank_controller
   column_t          column_sampled;
   column_t          column_returned;
   column_t          center_fields;
-  logic [3:0][63:0] bank_output;
+  logic [63:0]      bank_output [4];
   logic [2:0]       lane_select;
 
   // Classify the pilot for the history
@@ -216,14 +216,19 @@ module bank_controller
   // Register each bank output right at the macro
   // The macro holds its output between reads, so the register needs no enable.
   always_ff @(posedge clk) begin
-    bank_output <= bank_read_data;
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_output[bank] <= bank_read_data[bank];
+    end
   end
 
   // Check each tap's tag against its group
   always_comb begin
     returned_column = column_returned;
     returned_column.valid = returned_valid;
-    for (int tap = 0; tap < 4; tap++) begin
+  end
+
+  for (genvar tap = 0; tap < 4; tap++) begin : g_tag
+    always_comb begin
       if (column_returned.p2) begin
         tap_match[tap] = tap == 0;
       end else begin

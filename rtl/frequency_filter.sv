@@ -57,7 +57,10 @@ module frequency_filter
     product_last <= tap_last;
     product_kind <= tap_kind;
     product_carrier <= tap_carrier;
-    for (int tap = 0; tap < FILTER_TAPS; tap++) begin
+  end
+
+  for (genvar tap = 0; tap < FILTER_TAPS; tap++) begin : g_product
+    always_ff @(posedge clk) begin
       product_re[tap] <= $signed(tap_weight[tap]) * $signed(tap_value[tap][9:0]);
       product_im[tap] <= $signed(tap_weight[tap]) * $signed(tap_value[tap][19:10]);
     end

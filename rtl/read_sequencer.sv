@@ -48,6 +48,7 @@ module read_sequencer
   logic        last;
   logic [1:0]  written_lead;
   logic        written;
+  logic [3:0]  taps;
   column_t     column;
   column_t     issued_fields;
 
@@ -76,6 +77,12 @@ module read_sequencer
   assign last = 16'(column_carrier) + 16'(spacing) >= 16'(read_symbol.carriers);
 
   always_comb begin
+    for (int tap = 0; tap < 4; tap++) begin
+      taps[tap] = read_symbol.p2 ? (tap == 0) : (3'(tap) < tap_count && group_depth >= 3'(tap));
+    end
+  end
+
+  always_comb begin
     column.valid = 1'b1;
     column.p2 = read_symbol.p2;
     column.last = last;
@@ -87,16 +94,14 @@ module read_sequencer
     column.lane = read_symbol.p2 ? 2'd0 : column_lane;
     column.fraction = read_symbol.p2 ? 4'd0 : 4'(distance << (3'd4 - shift));
     column.cubic = read_symbol.cubic;
-    for (int tap = 0; tap < 4; tap++) begin
-      column.taps[tap] = read_symbol.p2 ? (tap == 0) : (3'(tap) < tap_count && group_depth >= 3'(tap));
-    end
+    column.taps = taps;
   end
 
   always_comb begin
     read_banks = 4'b0000;
     if (!read_symbol.p2) begin
       for (int tap = 0; tap < 4; tap++) begin
-        if (column.taps[tap]) begin
+        if (taps[tap]) begin
           read_banks[tap_bank(column, tap)] = 1'b1;
         end
       end

@@ -65,7 +65,7 @@ module tap_network
   logic [RIGHT:0]          ends_here;
   logic                    ready;
   logic [1:0]              right_reach;
-  logic [FILTER_TAPS-1:0][SLOTS-1:0] tap_slot;
+  logic [SLOTS-1:0]        tap_slot [FILTER_TAPS];
   logic                    lag_open;
   logic                    issue;
   logic                    last_carrier;

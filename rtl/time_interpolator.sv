@@ -25,23 +25,12 @@ module time_interpolator
   output logic             symbol_end
 );
 
-  function automatic logic [15:0][3:0][13:0] cubic_table();
-    logic [15:0][3:0][13:0] table_value;
-    for (int fraction = 0; fraction < 16; fraction++) begin
-      for (int tap = 0; tap < 4; tap++) begin
-        table_value[fraction][tap] = cubic_coefficient(fraction, tap);
-      end
-    end
-    return table_value;
-  endfunction
-
-  localparam logic [15:0][3:0][13:0] CUBIC = cubic_table();
-
+  logic signed [13:0]       cubic [16][4];
   logic                     source_zero;
   logic                     source_second;
   logic signed [13:0]       returned_coefficient [4];
   logic signed [13:0]       coefficient [4];
-  logic [3:0][19:0]         tap_value;
+  logic [19:0]              tap_value [4];
 
   logic                     product_last;
   logic                     product_zero;
@@ -51,11 +40,19 @@ module time_interpolator
   logic signed [25:0]       sum_re;
   logic signed [25:0]       sum_im;
 
+  // Fill the cubic coefficient table
+  // The table is a net driven from constant function calls because Icarus takes no array parameter.
+  for (genvar fraction = 0; fraction < 16; fraction++) begin : g_fraction
+    for (genvar tap = 0; tap < 4; tap++) begin : g_tap
+      assign cubic[fraction][tap] = cubic_coefficient(fraction, tap);
+    end
+  end
+
   // Look up the Lagrange coefficients of the column
   always_comb begin
     if (returned_column.cubic) begin
       for (int tap = 0; tap < 4; tap++) begin
-        returned_coefficient[tap] = $signed(CUBIC[returned_column.fraction][tap]);
+        returned_coefficient[tap] = cubic[returned_column.fraction][tap];
       end
     end else begin
       returned_coefficient[0] = 14'sd1024 + 14'(returned_column.fraction) * 14'sd64;
