@@ -42,3 +42,21 @@ Each row is one run of the flow that decided something. Its record, in this fold
      - -
      - -
      - 49% of 4,930 x 986 um
+   * - 004 clock tree
+     - ``746bafe``
+     - clock tree, repair at both corners
+     - -0.081
+     - -0.242
+     - +0.037 slow, +0.034 fast
+     - -
+     - -
+     - 51%
+   * - 005 global route
+     - ``746bafe``
+     - global route, repair, antennas
+     - -0.520 (global-route estimate)
+     - -4.958
+     - -0.103 slow, +0.007 fast
+     - 0
+     - -
+     - center peak 100%, 381 channel tiles over 90%

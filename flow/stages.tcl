@@ -1,0 +1,75 @@
+# Common steps of the stages after placement
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Run on another build folder when FLOW_BUILD names one
+if {[info exists ::env(FLOW_BUILD)] && $::env(FLOW_BUILD) ne ""} {
+  set build_dir [file normalize $::env(FLOW_BUILD)]
+}
+
+# Read a database with both corners and the functional constraints
+proc read_stage {database {tree_built 1}} {
+  puts "Reading $database"
+  read_libraries
+  read_db $database
+  set ::clock_tree_built $tree_built
+  read_constraints
+  source [file join $::env(FLOW_HOME) platforms ihp-sg13g2 setRC.tcl]
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Worst slack and total negative slack of setup and hold at each corner
+proc corner_slacks {stage {report ""}} {
+  set lines {}
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    lappend lines [format "%-10s %-5s setup WNS %7.3f ns  TNS %9.3f ns  hold WNS %7.3f ns  TNS %9.3f ns" $stage $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+  puts [join $lines "\n"]
+  if {$report ne ""} {
+    set channel [open $report a]
+    puts $channel [join $lines "\n"]
+    close $channel
+  }
+}
+
+# Slack, slew, capacitance and fanout reports of one stage
+proc stage_reports {stage_dir name} {
+  set report [file join $stage_dir ${name}_timing.rpt]
+  report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report
+  report_checks -path_delay min -scenes {slow fast} -group_path_count 5 -format full_clock_expanded -digits 3 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 50 >> $report
+  report_clock_skew -digits 3 >> $report
+  report_design_area >> $report
+}
+
+# Read-path setup, input hold and clock lead of each SRAM over the registers
+# that capture its read data
+proc macro_report {report} {
+  global macro_table
+  set lines [list [format "%-18s %10s %10s %10s %10s" Macro "Read (ns)" "Hold slow" "Hold fast" "Lead (ns)"]]
+  foreach {name row west orientation} $macro_table {
+    set cell [get_cells [string map {\\ ""} [[macro_inst $name] getName]]]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set read [get_property [lindex [find_timing_paths -through $outputs -path_delay max -scenes slow -group_path_count 1] 0] slack]
+    set hold_slow [get_property [lindex [find_timing_paths -to $inputs -path_delay min -scenes slow -group_path_count 1] 0] slack]
+    set hold_fast [get_property [lindex [find_timing_paths -to $inputs -path_delay min -scenes fast -group_path_count 1] 0] slack]
+    set sram_arrival [get_property [get_pins [get_full_name $cell]/A_CLK] arrival_max_rise]
+    set arrivals {}
+    dict for {register x} [bank_registers $name] {
+      lappend arrivals [get_property [get_pins [string map {\\ ""} [$register getName]]/CLK] arrival_max_rise]
+    }
+    set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    lappend lines [format "%-18s %10.3f %10.3f %10.3f %10.3f" $name $read $hold_slow $hold_fast [expr {$register_arrival - $sram_arrival}]]
+  }
+  set channel [open $report w]
+  puts $channel "SRAM timing at the slow corner (read path setup, clock lead) and input hold at both corners"
+  puts $channel [join $lines "\n"]
+  close $channel
+  puts [join $lines "\n"]
+}
