@@ -169,9 +169,15 @@ write_db [file join $stage_dir 5_route.odb]
 write_def [file join $stage_dir 5_route.def]
 puts "Routing written to [file join $stage_dir 5_route.odb]"
 
-# Reports on extracted parasitics at nominal RC
+# Reports on extracted parasitics at nominal RC. The timer sees the
+# extraction only once it is written and read back as SPEF.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file [file join $::env(FLOW_HOME) platforms ihp-sg13g2 IHP_rcx_patterns.rules]
+set spef [file join $stage_dir 5_route.spef]
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
 corner_slacks "route" $summary
 stage_reports $stage_dir route
 puts "Router violations: [detailed_route_num_drvs]"

@@ -60,3 +60,12 @@ Each row is one run of the flow that decided something. Its record, in this fold
      - 0
      - -
      - center peak 100%, 381 channel tiles over 90%
+   * - 006 detailed route
+     - ``746bafe``
+     - detailed route, antennas, fill
+     - +0.276 (extracted, nominal RC)
+     - 0
+     - -0.187 slow, -0.102 fast
+     - 0
+     - 0
+     - 51%, 3,318 mm of wire

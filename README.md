@@ -6,7 +6,7 @@ t2_estimator is the DVB-T2 P1 detector and scattered-pilot channel estimator of 
 
 The picture is the placement of run 003: flops coloured by unit, other cells grey, the SRAMs dark. The four pilot banks stand around the center column, the P1 detector at the west end and the weight table at the east.
 
-The design is **not signed off**. It has been synthesized, placed, given its clock trees and globally routed at its trial outline. Detailed routing, the GDS, the hand-off views and the full `signoff` run are the next work.
+The design is **not signed off**. It has been synthesized, placed, given its clock trees and routed at its trial outline, with no router or antenna violation. The hold ECO, the GDS, the hand-off views and the full `signoff` run are the next work.
 
 ## Targets
 
@@ -14,8 +14,8 @@ Figures come from the RTL of commit `746bafe` and the run named beside each. Lat
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_dsp` setup at slow_1p08V_125C | 9.114 ns, 0.27 ns uncertainty, 5% OCV | WNS -0.081 ns after the tree and repair, placement parasitics; -0.520 ns at global route | runs/004, runs/005 |
-| Hold at slow and fast | 50 ps uncertainty | +0.037 ns slow, +0.034 ns fast after the tree and repair | runs/004 |
+| `clk_dsp` setup at slow_1p08V_125C | 9.114 ns, 0.27 ns uncertainty, 5% OCV | WNS +0.276 ns on the routed design, extracted at nominal RC, not yet at sign-off's maximum RC | runs/006 |
+| Hold at slow and fast | 50 ps uncertainty | -0.187 ns slow, -0.102 ns fast after routing, for the ECO stage | runs/006 |
 | `clk_ring` | 40 ns | met at placement | runs/003 |
 | Throughput, 32K data symbol | 28,353 cycles | 27,941 cycles | bench `+test=workload` |
 | Latency, bank read address to estimate | 9 cycles | 9 cycles, an assertion in every bench run | bench |
@@ -26,7 +26,8 @@ Figures come from the RTL of commit `746bafe` and the run named beside each. Lat
 | Static IR drop | 3% per rail | not measured yet | |
 | Congestion map of the center | a report in `runs/` | no overflow, peak 100% in the channel, 381 tiles over 90%, at 51% utilization | runs/005 |
 | Bus lengths and slacks | a report in `runs/` | needs the routed database | |
-| DRC, LVS, antennas | clean | not run yet | |
+| Router DRC and antennas | clean | 0 and 0 | runs/006 |
+| DRC and LVS by the kit's decks | clean | not run yet | |
 
 ## What is closed and what is open
 
@@ -35,14 +36,13 @@ Closed:
 - The specification, the interface and the design review table (`doc/`).
 - The full RTL at its full size, the bit-exact reference model and the self-checking testbench. All twelve bench runs pass in `signoff run --only lock,design,bench`.
 - Synthesis with the filter size set to 4 taps (runs/001), and placement on the planned floorplan within 5% of the period (runs/003).
-- Clock trees with hold closed at both corners (runs/004), and a global route without overflow with its congestion map (runs/005).
+- Clock trees with hold closed at both corners (runs/004), a global route without overflow with its congestion map (runs/005), and a detailed route with no router or antenna violation and setup met at the slow corner (runs/006).
 - The scan shift simulation through all eight chains and the four-state reset simulation, both passing.
 - CI: lock, design, bench and mutants, the flow through placement, `signoff --early` on the placed database and the placed-design check.
 
 Open, each listed in `signoff/pending` with its reason:
 
-- Detailed routing, fill, GDS and the hand-off views (GDS, abstract LEF, Liberty at three corners, netlist, SPEF, SDC).
-- Timing repair at both corners and the ECO stage.
+- The ECO stage for the hold misses left after routing, then GDS and the hand-off views (GDS, abstract LEF, Liberty at three corners, netlist, SPEF, SDC).
 - The full `signoff run` in both modes, with gate simulation, equivalence, crossings, power, IR drop, DRC and LVS.
 - The bus-length report, and the congestion map at the starting utilization of 46%.
 - The continual-pilot least-squares estimates are computed but feed no output. The specification must give them a use, for example the equalizer's common-phase tracking, or drop them.
