@@ -22,4 +22,6 @@ The stage's own timing line read the global-route estimates again, because ``ext
 
 Setup is met at the slow corner with 0.276 ns to spare, the tightest paths being the tap network's window write and the extractor's gain product. Hold misses by up to 0.19 ns after routing, on scan inputs in the P1 detector and on tap-network data inputs, where routing moved the clock arrivals that the tree stage had balanced. These are for the ECO stage on the routed database, which has not run yet. ``flow/route.tcl`` now writes the SPEF and reads it back, so its next run reports extracted timing itself.
 
-Not run: the ECO stage, the final views, the sign-off run with maximum and minimum RC, DRC and LVS, IR drop, the bus report.
+``scripts/bus_report.tcl`` was run on this database and crashed inside OpenSTA while reading the points of a path end, so there is no bus figure yet.
+
+Not run: the ECO stage, the final views, the sign-off run with maximum and minimum RC, DRC and LVS, IR drop.
