@@ -56,9 +56,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair setup, then hold, on the extracted parasitics
+# Repair setup by sizing and pin swaps alone, then hold, on the extracted
+# parasitics. Rebuffering needs each net's global route, which no longer
+# matches a routed database (RSZ-0074).
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.0 -verbose
+repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap" -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 foreach inst $locked {

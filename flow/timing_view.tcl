@@ -35,6 +35,17 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 read_spef [file join $stage_dir 6_final_$corner.spef]
 
+# Report this corner's slack, with its own parasitics alone
+set report [file join $stage_dir view_$corner.rpt]
+report_worst_slack -max -digits 3 > $report
+report_tns -max -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_tns -min -digits 3 >> $report
+report_checks -path_delay min_max -group_path_count 3 -format end -digits 3 >> $report
+set channel [open $report]
+puts [read $channel]
+close $channel
+
 # Leave the source latency out, which the chip's tree provides
 set_clock_latency -source 0 [all_clocks]
 set view [file join $stage_dir ${design_name}_[dict get $corner_names $corner].lib]
