@@ -6,7 +6,7 @@ This note is for you if you place ``t2_estimator`` in the demodulator's strip. T
 Outline and pins
 ----------------
 
-The core is 4,930.08 x 986.58 um (10,271 sites of 0.48 um by 261 rows of 3.78 um), with a margin of 11.52 um in x and 11.34 um in y to the die. This is the trial outline. It is fixed at RTL freeze from the measured cell area, and the final figure will replace it here.
+The die is 5,121.60 x 1,024.38 um. The core is 5,098.56 x 1,001.70 um (10,622 sites of 0.48 um by 265 rows of 3.78 um), with a margin of 11.52 um in x and 11.34 um in y to the die. The outline was fixed at RTL freeze from the measured cell area at 46% utilization, as the specification derives.
 
 .. list-table::
    :header-rows: 1

@@ -452,7 +452,7 @@ Both ends of every handshake, the request and the pending command behind it on t
 Floorplan
 ---------
 
-The outline is a 5:1 rectangle. Until RTL freeze it is taken from the plan's estimate, 4,930 by 986 um, which the freeze replaces with the value derived from the measured cell area at 46% utilization.
+The outline is a 5:1 rectangle, fixed at RTL freeze from the measured area at the floorplan. After the tie cells and the scan flops are in, the floorplan of the frozen RTL holds 2,340,147 um2 of cells and macros (853,895 um2 of 54,048 cells and 1,486,252 um2 of macros). At 46% this needs a core of 5.087 mm2. With whole rows of 3.78 um, whole sites of 0.48 um and margins of 11.52 um in x and 11.34 um in y, the nearest 5:1 die is 5,121.60 by 1,024.38 um, around a core of 265 rows by 10,622 sites (5,098.56 by 1,001.70 um, 5.107 mm2). The floorplan then starts at 45.8%.
 
 .. list-table::
    :header-rows: 1
@@ -471,26 +471,26 @@ The outline is a 5:1 rectangle. Until RTL freeze it is taken from the plan's est
      - MX
    * - ``u_bank0``
      - north
-     - 1,350
+     - 1,425.6
      - R0
    * - ``u_bank2``
      - south
-     - 1,350
+     - 1,425.6
      - MX
    * - ``u_bank1``
      - north
-     - 2,695
+     - 2,770.6
      - R0
    * - ``u_bank3``
      - south
-     - 2,695
+     - 2,770.6
      - MX
    * - ``u_weight_table``
      - north
-     - 3,539
+     - 3,614.6
      - R0
 
-The banks stand in a 2 x 2 cluster around a center column 560 um wide (x from 2,134 to 2,695 um) that runs from the north edge to the south edge. The 1024 x 64 macro is 784.5 by 336.5 um, so two rows leave a channel of 986 - 2 x 336.5 = 313 um between them. The center column holds the extractor at its north end under the FFT pins, then the bank controller, the interpolator, the tap network and the filter, with the weight flops on its east side and the estimate registers at its south end over the equalizer pins. The P1 detector fills the west end beside its SRAMs and its pins. The ring runs west to east along the channel.
+The banks stand in a 2 x 2 cluster around a center column 560 um wide (x from 2,210 to 2,771 um) that runs from the north edge to the south edge. The 1024 x 64 macro is 784.5 by 336.5 um, so two rows leave a channel of 1,001.7 - 2 x 336.5 = 329 um between them. The cluster and the table stand 75.6 um, one TopMetal1 strap pitch, east of the plan's places, so that the cluster stays near the middle of the longer outline and a strap still crosses the gap between ``u_bank1`` and the table. The center column holds the extractor at its north end under the FFT pins, then the bank controller, the interpolator, the tap network and the filter, with the weight flops on its east side and the estimate registers at its south end over the equalizer pins. The P1 detector fills the west end beside its SRAMs and its pins. The ring runs west to east along the channel.
 
 .. list-table::
    :header-rows: 1
@@ -502,11 +502,11 @@ The banks stand in a 2 x 2 cluster around a center column 560 um wide (x from 2,
      - 2 x 140,200 + 4 x 263,900 + 150,100
      - 1,486,000 um2
    * - Core at 46%
-     - (macros + cells) / 0.46, about 750,000 um2 of cells
-     - about 4.86 mm2
+     - (1,486,252 + 853,895 um2 measured at the floorplan) / 0.46
+     - 5.087 mm2
    * - Outline
-     - 5:1 at that area
-     - 4,930 x 986 um
+     - 5:1 at that area, on whole rows and sites
+     - 5,121.60 x 1,024.38 um die, 5,098.56 x 1,001.70 um core
    * - Longest bank bus
      - Manhattan distance from the farthest DOUT pin to the center register
      - about 1.2 mm

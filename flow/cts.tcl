@@ -10,12 +10,6 @@ file delete $summary
 read_stage [file join $build_dir place 3_place.odb] 0
 set block [ord::get_db_block]
 
-# Buffer the scan enable and scan mode nets. Repair passes over a net that
-# case analysis holds constant, which left scan_en on one net of 7,466 loads.
-unset_case_analysis [get_ports {scan_en scan_mode}]
-estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
-
 # Take the SRAM clock pins off the tree. The tree builder would put the seven
 # macros on a tree of their own, balanced apart from the registers that read them.
 foreach {name row west orientation} $macro_table {
@@ -110,15 +104,18 @@ detailed_placement
 # count from the registers' mean clock arrival
 set ::clock_tree_built 1
 read_constraints
+unset_case_analysis [get_ports scan_en]
 check_constrained
 estimate_parasitics -placement
 corner_slacks "tree" $summary
 
-# Repair setup first, then hold at both corners with a margin
+# Repair setup first, then hold at both corners. Routing moved clock
+# arrivals by up to 0.19 ns in run 006, so hold gets 0.1 ns of margin here
+# and the rest is left to the ECO on extracted parasitics.
 repair_timing -setup -setup_margin 0.0 -verbose
 estimate_parasitics -placement
 corner_slacks "setup" $summary
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.10 -verbose
 estimate_parasitics -placement
 corner_slacks "hold" $summary
 

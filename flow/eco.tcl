@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
 # matches a routed database (RSZ-0074).
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap" -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.08 -verbose
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -82,14 +82,8 @@ dict for {name terms} [net_pins] {
 puts "Rerouting $rewired nets"
 global_route -end_incremental -congestion_report_file [file join $stage_dir congestion_eco.rpt]
 
-# Detailed route, with antenna repair as in the routing stage
-set route_args [list -output_drc [file join $stage_dir eco_drc.rpt] -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 1
-  detailed_route {*}$route_args
-}
-check_antennas -report_file [file join $stage_dir antennas.rpt]
+# Detailed route with antenna repair
+route_in_detail $stage_dir eco
 
 # Fill again
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

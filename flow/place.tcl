@@ -134,10 +134,17 @@ foreach inst $bank_register_insts {
   $inst setPlacementStatus PLACED
 }
 
-# Buffer the ports and repair slew, capacitance and fanout
+# Buffer the ports and repair slew, capacitance and fanout. Repair passes
+# over a net that case analysis holds constant, so the scan enable and scan
+# mode nets are freed first, or each stays one net of over 6,000 loads.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design -slew_margin 10 -cap_margin 10
+
+# Hold scan mode off again for the reports, which would otherwise time the
+# reset pins through the synchronizers' scan bypass
+set_case_analysis 0 [get_ports scan_mode]
 
 # Detailed placement
 detailed_placement

@@ -124,12 +124,13 @@ foreach region {column channel core} {
 puts $channel_report "Picture: $picture"
 close $channel_report
 
-# Timing on global-route parasitics, then repair of slew, capacitance and hold
+# Timing on global-route parasitics, then repair of slew, capacitance and
+# hold, with the clock tree stage's hold margin
 estimate_parasitics -global_routing
 corner_slacks "grt" $summary
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.10 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $stage_dir congestion_repair.rpt]
@@ -144,15 +145,9 @@ if {[catch {check_placement -verbose} message]} {
 
 write_db [file join $stage_dir 5_1_grt.odb]
 
-# Detailed route, and one more pass for each round of antenna repair
+# Detailed route with antenna repair
 puts "Detailed routing"
-set route_args [list -output_drc [file join $stage_dir route_drc.rpt] -drc_report_iter_step 10 -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 1
-  detailed_route {*}$route_args
-}
-check_antennas -report_file [file join $stage_dir antennas.rpt]
+route_in_detail $stage_dir route
 
 # Fill the rows. Decap cells are left out because they break Metal1
 # spacing (M1.b) beside some cells.

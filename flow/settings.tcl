@@ -3,31 +3,36 @@
 set design_name t2_estimator
 
 # Floorplan
-# The core is 261 rows of 3.78 um by 10,271 sites of 0.48 um, the 4,930 x 986 um
-# outline rounded up to whole rows and sites.
+# The core is 265 rows of 3.78 um by 10,622 sites of 0.48 um, which the
+# specification derives from the floorplan's measured cell area at 46%.
+# The die, 5,121.60 x 1,024.38 um, is five times as long as it is high to
+# within the 0.48 um site.
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {10271 * $site_width}]
-set core_height [expr {261 * $row_height}]
+set core_width [expr {10622 * $site_width}]
+set core_height [expr {265 * $row_height}]
 set die_margin_x 11.52
 set die_margin_y 11.34
 
-# Macros: instance, row, west edge from the core's west edge, orientation
+# Macros: instance, row, west edge from the core's west edge, orientation.
+# The bank cluster and the table sit one TopMetal1 strap pitch east of the
+# plan's places, near the middle of the derived outline, so that a strap
+# still crosses the gap between u_bank1 and the table.
 set macro_table {
   u_p1_sample_ram  north 0.0    R0
   u_p1_product_ram south 0.0    MX
-  u_bank0          north 1350.0 R0
-  u_bank2          south 1350.0 MX
-  u_bank1          north 2695.0 R0
-  u_bank3          south 2695.0 MX
-  u_weight_table   north 3539.0 R0
+  u_bank0          north 1425.6 R0
+  u_bank2          south 1425.6 MX
+  u_bank1          north 2770.6 R0
+  u_bank3          south 2770.6 MX
+  u_weight_table   north 3614.6 R0
 }
 set macro_halo_x 10.08
 set macro_halo_y 3.78
 
 # Center column between the bank pairs, which the FFT and estimate pins face
-set center_west 2134.48
-set center_east 2695.0
+set center_west 2210.08
+set center_east 2770.6
 
 # Bank-side register band along each bank's pin edge, kept free of other logic
 set bank_band_height [expr {4 * $row_height}]

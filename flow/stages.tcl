@@ -14,6 +14,10 @@ proc read_stage {database {tree_built 1}} {
   read_db $database
   set ::clock_tree_built $tree_built
   read_constraints
+
+  # Leave the scan enable free, so that hold repair also covers the shift
+  # paths between neighbouring flops of a chain
+  unset_case_analysis [get_ports scan_en]
   source [file join $::env(FLOW_HOME) platforms ihp-sg13g2 setRC.tcl]
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -72,4 +76,48 @@ proc macro_report {report} {
   puts $channel [join $lines "\n"]
   close $channel
   puts [join $lines "\n"]
+}
+
+# Nets named by the router's violation report
+proc marker_nets {report} {
+  set names {}
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source $sources {
+      if {[regsub {^net:} $source {} name]} {
+        lappend names $name
+      }
+    }
+  }
+  close $channel
+  return [lsort -unique $names]
+}
+
+# Detailed route, then one more pass for each round of antenna repair.
+# A violation that the router cannot clear in place gets its nets unrouted
+# and routed again from their guides, at most twice.
+proc route_in_detail {stage_dir name} {
+  set block [ord::get_db_block]
+  set drc_report [file join $stage_dir ${name}_drc.rpt]
+  set route_args [list -output_drc $drc_report -drc_report_iter_step 10 -verbose 1]
+  detailed_route {*}$route_args
+  for {set round 0} {$round < 2 && [detailed_route_num_drvs] > 0} {incr round} {
+    set nets [marker_nets $drc_report]
+    puts "Rerouting [llength $nets] nets of [detailed_route_num_drvs] router violations: [join $nets { }]"
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route {*}$route_args
+  }
+  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file [file join $stage_dir antennas.rpt]
 }

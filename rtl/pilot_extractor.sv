@@ -60,6 +60,12 @@ module pilot_extractor (
   logic [4:0]  dx_last;
   logic [2:0]  dp_last;
   logic [3:0]  dy_mask;
+  logic [3:0]  first_dy_mask;
+  logic [4:0]  phase_next;
+  logic [3:0]  column_next;
+  logic        grid_first;
+  logic        grid_next;
+  logic        grid_now;
   logic        scattered;
   logic        continual;
   logic        p2_pilot;
@@ -121,18 +127,25 @@ module pilot_extractor (
   end
 
   // Dy code 3 is not defined and is taken as 16
-  always_comb begin
-    case (dy_code)
-      2'd0:    dy_mask = 4'h1;
-      2'd1:    dy_mask = 4'h3;
-      default: dy_mask = 4'hf;
+  function automatic logic [3:0] symbol_mask(input logic [1:0] code);
+    case (code)
+      2'd0:    return 4'h1;
+      2'd1:    return 4'h3;
+      default: return 4'hf;
     endcase
-  end
+  endfunction
 
+  assign dy_mask = symbol_mask(dy_code);
+  assign first_dy_mask = symbol_mask(dsp_config.dy_code);
   assign dp_last = dp_code ? 3'd5 : 3'd2;
 
   // Classify the carrier
-  assign scattered = !carrier_p2 && phase_now == 5'd0 && (column_now & dy_mask) == (carrier_symbol[3:0] & dy_mask);
+  // The grid test of the next carrier is registered with this one, so the
+  // gain select ahead of the multiplier waits only for carrier_first. At
+  // carrier 0 the phase and column are 0, so the test needs the symbol alone.
+  assign grid_first = (carrier_symbol[3:0] & first_dy_mask) == 4'h0;
+  assign grid_now = first ? grid_first : grid_next;
+  assign scattered = !carrier_p2 && grid_now;
   assign continual = !carrier_p2 && !scattered && cp_spacing != 8'd0 && cp_phase_now == cp_offset;
   assign p2_pilot = carrier_p2 && p2_phase_now == 3'd0;
 
@@ -154,10 +167,14 @@ module pilot_extractor (
   assign negate = sequence_now[10] ^ carrier_pn;
 
   // Advance the counters and the reference sequence
+  assign phase_next = (phase_now == dx_last) ? 5'd0 : phase_now + 5'd1;
+  assign column_next = (phase_now == dx_last) ? column_now + 4'd1 : column_now;
+
   always_ff @(posedge clk) begin
     if (carrier_valid) begin
-      phase <= (phase_now == dx_last) ? 5'd0 : phase_now + 5'd1;
-      column <= (phase_now == dx_last) ? column_now + 4'd1 : column_now;
+      phase <= phase_next;
+      column <= column_next;
+      grid_next <= phase_next == 5'd0 && (column_next & dy_mask) == (carrier_symbol[3:0] & dy_mask);
       p2_phase <= (p2_phase_now == dp_last) ? 3'd0 : p2_phase_now + 3'd1;
       cp_phase <= (cp_phase_now == cp_spacing - 8'd1) ? 8'd0 : cp_phase_now + 8'd1;
       sequence_state <= {sequence_now[9:0], sequence_now[10] ^ sequence_now[1]};

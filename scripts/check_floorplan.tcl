@@ -44,8 +44,10 @@ set core [box_of [$block getCoreArea]]
 set die [box_of [$block getDieArea]]
 set core_ok [expr {abs([lindex $core 2] - [lindex $core 0] - $core_width) < 0.01 && abs([lindex $core 3] - [lindex $core 1] - $core_height) < 0.01}]
 set die_ok [expr {abs([lindex $die 2] - $core_width - 2 * $die_margin_x) < 0.01 && abs([lindex $die 3] - $core_height - 2 * $die_margin_y) < 0.01}]
-result outline [expr {$core_ok && $die_ok}] [format "core %.2f x %.2f um, die %.2f x %.2f um" \
-  [expr {[lindex $core 2] - [lindex $core 0]}] [expr {[lindex $core 3] - [lindex $core 1]}] [lindex $die 2] [lindex $die 3]]
+set ratio [expr {([lindex $die 2] - [lindex $die 0]) / ([lindex $die 3] - [lindex $die 1])}]
+set ratio_ok [expr {abs($ratio - 5.0) < 0.005}]
+result outline [expr {$core_ok && $die_ok && $ratio_ok}] [format "core %.2f x %.2f um, die %.2f x %.2f um, %.4f:1" \
+  [expr {[lindex $core 2] - [lindex $core 0]}] [expr {[lindex $core 3] - [lindex $core 1]}] [lindex $die 2] [lindex $die 3] $ratio]
 
 # Macro positions and orientations
 set macros {}
