@@ -22,7 +22,7 @@ OPENROAD := openroad -no_init -threads $(THREADS) -exit
 FLOW_TCL := flow/common.tcl flow/settings.tcl
 PIN_ORDER := $(wildcard flow/pins/*_order.txt)
 
-.PHONY: synth floorplan place picture cts route eco final buses clean FORCE
+.PHONY: synth floorplan place picture cts route eco final buses signoff clean FORCE
 
 synth: $(BUILD)/synth/1_synth.v
 floorplan: $(BUILD)/floorplan/2_floorplan.odb
@@ -121,6 +121,22 @@ $(BUILD)/final/$(DESIGN)_fast_1p32V_m40C.lib: $(BUILD)/final/inputs.sha256
 # Length and slack of the bank and table buses
 $(BUILD)/final/6_final.buses.rpt: $(BUILD)/final/$(DESIGN)_fast_1p32V_m40C.lib scripts/bus_report.tcl
 	BUS_DATABASE=$(BUILD)/final/6_final.odb $(LATE_OPENROAD) scripts/bus_report.tcl 2>&1 | tee $(BUILD)/final/buses.log
+
+# Sign-off of the final database in both modes, then the project's own
+# checks of what the command does not measure. Every check runs, and the
+# target fails at the end if any of them failed.
+SIGNOFF_JOBS ?= 6
+signoff: $(BUILD)/final/$(DESIGN)_fast_1p32V_m40C.lib $(BUILD)/final/6_final.buses.rpt
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) || status=1; \
+	scripts/scan_shift_sim.sh $(BUILD)/final/6_final.v || status=1; \
+	scripts/four_state_sim.sh || status=1; \
+	scripts/latency_check.sh || status=1; \
+	CHECK_DB=$(BUILD)/final/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	for corner in slow fast; do \
+	  PORT_CLOCK_CORNER=$$corner $(LATE_OPENROAD) scripts/port_clocks.tcl || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD) $(ORFS_WORK)

@@ -104,7 +104,7 @@ detailed_placement
 # count from the registers' mean clock arrival
 set ::clock_tree_built 1
 read_constraints
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 check_constrained
 estimate_parasitics -placement
 corner_slacks "tree" $summary

@@ -7,6 +7,15 @@ if {[info exists ::env(FLOW_BUILD)] && $::env(FLOW_BUILD) ne ""} {
   set build_dir [file normalize $::env(FLOW_BUILD)]
 }
 
+# Leave the scan enable free, so that hold repair also covers the shift
+# paths between neighbouring flops of a chain. The enable itself then needs
+# a budget, and gets the ports' own, from the mean clock arrival.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk_dsp] 0.0 [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk_ring] 0.0 [get_ports scan_en] -add_delay
+}
+
 # Read a database with both corners and the functional constraints
 proc read_stage {database {tree_built 1}} {
   puts "Reading $database"
@@ -14,10 +23,7 @@ proc read_stage {database {tree_built 1}} {
   read_db $database
   set ::clock_tree_built $tree_built
   read_constraints
-
-  # Leave the scan enable free, so that hold repair also covers the shift
-  # paths between neighbouring flops of a chain
-  unset_case_analysis [get_ports scan_en]
+  free_scan_enable
   source [file join $::env(FLOW_HOME) platforms ihp-sg13g2 setRC.tcl]
   set_dont_use $::env(DONT_USE_CELLS)
 }

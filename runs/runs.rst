@@ -69,3 +69,12 @@ Each row is one run of the flow that decided something. Its record, in this fold
      - 0
      - 0
      - 51%, 3,318 mm of wire
+   * - 007 derived outline
+     - ``8267479``
+     - placement and clock tree, 5,121.60 x 1,024.38 um die
+     - -0.522 at placement, +0.065 after the tree
+     - -1.8, then 0
+     - +0.091 slow, +0.078 fast
+     - -
+     - -
+     - 45.8% at the floorplan, 47% placed, 49% after the tree
