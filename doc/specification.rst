@@ -7,6 +7,8 @@ Two streams pass through it. Time-domain samples enter on the west edge at 9.142
 
 Every result is bit-exact to the reference model in ``model/``. The ports and registers are listed in the interface document, which is the reference for verification.
 
+The RTL is frozen at commit ``8267479``, together with the outline that the Floorplan section derives from it. From then on an RTL change needs a reason from a report, a review or a failing test, and the reason goes into the commit and the run record that follows it.
+
 Clocks, resets and modes
 ------------------------
 
