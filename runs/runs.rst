@@ -78,3 +78,12 @@ Each row is one run of the flow that decided something. Its record, in this fold
      - -
      - -
      - 45.8% at the floorplan, 47% placed, 49% after the tree
+   * - 008 global route
+     - ``8267479``
+     - global route, repair, antennas, at the derived outline
+     - -0.116 (global-route estimate)
+     - -0.516
+     - +0.146 slow, +0.023 fast
+     - 0
+     - -
+     - center peak 100%, 311 channel tiles over 90%
