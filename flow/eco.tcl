@@ -12,21 +12,13 @@ read_stage [file join $build_dir route 5_route.odb]
 set block [ord::get_db_block]
 read_spef -corner slow [file join $build_dir route 5_route_slow.spef]
 read_spef -corner fast [file join $build_dir route 5_route_fast.spef]
-corner_slacks "before" $summary
 
-set violations 0
-foreach corner {slow fast} {
-  foreach side {max min} {
-    if {[sta::worst_slack_scene [sta::find_scene $corner] $side] < 0.0} {
-      incr violations
-    }
-  }
-}
-if {$violations == 0} {
-  puts "No setup or hold violation, the routed database passes unchanged"
-  write_db [file join $stage_dir 5_eco.odb]
-  exit
-}
+# Time the scan inputs and outputs as the shift mode does, so that hold
+# repair covers the paths into the first flop of each chain too. The
+# functional constraints leave them out.
+sta::unset_path_exceptions -from [get_ports scan_in*]
+sta::unset_path_exceptions -to [get_ports scan_out*]
+corner_slacks "before" $summary
 
 # Record each net's pins, so that rewired nets can be found after the repair
 proc net_pins {} {
@@ -46,22 +38,145 @@ proc net_pins {} {
 }
 set pins_before [net_pins]
 
-# Lock the placed cells, so that only new and resized cells move
+# Record each cell's master, so that resized cells can be found
 remove_fillers
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+
+# Move register clock pins with a slow edge onto the nearest leaf net of
+# their tree. The tree builder leaves a few registers on trunk nets, whose
+# far end can exceed sign-off's 150 ps at the typical corner. 0.16 ns at the
+# slow corner is about 130 ps at the typical one. The SRAM clock pins stay
+# where the clock tree stage hung them.
+set max_clock_slew 0.16
+proc tree_name {net_name} {
+  regsub {^clknet_(leaf_)?[0-9_]+} $net_name "" name
+  return [string trimleft $name "_"]
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[string match clknet_leaf_* [$net getName]]} {
+    lappend leaves $net
+  }
+}
+
+foreach clock_pin [all_registers -clock_pins] {
+  if {[get_property $clock_pin slew_max] <= $max_clock_slew} {
+    continue
+  }
+  set iterm [lindex [sta::sta_to_db_pin $clock_pin] 0]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set old_net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set nearest "NULL"
+  set nearest_distance 1e12
+  foreach leaf $leaves {
+    if {[tree_name [$leaf getName]] ne [tree_name [$old_net getName]] || [llength [$leaf getITerms]] >= 8} {
+      continue
+    }
+    foreach driver [$leaf getITerms] {
+      if {[$driver isOutputSignal]} {
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $nearest_distance} {
+          set nearest $leaf
+          set nearest_distance $distance
+        }
+      }
+    }
+  }
+  if {$nearest eq "NULL"} {
+    stage_error "no leaf net of [$old_net getName] can take [get_full_name $clock_pin]"
+  }
+  $iterm disconnect
+  $iterm connect $nearest
+  puts [format "Moved %s from %s to %s, %.1f um from its buffer" [get_full_name $clock_pin] [$old_net getName] [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
+}
+
+# Size up the drivers of nets over their slew or capacitance limit, on the
+# extracted parasitics, which sign-off's maximum RC matches. A larger driver
+# keeps the routed wire, where new buffers would be placed by wire-load
+# models. Drivers within 10% of a limit are sized up too.
+proc larger_cell {master} {
+  if {![regexp {^(sg13g2_\w+)_(\d+)$} $master -> family size]} {
+    return ""
+  }
+  set sizes {}
+  foreach cell [get_lib_cells */${family}_*] {
+    if {[regexp "^${family}_(\\d+)\$" [get_name $cell] -> other] && $other > $size && ![get_property $cell dont_use]} {
+      lappend sizes $other
+    }
+  }
+  if {[llength $sizes] == 0} {
+    return ""
+  }
+  return ${family}_[lindex [lsort -integer $sizes] 0]
+}
+
+proc electrical_drivers {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -max_count 5000 -digits 4
+  set report [utl::redirectStringEnd]
+  set drivers {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+[-0-9.]+ \((MET|VIOLATED)\)} $line -> name limit value]} {
+      continue
+    }
+    if {$value <= 0.9 * $limit} {
+      continue
+    }
+    set pin [get_pins $name]
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      if {![get_property $cell is_macro]} {
+        lappend drivers [get_full_name $cell]
+      }
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set drivers [electrical_drivers]
+  if {[llength $drivers] == 0} {
+    break
+  }
+  foreach name $drivers {
+    set master [get_property [get_cells $name] ref_name]
+    set larger [larger_cell $master]
+    if {$larger eq ""} {
+      puts "No larger cell than $master for $name"
+      continue
+    }
+    replace_cell $name $larger
+    puts "Sized $name from $master to $larger"
+  }
+}
+
+# Repair setup by sizing and pin swaps alone, then hold. Rebuffering for
+# setup needs each net's global route, which no longer matches a routed
+# database (RSZ-0074).
+repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap" -verbose
+repair_timing -hold -hold_margin 0.08 -verbose
+
+# Lock every cell that the repairs left alone, so that only new and resized
+# cells move in legalization
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-
-# Repair setup by sizing and pin swaps alone, then hold, on the extracted
-# parasitics. Rebuffering needs each net's global route, which no longer
-# matches a routed database (RSZ-0074).
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap" -verbose
-repair_timing -hold -hold_margin 0.08 -verbose
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
