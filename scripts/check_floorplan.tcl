@@ -101,7 +101,8 @@ result utilization [expr {$utilization <= $max_placed_utilization && $unplaced =
   [format "%.1f%% of the core (cells %.0f um2, macros %.0f um2), at most %.1f%%, %d unplaced" \
     $utilization $cell_area $macro_area $max_placed_utilization $unplaced]
 
-# Keep-outs: no cell in a macro halo, and only registers and buffers in the bank bands
+# Keep-outs: no cell in a macro halo, and only registers, buffers and the
+# repair's delay cells and antenna diodes in the bank bands
 set halo_cells 0
 set band_cells 0
 set halos [dict map {name box} $macros {
@@ -125,7 +126,7 @@ foreach inst [$block getInsts] {
       incr halo_cells
     }
   }
-  if {[$master isSequential] || [regexp {^sg13g2_(buf|inv|tie)} [$master getName]]} {
+  if {[$master isSequential] || [regexp {^sg13g2_(buf|inv|tie|dlygate|antenna)} [$master getName]]} {
     continue
   }
   foreach band $bands {
@@ -227,7 +228,7 @@ proc clock_root {iterm} {
 }
 
 # The next flop of a chain on a net, or the scan output, looking through
-# the buffers that port buffering and repair inserted
+# the buffers and delay cells that port buffering and repair inserted
 proc chain_next {net out_port {depth 0}} {
   if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $out_port] >= 0} {
     return [list end {}]
@@ -237,10 +238,10 @@ proc chain_next {net out_port {depth 0}} {
       return [list flop [$iterm getInst]]
     }
   }
-  if {$depth < 4} {
+  if {$depth < 8} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
         set found [chain_next [[$inst findITerm X] getNet] $out_port [expr {$depth + 1}]]
         if {[lindex $found 0] ne "none"} {
           return $found

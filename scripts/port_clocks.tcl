@@ -19,24 +19,22 @@ set ::clock_tree_built 1
 read_constraints
 read_spef [file join $stage_dir 6_final_$corner.spef]
 
-# Registers that a port group reaches or is reached from
+# Clock pins of the registers that a port group reaches or is reached from
 proc port_registers {pattern direction} {
   set ports [get_ports -filter "direction == $direction" $pattern]
   if {[llength $ports] == 0} {
     stage_error "no $direction port matches $pattern"
   }
-  if {$direction eq "input"} {
-    set pins [all_fanout -from $ports -endpoints_only -flat]
-  } else {
-    set pins [all_fanin -to $ports -startpoints_only -flat]
-  }
+  set path_args [list -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
   set clock_pins {}
-  foreach pin $pins {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_sequential] || [get_property [get_lib_cells -of_objects $cell] is_macro]} {
-      foreach clock_pin [get_pins -of_objects $cell -filter "is_clock"] {
-        lappend clock_pins [get_full_name $clock_pin]
-      }
+  if {$direction eq "input"} {
+    foreach path [find_timing_paths -from $ports {*}$path_args] {
+      set cell [get_cells -of_objects [get_property $path endpoint]]
+      lappend clock_pins {*}[lmap pin [get_pins -of_objects $cell -filter "is_clock"] {get_full_name $pin}]
+    }
+  } else {
+    foreach path [find_timing_paths -to $ports {*}$path_args] {
+      lappend clock_pins [get_full_name [get_property $path startpoint]]
     }
   }
   return [lsort -unique $clock_pins]
