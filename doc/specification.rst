@@ -364,7 +364,9 @@ The read sequencer runs ahead of the filter. It reads a column when the window h
 
 Each bank's 64-bit output register sits at its pins, and the lane that the column needs is chosen there by a one-hot select loaded at edge 2. Only 20 bits of each bank cross the block to the center, which keeps the four converging buses narrow where they cross the carrier flow. The coefficients depend only on d, Dy and the mode, so they are looked up at edge 2 and registered at edge 3 with the taps, and the product stage holds only the multipliers.
 
-When the filter waits for a column, its first estimate is registered exactly 9 cycles after that column's read address. When a bank write and a read meet on one bank in one cycle, the write goes first and the read follows in the next cycle. The window holds three columns beyond the filter's reach, so such a delay does not stall the output. With two, a Dx of 3 leaves no slack, and every delayed read would stall the output by a cycle. The bound is checked by an assertion in the RTL.
+When the filter waits for a column, its first estimate is registered exactly 9 cycles after that column's read address. When a bank write and a read meet on one bank in one cycle, the write goes first and the read follows in the next cycle. The window holds three columns beyond the filter's reach, so such a delay does not stall the output. With two, a Dx of 3 leaves no slack, and every delayed read would stall the output by a cycle. The bound is checked by an assertion in the RTL and measured by ``scripts/latency_check.sh``.
+
+Because the output lag keeps the filter behind the reads, no carrier of the bench waits for its column, so the check measures the chain in three parts for every estimate: from the read address of the newest column that the carrier uses to its write into the window, one edge from the window to the tap register, and from the tap register to ``est_valid``. The time a column spends in the window before the filter could have taken it is left out, and so are reads delayed by a bank write, which the check counts separately.
 
 P1 detector
 -----------

@@ -26,16 +26,17 @@ proc port_registers {pattern direction} {
     stage_error "no $direction port matches $pattern"
   }
   set path_args [list -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-  set clock_pins {}
   if {$direction eq "input"} {
-    foreach path [find_timing_paths -from $ports {*}$path_args] {
-      set cell [get_cells -of_objects [get_property $path endpoint]]
-      lappend clock_pins {*}[lmap pin [get_pins -of_objects $cell -filter "is_clock"] {get_full_name $pin}]
-    }
+    set paths [find_timing_paths -from $ports {*}$path_args]
+    set side endpoint
   } else {
-    foreach path [find_timing_paths -to $ports {*}$path_args] {
-      lappend clock_pins [get_full_name [get_property $path startpoint]]
-    }
+    set paths [find_timing_paths -to $ports {*}$path_args]
+    set side startpoint
+  }
+  set clock_pins {}
+  foreach path $paths {
+    set cell [get_cells -of_objects [get_property $path $side]]
+    lappend clock_pins {*}[lmap pin [get_pins -of_objects $cell -filter "is_clock"] {get_full_name $pin}]
   }
   return [lsort -unique $clock_pins]
 }
