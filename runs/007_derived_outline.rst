@@ -1,7 +1,7 @@
 Run 007: placement and clock trees at the derived outline
 ==========================================================
 
-This run takes the RTL of commit ``8267479`` through ``make place cts`` with 8 threads, on the outline derived at RTL freeze. The floorplan of that RTL holds 2,340,147 um2 of cells and macros after the tie cells and the scan flops are in, so the specification sets the die to 5,121.60 x 1,024.38 um (core 5,098.56 x 1,001.70 um) and the floorplan starts at 45.8%. The bank cluster and the weight table moved 75.6 um east, one TopMetal1 strap pitch, so that the cluster stays near the middle of the longer block.
+This run takes the RTL of commit ``8267479`` through ``make place cts`` with 8 threads and the flow of commit ``0bca44f``, on the outline derived at RTL freeze. The floorplan of that RTL holds 2,340,147 um2 of cells and macros after the tie cells and the scan flops are in, so the specification sets the die to 5,121.60 x 1,024.38 um (core 5,098.56 x 1,001.70 um) and the floorplan starts at 45.8%. The bank cluster and the weight table moved 75.6 um east, one TopMetal1 strap pitch, so that the cluster stays near the middle of the longer block.
 
 .. image:: 007_placement.png
 

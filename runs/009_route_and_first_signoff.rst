@@ -33,7 +33,7 @@ Every check but four passed or failed only on a stale row of ``signoff/pending``
 Causes and fixes:
 
 - The register with the slow clock edge was left by the tree builder on a trunk net (``clknet_7_37_0_clk_dsp_regs``), 850 um from its buffer. The ECO now moves any register clock pin over 0.16 ns at the slow corner to the nearest leaf net of its tree with room for it. Two registers moved, 83 and 374 um from their new buffers.
-- The capacitance misses are long nets on ``sg13g2_buf_1`` (300 fF limit) and four ring-node flops, and the slew miss is a weight-table address driven by a ``sg13g2_buf_2``. A first ECO with ``repair_design`` on the extracted parasitics placed its new buffers by wire-load models and left a 1.2 mm wire on a new ``sg13g2_buf_1``, and one on placement estimates missed the nets that extraction puts over the limit. The ECO now sizes up the driver of every net within 10% of its slew or capacitance limit on the extracted parasitics, which keeps the routed wire. Eleven buffers, one OR gate and five flops were sized up.
+- The capacitance misses are long nets on ``sg13g2_buf_1`` (300 fF limit) and four ring-node flops, and the slew miss is a weight-table address driven by a ``sg13g2_buf_2``. A first ECO with ``repair_design`` on the extracted parasitics placed its new buffers by wire-load models and left a 1.2 mm wire on a new ``sg13g2_buf_1``, and one on placement estimates missed the nets that extraction puts over the limit. The ECO now sizes up the driver of every net within 10% of its slew or capacitance limit on the extracted parasitics, which keeps the routed wire. Ten buffers, one OR gate and five ring-node flops were sized up.
 - The scan inputs are false paths in ``func`` and so were never repaired for hold. The ECO times them as the shift mode does before its hold repair, which added 4 hold buffers.
 - The ``rtl`` misses are two sets of registers that synthesis moves or removes. Yosys folds the CORDIC's iteration counter into the arctangent table and registers the table's output, and bit 7 of the column words (the newest tap's flag) is a constant 1 without reset. Both are listed under ``[[retimed]]`` in the sign-off configuration, with their reasons.
 

@@ -70,7 +70,7 @@ Each row is one run of the flow that decided something. Its record, in this fold
      - 0
      - 51%, 3,318 mm of wire
    * - 007 derived outline
-     - ``8267479``
+     - ``8267479``, flow ``0bca44f``
      - placement and clock tree, 5,121.60 x 1,024.38 um die
      - -0.522 at placement, +0.065 after the tree
      - -1.8, then 0
@@ -79,7 +79,7 @@ Each row is one run of the flow that decided something. Its record, in this fold
      - -
      - 45.8% at the floorplan, 47% placed, 49% after the tree
    * - 008 global route
-     - ``8267479``
+     - ``8267479``, flow ``0bca44f``
      - global route, repair, antennas, at the derived outline
      - -0.116 (global-route estimate)
      - -0.516
@@ -87,3 +87,21 @@ Each row is one run of the flow that decided something. Its record, in this fold
      - 0
      - -
      - center peak 100%, 311 channel tiles over 90%
+   * - 009 detailed route and first sign-off
+     - ``8267479``, flow ``0bca44f``
+     - detailed route, final views, whole sign-off run
+     - +0.190 (sign-off, maximum RC)
+     - 0
+     - -0.013 (``shift``, fast, ``scan_in[0]``)
+     - 0
+     - 0 router, 0 kit DRC
+     - 49%, 3,294 mm of wire
+   * - 010 ECO and sign-off
+     - ``8267479``, flow ``d94e359``
+     - ECO, final views, whole sign-off run
+     - +0.207 (sign-off, maximum RC)
+     - 0
+     - +0.076 (fast)
+     - 0
+     - 0 router, 0 kit DRC, SIGNOFF PASS
+     - 49.0%, 54.7 mW, IR drop 0.16%

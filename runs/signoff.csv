@@ -1,15 +1,15 @@
 name,figure,value
 t2_estimator,bench_symbol_cycles,27941
-t2_estimator,cell_area_um2,1.01665e+06
+t2_estimator,cell_area_um2,1.01711e+06
 t2_estimator,core_area_um2,5.10723e+06
 t2_estimator,die_area_um2,5.24646e+06
 t2_estimator,excepted_endpoints,4366
 t2_estimator,exceptions,18
-t2_estimator,hold_slack_ns,-0.013144
+t2_estimator,hold_slack_ns,0.075653
 t2_estimator,max_delays_ns,29.114
 t2_estimator,period_ns,9.114
-t2_estimator,power_mw,54.6601
-t2_estimator,setup_slack_ns,0.189939
+t2_estimator,power_mw,54.6524
+t2_estimator,setup_slack_ns,0.206878
 t2_estimator,synth_cells,100131
 t2_estimator,timed_endpoints,30037
-t2_estimator,wire_length_um,3.29415e+06
+t2_estimator,wire_length_um,3.29437e+06

@@ -2,52 +2,54 @@
 
 t2_estimator is the DVB-T2 P1 detector and scattered-pilot channel estimator of a single-tuner demodulator, hardened flat as one macro on IHP SG13G2 at 109.714 MHz. It sits in a 5:1 strip between the FFT to the north and the equalizer to the south. FFT carriers enter on the north edge at one carrier per cycle and leave as channel estimates on the south edge. Time-domain samples enter and P1 results leave on the west edge, and a register ring on its own 25 MHz clock runs from west to east. Seven SRAM macros hold the P1 history, four symbols of pilot history and the Wiener filter's weight table.
 
-![Placed design, run 003](runs/003_placement.png)
+![Routed design, run 010](runs/010_final_layout.png)
 
-The picture is the placement of run 003: flops coloured by unit, other cells grey, the SRAMs dark. The four pilot banks stand around the center column, the P1 detector at the west end and the weight table at the east.
+The picture is the final database of run 010, 5,121.60 x 1,024.38 um: flops coloured by unit (P1 blue, ring cyan, extractor orange, bank-side registers red, interpolator purple, filter green, weights yellow, statistics brown, control pink), other cells grey and the SRAMs dark. The four pilot banks stand around the center column, the P1 detector at the west end and the weight table at the east.
 
-The design is **not signed off**. It has been synthesized, placed, given its clock trees and routed at its trial outline, with no router or antenna violation. The hold ECO, the GDS, the hand-off views and the full `signoff` run are the next work.
+The design is **signed off**: run 010 gave `SIGNOFF PASS` with every check of the `signoff` command in both modes, and the project's own scripts passed on the same database. The section on open items lists what sign-off does not judge and the weaknesses that remain.
 
 ## Targets
 
-Figures come from the RTL of commit `746bafe` and the run named beside each. Later commits change the RTL only where the runs say so.
+Figures come from the RTL frozen at commit `8267479` and the flow and ECO scripts of commit `d94e359`, through the runs named beside them. Run 010 is the sign-off run on the final database after the ECO.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_dsp` setup at slow_1p08V_125C | 9.114 ns, 0.27 ns uncertainty, 5% OCV | WNS +0.276 ns on the routed design, extracted at nominal RC, not yet at sign-off's maximum RC | runs/006 |
-| Hold at slow and fast | 50 ps uncertainty | -0.187 ns slow, -0.102 ns fast after routing, for the ECO stage | runs/006 |
-| `clk_ring` | 40 ns | met at placement | runs/003 |
+| `clk_dsp` setup at slow_1p08V_125C | 9.114 ns, 0.27 ns uncertainty, 5% OCV, maximum RC | +0.207 ns WNS, TNS 0 | runs/010 |
+| Hold at slow and fast, both modes | 50 ps uncertainty, minimum RC at fast | +0.076 ns (fast, both modes), +0.212 ns at slow | runs/010 |
+| `clk_ring` | 40 ns | met, inside the figures above | runs/010 |
+| Scan shift | 40 ns on both clocks | setup and hold met in `shift`; all eight chains flush in simulation | runs/010 |
 | Throughput, 32K data symbol | 28,353 cycles | 27,941 cycles | bench `+test=workload` |
-| Latency, bank read address to estimate | 9 cycles | 9 cycles, an assertion in every bench run | bench |
-| Cells | about 32,000 planned, 64,000 in the limits | 47,797 logic cells, 6,473 flops | runs/003 |
-| Outline | 5:1 from 46% utilization | trial 4,930 x 986 um core at 49% | runs/003 |
-| Port budgets | 3.6 / 4.6 / 20 ns by interface | in `constraints/`, passed by `signoff --early` | CI |
-| Signal layers | Metal2 to Metal5 | set in the flow and checked on the placed design | CI |
-| Static IR drop | 3% per rail | not measured yet | |
-| Congestion map of the center | a report in `runs/` | no overflow, peak 100% in the channel, 381 tiles over 90%, at 51% utilization | runs/005 |
-| Bus lengths and slacks | a report in `runs/` | needs the routed database | |
-| Router DRC and antennas | clean | 0 and 0 | runs/006 |
-| DRC and LVS by the kit's decks | clean | not run yet | |
+| Latency, bank read address to estimate | 9 cycles | 9 cycles over 1,448,916 estimates (`scripts/latency_check.sh`) | runs/010 |
+| Cells | 64,000 planned in the limits, 1.5 times allowed | 48,200 logic cells and 6,450 flops after synthesis, 63,653 placed cells with the tree, repair and ties | runs/010 |
+| Outline | 5:1, fixed at RTL freeze from 46% | 5,121.60 x 1,024.38 um (4.9997:1), 45.8% at the floorplan, 49.0% at the end | runs/007, runs/010 |
+| Port budgets | 3.6 / 4.6 / 20 ns by interface | met at every corner; port-register skew 0.28 ns | runs/010 |
+| Signal layers | Metal2 to Metal5, grid on Metal5 and TopMetal1 | as specified; no TopMetal2 | runs/010 |
+| Static IR drop | 3% per rail | 0.16% (1.9 mV) on each rail at 54.7 mW | runs/010 |
+| Congestion map of the center | a report in `runs/` | no overflow, peak 100% in the channel at the north-west corner of `u_bank1`, 311 tiles over 90% | runs/008 |
+| Bus lengths and slacks | a report in `runs/` | bank buses 1,093 to 1,590 um from the farthest DOUT pin, setup slack 1.07 to 2.07 ns; table bus 1,169 um, 4.17 ns | runs/010 |
+| DRC and LVS by the kit's decks | clean | 0 DRC markers with the extra rules, LVS clean (SRAMs as black boxes); 0 router and antenna violations | runs/010 |
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification, the interface and the design review table (`doc/`).
-- The full RTL at its full size, the bit-exact reference model and the self-checking testbench. All twelve bench runs pass in `signoff run --only lock,design,bench`.
-- Synthesis with the filter size set to 4 taps (runs/001), and placement on the planned floorplan within 5% of the period (runs/003).
-- Clock trees with hold closed at both corners (runs/004), a global route without overflow with its congestion map (runs/005), and a detailed route with no router or antenna violation and setup met at the slow corner (runs/006).
-- The scan shift simulation through all eight chains and the four-state reset simulation, both passing.
-- CI: lock, design, bench and mutants, the flow through placement, `signoff --early` on the placed database and the placed-design check.
+- The specification, the interface, the integration notes and the design review table (`doc/`).
+- The full RTL, frozen at commit `8267479`, the bit-exact reference model and the self-checking testbench. Coverage is 98.9% of lines and 97.5% of branches, and the mutant check catches 28 of 30 mutants and 20 of 20 in control logic. The two survivors are equivalent mutants, as `doc/design_review.rst` explains.
+- The flow from synthesis to GDS with hashed stage inputs, the ECO stage on the routed database and the hand-off views: GDS, abstract LEF, Liberty at the slow, typical and fast corners (one session a corner), netlist, SPEF at three corners and the SDC of both modes.
+- The bus report and the congestion map of the center.
+- `make signoff`, which rebuilds the block and runs `signoff run` in both modes and the project's own scripts: the scan shift simulation, the four-state reset simulation, the latency check, the floorplan check on the final database and the clock arrival at the port registers.
+- CI: lock, design, bench, coverage and mutants, the flow through placement, `signoff --early` on the placed database and the placed-design check.
 
-Open, each listed in `signoff/pending` with its reason:
+Open, or not judged by sign-off:
 
-- The ECO stage for the hold misses left after routing, then GDS and the hand-off views (GDS, abstract LEF, Liberty at three corners, netlist, SPEF, SDC).
-- The full `signoff run` in both modes, with gate simulation, equivalence, crossings, power, IR drop, DRC and LVS.
-- The bus-length report, and the congestion map at the starting utilization of 46%.
-- The continual-pilot least-squares estimates are computed but feed no output. The specification must give them a use, for example the equalizer's common-phase tracking, or drop them.
-- RTL freeze, with coverage and the outline derived from the measured area.
-- The cell count is about 50% above the plan's estimate, mostly multipliers (runs/001). The center column of the plan does not hold the center logic at this size (runs/002).
+- The continual-pilot least-squares estimates are formed with `GAIN_CP` but feed no output, so the gain select for them serves no port. Giving them a use, such as common-phase tracking, or dropping them is a change to the specification that the frozen RTL does not make.
+- The cell count is 48,200 logic cells against the plan's estimate of about 32,000, within the 64,000 of the limits. The multipliers of the interpolator and the filter make most of the difference (runs/001).
+- The placement does not follow the plan's center column for every unit. The tap network's window and the filter sit east of the column, in the channel and under `u_bank3` (x from 2,300 to 4,600 um), next to the weight flops beside the table, so some estimate registers lie up to 1.6 mm east of the `est_*` pins (runs/010). Timing is met with this placement.
+- No carrier of the bench waits for its column, so the latency check measures the chain in three parts and leaves out the time a column waits in the window (the specification's Estimate pipeline section).
+- The strict antenna deck of `signoff help closing` (section ihp-sg13g2) marks two gates at cumulative ratios of 200.1 and 206.5 against 200. The same notes let ratios up to 220 stand, and the kit's own deck passes (runs/010).
+- Metal density is not checked on the block, and is left to the chip's fill. The IR drop is static, with ideal supplies at the TopMetal1 pins.
+- From a random start, the RTL bench fails in Verilator, because the synchronized reset starts at 0 with no falling edge and the registers on idle gated clocks keep their random values. Gate simulation from three random starts passes in sign-off (runs/010).
+- Sign-off's `rtl` check proves all but 233 of 21,207 compare points, and covers those by 20,000 random cycles. Two sets of registers that synthesis moves or removes are listed under `[[retimed]]` with their reasons.
 
 ## Using it
 
@@ -60,12 +62,15 @@ The test command, which CI runs:
 Other targets:
 
     make synth floorplan place      # each stage reruns when its inputs' content changes
+    make cts route eco final        # the clock trees, routing, the ECO and the hand-off views
+    make buses                      # length and slack of the bank and table buses
+    make signoff                    # everything above, then signoff run and the own scripts
     make picture                    # the layout picture of the placed design
-    signoff run signoff/t2_estimator.toml --only lock,design,bench --out build/bench
     scripts/four_state_sim.sh       # four-state reset simulation in Icarus
-    scripts/scan_shift_sim.sh       # scan shift through every chain of the placed netlist
+    scripts/scan_shift_sim.sh NETLIST   # scan shift through every chain
+    scripts/latency_check.sh        # read-address-to-estimate latency over every bench run
 
-The build folder is `build/`. The flow's databases are under `build/t2_estimator/<stage>/`.
+The build folder is `build/`. The flow's databases are under `build/t2_estimator/<stage>/`, and the hand-off views under `build/t2_estimator/final/`. The flow runs with 8 threads (`THREADS`), and its results repeat at that count. The block is flat, so sign-off's timing is the flat timing of the whole macro.
 
 ## Layout of the repository
 
@@ -73,10 +78,10 @@ The build folder is `build/`. The flow's databases are under `build/t2_estimator
 |---|---|
 | `rtl/` | the RTL, one module per file, with wrappers for SRAMs, clock gates and synchronizers |
 | `model/` | the bit-exact reference model |
-| `tb/` | the testbench, its tests and the four-state bench |
+| `tb/` | the testbench, its tests, the latency monitor and the four-state and scan benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis settings and the OpenROAD stages, with the pin-order files in `flow/pins/` |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `scripts/` | the project's own checks and report scripts |
-| `doc/` | specification, interface, design review |
-| `runs/` | the table of runs, their records and pictures |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | the table of runs, their records, pictures and `signoff.csv` |
