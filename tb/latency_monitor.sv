@@ -178,8 +178,9 @@ module latency_monitor (
 endmodule
 
 // Watch the estimate path from outside
-// The newest column is found from right_reach, not from tap_slot, because a hierarchical read of the tap_slot
-// array changed the estimates that the Verilator build gave for the first carriers of each symbol.
+// The newest column is found from right_reach, not from the unpacked tap_slot array. An early version of this
+// monitor that read tap_slot saw the bench's first estimates of each symbol change once, which could not be
+// reproduced later and for which no loop or race was found in the RTL.
 bind estimate_path latency_monitor u_latency_monitor (
   .clk          (clk),
   .reset_n      (reset_n),
