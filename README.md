@@ -20,7 +20,7 @@ Figures come from the RTL frozen at commit `8267479` and the flow and ECO script
 | Scan shift | 40 ns on both clocks | setup and hold met in `shift`; all eight chains flush in simulation | runs/010 |
 | Throughput, 32K data symbol | 28,353 cycles | 27,941 cycles | bench `+test=workload` |
 | Latency, bank read address to estimate | 9 cycles | 9 cycles over 1,448,916 estimates (`scripts/latency_check.sh`) | runs/010 |
-| Cells | 64,000 planned in the limits, 1.5 times allowed | 48,200 logic cells and 6,450 flops after synthesis, 63,653 placed cells with the tree, repair and ties | runs/010 |
+| Cells | 64,000 planned in the limits, 1.5 times allowed | 48,200 logic cells and 6,450 flops after synthesis, 63,679 placed cells with the tree, repair and ties | runs/010 |
 | Outline | 5:1, fixed at RTL freeze from 46% | 5,121.60 x 1,024.38 um (4.9997:1), 45.8% at the floorplan, 49.0% at the end | runs/007, runs/010 |
 | Port budgets | 3.6 / 4.6 / 20 ns by interface | met at every corner; port-register skew 0.28 ns | runs/010 |
 | Signal layers | Metal2 to Metal5, grid on Metal5 and TopMetal1 | as specified; no TopMetal2 | runs/010 |
