@@ -105,3 +105,12 @@ Each row is one run of the flow that decided something. Its record, in this fold
      - 0
      - 0 router, 0 kit DRC, SIGNOFF PASS
      - 49.0%, 54.7 mW, IR drop 0.16%
+   * - 011 clean ``make signoff``
+     - ``43eeb82``
+     - synthesis to GDS and sign-off from an empty build folder
+     - +0.207 (identical to run 010)
+     - 0
+     - +0.076 (fast)
+     - 0
+     - 0, SIGNOFF PASS
+     - identical to run 010

@@ -37,7 +37,7 @@ Closed:
 - The full RTL, frozen at commit `8267479`, the bit-exact reference model and the self-checking testbench. Coverage is 98.9% of lines and 97.5% of branches, and the mutant check catches 28 of 30 mutants and 20 of 20 in control logic. The two survivors are equivalent mutants, as `doc/design_review.rst` explains.
 - The flow from synthesis to GDS with hashed stage inputs, the ECO stage on the routed database and the hand-off views: GDS, abstract LEF, Liberty at the slow, typical and fast corners (one session a corner), netlist, SPEF at three corners and the SDC of both modes.
 - The bus report and the congestion map of the center.
-- `make signoff`, which rebuilds the block and runs `signoff run` in both modes and the project's own scripts: the scan shift simulation, the four-state reset simulation, the latency check, the floorplan check on the final database and the clock arrival at the port registers.
+- `make signoff`, which rebuilds the block and runs `signoff run` in both modes and the project's own scripts: the scan shift simulation, the four-state reset simulation, the latency check, the floorplan check on the final database and the clock arrival at the port registers. From a clean checkout it took about two hours and repeated run 010 exactly, with `SIGNOFF PASS` (runs/011).
 - CI: lock, design, bench, coverage and mutants, the flow through placement, `signoff --early` on the placed database and the placed-design check.
 
 Open, or not judged by sign-off:
