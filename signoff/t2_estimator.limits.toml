@@ -83,3 +83,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 28353
+
+# outline fixed at RTL freeze: 5,121.60 x 1,024.38 um, 5:1 at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 5246400
+max = 5246500

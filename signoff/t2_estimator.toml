@@ -54,11 +54,6 @@ from = ["rst_dsp_n", "rst_ring_n"]
 modes = ["shift"]
 reason = "in scan the reset pins bypass the synchronizers and drive the registers' resets directly, held inactive while the chains shift"
 
-# Outline fixed at RTL freeze, 5,121.60 x 1,024.38 um
-[[goal]]
-figure = "die_area_um2"
-max = 5246466
-
 # Registers that synthesis moved or removed
 [[retimed]]
 registers = ["u_p1.u_cordic.iteration"]
