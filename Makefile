@@ -22,7 +22,7 @@ OPENROAD := openroad -no_init -threads $(THREADS) -exit
 FLOW_TCL := flow/common.tcl flow/settings.tcl
 PIN_ORDER := $(wildcard flow/pins/*_order.txt)
 
-.PHONY: synth floorplan place picture cts route eco final buses signoff clean FORCE
+.PHONY: synth floorplan place picture cts route eco antenna final buses views signoff clean FORCE
 
 synth: $(BUILD)/synth/1_synth.v
 floorplan: $(BUILD)/floorplan/2_floorplan.odb
@@ -31,7 +31,8 @@ place: $(BUILD)/place/3_place.odb
 cts: $(BUILD)/cts/4_cts.odb
 route: $(BUILD)/route/5_route.odb
 eco: $(BUILD)/eco/5_eco.odb
-final: $(BUILD)/final/$(DESIGN)_fast_1p32V_m40C.lib
+antenna: $(BUILD)/antenna/5_antenna.odb
+final: $(BUILD)/final/$(DESIGN)_shift_fast_1p32V_m40C.lib
 buses: $(BUILD)/final/6_final.buses.rpt
 
 # A stage reruns when the content of its inputs changes, not their dates.
@@ -103,30 +104,52 @@ $(BUILD)/eco/inputs.sha256: FORCE | $(BUILD)/route/5_route.odb
 $(BUILD)/eco/5_eco.odb: $(BUILD)/eco/inputs.sha256
 	$(LATE_OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log
 
-# Final database, DEF, netlist, abstract, constraints and GDS, then
-# parasitics and a Liberty view for each corner, one session a corner.
-# The fast view is written last and stands for the whole stage.
-$(BUILD)/final/inputs.sha256: FORCE | $(BUILD)/eco/5_eco.odb
-	$(call hash_inputs,$(BUILD)/eco/5_eco.odb $(BUILD)/synth/views.tcl flow/final.tcl flow/stream_gds.py flow/extract.tcl flow/timing_view.tcl $(LATE_TCL) constraints/func.sdc constraints/shift.sdc)
+# Diodes at the gates that the stricter antenna deck marks on the ECO's layout
+$(BUILD)/antenna/inputs.sha256: FORCE | $(BUILD)/eco/5_eco.odb
+	$(call hash_inputs,$(BUILD)/eco/5_eco.odb $(BUILD)/synth/views.tcl flow/antenna.tcl flow/stream_gds.py scripts/antenna_strict.sh $(LATE_TCL) constraints/func.sdc)
 
-$(BUILD)/final/$(DESIGN)_fast_1p32V_m40C.lib: $(BUILD)/final/inputs.sha256
+$(BUILD)/antenna/5_antenna.odb: $(BUILD)/antenna/inputs.sha256
+	$(LATE_OPENROAD) flow/antenna.tcl 2>&1 | tee $(BUILD)/antenna/antenna.log
+
+# Final database, DEF, netlist, abstract, constraints and GDS, then
+# parasitics and a Liberty view for each mode and corner, one session a view.
+# The shift view at the fast corner is written last and stands for the whole stage.
+$(BUILD)/final/inputs.sha256: FORCE | $(BUILD)/antenna/5_antenna.odb
+	$(call hash_inputs,$(BUILD)/antenna/5_antenna.odb $(BUILD)/synth/views.tcl flow/final.tcl flow/stream_gds.py flow/extract.tcl flow/timing_view.tcl $(LATE_TCL) constraints/func.sdc constraints/shift.sdc)
+
+$(BUILD)/final/$(DESIGN)_shift_fast_1p32V_m40C.lib: $(BUILD)/final/inputs.sha256
 	rm -f $@
 	$(LATE_OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final/final.log
 	EXTRACT_DATABASE=$(BUILD)/final/6_final.odb $(LATE_OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/final/extract.log
-	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner $(LATE_OPENROAD) flow/timing_view.tcl 2>&1 | tee $(BUILD)/final/view_$$corner.log || exit 1; \
+	for mode in func shift; do \
+	  for corner in slow typ fast; do \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner $(LATE_OPENROAD) flow/timing_view.tcl 2>&1 | tee $(BUILD)/final/view_$${mode}_$$corner.log || exit 1; \
+	  done; \
 	done
 	test -s $@
 
+# Read the abstract back and time each mode's view against the flat design
+# at the slow and fast corners. Every check runs, and the target fails at
+# the end if any of them failed.
+views: $(BUILD)/final/$(DESIGN)_shift_fast_1p32V_m40C.lib
+	status=0; \
+	scripts/check_abstract.py $(BUILD)/final/$(DESIGN).lef 2>&1 | tee $(BUILD)/final/check_abstract.log || status=1; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner $(LATE_OPENROAD) scripts/view_correlation.tcl 2>&1 | tee $(BUILD)/final/correlation_$${mode}_$$corner.log || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
 # Length and slack of the bank and table buses
-$(BUILD)/final/6_final.buses.rpt: $(BUILD)/final/$(DESIGN)_fast_1p32V_m40C.lib scripts/bus_report.tcl
+$(BUILD)/final/6_final.buses.rpt: $(BUILD)/final/$(DESIGN)_shift_fast_1p32V_m40C.lib scripts/bus_report.tcl
 	BUS_DATABASE=$(BUILD)/final/6_final.odb $(LATE_OPENROAD) scripts/bus_report.tcl 2>&1 | tee $(BUILD)/final/buses.log
 
 # Sign-off of the final database in both modes, then the project's own
 # checks of what the command does not measure. Every check runs, and the
 # target fails at the end if any of them failed.
 SIGNOFF_JOBS ?= 6
-signoff: $(BUILD)/final/$(DESIGN)_fast_1p32V_m40C.lib $(BUILD)/final/6_final.buses.rpt
+signoff: $(BUILD)/final/$(DESIGN)_shift_fast_1p32V_m40C.lib $(BUILD)/final/6_final.buses.rpt
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) || status=1; \
 	scripts/scan_shift_sim.sh $(BUILD)/final/6_final.v || status=1; \
@@ -136,6 +159,8 @@ signoff: $(BUILD)/final/$(DESIGN)_fast_1p32V_m40C.lib $(BUILD)/final/6_final.bus
 	for corner in slow fast; do \
 	  PORT_CLOCK_CORNER=$$corner $(LATE_OPENROAD) scripts/port_clocks.tcl || status=1; \
 	done; \
+	scripts/antenna_strict.sh $(BUILD)/final/6_final.gds $(BUILD)/final/antenna || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 clean:

@@ -7,6 +7,7 @@
     "rtl/bank_controller.sv",
     "rtl/channel_statistics.sv",
     "rtl/clock_gate.sv",
+    "rtl/continual_queue.sv",
     "rtl/estimate_path.sv",
     "rtl/frequency_filter.sv",
     "rtl/handshake_crossing.sv",
@@ -65,8 +66,8 @@
             "files": ["model/t2_model_pkg.sv", "tb/t2_bench_pkg.sv", "tb/t2_estimator_tb.sv"],
             "inc": ["tb"], "data": [], "seconds": 16,
             "plusargs": ["+test=workload", "+test=frames", "+test=patterns_a", "+test=patterns_b", "+test=weights",
-                         "+test=reset_dsp", "+test=reset_ring", "+test=pp1_16k", "+test=wrap", "+test=ring",
-                         "+test=p1", "+test=decisions"]},
+                         "+test=reset_dsp", "+test=reset_ring", "+test=pp1_16k", "+test=wrap", "+test=ring,continual",
+                         "+test=p1", "+test=decisions,continual_pressure"]},
   "spec": "doc/specification.rst",
   "model": "model/t2_model_pkg.sv",
   "macros": [

@@ -93,6 +93,76 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - History older than the first sample after release reads as 0, and ``p1_valid`` waits for 2,048 samples.
      - ``reset_dsp``
 
+Findings after the first sign-off
+---------------------------------
+
+The signed-off block was reviewed again as a whole, from the README, the specification, the interface, the run records, the layout picture, the constraints and the scripts. Each finding below changed the RTL or the flow after the first freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Code
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - In 32K PP2, measured end to end, the first estimate that uses a column was registered up to 27 cycles after the column's read address, and up to 177 cycles in the pattern runs. The read sequencer read up to three columns ahead of the filter, and the old latency check left out the time in the window.
+     - high
+     - Each column is read when the filter plans the first carrier that uses it, 6 cycles before that carrier's taps are registered, so every read with a plan takes exactly 9 cycles. A bank write goes first, and the read and its plan slip together. Only the first R reads of each symbol wait longer (11 and 10 cycles at F = 4), which the requirements do not allow and the README lists as open.
+     - ``scripts/latency_check.sh`` over every run (end to end, every bank read), the RTL assertion in the estimate path, ``workload`` (27,949 cycles)
+   * - S2
+     - The continual pilots were taken from a regular grid, so for a real signal ``est_kind`` marked data carriers as continual pilots and missed the real ones, and their least-squares estimates reached no port.
+     - medium
+     - The frame controller flags each continual pilot on ``fft_cp``. Their estimates leave on ``est_cp_*``, and a queue of flagged carriers marks ``est_kind``.
+     - CP_TESTS
+   * - S3
+     - The specification planned about 32,000 cells, and synthesis gives 48,200 logic cells at F = 4.
+     - low
+     - The planned size is derived again by unit from the measured counts.
+     - Size section of the specification
+   * - S4
+     - Bit 7 of the column words is a register loaded with the constant 1, which synthesis removes and sign-off had to list as retimed.
+     - low
+     - Tap 0 is read for every column, so the column word carries flags for taps 1 to 3 only.
+     - sign-off's ``rtl`` check with no ``[[retimed]]`` entry for the column words
+   * - S5
+     - The stricter antenna deck marked two gates at cumulative ratios of 200.1 and 206.5, against 200.
+     - low
+     - A stage after the ECO runs that deck on the routed layout and places a diode beside each marked input.
+     - ``flow/antenna.tcl`` and ``scripts/antenna_strict.sh`` on the final GDS (run 012)
+
+Review of the read scheduling
+-----------------------------
+
+The scheduling of S1 was reviewed before it was written in RTL, from the requirements, the specification and a description of the change against the RTL before it. The review worked the symbol start and end, short symbols, P2 symbols, write contention, FFT pauses, window occupancy, the lag rule, reset and the throughput of 32K PP2. It found four faults, which the RTL fixes as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 46
+
+   * - Code
+     - Fault
+     - Severity
+     - Fix
+   * - S1a
+     - The first R reads of a symbol were not held by the lag. After an FFT pause they waited about 100 cycles in the window.
+     - high
+     - They wait until the lag lets carrier 0 go, so they take exactly 9 + R - c cycles unless a bank write delays one of them.
+   * - S1b
+     - The read side took the next symbol only after the filter had planned the previous one's last carrier, which lost R - 1 cycles at every boundary. Back-to-back symbols added them up, toward the throughput limit after a few hundred symbols.
+     - high
+     - The read side takes the next symbol as before, and its first R reads overlap the previous symbol's last plans. Consecutive symbols are planned without a gap.
+   * - S1c
+     - Under S1b the P2 delay line of 40 estimates overflowed after about 28 cycles of added delay.
+     - high
+     - Removed with S1b. The review's cycle model then gives a peak of 31 estimates at F = 4, and the line's overflow assertion holds in every testbench run.
+   * - S1d
+     - The requirements allow only write contention as an exception to the 9 cycles, and the first R reads of each symbol exceed it.
+     - medium
+     - Not fixable with one interpolated column a cycle, since a symbol's first carrier uses R + 1 columns. The reads are counted and reported apart, and the README lists the miss.
+
 Surviving mutants
 -----------------
 

@@ -115,10 +115,10 @@ Scan
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 6 on ``clk_dsp`` and chain 7 on ``clk_ring``, so that no chain crosses a clock domain. Shift with ``scan_mode`` and ``scan_en`` high and both clocks at 40 ns. ``scan_mode`` bypasses the reset synchronizers and opens every clock gate. In the functional mode, tie ``scan_mode`` and ``scan_en`` low.
 
-Hand-off views
---------------
+Views
+-----
 
-The hand-off is the GDS, an abstract LEF, Liberty at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, the final netlist, SPEF, the SDC of both modes and the two pin-order files. ``make final`` writes them to ``build/t2_estimator/final/``:
+The hand-off to chip integration is the GDS, an abstract LEF, Liberty views of both modes at the slow, typical and fast corners, the final netlist, SPEF, the SDC of both modes and the two pin-order files. ``make final`` writes them to ``build/t2_estimator/final/`` from a clean checkout, and none of them is committed. ``make views`` builds the same stage and then checks the abstract and the Liberty views, as the last two sections describe. ``make signoff`` runs the same checks.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +130,7 @@ The hand-off is the GDS, an abstract LEF, Liberty at slow_1p08V_125C, typ_1p20V_
    * - Abstract LEF
      - ``t2_estimator.lef``
    * - Liberty
-     - ``t2_estimator_slow_1p08V_125C.lib``, ``t2_estimator_typ_1p20V_25C.lib``, ``t2_estimator_fast_1p32V_m40C.lib``
+     - ``t2_estimator_MODE_CORNER.lib``, six views
    * - Netlist
      - ``6_final.v``, without fill cells
    * - SPEF
@@ -140,4 +140,386 @@ The hand-off is the GDS, an abstract LEF, Liberty at slow_1p08V_125C, typ_1p20V_
    * - Pin orders
      - ``flow/pins/fft_order.txt``, ``flow/pins/est_order.txt``
 
-Each Liberty view is written in an OpenROAD session with only its own corner loaded, so that the fast view does not carry the slow corner's clock-to-output, and from the functional SDC without its driving cells, which the model would otherwise count into every arc. The views leave out the clock's source latency, which the chip's tree provides. The SPEF files scale the nominal extraction's capacitance by 1.12 (slow) and 0.88 (fast), the spread that sign-off assumes, because the kit's extraction rules are nominal only. Metal density is not checked on the block, and the chip's fill must bring it within the kit's rules.
+The SPEF files scale the nominal extraction's capacitance by 1.12 (slow) and 0.88 (fast), the spread that sign-off assumes, because the kit's extraction rules are nominal only. Metal density is not checked on the block, and the chip's fill must bring it within the kit's rules.
+
+Liberty views
+~~~~~~~~~~~~~
+
+Each view holds one cell, ``t2_estimator``, in a library that has the name of its file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - slow_1p08V_125C
+     - typ_1p20V_25C
+     - fast_1p32V_m40C
+   * - ``func``
+     - ``t2_estimator_func_slow_1p08V_125C.lib``
+     - ``t2_estimator_func_typ_1p20V_25C.lib``
+     - ``t2_estimator_func_fast_1p32V_m40C.lib``
+   * - ``shift``
+     - ``t2_estimator_shift_slow_1p08V_125C.lib``
+     - ``t2_estimator_shift_typ_1p20V_25C.lib``
+     - ``t2_estimator_shift_fast_1p32V_m40C.lib``
+
+The final stage writes each view with ``flow/timing_view.tcl`` in an OpenROAD session of its own, with only that corner's cell and SRAM views and SPEF loaded. With several corners loaded, the fast view would get the slow clock-to-output and hide hold misses at the chip. The constraints are the mode's SDC without its ``set_driving_cell`` lines, which the model would otherwise count into every arc, so the clock ports are timed from an ideal edge. The clock's source latency is left out, since the chip's tree provides it.
+
+Two corrections follow ``write_timing_model``, because the tool alone writes a view that is optimistic at the ports:
+
+* The port loads are taken off and the SPEF is read again before the model is written. The model sets the loads aside, but the reduced parasitics keep them until the next ``read_spef``, so each clock-to-output arc counted its load twice (about 140 ps too late on the 30 fF ``p1_*`` outputs at the slow corner).
+* The block's own 5% derates are added to every setup and hold value. The model is timed with the derates set aside, and your cell derates scale the view's clock-to-output arcs but not its setup and hold values. Without the correction, input slack was up to 0.31 ns optimistic at the slow corner and 0.16 ns at the fast corner.
+
+Set your derates on the views with ``-cell_delay`` and ``-net_delay`` only. A ``-cell_check`` derate would count the block's derates twice.
+
+The clock pins carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, the insertion delay to the earliest and latest register from an ideal edge and without derates. Balance your tree against the mean arrivals in the table under Clocks and resets, which include the derates and the budget's driver.
+
+In ``func`` the scan ports have no arcs, because the mode declares them false paths, and ``scan_en`` and ``scan_mode`` have none in either mode, because case analysis holds them. In ``shift`` both clocks are 40 ns and every budget is 20 ns. Each ``scan_in[i]`` has setup and hold checks against its chain's clock, and each ``scan_out[i]`` a clock-to-output arc. The cell library gives the flops' data checks no condition on the scan enable, so the shift views also keep the functional inputs' checks at the shift clock.
+
+Abstract LEF
+~~~~~~~~~~~~
+
+``flow/final.tcl`` writes the abstract with ``write_abstract_lef -bloat_occupied_layers``. It contains:
+
+* ``SIZE 5121.6 BY 1024.38``, the die, as a ``CLASS BLOCK`` macro.
+* One rectangle for each signal pin, 0.30 by 1.00 um, on the edge and layer of the table under Outline and pins, and in the order of the pin-order files.
+* ``VDD`` and ``VSS`` as the TopMetal1 straps, 2.2 um wide at a pitch of 75.6 um, across the core's height. The current layout has 67 ``VDD`` and 68 ``VSS`` straps.
+* Obstructions over the whole die on Metal1 to Metal5 and on TopMetal1. The TopMetal1 obstruction covers the straps too, so you join them from TopMetal2 through TopVia2, for example with a macro grid of TopMetal2 stripes and ``add_pdn_connect -layers {TopMetal2 TopMetal1}``.
+* No shape on TopVia2 or TopMetal2.
+
+The abstract has no antenna values, so the chip's ``check_antennas`` does not see the gates behind the block's inputs or the drivers behind its outputs. Place an ``sg13g2_antennanp`` beside each net that crosses the block's edge before global routing.
+
+``scripts/check_abstract.py`` reads the abstract back and fails on a line that it can't parse, a ``SIZE`` other than the die, a signal pin missing or added against the pin-order files, a pin off its edge or layer or out of its order along the edge, a supply pin missing or not on TopMetal1 alone, a layer from Metal1 to TopMetal1 without an obstruction, and any shape on TopVia2 or TopMetal2. Run it with the LEF, and optionally a folder of pin-order files::
+
+   scripts/check_abstract.py build/t2_estimator/final/t2_estimator.lef
+
+Constraints
+~~~~~~~~~~~
+
+``t2_estimator_func.sdc`` and ``t2_estimator_shift.sdc`` are copies of ``constraints/func.sdc`` and ``constraints/shift.sdc``. They are written for the flat netlist and SPEF, as sign-off reads them. They source ``/opt/signoff/sdc.tcl`` and count every budget from the mean clock arrival at the block's registers. When you time the chip with the Liberty views, the block has no registers to count from, so a budget counts from the clock edge at the block's clock pin plus the port group's mean arrival in the table under Clocks and resets.
+
+Timing-model correlation
+------------------------
+
+``scripts/view_correlation.tcl`` times one Liberty view against the flat design at one corner and mode. The flat side reads ``6_final.odb``, the corner's SPEF, its cell and SRAM views and the mode's SDC. It then starts a second OpenROAD session, which reads the abstract LEF and the view into a small top level where each block port is wired to its pin of one ``t2_estimator`` instance, and applies the same SDC with the same corner's cells as drivers. The top level has no registers for the budgets to count from, so each budget counts from the arrival that the flat design gives its reference register, the late one for setup and the early one for hold. Both sides then see the same arrival and required times at the ports. The script compares these figures for each port group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Figures
+   * - inputs (``fft_*``, ``smp_*``, ``ring_in_*``, and ``scan_in*`` in ``shift``)
+     - worst setup slack and worst hold slack
+   * - outputs (``fft_ready``, ``est_*``, ``p1_*``, ``ring_out_*``, and ``scan_out*`` in ``shift``)
+     - latest and earliest arrival from the clock edge at the clock port
+
+It fails when any difference exceeds 0.100 ns at the slow corner, 0.040 ns at typical or 0.025 ns at fast. The view is timed from an ideal edge at its clock ports, while the flat design is driven there by the budget's ``sg13g2_buf_4``, whose edge is 0.34 ns at slow, 0.20 ns at typical and 0.11 ns at fast. That makes every flat clock arrival 70 to 80 ps later at slow, about 20 ps at typical and under 10 ps at fast, and each tolerance covers this with some room.
+
+``make views`` runs both modes at the slow and fast corners. To run one, give the mode and corner::
+
+   VIEW_MODE=func VIEW_CORNER=slow FLOW_BUILD=build/t2_estimator \
+     openroad -no_init -exit scripts/view_correlation.tcl
+
+Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructuredText in ``correlation_MODE_CORNER.rst`` to ``build/t2_estimator/final/``. ``VIEW_LIBERTY`` names another view file to compare. The tables below come from the current final database (the layout of run 010, which run 011 rebuilt exactly) and will be renewed from the ``.rst`` files after the next full run. The ``shift`` run at the fast corner also passed, within 9 ps, and ``func`` at typical within 21 ps. ``shift`` at typical was not run.
+
+``func``, slow corner:
+
+.. Generated by scripts/view_correlation.tcl from t2_estimator_func_slow_1p08V_125C.lib and 6_final.odb, func mode, slow corner
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - Model (ns)
+     - Flat (ns)
+     - Difference (ns)
+   * - ``fft_*`` inputs
+     - setup slack
+     - 0.224
+     - 0.275
+     - -0.050
+   * - ``fft_*`` inputs
+     - hold slack
+     - 0.445
+     - 0.387
+     - +0.058
+   * - ``fft_ready``
+     - clock to output, late
+     - 4.497
+     - 4.573
+     - -0.076
+   * - ``fft_ready``
+     - clock to output, early
+     - 4.014
+     - 4.083
+     - -0.069
+   * - ``est_*``
+     - clock to output, late
+     - 5.803
+     - 5.880
+     - -0.076
+   * - ``est_*``
+     - clock to output, early
+     - 3.677
+     - 3.746
+     - -0.069
+   * - ``smp_*``
+     - setup slack
+     - 2.136
+     - 2.173
+     - -0.037
+   * - ``smp_*``
+     - hold slack
+     - 0.606
+     - 0.548
+     - +0.058
+   * - ``p1_*``
+     - clock to output, late
+     - 4.365
+     - 4.442
+     - -0.077
+   * - ``p1_*``
+     - clock to output, early
+     - 3.807
+     - 3.876
+     - -0.069
+   * - ``ring_in_*``
+     - setup slack
+     - 15.970
+     - 15.984
+     - -0.014
+   * - ``ring_in_*``
+     - hold slack
+     - 0.446
+     - 0.419
+     - +0.027
+   * - ``ring_out_*``
+     - clock to output, late
+     - 4.145
+     - 4.223
+     - -0.078
+   * - ``ring_out_*``
+     - clock to output, early
+     - 3.162
+     - 3.233
+     - -0.071
+
+``func``, fast corner:
+
+.. Generated by scripts/view_correlation.tcl from t2_estimator_func_fast_1p32V_m40C.lib and 6_final.odb, func mode, fast corner
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - Model (ns)
+     - Flat (ns)
+     - Difference (ns)
+   * - ``fft_*`` inputs
+     - setup slack
+     - 3.314
+     - 3.308
+     - +0.006
+   * - ``fft_*`` inputs
+     - hold slack
+     - 0.085
+     - 0.090
+     - -0.004
+   * - ``fft_ready``
+     - clock to output, late
+     - 1.971
+     - 1.971
+     - +0.000
+   * - ``fft_ready``
+     - clock to output, early
+     - 1.762
+     - 1.762
+     - +0.000
+   * - ``est_*``
+     - clock to output, late
+     - 2.429
+     - 2.429
+     - +0.000
+   * - ``est_*``
+     - clock to output, early
+     - 1.662
+     - 1.662
+     - +0.000
+   * - ``smp_*``
+     - setup slack
+     - 3.434
+     - 3.425
+     - +0.009
+   * - ``smp_*``
+     - hold slack
+     - 0.150
+     - 0.156
+     - -0.006
+   * - ``p1_*``
+     - clock to output, late
+     - 1.951
+     - 1.951
+     - +0.000
+   * - ``p1_*``
+     - clock to output, early
+     - 1.715
+     - 1.714
+     - +0.000
+   * - ``ring_in_*``
+     - setup slack
+     - 18.299
+     - 18.298
+     - +0.002
+   * - ``ring_in_*``
+     - hold slack
+     - 0.109
+     - 0.115
+     - -0.006
+   * - ``ring_out_*``
+     - clock to output, late
+     - 1.758
+     - 1.759
+     - -0.001
+   * - ``ring_out_*``
+     - clock to output, early
+     - 1.402
+     - 1.402
+     - -0.000
+
+``shift``, slow corner:
+
+.. Generated by scripts/view_correlation.tcl from t2_estimator_shift_slow_1p08V_125C.lib and 6_final.odb, shift mode, slow corner
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - Model (ns)
+     - Flat (ns)
+     - Difference (ns)
+   * - ``fft_*`` inputs
+     - setup slack
+     - 14.710
+     - 14.761
+     - -0.050
+   * - ``fft_*`` inputs
+     - hold slack
+     - 0.445
+     - 0.387
+     - +0.058
+   * - ``fft_ready``
+     - clock to output, late
+     - 4.548
+     - 4.625
+     - -0.076
+   * - ``fft_ready``
+     - clock to output, early
+     - 4.054
+     - 4.123
+     - -0.069
+   * - ``est_*``
+     - clock to output, late
+     - 5.865
+     - 5.941
+     - -0.076
+   * - ``est_*``
+     - clock to output, early
+     - 3.715
+     - 3.785
+     - -0.069
+   * - ``smp_*``
+     - setup slack
+     - 17.622
+     - 17.659
+     - -0.037
+   * - ``smp_*``
+     - hold slack
+     - 0.606
+     - 0.548
+     - +0.058
+   * - ``p1_*``
+     - clock to output, late
+     - 4.365
+     - 4.442
+     - -0.077
+   * - ``p1_*``
+     - clock to output, early
+     - 3.807
+     - 3.876
+     - -0.069
+   * - ``ring_in_*``
+     - setup slack
+     - 15.970
+     - 15.984
+     - -0.014
+   * - ``ring_in_*``
+     - hold slack
+     - 0.446
+     - 0.419
+     - +0.027
+   * - ``ring_out_*``
+     - clock to output, late
+     - 4.145
+     - 4.223
+     - -0.078
+   * - ``ring_out_*``
+     - clock to output, early
+     - 3.162
+     - 3.233
+     - -0.071
+   * - ``scan_in*``
+     - setup slack
+     - 17.472
+     - 17.515
+     - -0.044
+   * - ``scan_in*``
+     - hold slack
+     - 0.528
+     - 0.466
+     - +0.062
+   * - ``scan_out*``
+     - clock to output, late
+     - 5.849
+     - 5.923
+     - -0.074
+   * - ``scan_out*``
+     - clock to output, early
+     - 4.129
+     - 4.196
+     - -0.067
+
+Where the two differ, trust the flat figure. Sign-off times the block flat, with the clock edge that a real driver gives, the extracted parasitics and the derates, and the view can only approximate this at its ports. The difference has one cause and one direction. At the slow corner the view's clock is 70 to 80 ps early, so its clock-to-output is that much early, its input setup slack up to 50 ps low and its input hold slack up to 62 ps high. At the fast corner the two agree within 9 ps. When you time the chip with the views, keep 0.1 ns of extra hold margin at the block's inputs at the slow corner, or check hold there with the netlist and SPEF.
+
+The views as ``write_timing_model`` writes them, without the two corrections above, failed the comparison. The table gives the model minus the flat figure before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow, before (ns)
+     - Slow, after (ns)
+     - Fast, before (ns)
+     - Fast, after (ns)
+   * - ``fft_*`` setup slack
+     - +0.312
+     - -0.050
+     - +0.159
+     - +0.006
+   * - ``fft_*`` hold slack
+     - +0.246
+     - +0.058
+     - +0.081
+     - -0.004
+   * - ``smp_*`` hold slack
+     - +0.264
+     - +0.058
+     - +0.088
+     - -0.006
+   * - ``p1_*`` clock to output, late
+     - +0.068
+     - -0.077
+     - +0.060
+     - +0.000

@@ -172,6 +172,13 @@ The pin order on each edge follows the table, from west to east on the north and
      - ``clk_dsp``
      - 3.6 ns
      - the frame's PN bit for this symbol
+   * - ``fft_cp``
+     - in
+     - 1
+     - north
+     - ``clk_dsp``
+     - 3.6 ns
+     - the carrier is a continual pilot, flagged by the frame controller
    * - ``fft_symbol``
      - in
      - 12
@@ -228,22 +235,53 @@ The pin order on each edge follows the table, from west to east on the north and
      - ``clk_dsp``
      - 3.6 ns
      - channel estimate
+   * - ``est_cp_valid``
+     - out
+     - 1
+     - south
+     - ``clk_dsp``
+     - 3.6 ns
+     - a continual-pilot estimate is present, one cycle per estimate, never stalled
+   * - ``est_cp_carrier``
+     - out
+     - 15
+     - south
+     - ``clk_dsp``
+     - 3.6 ns
+     - carrier index k of the continual pilot
+   * - ``est_cp_re``, ``est_cp_im``
+     - out
+     - 10 each
+     - south
+     - ``clk_dsp``
+     - 3.6 ns
+     - least-squares estimate of the continual pilot
 
 Inputs are driven by sg13g2_buf_4. Loads are 10 fF on ``fft_*`` and ``est_*``, 30 fF on ``p1_*`` and 20 fF on the rest. In the ``shift`` mode every port has 20 ns.
 
 The FFT stream
 ^^^^^^^^^^^^^^
 
-A carrier is accepted at a rising edge of ``clk_dsp`` where ``fft_valid`` and ``fft_ready`` are both high. While ``fft_valid`` is high and ``fft_ready`` low, the FFT must hold every ``fft_*`` input. Within a symbol, carriers arrive in index order from 0 to Nc - 1, and ``fft_symbol``, ``fft_p2`` and ``fft_pn`` are constant. ``fft_ready`` is high during a symbol. It is low for one cycle after every symbol's last carrier, while the next carrier 0 is examined, and can stay low before that carrier 0 for these reasons:
+A carrier is accepted at a rising edge of ``clk_dsp`` where ``fft_valid`` and ``fft_ready`` are both high. While ``fft_valid`` is high and ``fft_ready`` low, the FFT must hold every ``fft_*`` input. Within a symbol, carriers arrive in index order from 0 to Nc - 1, and ``fft_symbol``, ``fft_p2`` and ``fft_pn`` are constant. ``fft_cp`` comes with each carrier and marks the continual pilots of the standard's tables. It is ignored in P2 symbols and on scattered pilots.
+
+``fft_ready`` is high during a symbol unless the continual queue is nearly full. It is low for one cycle after every symbol's last carrier, while the next carrier 0 is examined, and can stay low before that carrier 0 for these reasons:
 
 - ``rst_dsp_n`` is asserted, or the apply that follows its release has not landed.
 - The weight set that the symbol wants is being reloaded, or waits for the previous symbol's last estimate.
 - The statistics of the data symbol two before it are not yet complete.
+- The continual queue is nearly full.
+
+The continual queue carries each continual pilot of a symbol that gives estimates from the extractor to ``est_kind``. It holds 16 entries and is nearly full when its entries, the flagged carriers of data symbols accepted in the last three cycles that have not reached it, and one carrier for a high ``fft_ready`` add up to 16. Inside a symbol, ``fft_ready`` drops only for this reason. ``fft_cp`` must flag at most 15 continual pilots (carriers that are not scattered pilots) in any 96 consecutive carriers of a data symbol. A denser pattern can hold ``fft_ready`` low until ``rst_dsp_n``, because the estimates that free the queue wait for carriers that the queue holds back.
 
 The estimate stream
 ^^^^^^^^^^^^^^^^^^^
 
-``est_valid`` is high for one cycle per estimate, and the equalizer must take every estimate. Estimates come in carrier order within a symbol and in symbol order, one for every accepted carrier of a seeded symbol. The estimate of carrier k is never registered before carrier k + 96 of the same symbol is accepted, or before the symbol's last carrier if that comes first. A data symbol that arrives before any P2 since ``rst_dsp_n`` gives no estimates, and neither do the carriers discarded after a release until the first carrier 0.
+``est_valid`` is high for one cycle per estimate, and the equalizer must take every estimate. Estimates come in carrier order within a symbol and in symbol order, one for every accepted carrier of a seeded symbol. The estimate of carrier k is never registered before carrier k + 96 of the same symbol is accepted, or before the symbol's last carrier if that comes first. A data symbol that arrives before any P2 since ``rst_dsp_n`` gives no estimates, and neither do the carriers discarded after a release until the first carrier 0. ``est_kind`` is 2 for exactly the carriers of a data symbol that have ``fft_cp`` set and are not scattered pilots.
+
+Continual-pilot estimates
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``est_cp_valid`` is high for one cycle for each continual pilot of every accepted data symbol, whether the symbol gives estimates on ``est_*`` or not. The estimate of a carrier accepted at edge n is registered at edge n + 3, so the pilots come in carrier order and in symbol order, and the equalizer must take every one. ``est_cp_re`` and ``est_cp_im`` are the least-squares estimate with ``GAIN_CP``, and ``est_cp_carrier`` is the pilot's index k. The three hold their values between estimates. P2 symbols and the carriers discarded after a release of ``rst_dsp_n`` give no continual-pilot estimates.
 
 Registers
 ---------
@@ -289,12 +327,6 @@ All registers are 16 bits and belong to the ``clk_ring`` domain. A register that
      - 774
      - yes
      - bits 10:0 W
-   * - 0x14
-     - ``CP_GRID``
-     - W, R
-     - 0
-     - yes
-     - bits 7:0 ``CP_SPACING`` (0 for none), bits 15:8 ``CP_OFFSET``
    * - 0x20
      - ``GAIN_P2``
      - W, R
@@ -385,7 +417,7 @@ Requests that meet
    * - An apply that lands during a symbol
      - The symbol in progress keeps its parameters. The next symbol's first carrier takes the new ones.
    * - ``rst_dsp_n`` alone, in mid-traffic
-     - ``fft_ready``, ``est_valid`` and ``p1_valid`` drop at once. Estimates of the interrupted symbols are lost. After release, the apply is requested again, carriers are discarded until the next carrier 0, data symbols give no estimates until a P2 has passed, and P1 results wait for 2,048 samples. The ring's registers are unchanged. A table write not yet acknowledged is dropped and ``TABLE_BUSY`` clears.
+     - ``fft_ready``, ``est_valid``, ``est_cp_valid`` and ``p1_valid`` drop at once. Estimates of the interrupted symbols are lost, and the continual queue empties. After release, the apply is requested again, carriers are discarded until the next carrier 0, data symbols give no estimates until a P2 has passed, and P1 results wait for 2,048 samples. The ring's registers are unchanged. A table write not yet acknowledged is dropped and ``TABLE_BUSY`` clears.
    * - The first cycle after ``rst_dsp_n`` rises
      - ``fft_ready`` is still low, since the apply has not landed. The reset synchronizer releases at the second rising edge of ``clk_dsp`` after ``rst_dsp_n`` rises, so the first sample taken is one presented at the third edge or later. It becomes sample 0. A sample offered earlier is ignored.
    * - ``rst_ring_n`` alone, in mid-traffic

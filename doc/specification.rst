@@ -41,7 +41,7 @@ Setup uncertainty is 0.27 ns and hold uncertainty 50 ps on every clock in every 
 
 Each reset acts on its own domain alone.
 
-While ``rst_dsp_n`` is asserted, ``fft_ready``, ``est_valid`` and ``p1_valid`` are low. The reset returns the ``clk_dsp`` copy of the configuration to its reset values, marks the pilot history and the loaded weight set empty, clears the channel statistics and the P1 sample count, and clears both ends of every crossing's handshake. After release, the ``clk_dsp`` side asks the ring for one apply of the configuration held there, and ``fft_ready`` stays low until that apply lands. It then accepts and discards carriers until the first carrier whose ``fft_carrier`` is 0, so no bank is written from a partial symbol. Data estimates resume after the next P2 symbol has seeded the history. P1 results resume once 2,048 samples have been received after release.
+While ``rst_dsp_n`` is asserted, ``fft_ready``, ``est_valid``, ``est_cp_valid`` and ``p1_valid`` are low. The reset returns the ``clk_dsp`` copy of the configuration to its reset values, marks the pilot history and the loaded weight set empty, empties the continual queue, clears the channel statistics and the P1 sample count, and clears both ends of every crossing's handshake. After release, the ``clk_dsp`` side asks the ring for one apply of the configuration held there, and ``fft_ready`` stays low until that apply lands. It then accepts and discards carriers until the first carrier whose ``fft_carrier`` is 0, so no bank is written from a partial symbol. Data estimates resume after the next P2 symbol has seeded the history, and continual-pilot estimates with the first data symbol accepted. P1 results resume once 2,048 samples have been received after release.
 
 While ``rst_ring_n`` is asserted, the ring ignores ``ring_in_*``, drives ``ring_out_valid`` low and returns its registers to their reset values. The datapath keeps the configuration that it last applied. The held data, address and request of each crossing are not reset by ``rst_ring_n``, so a transfer whose request has been raised completes with its own data. The reset only blocks new requests. The first frame on ``ring_in_*`` that is taken after release is the one presented at the third rising edge of ``clk_ring`` after ``rst_ring_n`` rises, since the reset synchronizer releases at the second.
 
@@ -131,12 +131,12 @@ Each carrier k of symbol l is of one kind, which ``est_kind`` later repeats:
      - data symbol, and k mod (Dx Dy) = Dx (l mod Dy)
    * - continual pilot
      - 2
-     - data symbol, not scattered, ``CP_SPACING`` is not 0, and k mod ``CP_SPACING`` = ``CP_OFFSET``
+     - data symbol, not scattered, and ``fft_cp`` is set
    * - P2 pilot
      - 3
      - P2 symbol, and k mod Dp = 0
 
-The continual-pilot positions of the standard are tables. The macro takes a programmable regular grid in their place, and the equalizer's own table remains the reference for common-phase tracking.
+The frame controller sets ``fft_cp`` on the carriers that the standard's continual-pilot tables name for the symbol's FFT size and pattern. A flagged carrier that is also a scattered pilot stays a scattered pilot, because the tables can place a continual pilot on the scattered grid. In a P2 symbol the flag is ignored, and P2 pilots and data are classed by the rules above.
 
 Reference sequence
 ^^^^^^^^^^^^^^^^^^
@@ -162,7 +162,27 @@ A pilot was sent as +A for r = 0 and -A for r = 1, with its boost A. The estimat
    h.re = sat(rnd(s * Y.re * G, 13), 10)
    h.im = sat(rnd(s * Y.im * G, 13), 10)
 
-Continual-pilot estimates feed the statistics' pilot count only through the scattered grid. They are not stored.
+Continual-pilot estimates are not stored in the pilot history. They leave on their own output.
+
+Continual-pilot output
+^^^^^^^^^^^^^^^^^^^^^^
+
+Every continual pilot of every accepted data symbol leaves on ``est_cp_*`` with its carrier index, for the equalizer's common-phase tracking. The value is the least-squares estimate above, formed with ``GAIN_CP``. It is registered 3 cycles after its carrier is accepted, so the pilots leave in carrier order, at most one a cycle, and the output never stalls.
+
+The estimate needs no history, so a data symbol that arrives with an empty history delivers its continual pilots on ``est_cp_*`` although it gives nothing on ``est_*``. Carriers that are discarded after a release of ``rst_dsp_n`` deliver none.
+
+Continual queue
+^^^^^^^^^^^^^^^
+
+``est_kind`` is 2 for exactly the carriers classed as continual pilots in the symbols that give estimates. The estimate of carrier k leaves about L carriers after the carrier is accepted, so the classification travels to the tap network in a queue of 16 entries. Each entry holds the symbol's 2-bit id and the carrier index. The extractor side pushes an entry for each continual pilot of a symbol that gives estimates, in the cycle in which the pilot is registered on ``est_cp_*``. The tap network compares the oldest entry with the id and index of the carrier whose taps it registers. When both match in a data symbol and the carrier is not a scattered pilot, it marks the carrier continual and pops the entry. Only symbols that give estimates push, so every entry is popped, in order. An assertion in the RTL checks that the queue never overflows and is never popped while empty.
+
+An entry is pushed 3 cycles after its carrier is accepted and popped when the carrier's taps are registered, 3 cycles before its estimate. With the latency of the Estimate stream section, the queue therefore holds the continual pilots among the last L + 9 + R carriers accepted (107 at F = 4), plus one carrier for each cycle that the output has slipped within the symbol. The window can span the end of one symbol and the start of the next.
+
+``fft_ready`` is a register, so symbol control decides a cycle ahead. It holds ``fft_ready`` low in the next cycle when the entries in the queue, the flagged carriers in the three stages ahead of the queue, and the carrier that the current ``fft_ready`` may still let in add up to 16. Every push then finds room, even if no entry leaves meanwhile. The stages count every flagged carrier of a data symbol, scattered pilots and symbols without estimates included, so the reserve can exceed the pushes that follow.
+
+While the output keeps pace, the queue and its stages hold the flags among about 107 consecutive carriers, and the reserve adds up to 4 more. With 16 entries the stream is therefore never held while fewer than 12 carriers in any 107 are flagged, a density of about one in nine. The standard's continual pilots are a few percent of the carriers.
+
+When the input stops inside a symbol, the output stops L carriers behind it, and the queue must then hold every continual pilot among the last L carriers accepted. The stream resumes only when these are at most 15. A flag pattern with more than 15 continual pilots in some L consecutive carriers of a data symbol therefore holds ``fft_ready`` low until ``rst_dsp_n``.
 
 Pilot history
 -------------
@@ -316,14 +336,18 @@ Estimates leave in carrier order, one for each carrier accepted, for every symbo
 
 The output lags the input by L = 96 carriers. The estimate of carrier k is registered no earlier than the cycle in which carrier k + L of the same symbol is accepted. The last L carriers of a symbol follow its last input carrier without waiting. The next symbol's carriers can be accepted meanwhile, and its estimates follow the previous symbol's in order.
 
-L covers the largest look-ahead of any filter size, so F can change without moving the lag: with F = 6 and Dx = 24, carrier 24c needs column c + 3, whose current pilot arrives 72 carriers later, then passes the extractor and the bank write (4 cycles) and the read and the interpolation (6 cycles). A P2 symbol's pilots wait for the same lag in a delay line of 40 estimates, since P2 does not pass the banks.
+L covers the largest look-ahead of any filter size, so F can change without moving the lag. With F = 6 and Dx = 24, carrier 24c needs column c + 3, whose current pilot arrives 72 carriers later and is written into its bank 4 cycles after that, so the column can be read as soon as the lag lets carrier 24c go. A P2 symbol's pilots wait for the same lag in a delay line of 40 estimates, since P2 does not pass the banks.
 
-The estimate of carrier k is registered 5 cycles after carrier k + L is accepted. With the FFT offering a carrier every cycle, a 32K symbol of 27,841 carriers therefore takes 27,841 + L + 4 = 27,941 cycles from its first accepted carrier to its last estimate, against the limit of 27,841 + 512 = 28,353.
+The estimate of carrier k is registered at least 11 cycles after carrier k + L is accepted, and one cycle after the estimate before it at the earliest. A symbol's first estimate waits R cycles more for its first columns, with R as under Estimate pipeline (2 at F = 4), and the carriers behind it keep that distance until the FFT pauses. Each read that a bank write delays adds a cycle (see below). With the FFT offering a carrier every cycle, a 32K symbol of 27,841 carriers therefore takes 27,841 + L + 10 + R = 27,949 cycles from its first accepted carrier to its last estimate, plus the delayed reads, against the limit of 27,841 + 512 = 28,353.
 
 Estimate pipeline
 ^^^^^^^^^^^^^^^^^
 
-The read sequencer runs ahead of the filter. It reads a column when the window has room for it and its current pilot, if any, has been written. Edge 0 is the clock edge at which a bank's address register loads with a read address.
+The filter plans each carrier 6 cycles before it registers the carrier's taps, one carrier a cycle at most, in output order across symbols. A carrier is planned when the output lag lets it go and every column that it uses has been read, or is read in the same cycle. Columns are read only when a plan needs them. With R the filter taps right of the center (2 at F = 4 and 5, 3 at F = 6), the first carrier of column c asks for column c + R, and the read sequencer reads it in the cycle in which that carrier is planned. The read also waits until the column's current pilot, if any, has been written.
+
+A symbol's first carrier uses columns 0 to R. Columns 0 to R − 1 are read in the R cycles before column R, once the lag lets carrier 0 go and the previous symbol has at most R − c carriers left to plan. The read side takes the next symbol as soon as the previous symbol's last column has passed the interpolator, so these reads overlap the previous symbol's last plans, and consecutive symbols follow without a gap in the plans. Every symbol's carriers are therefore planned R cycles after their lag opens.
+
+Edge 0 is the clock edge at which a bank's address register loads with a read address.
 
 .. list-table::
    :header-rows: 1
@@ -364,9 +388,15 @@ The read sequencer runs ahead of the filter. It reads a column when the window h
 
 Each bank's 64-bit output register sits at its pins, and the lane that the column needs is chosen there by a one-hot select loaded at edge 2. Only 20 bits of each bank cross the block to the center, which keeps the four converging buses narrow where they cross the carrier flow. The coefficients depend only on d, Dy and the mode, so they are looked up at edge 2 and registered at edge 3 with the taps, and the product stage holds only the multipliers.
 
-When the filter waits for a column, its first estimate is registered exactly 9 cycles after that column's read address. When a bank write and a read meet on one bank in one cycle, the write goes first and the read follows in the next cycle. The window holds three columns beyond the filter's reach, so such a delay does not stall the output. With two, a Dx of 3 leaves no slack, and every delayed read would stall the output by a cycle. The bound is checked by an assertion in the RTL and measured by ``scripts/latency_check.sh``.
+A column read with a plan reaches the window at edge 5, the planned carrier's taps are registered at edge 6, and its estimate at edge 9. That carrier is the first to use the column, so every such read meets the bound of 9 cycles exactly.
 
-Because the output lag keeps the filter behind the reads, no carrier of the bench waits for its column, so the check measures the chain in three parts for every estimate: from the read address of the newest column that the carrier uses to its write into the window, one edge from the window to the tap register, and from the tap register to ``est_valid``. The time a column spends in the window before the filter could have taken it is left out, and so are reads delayed by a bank write, which the check counts separately.
+When a bank write and a read meet on one bank in one cycle, the write goes first. The read and the carrier planned with it both follow in the next cycle, so the read still takes 9 cycles to its estimate, and the output slips by one cycle. This is the write contention that the bound excepts. The slip is counted in the symbol's time, and the testbench reports the number of delayed reads.
+
+The time interpolator forms one column a cycle, and a symbol's first carrier uses R + 1 columns, so columns 0 to R − 1 of each symbol are read 1 to R cycles before its first plan. Their first estimate is registered 9 + R − c cycles after their read address (11 and 10 cycles at F = 4), or one cycle more for each bank write that holds back one of the symbol's first R + 1 reads. These reads at the start of each symbol are the only bank reads that exceed the bound, and they do not meet the 9 cycles of the requirements. They are counted and reported apart from the rest.
+
+The window holds F + R columns. The taps of a carrier are registered 6 cycles after its plan, and at Dx = 3 the plans meanwhile read up to two columns beyond the reach of the carrier being registered. At a symbol's end, the next symbol's first R columns arrive while the last carriers still use F columns.
+
+The bound is checked end to end by an assertion in the RTL, which requires the estimate of every carrier planned with a read 9 edges after that read's address, and by ``scripts/latency_check.sh``. The script runs every testbench run with a monitor that measures, for every bank column read, the cycles from its read address to the first registered estimate that uses its column. It fails when a read with a plan takes more than 9 cycles, or when one of a symbol's first R reads takes other than 9 + R − c cycles without a bank write holding it back.
 
 P1 detector
 -----------
@@ -526,6 +556,6 @@ Limits of this specification
 ----------------------------
 
 - Cubic interpolation is limited to the one-bank-a-group case, as listed under Interpolation mode.
-- The continual pilots are a regular grid, not the standard's tables.
+- A flag pattern on ``fft_cp`` denser than the continual queue allows stops the stream until ``rst_dsp_n`` (Continual queue).
 - The statistics of a data symbol act two data symbols later.
 - A class change between symbols holds ``fft_ready`` low for the previous symbol's last L carriers and the reload, up to about 140 cycles.

@@ -127,3 +127,22 @@ proc route_in_detail {stage_dir name} {
   }
   check_antennas -report_file [file join $stage_dir antennas.rpt]
 }
+
+# Stream a DEF to GDS with KLayout, merging the cell and SRAM layouts
+proc stream_gds {def_file gds_file} {
+  global design_name project_root
+  set platform_dir [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
+  set lef_files [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+  set gds_files [list [file join $platform_dir gds sg13g2_stdcell.gds]]
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    lappend gds_files [file join [file dirname [file dirname $lef]] gds [file rootname [file tail $lef]].gds]
+  }
+  exec klayout -zz -r [file join $project_root flow stream_gds.py] \
+    -rd top=$design_name \
+    -rd def_file=$def_file \
+    -rd lyt=[file join $platform_dir sg13g2.lyt] \
+    -rd layer_map=[file join $platform_dir sg13g2.map] \
+    -rd lef_files=$lef_files \
+    -rd gds_files=$gds_files \
+    -rd gds_out=$gds_file >@ stdout 2>@ stderr
+}

@@ -10,6 +10,7 @@ package t2_model_pkg;
   localparam int MAX_CANDIDATES = 2;
   localparam int MAX_CARRIERS = 32768;
   localparam int MAX_COLUMNS = 8192;
+  localparam int CONTINUAL_DEPTH = 16;
 
   localparam int KIND_DATA = 0;
   localparam int KIND_SCATTERED = 1;
@@ -82,8 +83,6 @@ package t2_model_pkg;
     int dp;
     int columns;
     int symbol_words;
-    int cp_spacing;
-    int cp_offset;
     int gain_p2;
     int gain_sp;
     int gain_cp;
@@ -129,7 +128,6 @@ package t2_model_pkg;
   localparam int REG_CARRIERS = 'h10;
   localparam int REG_PATTERN = 'h11;
   localparam int REG_SYMBOL_WORDS = 'h13;
-  localparam int REG_CP_GRID = 'h14;
   localparam int REG_GAIN_P2 = 'h20;
   localparam int REG_GAIN_SP = 'h21;
   localparam int REG_GAIN_CP = 'h22;
@@ -154,7 +152,6 @@ package t2_model_pkg;
         REG_CARRIERS: return 'h7fff;
         REG_PATTERN: return 'h001f;
         REG_SYMBOL_WORDS: return 'h07ff;
-        REG_CP_GRID: return 'hffff;
         REG_GAIN_P2, REG_GAIN_SP, REG_GAIN_CP: return 'h0fff;
         REG_MODE_FORCE: return 'h0003;
         REG_CLASS_FORCE: return 'h0007;
@@ -210,8 +207,6 @@ package t2_model_pkg;
       c.dp = (c.dp_code != 0) ? 6 : 3;
       c.columns = (c.carriers - 1) / c.dx + 1;
       c.symbol_words = value[REG_SYMBOL_WORDS];
-      c.cp_spacing = value[REG_CP_GRID] & 'hff;
-      c.cp_offset = (value[REG_CP_GRID] >> 8) & 'hff;
       c.gain_p2 = value[REG_GAIN_P2];
       c.gain_sp = value[REG_GAIN_SP];
       c.gain_cp = value[REG_GAIN_CP];
@@ -235,12 +230,13 @@ package t2_model_pkg;
 
   // Pilot extractor
 
-  function automatic int carrier_kind(model_config_t c, bit p2, int symbol, int k);
+  // A flagged carrier of a data symbol is a continual pilot unless it is a scattered pilot, and P2 ignores the flag
+  function automatic int carrier_kind(model_config_t c, bit p2, int symbol, int k, bit continual_flag);
     if (p2)
       return (k % c.dp == 0) ? KIND_P2 : KIND_DATA;
     if (k % (c.dx * c.dy) == c.dx * (symbol % c.dy))
       return KIND_SCATTERED;
-    if (c.cp_spacing != 0 && k % c.cp_spacing == c.cp_offset)
+    if (continual_flag)
       return KIND_CONTINUAL;
     return KIND_DATA;
   endfunction
@@ -328,6 +324,7 @@ package t2_model_pkg;
     int carriers_in;
     int re[MAX_CARRIERS];
     int im[MAX_CARRIERS];
+    bit continual_flag[MAX_CARRIERS];
     int candidates;
     int weight[MAX_CANDIDATES][MAX_WEIGHTS];
     int candidate_class[MAX_CANDIDATES];
@@ -461,6 +458,7 @@ package t2_model_pkg;
       weights = new();
       foreach (bank_written[b, a])
         bank_written[b][a] = 0;
+      reference_bits(MAX_CARRIERS, reference_bit);
       reset();
     endfunction
 
@@ -602,6 +600,20 @@ package t2_model_pkg;
       bank_written[bank][address] = 1;
     endfunction
 
+    // Continual-pilot estimate of carrier k, as est_cp_* delivers it once the carrier is accepted
+    // It needs no history, so every data symbol gives it, with or without estimates on est_*.
+    function bit continual_estimate(symbol_record s, int k, output int re, output int im);
+      bit negate;
+      re = 0;
+      im = 0;
+      if (carrier_kind(s.cfg, s.p2, s.index, k, s.continual_flag[k]) != KIND_CONTINUAL)
+        return 0;
+      negate = reference_bit[k] ^ s.pn;
+      re = least_squares(s.re[k], s.cfg.gain_cp, negate);
+      im = least_squares(s.im[k], s.cfg.gain_cp, negate);
+      return 1;
+    endfunction
+
     // Pilots of a data symbol's carried columns, each with its tap 1 from the group before
     function void gather_carried(symbol_record s, int group);
       model_config_t c;
@@ -658,12 +670,11 @@ package t2_model_pkg;
         error_text = $sformatf("symbol %0d has more carriers or columns than the model holds", s.index);
         return;
       end
-      reference_bits(c.carriers, reference_bit);
 
       // Classify and remove the reference
       for (int k = 0; k < c.carriers; k++) begin
         int kind;
-        kind = carrier_kind(c, s.p2, s.index, k);
+        kind = carrier_kind(c, s.p2, s.index, k, s.continual_flag[k]);
         s.kind[k] = byte'(kind);
         ls_re[k] = 0;
         ls_im[k] = 0;

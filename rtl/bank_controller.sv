@@ -228,11 +228,13 @@ module bank_controller
   end
 
   for (genvar tap = 0; tap < 4; tap++) begin : g_tag
-    always_comb begin
-      if (column_returned.p2) begin
-        tap_match[tap] = tap == 0;
-      end else begin
-        tap_match[tap] = column_returned.taps[tap]
+    if (tap == 0) begin : g_newest
+      always_comb begin
+        tap_match[tap] = column_returned.p2 || bank_output[tap_bank(column_returned, tap)][63:60] == column_returned.group;
+      end
+    end else begin : g_older
+      always_comb begin
+        tap_match[tap] = !column_returned.p2 && column_returned.taps[tap]
                       && bank_output[tap_bank(column_returned, tap)][63:60] == column_returned.group - 4'(tap);
       end
     end

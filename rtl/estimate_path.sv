@@ -22,6 +22,7 @@ module estimate_path
   output logic             fft_ready,
   input  logic             fft_p2,
   input  logic             fft_pn,
+  input  logic             fft_cp,
   input  logic [11:0]      fft_symbol,
   input  logic [14:0]      fft_carrier,
   input  logic [11:0]      fft_re,
@@ -33,6 +34,11 @@ module estimate_path
   output logic [14:0]      est_carrier,
   output logic [9:0]       est_re,
   output logic [9:0]       est_im,
+
+  output logic             est_cp_valid,
+  output logic [14:0]      est_cp_carrier,
+  output logic [9:0]       est_cp_re,
+  output logic [9:0]       est_cp_im,
 
   output logic [3:0]       bank_enable,
   output logic [3:0]       bank_write,
@@ -49,12 +55,15 @@ module estimate_path
   input  logic [63:0]      table_read_data
 );
 
+  localparam logic [1:0] KIND_CONTINUAL = 2'd2;
+
   logic            carrier_keep;
   logic            carrier_offered;
   logic            carrier_taken;
   logic            carrier_valid;
   logic            carrier_p2;
   logic            carrier_pn;
+  logic            carrier_cp;
   logic [11:0]     carrier_symbol;
   logic [14:0]     carrier_index;
   logic            carrier_first;
@@ -69,6 +78,14 @@ module estimate_path
   logic [1:0]      pilot_kind;
   logic [9:0]      pilot_re;
   logic [9:0]      pilot_im;
+  logic [1:0]      continual_flight;
+
+  logic            continual_push;
+  logic [$clog2(t2_pkg::CONTINUAL_DEPTH+1)-1:0] continual_level;
+  logic            continual_head_valid;
+  logic [1:0]      continual_head_id;
+  logic [14:0]     continual_head_carrier;
+  logic            continual_pop;
 
   logic            reload_start;
   logic [3:0]      reload_set;
@@ -106,7 +123,9 @@ module estimate_path
   logic [9:0]      read_address;
   column_t         read_column;
   logic            column_busy;
-  logic            window_room;
+  logic            read_active;
+  logic            read_request;
+  logic            carrier_planned;
 
   column_t          returned_column;
   logic [3:0]       tap_match;
@@ -153,6 +172,7 @@ module estimate_path
   always_ff @(posedge clk) begin
     carrier_p2 <= fft_p2;
     carrier_pn <= fft_pn;
+    carrier_cp <= fft_cp;
     carrier_symbol <= fft_symbol;
     carrier_index <= fft_carrier;
     carrier_first <= fft_carrier == 15'd0;
@@ -176,6 +196,8 @@ module estimate_path
     .carrier_p2        (carrier_p2),
     .carrier_symbol    (carrier_symbol),
     .carrier_index     (carrier_index),
+    .continual_level   (continual_level),
+    .continual_flight  (continual_flight),
     .reload_start      (reload_start),
     .reload_set        (reload_set),
     .reload_busy       (reload_busy),
@@ -199,24 +221,48 @@ module estimate_path
   );
 
   pilot_extractor u_pilot_extractor (
-    .clk            (clk),
-    .reset_n        (reset_n),
-    .dsp_config     (held_config),
-    .carrier_valid  (carrier_valid),
-    .carrier_p2     (carrier_p2),
-    .carrier_pn     (carrier_pn),
-    .carrier_symbol (carrier_symbol),
-    .carrier_index  (carrier_index),
-    .carrier_first  (carrier_first),
-    .carrier_re     (carrier_re),
-    .carrier_im     (carrier_im),
-    .pilot_valid    (pilot_valid),
-    .pilot_p2       (pilot_p2),
-    .pilot_symbol   (pilot_symbol),
-    .pilot_index    (pilot_index),
-    .pilot_kind     (pilot_kind),
-    .pilot_re       (pilot_re),
-    .pilot_im       (pilot_im)
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .dsp_config       (held_config),
+    .carrier_valid    (carrier_valid),
+    .carrier_p2       (carrier_p2),
+    .carrier_pn       (carrier_pn),
+    .carrier_cp       (carrier_cp),
+    .carrier_symbol   (carrier_symbol),
+    .carrier_index    (carrier_index),
+    .carrier_first    (carrier_first),
+    .carrier_re       (carrier_re),
+    .carrier_im       (carrier_im),
+    .pilot_valid      (pilot_valid),
+    .pilot_p2         (pilot_p2),
+    .pilot_symbol     (pilot_symbol),
+    .pilot_index      (pilot_index),
+    .pilot_kind       (pilot_kind),
+    .pilot_re         (pilot_re),
+    .pilot_im         (pilot_im),
+    .continual_flight (continual_flight),
+    .continual_valid  (est_cp_valid),
+    .continual_index  (est_cp_carrier),
+    .continual_re     (est_cp_re),
+    .continual_im     (est_cp_im)
+  );
+
+  // Queue the continual pilots of symbols that give estimates, for est_kind
+  assign continual_push = pilot_valid && pilot_kind == KIND_CONTINUAL && input_symbol.estimating;
+
+  continual_queue #(
+    .DEPTH (t2_pkg::CONTINUAL_DEPTH)
+  ) u_continual_queue (
+    .clk                    (clk),
+    .reset_n                (reset_n),
+    .push                   (continual_push),
+    .push_id                (input_symbol.id),
+    .push_carrier           (pilot_index),
+    .level                  (continual_level),
+    .continual_head_valid   (continual_head_valid),
+    .continual_head_id      (continual_head_id),
+    .continual_head_carrier (continual_head_carrier),
+    .continual_pop          (continual_pop)
   );
 
   // Pilot history
@@ -274,11 +320,12 @@ module estimate_path
     .read_take       (read_take),
     .read_symbol     (read_symbol),
     .read_loaded     (read_loaded),
+    .read_active     (read_active),
     .written_id      (written_id),
     .written_carrier (written_carrier),
     .written_done    (written_done),
     .write_banks     (write_banks),
-    .window_room     (window_room),
+    .read_request    (read_request),
     .delay_available (delay_available),
     .pipeline_busy   (column_busy || product_valid),
     .read_issue      (read_issue),
@@ -335,26 +382,32 @@ module estimate_path
   tap_network #(
     .FILTER_TAPS (FILTER_TAPS)
   ) u_tap_network (
-    .clk              (clk),
-    .reset_n          (reset_n),
-    .read_symbol      (read_symbol),
-    .read_loaded      (read_loaded),
-    .read_issue       (read_issue),
-    .window_room      (window_room),
-    .window_write     (window_write),
-    .window_last      (window_last),
-    .window_value     (window_value),
-    .progress_id      (progress_id),
-    .progress_carrier (progress_carrier),
-    .progress_done    (progress_done),
-    .weights          (weights),
-    .finished_id      (finished_id),
-    .tap_valid        (tap_valid),
-    .tap_value        (tap_value),
-    .tap_weight       (tap_weight),
-    .tap_last         (tap_last),
-    .tap_kind         (tap_kind),
-    .tap_carrier      (tap_carrier)
+    .clk               (clk),
+    .reset_n           (reset_n),
+    .read_symbol       (read_symbol),
+    .read_loaded       (read_loaded),
+    .read_active       (read_active),
+    .read_issue        (read_issue),
+    .read_request      (read_request),
+    .carrier_planned   (carrier_planned),
+    .continual_valid   (continual_head_valid),
+    .continual_id      (continual_head_id),
+    .continual_carrier (continual_head_carrier),
+    .continual_taken   (continual_pop),
+    .window_write      (window_write),
+    .window_last       (window_last),
+    .window_value      (window_value),
+    .progress_id       (progress_id),
+    .progress_carrier  (progress_carrier),
+    .progress_done     (progress_done),
+    .weights           (weights),
+    .finished_id       (finished_id),
+    .tap_valid         (tap_valid),
+    .tap_value         (tap_value),
+    .tap_weight        (tap_weight),
+    .tap_last          (tap_last),
+    .tap_kind          (tap_kind),
+    .tap_carrier       (tap_carrier)
   );
 
   frequency_filter #(
@@ -405,17 +458,21 @@ module estimate_path
 
   // Hold the 9-cycle bound from a read address to its estimate
   // A read reaches the window exactly 5 edges after its address, and an issued carrier reaches est_* exactly 3 edges
-  // after its taps, so a filter waiting for a column registers its estimate 9 cycles after that column's read address.
+  // after its taps. A read that completes a plan must therefore see the planned carrier's estimate registered at edge 9,
+  // which est_valid shows in the cycle after.
   logic [4:0] read_history;
   logic [2:0] issue_history;
+  logic [9:0] planned_read_history;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       read_history <= '0;
       issue_history <= '0;
+      planned_read_history <= '0;
     end else begin
       read_history <= {read_history[3:0], read_issue};
       issue_history <= {issue_history[1:0], tap_valid};
+      planned_read_history <= {planned_read_history[8:0], read_issue && carrier_planned};
     end
   end
 
@@ -425,6 +482,8 @@ module estimate_path
         else $error("column reached the window off its slot");
       assert (est_valid == issue_history[2])
         else $error("estimate registered off its slot");
+      assert (!planned_read_history[9] || est_valid)
+        else $error("planned read missed its 9-cycle estimate");
     end
   end
 

@@ -24,11 +24,10 @@ package estimate_pkg;
     logic [3:0]  class_shift0;
     logic [3:0]  class_shift1;
     logic [3:0]  class_shift2;
-    logic [7:0]  cp_spacing;
-    logic [7:0]  cp_offset;
   } symbol_t;
 
   // One column read, from the read address to the interpolator
+  // Tap 0, the column's newest pilot, is read for every column, so only taps 1 to 3 carry a flag.
   typedef struct packed {
     logic       valid;
     logic       p2;
@@ -38,7 +37,7 @@ package estimate_pkg;
     logic       two_bank;
     logic       half;
     logic [3:0] group;
-    logic [3:0] taps;
+    logic [3:1] taps;
     logic [1:0] lane;
     logic [3:0] fraction;
     logic       cubic;

@@ -7,6 +7,7 @@ module pilot_extractor (
   input  logic            carrier_valid,
   input  logic            carrier_p2,
   input  logic            carrier_pn,
+  input  logic            carrier_cp,
   input  logic [11:0]     carrier_symbol,
   input  logic [14:0]     carrier_index,
   input  logic            carrier_first,
@@ -18,7 +19,12 @@ module pilot_extractor (
   output logic [14:0]     pilot_index,
   output logic [1:0]      pilot_kind,
   output logic [9:0]      pilot_re,
-  output logic [9:0]      pilot_im
+  output logic [9:0]      pilot_im,
+  output logic [1:0]      continual_flight,
+  output logic            continual_valid,
+  output logic [14:0]     continual_index,
+  output logic [9:0]      continual_re,
+  output logic [9:0]      continual_im
 );
 
   localparam logic [1:0] KIND_DATA = 2'd0;
@@ -30,8 +36,6 @@ module pilot_extractor (
   logic [1:0]  held_dx_code;
   logic [1:0]  held_dy_code;
   logic        held_dp_code;
-  logic [7:0]  held_cp_spacing;
-  logic [7:0]  held_cp_offset;
   logic [11:0] held_gain_p2;
   logic [11:0] held_gain_sp;
   logic [11:0] held_gain_cp;
@@ -39,8 +43,6 @@ module pilot_extractor (
   logic [1:0]  dx_code;
   logic [1:0]  dy_code;
   logic        dp_code;
-  logic [7:0]  cp_spacing;
-  logic [7:0]  cp_offset;
   logic [11:0] gain_p2;
   logic [11:0] gain_sp;
   logic [11:0] gain_cp;
@@ -48,13 +50,11 @@ module pilot_extractor (
   logic [4:0]  phase;
   logic [3:0]  column;
   logic [2:0]  p2_phase;
-  logic [7:0]  cp_phase;
   logic [10:0] sequence_state;
 
   logic [4:0]  phase_now;
   logic [3:0]  column_now;
   logic [2:0]  p2_phase_now;
-  logic [7:0]  cp_phase_now;
   logic [10:0] sequence_now;
 
   logic [4:0]  dx_last;
@@ -82,6 +82,8 @@ module pilot_extractor (
   logic signed [23:0]  product_re_1;
   logic signed [23:0]  product_im_1;
 
+  logic                pilot_continual;
+
   // The index decode is registered with the carrier, off the gain path
   assign first = carrier_first;
 
@@ -91,8 +93,6 @@ module pilot_extractor (
       held_dx_code <= dsp_config.dx_code;
       held_dy_code <= dsp_config.dy_code;
       held_dp_code <= dsp_config.dp_code;
-      held_cp_spacing <= dsp_config.cp_spacing;
-      held_cp_offset <= dsp_config.cp_offset;
       held_gain_p2 <= dsp_config.gain_p2;
       held_gain_sp <= dsp_config.gain_sp;
       held_gain_cp <= dsp_config.gain_cp;
@@ -103,8 +103,6 @@ module pilot_extractor (
   assign dx_code = first ? dsp_config.dx_code : held_dx_code;
   assign dy_code = first ? dsp_config.dy_code : held_dy_code;
   assign dp_code = first ? dsp_config.dp_code : held_dp_code;
-  assign cp_spacing = first ? dsp_config.cp_spacing : held_cp_spacing;
-  assign cp_offset = first ? dsp_config.cp_offset : held_cp_offset;
   assign gain_p2 = first ? dsp_config.gain_p2 : held_gain_p2;
   assign gain_sp = first ? dsp_config.gain_sp : held_gain_sp;
   assign gain_cp = first ? dsp_config.gain_cp : held_gain_cp;
@@ -113,7 +111,6 @@ module pilot_extractor (
   assign phase_now = first ? 5'd0 : phase;
   assign column_now = first ? 4'd0 : column;
   assign p2_phase_now = first ? 3'd0 : p2_phase;
-  assign cp_phase_now = first ? 8'd0 : cp_phase;
   assign sequence_now = first ? 11'h7ff : sequence_state;
 
   // Decode the spacings
@@ -146,7 +143,7 @@ module pilot_extractor (
   assign grid_first = (carrier_symbol[3:0] & first_dy_mask) == 4'h0;
   assign grid_now = first ? grid_first : grid_next;
   assign scattered = !carrier_p2 && grid_now;
-  assign continual = !carrier_p2 && !scattered && cp_spacing != 8'd0 && cp_phase_now == cp_offset;
+  assign continual = !carrier_p2 && !scattered && carrier_cp;
   assign p2_pilot = carrier_p2 && p2_phase_now == 3'd0;
 
   always_comb begin
@@ -176,7 +173,6 @@ module pilot_extractor (
       column <= column_next;
       grid_next <= phase_next == 5'd0 && (column_next & dy_mask) == (carrier_symbol[3:0] & dy_mask);
       p2_phase <= (p2_phase_now == dp_last) ? 3'd0 : p2_phase_now + 3'd1;
-      cp_phase <= (cp_phase_now == cp_spacing - 8'd1) ? 8'd0 : cp_phase_now + 8'd1;
       sequence_state <= {sequence_now[9:0], sequence_now[10] ^ sequence_now[1]};
     end
   end
@@ -238,6 +234,31 @@ module pilot_extractor (
       pilot_index <= index_1;
       pilot_re <= (kind_1 == KIND_DATA) ? 10'd0 : scale(product_re_1, negate_1);
       pilot_im <= (kind_1 == KIND_DATA) ? 10'd0 : scale(product_im_1, negate_1);
+    end
+  end
+
+  // Count the flagged carriers that have not reached the continual queue
+  // The count can exceed the pushes that follow, because a flag on a scattered pilot is counted at the first stage
+  // and the continual pilots of a symbol that gives no estimates are counted but never pushed.
+  assign pilot_continual = pilot_valid && pilot_kind == KIND_CONTINUAL;
+  assign continual_flight = 2'(carrier_valid && carrier_cp && !carrier_p2)
+                          + 2'(valid_1 && kind_1 == KIND_CONTINUAL)
+                          + 2'(pilot_continual);
+
+  // Register the continual-pilot estimate for est_cp_*
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      continual_valid <= 1'b0;
+      continual_index <= 15'd0;
+      continual_re <= 10'd0;
+      continual_im <= 10'd0;
+    end else begin
+      continual_valid <= pilot_continual;
+      if (pilot_continual) begin
+        continual_index <= pilot_index;
+        continual_re <= pilot_re;
+        continual_im <= pilot_im;
+      end
     end
   end
 

@@ -11,12 +11,13 @@ module read_sequencer
   output logic        read_take,
   output symbol_t     read_symbol,
   output logic        read_loaded,
+  output logic        read_active,
 
   input  logic [1:0]  written_id,
   input  logic [14:0] written_carrier,
   input  logic        written_done,
   input  logic [3:0]  write_banks,
-  input  logic        window_room,
+  input  logic        read_request,
   input  logic        delay_available,
   input  logic        pipeline_busy,
 
@@ -56,6 +57,7 @@ module read_sequencer
   // The statistics take the parity and the shifts from this register at the symbol end, and the gap keeps
   // one symbol's end apart from the next symbol's first column.
   assign read_take = !active && input_pending && !pipeline_busy && !issued_valid;
+  assign read_active = active;
 
   always_ff @(posedge clk) begin
     if (read_take) begin
@@ -94,7 +96,7 @@ module read_sequencer
     column.lane = read_symbol.p2 ? 2'd0 : column_lane;
     column.fraction = read_symbol.p2 ? 4'd0 : 4'(distance << (3'd4 - shift));
     column.cubic = read_symbol.cubic;
-    column.taps = taps;
+    column.taps = taps[3:1];
   end
 
   always_comb begin
@@ -115,9 +117,9 @@ module read_sequencer
   assign written = (written_lead == 2'd1 || written_lead == 2'd2)
                 || (written_lead == 2'd0 && (written_done || written_carrier >= column_carrier));
 
-  // Issue when the window has room and no write takes one of the banks
+  // Issue when the filter asks for the column and no write takes one of the banks
   always_comb begin
-    if (!active || !window_room) begin
+    if (!active || !read_request) begin
       read_issue = 1'b0;
     end else if (read_symbol.p2) begin
       read_issue = delay_available;

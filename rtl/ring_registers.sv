@@ -41,10 +41,6 @@ module ring_registers #(
             ring_config.dp_code <= access_data[1][4];
           end
           4'h3: ring_config.symbol_words <= access_data[1][10:0];
-          4'h4: begin
-            ring_config.cp_spacing <= access_data[1][7:0];
-            ring_config.cp_offset <= access_data[1][15:8];
-          end
           default: ;
         endcase
       end
@@ -104,7 +100,6 @@ module ring_registers #(
       4'h0: read_value[1] = {1'b0, ring_config.carriers};
       4'h1: read_value[1] = {11'd0, ring_config.dp_code, ring_config.dy_code, ring_config.dx_code};
       4'h3: read_value[1] = {5'd0, ring_config.symbol_words};
-      4'h4: read_value[1] = {ring_config.cp_offset, ring_config.cp_spacing};
       default: ;
     endcase
 

@@ -20,6 +20,9 @@ module symbol_control
   input  logic [11:0]     carrier_symbol,
   input  logic [14:0]     carrier_index,
 
+  input  logic [$clog2(t2_pkg::CONTINUAL_DEPTH+1)-1:0] continual_level,
+  input  logic [1:0]      continual_flight,
+
   output logic            reload_start,
   output logic [3:0]      reload_set,
   input  logic            reload_busy,
@@ -61,6 +64,7 @@ module symbol_control
   logic         presented_other;
   logic         taken_last;
   logic         carrier_last;
+  logic         continual_full;
 
   logic         data_parity;
   logic [1:0]   outstanding;
@@ -129,6 +133,11 @@ module symbol_control
   assign last_index = dsp_config.carriers - 15'd1;
   assign following_last = expected_index + 15'd2 == held_config.carriers;
 
+  // Hold the stream while the continual queue could fill
+  // The count takes the flagged carriers already accepted and one more that the current fft_ready can still let in,
+  // so every push finds room even when no entry leaves meanwhile.
+  assign continual_full = 7'(continual_level) + 7'(continual_flight) + 7'(fft_ready) >= 7'(t2_pkg::CONTINUAL_DEPTH);
+
   // Sequence the input stream
   // fft_ready drops after every last carrier, because a registered ready cannot hold a carrier 0 that needs a
   // reload or older statistics unless it has been seen first.
@@ -147,11 +156,11 @@ module symbol_control
         EXAMINE: begin
           if (presented_other) begin
             state <= OPEN;
-            fft_ready <= 1'b1;
+            fft_ready <= !continual_full;
             discarding <= 1'b1;
           end else if (ready_to_open && !reload_needed) begin
             state <= OPEN;
-            fft_ready <= 1'b1;
+            fft_ready <= !continual_full;
             discarding <= 1'b0;
           end
         end
@@ -159,6 +168,8 @@ module symbol_control
           if (accept && next_last) begin
             state <= EXAMINE;
             fft_ready <= 1'b0;
+          end else begin
+            fft_ready <= !continual_full;
           end
         end
       endcase
@@ -235,8 +246,6 @@ module symbol_control
       input_symbol.class_shift0 <= held_config.class_shift0;
       input_symbol.class_shift1 <= held_config.class_shift1;
       input_symbol.class_shift2 <= held_config.class_shift2;
-      input_symbol.cp_spacing <= held_config.cp_spacing;
-      input_symbol.cp_offset <= held_config.cp_offset;
     end
   end
 

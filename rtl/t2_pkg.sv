@@ -5,6 +5,7 @@ package t2_pkg;
   localparam int OUTPUT_LAG = 96;
   localparam int MAX_PHASES = 24;
   localparam int TABLE_STRIDE = 6;
+  localparam int CONTINUAL_DEPTH = 16;
 
   typedef struct packed {
     logic [14:0] carriers;
@@ -12,8 +13,6 @@ package t2_pkg;
     logic [1:0]  dy_code;
     logic        dp_code;
     logic [10:0] symbol_words;
-    logic [7:0]  cp_spacing;
-    logic [7:0]  cp_offset;
     logic [11:0] gain_p2;
     logic [11:0] gain_sp;
     logic [11:0] gain_cp;

@@ -10,8 +10,15 @@ module tap_network
 
   input  symbol_t                         read_symbol,
   input  logic                            read_loaded,
+  input  logic                            read_active,
   input  logic                            read_issue,
-  output logic                            window_room,
+  output logic                            read_request,
+  output logic                            carrier_planned,
+
+  input  logic                            continual_valid,
+  input  logic [1:0]                      continual_id,
+  input  logic [14:0]                     continual_carrier,
+  output logic                            continual_taken,
 
   input  logic                            window_write,
   input  logic                            window_last,
@@ -34,9 +41,13 @@ module tap_network
   localparam int LEFT = (FILTER_TAPS >= 5) ? 2 : 1;
   localparam int RIGHT = FILTER_TAPS - 1 - LEFT;
 
-  // Three columns beyond the filter's reach, so that a read delayed by a bank write still lands in time at Dx = 3
-  // The counts carry one value beyond SLOTS, so that the overfill check still sees an overflow at F = 4.
-  localparam int SLOTS = FILTER_TAPS + 3;
+  // Carriers are planned this many cycles before their taps are registered, the time from a read address to the window
+  localparam int PLAN_LEAD = 6;
+
+  // R columns beyond the reach of the carrier being registered: at Dx = 3 the plans of the next six carriers read two,
+  // and at a symbol's end the next symbol's first R columns arrive while the last carriers still hold F.
+  // The counts carry one value beyond SLOTS, so that the overfill check still sees an overflow.
+  localparam int SLOTS = FILTER_TAPS + RIGHT;
   localparam int COUNT_BITS = $clog2(SLOTS + 2);
 
   localparam logic [1:0] KIND_DATA = 2'd0;
@@ -57,7 +68,26 @@ module tap_network
   logic [14:0]             carrier;
   logic [4:0]              phase;
   logic [3:0]              column_slot;
-  logic [7:0]              cp_phase;
+  logic                    continual_match;
+
+  symbol_t                 plan_symbol;
+  logic [1:0]              plan_id;
+  logic                    plan_load;
+  logic                    plan_active;
+  logic [14:0]             plan_carrier;
+  logic [4:0]              plan_phase;
+  logic [2:0]              ahead;
+  logic [2:0]              fill_count;
+  logic                    read_planned;
+  logic [2:0]              read_count;
+  logic                    fill_lag_open;
+  logic                    tail_short;
+  logic                    plan_lag_open;
+  logic                    plan_last;
+  logic                    plan_column_end;
+  logic                    plan;
+  logic [PLAN_LEAD-1:0]    plan_history;
+  logic [PLAN_LEAD-1:0]    first_history;
 
   logic                    load;
   logic [4:0]              spacing;
@@ -75,6 +105,10 @@ module tap_network
   logic [FILTER_TAPS-1:0][11:0] phase_weight;
   logic [FILTER_TAPS-1:0][19:0] selected_value;
 
+  function automatic logic [4:0] spacing_of(input symbol_t symbol);
+    return grid_spacing(symbol.p2 ? {1'b0, symbol.dp_code} : symbol.dx_code);
+  endfunction
+
   // Slots are one-hot, and every column offset keeps its own slot register, so that no adder sits in the tap select
   function automatic logic [SLOTS-1:0] rotate(input logic [SLOTS-1:0] slot);
     return {slot[SLOTS-2:0], slot[SLOTS-1]};
@@ -84,12 +118,96 @@ module tap_network
     return SLOTS'(1) << ((offset + SLOTS) % SLOTS);
   endfunction
 
-  // Take the next symbol from the read side
-  assign load = !active && read_loaded && read_symbol.id == finished_id + 2'd1;
+  // Plan the carriers in order, one symbol after another
+  // A carrier is planned once the lag lets it go and its columns are read, the newest of them in the same cycle,
+  // so that the read reaches the window just before the carrier's taps are registered.
+  assign plan_last = plan_carrier + 15'd1 == plan_symbol.carriers;
+  assign plan_column_end = plan_phase == spacing_of(plan_symbol) - 5'd1 || plan_last;
+  assign plan_load = (!plan_active || (plan && plan_last)) && read_loaded && read_symbol.id == plan_id + 2'd1;
+
+  output_lag_gate u_plan_lag_gate (
+    .filter_id        (plan_id),
+    .filter_carrier   (plan_carrier),
+    .progress_id      (progress_id),
+    .progress_carrier (progress_carrier),
+    .progress_done    (progress_done),
+    .lag_open         (plan_lag_open)
+  );
+
+  // Read the first R columns of a symbol one cycle apart, just ahead of its first plan
+  // Column c < R is read once the lag lets carrier 0 go and at most R - c carriers of the previous symbol remain to be
+  // planned, so that column R follows exactly R - c cycles later unless a bank write holds it. Reading them before
+  // the lag opens would save R cycles of output lag but leave them in the window for as long as the FFT pauses.
+  assign read_planned = plan_active && read_symbol.id == plan_id;
+  assign read_count = read_planned ? ahead : fill_count;
+  assign fill_lag_open = progress_id != read_symbol.id || progress_done
+                      || 16'(progress_carrier) >= 16'(t2_pkg::OUTPUT_LAG);
+  assign tail_short = !plan_active || read_planned
+                   || 16'(plan_symbol.carriers) <= 16'(plan_carrier) + 16'(RIGHT) - 16'(read_count);
+
+  always_comb begin
+    if (!read_active) begin
+      read_request = 1'b0;
+    end else if (read_count < 3'(RIGHT)) begin
+      read_request = fill_lag_open && tail_short;
+    end else begin
+      read_request = read_planned && read_count == 3'(RIGHT) && plan_lag_open;
+    end
+  end
+
+  assign plan = plan_active && plan_lag_open
+             && (!(read_active && read_planned) || ahead > 3'(RIGHT) || (ahead == 3'(RIGHT) && read_issue));
+
+  always_ff @(posedge clk) begin
+    if (plan_load) begin
+      plan_symbol <= read_symbol;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      plan_active <= 1'b0;
+      plan_id <= 2'd0;
+      plan_carrier <= 15'd0;
+      plan_phase <= 5'd0;
+      ahead <= 3'd0;
+      fill_count <= 3'd0;
+      plan_history <= '0;
+      first_history <= '0;
+    end else begin
+      if (plan) begin
+        plan_carrier <= plan_carrier + 15'd1;
+        plan_phase <= plan_column_end ? 5'd0 : plan_phase + 5'd1;
+        if (plan_last) begin
+          plan_active <= 1'b0;
+        end
+      end
+      if (read_planned) begin
+        ahead <= ahead + 3'(read_issue) - 3'(plan && plan_column_end && !plan_last);
+      end else begin
+        fill_count <= fill_count + 3'(read_issue);
+      end
+      if (plan_load) begin
+        plan_active <= 1'b1;
+        plan_id <= read_symbol.id;
+        plan_carrier <= 15'd0;
+        plan_phase <= 5'd0;
+        ahead <= fill_count + 3'(read_issue);
+        fill_count <= 3'd0;
+      end
+      plan_history <= {plan_history[PLAN_LEAD-2:0], plan};
+      first_history <= {first_history[PLAN_LEAD-2:0], plan && plan_carrier == 15'd0};
+    end
+  end
+
+  assign carrier_planned = plan;
+
+  // Take each symbol one cycle ahead of its first planned carrier, as the previous symbol's last carrier leaves
+  assign load = first_history[PLAN_LEAD-2];
 
   always_ff @(posedge clk) begin
     if (load) begin
-      filter_symbol <= read_symbol;
+      filter_symbol <= plan_symbol;
     end
   end
 
@@ -141,10 +259,14 @@ module tap_network
     .lag_open         (lag_open)
   );
 
-  assign issue = active && ready && lag_open;
+  // Register the carrier planned six cycles before
+  assign issue = plan_history[PLAN_LEAD-1];
 
-  // Classify the carrier for est_kind
-  assign spacing = grid_spacing(filter_symbol.p2 ? {1'b0, filter_symbol.dp_code} : filter_symbol.dx_code);
+  // Classify the carrier for est_kind, taking continual pilots from the head of their queue
+  assign continual_match = continual_valid && continual_id == filter_symbol.id && continual_carrier == carrier;
+  assign continual_taken = issue && continual_match;
+
+  assign spacing = spacing_of(filter_symbol);
   assign last_carrier = carrier + 15'd1 == filter_symbol.carriers;
   assign column_end = phase == spacing - 5'd1 || last_carrier;
 
@@ -153,7 +275,7 @@ module tap_network
       kind = (phase == 5'd0) ? KIND_P2 : KIND_DATA;
     end else if (phase == 5'd0 && column_slot == filter_symbol.slot) begin
       kind = KIND_SCATTERED;
-    end else if (filter_symbol.cp_spacing != 8'd0 && cp_phase == filter_symbol.cp_offset) begin
+    end else if (continual_match) begin
       kind = KIND_CONTINUAL;
     end else begin
       kind = KIND_DATA;
@@ -219,7 +341,6 @@ module tap_network
       carrier <= 15'd0;
       phase <= 5'd0;
       column_slot <= 4'd0;
-      cp_phase <= 8'd0;
       left_reach <= 2'd0;
       write_slot <= first_slot(0);
       for (int tap = 0; tap < FILTER_TAPS; tap++) begin
@@ -228,16 +349,9 @@ module tap_network
       filled <= '0;
       occupied <= '0;
     end else begin
-      if (load) begin
-        active <= 1'b1;
-        carrier <= 15'd0;
-        phase <= 5'd0;
-        column_slot <= 4'd0;
-        cp_phase <= 8'd0;
-      end else if (issue) begin
+      if (issue) begin
         carrier <= carrier + 15'd1;
         phase <= column_end ? 5'd0 : phase + 5'd1;
-        cp_phase <= (cp_phase == filter_symbol.cp_spacing - 8'd1) ? 8'd0 : cp_phase + 8'd1;
         if (column_end) begin
           column_slot <= (column_slot == slot_mask(filter_symbol.dy_code)) ? 4'd0 : column_slot + 4'd1;
           for (int tap = 0; tap < FILTER_TAPS; tap++) begin
@@ -252,6 +366,12 @@ module tap_network
           end
         end
       end
+      if (load) begin
+        active <= 1'b1;
+        carrier <= 15'd0;
+        phase <= 5'd0;
+        column_slot <= 4'd0;
+      end
       if (window_write) begin
         write_slot <= rotate(write_slot);
       end
@@ -260,24 +380,15 @@ module tap_network
     end
   end
 
-  assign window_room = occupied < COUNT_BITS'(SLOTS);
-
-  // Check that a filter waiting for a column issues as soon as the column lands
-  logic column_wait;
-
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      column_wait <= 1'b0;
-    end else begin
-      column_wait <= active && lag_open && !ready;
-    end
-  end
-
-  // Check the window bookkeeping
+  // Check that every planned carrier finds its symbol, its columns and an open lag
   always_ff @(posedge clk) begin
     if (reset_n) begin
-      assert (!(column_wait && ready) || issue)
-        else $error("filter held back after its column landed");
+      assert (!issue || (active && ready && lag_open))
+        else $error("planned carrier not ready when registered");
+      assert (!read_issue || read_request)
+        else $error("column read without a plan");
+      assert (!load || !issue || last_carrier)
+        else $error("next symbol loaded before the last carrier");
       assert (occupied <= COUNT_BITS'(SLOTS))
         else $error("window overfilled");
       assert (!(issue && column_end) || filled != '0)

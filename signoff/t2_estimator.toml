@@ -58,7 +58,3 @@ reason = "in scan the reset pins bypass the synchronizers and drive the register
 [[retimed]]
 registers = ["u_p1.u_cordic.iteration"]
 reason = "Yosys folds the iteration counter into the arctangent table and registers the table's output (u_p1.u_cordic.arctangent) in its place"
-
-[[retimed]]
-registers = ["u_estimate.read_column[7]", "u_estimate.u_bank_controller.column_sampled[7]", "u_estimate.returned_column[7]"]
-reason = "bit 7 is the newest tap's flag, which is loaded with a constant 1 and has no reset, so synthesis replaces the three registers with the constant"

@@ -27,6 +27,7 @@ module four_state_tb;
   logic        fft_ready;
   logic        fft_p2 = 1'b0;
   logic        fft_pn = 1'b0;
+  logic        fft_cp = 1'b0;
   logic [11:0] fft_symbol = 12'd0;
   logic [14:0] fft_carrier = 15'd0;
   logic [11:0] fft_re = 12'd0;
@@ -38,6 +39,10 @@ module four_state_tb;
   logic [14:0] est_carrier;
   logic [9:0]  est_re;
   logic [9:0]  est_im;
+  logic        est_cp_valid;
+  logic [14:0] est_cp_carrier;
+  logic [9:0]  est_cp_re;
+  logic [9:0]  est_cp_im;
 
   logic        ring_in_valid = 1'b0;
   logic        ring_in_write = 1'b0;
@@ -65,15 +70,16 @@ module four_state_tb;
   int          ring_edges = 0;
 
   task automatic check_controls(input string clock_name);
-    logic [15:0] controls;
+    logic [16:0] controls;
 
-    controls = {fft_ready, est_valid, est_last, est_kind, p1_valid, ring_out_valid, ring_out_write, scan_out};
+    controls = {fft_ready, est_valid, est_last, est_kind, est_cp_valid, p1_valid, ring_out_valid, ring_out_write,
+                scan_out};
     if ($isunknown(controls)) begin
       failures++;
       if (failures <= MAX_REPORTS) begin
-        $display("FAIL at %0t ps (%s edge): fft_ready %b est_valid %b est_last %b est_kind %b p1_valid %b ring_out_valid %b ring_out_write %b scan_out %b",
-                 $time, clock_name, fft_ready, est_valid, est_last, est_kind, p1_valid, ring_out_valid,
-                 ring_out_write, scan_out);
+        $display("FAIL at %0t ps (%s edge): fft_ready %b est_valid %b est_last %b est_kind %b est_cp_valid %b p1_valid %b ring_out_valid %b ring_out_write %b scan_out %b",
+                 $time, clock_name, fft_ready, est_valid, est_last, est_kind, est_cp_valid, p1_valid,
+                 ring_out_valid, ring_out_write, scan_out);
       end
     end
   endtask

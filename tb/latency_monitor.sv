@@ -1,162 +1,157 @@
 // Read-to-estimate latency monitor
 
-module latency_monitor (
+module latency_monitor #(
+  parameter int FILTER_TAPS = 4
+) (
   input logic        clk,
   input logic        reset_n,
 
   input logic        read_active,
-  input logic        read_p2,
-  input logic        read_cubic,
-  input logic        read_carried,
-  input logic        read_written,
+  input logic        read_request,
+  input logic        read_issue,
   input logic [3:0]  read_banks,
   input logic [3:0]  write_banks,
-  input logic        window_room,
-  input logic        read_issue,
-  input logic        window_write,
+  input logic [1:0]  read_id,
+  input logic        read_p2,
+  input logic        read_cubic,
+  input logic [1:0]  read_dx_code,
+  input logic        read_dp_code,
 
-  input logic        filter_issue,
-  input logic        column_end,
-  input logic [1:0]  right_reach,
-  input logic        est_valid
+  input logic        est_valid,
+  input logic        est_last,
+  input logic [14:0] est_carrier
 );
 
+  localparam int LEFT = (FILTER_TAPS >= 5) ? 2 : 1;
+  localparam int RIGHT = FILTER_TAPS - 1 - LEFT;
+  localparam int LIMIT = 9;
+
   typedef struct {
-    longint wanted_edge;
-    longint address_edge;
-    longint window_edge;
+    int     symbol;
+    int     column;
+    int     first_carrier;
+    longint address_cycle;
     bit     delayed;
     bit     p2;
     bit     cubic;
-  } column_record_t;
+  } read_record_t;
 
-  typedef struct {
-    column_record_t column;
-    longint         issue_edge;
-  } carrier_record_t;
+  read_record_t   pending [$];
+  read_record_t   record;
 
-  column_record_t  reads [$];
-  column_record_t  window [$];
-  carrier_record_t carriers [$];
-  column_record_t  issued;
-  column_record_t  landed;
-  carrier_record_t done;
-
-  longint edge_count = 0;
-  longint wanted_edge;
-  bit     blocked;
-  int     dwell;
+  longint cycle = 0;
+  int     read_symbol_count = 0;
+  int     est_symbol = 1;
+  int     column_count = 0;
+  logic [1:0] current_id;
+  bit     any_read = 0;
+  bit     blocked = 0;
+  int     spacing;
   int     latency;
 
-  int measured = 0;
-  int measured_p2 = 0;
-  int measured_cubic = 0;
-  int measured_linear = 0;
-  int best = -1;
-  int worst = -1;
-  int waited = 0;
-  int waited_worst = -1;
-  int longest = -1;
-  int delayed_reads = 0;
-  int delayed_estimates = 0;
+  int planned = 0;
+  int planned_worst = -1;
+  int fill = 0;
+  int fill_worst = -1;
+  int fill_over = 0;
+  int delayed = 0;
   int delayed_worst = -1;
+  int p2_reads = 0;
+  int p2_worst = -1;
+  int cubic_reads = 0;
+  int linear_reads = 0;
+  int estimates = 0;
   int errors = 0;
 
   function automatic void error(input string text);
     errors++;
-    $display("latency_monitor ERROR at %0t: %s", $time, text);
+    if (errors <= 10)
+      $display("latency_monitor ERROR at %0t: %s", $time, text);
   endfunction
 
-  // Sample the cycle's values at each edge
-  // Edge n here is the edge that loads whatever the cycle before it offers, so an est_valid seen
-  // high at edge n was registered at edge n - 1.
+  function automatic int grid_spacing(input logic [1:0] code);
+    return 3 << code;
+  endfunction
+
+  // Take each read's figure from the first estimate that uses its column
+  // Column c is first used by carrier 0 when c <= R, else by the first carrier of column c - R.
+  function automatic void close_read(input read_record_t done, input longint est_cycle);
+    latency = int'(est_cycle - done.address_cycle - 1);
+    if (done.p2) begin
+      p2_reads++;
+      if (latency > p2_worst)
+        p2_worst = latency;
+    end else if (done.delayed) begin
+      delayed++;
+      if (latency > delayed_worst)
+        delayed_worst = latency;
+    end else if (done.column < RIGHT) begin
+      fill++;
+      if (latency > fill_worst)
+        fill_worst = latency;
+      if (latency != LIMIT + RIGHT - done.column)
+        fill_over++;
+    end else begin
+      planned++;
+      if (latency > planned_worst)
+        planned_worst = latency;
+      if (done.cubic)
+        cubic_reads++;
+      else
+        linear_reads++;
+    end
+  endfunction
+
   always @(posedge clk) begin
-    edge_count++;
+    cycle++;
 
     if (!reset_n) begin
-      reads.delete();
-      carriers.delete();
-      window.delete();
+      pending.delete();
+      read_symbol_count = 0;
+      est_symbol = 1;
+      any_read = 0;
       blocked = 0;
     end else begin
 
-      // Close the estimate registered at the previous edge
-      // The cycles that its newest column sat in the window after it could first be taken are queueing,
-      // not latency, so they are taken off. A carrier that waited for its column has none.
+      // Close the reads whose first estimate is seen this cycle
       if (est_valid) begin
-        if (carriers.size() == 0) begin
-          error("an estimate with no carrier behind it");
-        end else begin
-          done = carriers.pop_front();
-          dwell = int'(done.issue_edge - done.column.window_edge - 1);
-          latency = int'(edge_count - 1 - done.column.address_edge) - dwell;
-          if (done.column.delayed) begin
-            delayed_estimates++;
-            if (latency + int'(done.column.address_edge - done.column.wanted_edge) > delayed_worst)
-              delayed_worst = latency + int'(done.column.address_edge - done.column.wanted_edge);
-          end else begin
-            measured++;
-            if (done.column.p2)
-              measured_p2++;
-            else if (done.column.cubic)
-              measured_cubic++;
-            else
-              measured_linear++;
-            if (latency > worst)
-              worst = latency;
-            if (best < 0 || latency < best)
-              best = latency;
-            if (dwell == 0) begin
-              waited++;
-              if (latency > waited_worst)
-                waited_worst = latency;
-            end
-          end
-          if (int'(edge_count - 1 - done.column.address_edge) > longest)
-            longest = int'(edge_count - 1 - done.column.address_edge);
-        end
+        estimates++;
+        while (pending.size() > 0 && pending[0].symbol == est_symbol && pending[0].first_carrier == int'(est_carrier))
+          close_read(pending.pop_front(), cycle);
+        if (pending.size() > 0 && pending[0].symbol == est_symbol && pending[0].first_carrier < int'(est_carrier))
+          error($sformatf("symbol %0d column %0d passed without its first estimate", est_symbol, pending[0].column));
+
+        if (est_last)
+          est_symbol++;
       end
 
-      // Follow each issued carrier from its newest column
-      // The window queue starts at the filter's current column, so the newest column is right_reach further on.
-      if (filter_issue) begin
-        if (window.size() <= int'(right_reach) || window[right_reach].window_edge >= edge_count) begin
-          error("a carrier issued ahead of its column");
-        end else begin
-          carriers.push_back('{column: window[right_reach], issue_edge: edge_count});
-          if (column_end)
-            void'(window.pop_front());
-        end
-      end
-
-      // Match each window write to its read, in order
-      if (window_write) begin
-        if (reads.size() == 0) begin
-          error("a window write with no read behind it");
-        end else begin
-          landed = reads.pop_front();
-          landed.window_edge = edge_count;
-          window.push_back(landed);
-        end
-      end
-
-      // Count a read held back by a bank write once
-      if (read_active && window_room && !read_p2 && (!read_carried || read_written)
-          && (read_banks & write_banks) != 4'b0000 && !blocked) begin
+      // Count a read that a bank write holds back
+      if (read_active && read_request && !read_issue && (read_banks & write_banks) != 4'b0000)
         blocked = 1;
-        wanted_edge = edge_count;
-        delayed_reads++;
-      end
 
-      // Stamp each read address with its edge
+      // Stamp each read address with its cycle
+      // A bank write that holds back any of a symbol's first R + 1 reads also delays the estimate of the first R.
       if (read_issue) begin
-        issued.address_edge = edge_count;
-        issued.wanted_edge = blocked ? wanted_edge : edge_count;
-        issued.window_edge = 0;
-        issued.delayed = blocked;
-        issued.p2 = read_p2;
-        issued.cubic = read_cubic;
-        reads.push_back(issued);
+        if (!any_read || read_id != current_id) begin
+          any_read = 1;
+          current_id = read_id;
+          read_symbol_count++;
+          column_count = 0;
+          spacing = grid_spacing(read_p2 ? {1'b0, read_dp_code} : read_dx_code);
+        end
+        if (blocked && column_count <= RIGHT)
+          foreach (pending[index])
+            if (pending[index].symbol == read_symbol_count && pending[index].column < RIGHT)
+              pending[index].delayed = 1;
+        record.symbol = read_symbol_count;
+        record.column = column_count;
+        record.first_carrier = column_count <= RIGHT ? 0 : (column_count - RIGHT) * spacing;
+        record.address_cycle = cycle;
+        record.delayed = blocked;
+        record.p2 = read_p2;
+        record.cubic = read_cubic;
+        pending.push_back(record);
+        column_count++;
         blocked = 0;
       end
     end
@@ -164,38 +159,38 @@ module latency_monitor (
 
   // Report once the bench finishes
   final begin
-    $display("latency_monitor: %0d estimates (P2 %0d, cubic %0d, linear %0d), %0d to %0d cycles from the read address less the window wait",
-             measured, measured_p2, measured_cubic, measured_linear, best, worst);
-    $display("latency_monitor: %0d estimates waited for their column, worst %0d cycles, longest read to estimate %0d cycles",
-             waited, waited_worst, longest);
-    $display("latency_monitor: %0d reads delayed by a bank write, %0d estimates took one, worst %0d cycles from the first try",
-             delayed_reads, delayed_estimates, delayed_worst);
-    $display("LATENCY measured %0d worst %0d p2 %0d cubic %0d linear %0d waited %0d waited_worst %0d delayed_reads %0d delayed_estimates %0d delayed_worst %0d errors %0d",
-             measured, worst, measured_p2, measured_cubic, measured_linear, waited, waited_worst, delayed_reads,
-             delayed_estimates, delayed_worst, errors);
+    if (pending.size() > 0)
+      error($sformatf("%0d reads never saw an estimate", pending.size()));
+    $display("latency_monitor: %0d bank reads with a plan (cubic %0d, linear %0d), worst %0d cycles to their first estimate",
+             planned, cubic_reads, linear_reads, planned_worst);
+    $display("latency_monitor: %0d first reads of a symbol, worst %0d cycles, %0d off their 9 + R - c cycles",
+             fill, fill_worst, fill_over);
+    $display("latency_monitor: %0d reads delayed by a bank write, worst %0d cycles", delayed, delayed_worst);
+    $display("latency_monitor: %0d P2 delay-line reads, worst %0d cycles", p2_reads, p2_worst);
+    $display("LATENCY planned %0d planned_worst %0d cubic %0d linear %0d fill %0d fill_worst %0d fill_over %0d delayed %0d delayed_worst %0d p2 %0d p2_worst %0d estimates %0d errors %0d",
+             planned, planned_worst, cubic_reads, linear_reads, fill, fill_worst, fill_over, delayed, delayed_worst,
+             p2_reads, p2_worst, estimates, errors);
   end
 
 endmodule
 
 // Watch the estimate path from outside
-// The newest column is found from right_reach, not from the unpacked tap_slot array. An early version of this
-// monitor that read tap_slot saw the bench's first estimates of each symbol change once, which could not be
-// reproduced later and for which no loop or race was found in the RTL.
-bind estimate_path latency_monitor u_latency_monitor (
-  .clk          (clk),
-  .reset_n      (reset_n),
-  .read_active  (u_read_sequencer.active),
-  .read_p2      (read_symbol.p2),
-  .read_cubic   (read_symbol.cubic),
-  .read_carried (u_read_sequencer.carried),
-  .read_written (u_read_sequencer.written),
-  .read_banks   (read_banks),
-  .write_banks  (write_banks),
-  .window_room  (window_room),
-  .read_issue   (read_issue),
-  .window_write (window_write),
-  .filter_issue (u_tap_network.issue),
-  .column_end   (u_tap_network.column_end),
-  .right_reach  (u_tap_network.right_reach),
-  .est_valid    (est_valid)
+bind estimate_path latency_monitor #(
+  .FILTER_TAPS (FILTER_TAPS)
+) u_latency_monitor (
+  .clk           (clk),
+  .reset_n       (reset_n),
+  .read_active   (read_active),
+  .read_request  (read_request),
+  .read_issue    (read_issue),
+  .read_banks    (read_banks),
+  .write_banks   (write_banks),
+  .read_id       (read_symbol.id),
+  .read_p2       (read_symbol.p2),
+  .read_cubic    (read_symbol.cubic),
+  .read_dx_code  (read_symbol.dx_code),
+  .read_dp_code  (read_symbol.dp_code),
+  .est_valid     (est_valid),
+  .est_last      (est_last),
+  .est_carrier   (est_carrier)
 );

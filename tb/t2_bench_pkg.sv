@@ -117,7 +117,7 @@ package t2_bench_pkg;
       real y_re;
       real y_im;
       int kind;
-      kind = carrier_kind(c, p2, index, k);
+      kind = carrier_kind(c, p2, index, k, s.continual_flag[k]);
       case (kind)
         KIND_DATA: begin
           x_re = (random.next() & 32'h100) ? 0.7071 : -0.7071;
@@ -295,19 +295,46 @@ package t2_bench_pkg;
     endfunction
   endclass
 
+  // Carriers that the frame controller flags on fft_cp, the same in every symbol
+  class continual_pattern;
+    bit flag[MAX_CARRIERS];
+  endclass
+
+  // Every period-th carrier from offset
+  function automatic continual_pattern regular_pattern(int period, int offset);
+    continual_pattern pattern;
+    pattern = new();
+    for (int k = offset; k < MAX_CARRIERS; k += period)
+      pattern.flag[k] = 1;
+    return pattern;
+  endfunction
+
+  // Runs of length flagged carriers, one run starting every period carriers
+  function automatic continual_pattern clustered_pattern(int length, int period);
+    continual_pattern pattern;
+    pattern = new();
+    for (int start = 0; start < MAX_CARRIERS; start += period)
+      for (int k = start; k < start + length && k < MAX_CARRIERS; k++)
+        pattern.flag[k] = 1;
+    return pattern;
+  endfunction
+
   // A symbol for the FFT driver to send
   class symbol_job;
     bit p2;
     int index;
     real time_index;
     channel_model channel;
+    continual_pattern continual;
     int tune;
 
-    function new(bit p2_symbol, int symbol_index, real symbol_time, channel_model symbol_channel, int tune_kind);
+    function new(bit p2_symbol, int symbol_index, real symbol_time, channel_model symbol_channel,
+                 continual_pattern symbol_continual, int tune_kind);
       p2 = p2_symbol;
       index = symbol_index;
       time_index = symbol_time;
       channel = symbol_channel;
+      continual = symbol_continual;
       tune = tune_kind;
     endfunction
   endclass

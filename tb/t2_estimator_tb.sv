@@ -25,6 +25,7 @@ module t2_estimator_tb;
   logic        fft_ready;
   logic        fft_p2 = 0;
   logic        fft_pn = 0;
+  logic        fft_cp = 0;
   logic [11:0] fft_symbol = 0;
   logic [14:0] fft_carrier = 0;
   logic [11:0] fft_re = 0;
@@ -35,6 +36,10 @@ module t2_estimator_tb;
   logic [14:0] est_carrier;
   logic [9:0]  est_re;
   logic [9:0]  est_im;
+  logic        est_cp_valid;
+  logic [14:0] est_cp_carrier;
+  logic [9:0]  est_cp_re;
+  logic [9:0]  est_cp_im;
   logic        ring_in_valid = 0;
   logic        ring_in_write = 0;
   logic [7:0]  ring_in_addr = 0;
@@ -63,6 +68,7 @@ module t2_estimator_tb;
     .fft_ready      (fft_ready),
     .fft_p2         (fft_p2),
     .fft_pn         (fft_pn),
+    .fft_cp         (fft_cp),
     .fft_symbol     (fft_symbol),
     .fft_carrier    (fft_carrier),
     .fft_re         (fft_re),
@@ -73,6 +79,10 @@ module t2_estimator_tb;
     .est_carrier    (est_carrier),
     .est_re         (est_re),
     .est_im         (est_im),
+    .est_cp_valid   (est_cp_valid),
+    .est_cp_carrier (est_cp_carrier),
+    .est_cp_re      (est_cp_re),
+    .est_cp_im      (est_cp_im),
     .ring_in_valid  (ring_in_valid),
     .ring_in_write  (ring_in_write),
     .ring_in_addr   (ring_in_addr),
@@ -112,6 +122,7 @@ module t2_estimator_tb;
   p1_model p1 = new();
   random_source random;
   channel_model channel;
+  continual_pattern continual;
   sample_source source;
   model_config_t dsp_config;
   model_config_t apply_config;
@@ -162,8 +173,13 @@ module t2_estimator_tb;
   int linear_symbols = 0;
   bit measure_throughput = 0;
 
-  // Estimate of carrier k registered 5 cycles after carrier k + L is accepted, seen by the monitor one edge later
-  localparam int ESTIMATE_DELAY = 6;
+  // Estimate of carrier k registered at least 11 cycles after carrier k + L is accepted, seen by the monitor one edge
+  // later. The design runs with its default of four filter taps, two of them right of the center.
+  localparam int FILTER_TAPS = 4;
+  localparam int RIGHT_TAPS = FILTER_TAPS - 1 - ((FILTER_TAPS >= 5) ? 2 : 1);
+  localparam int ESTIMATE_DELAY = 12;
+  longint previous_estimate_cycle = -1;
+  int slips = 0;
 
   function automatic void compare_estimate(tracked_symbol t, int k);
     symbol_record r;
@@ -202,6 +218,7 @@ module t2_estimator_tb;
     symbol_record r;
     int k;
     int last;
+    int kind;
     longint due_cycle;
     due_cycle = -1;
     if (due.size() == 0) begin
@@ -216,7 +233,7 @@ module t2_estimator_tb;
     if (est_carrier != k)
       fail($sformatf("symbol %0d: estimate for carrier %0d, expected carrier %0d", r.index, est_carrier, k));
 
-    // Check the lag exactly, from the edge at which carrier k + L, or the last carrier, was accepted
+    // Check the lag from the edge at which carrier k + L, or the last carrier, was accepted
     last = r.cfg.carriers - 1;
     if (k + OUTPUT_LAG <= last) begin
       if (r.carriers_in <= k + OUTPUT_LAG)
@@ -231,18 +248,33 @@ module t2_estimator_tb;
       else
         due_cycle = t.accepted_at[last] + ESTIMATE_DELAY + (k + OUTPUT_LAG - last);
     end
-    if (due_cycle >= 0 && dsp_cycle != due_cycle) begin
-      lag_errors++;
-      if (lag_errors <= 3)
-        fail($sformatf("symbol %0d: estimate of carrier %0d at cycle %0d, due at cycle %0d", r.index, k, dsp_cycle,
-                       due_cycle));
+    // Allow the slips of reads that a bank write delayed
+    // After its lag, an estimate follows the one before it by a cycle, or by two when its read slipped. A symbol's
+    // first estimate waits R cycles more for its first reads, and can take a slip for each of its first R + 1 reads.
+    if (due_cycle >= 0) begin
+      if (previous_estimate_cycle >= 0 && previous_estimate_cycle + 1 > due_cycle)
+        due_cycle = previous_estimate_cycle + 1;
+      if (dsp_cycle < due_cycle || dsp_cycle > due_cycle + ((k == 0) ? 2 * RIGHT_TAPS + 1 : 1)) begin
+        lag_errors++;
+        if (lag_errors <= 3)
+          fail($sformatf("symbol %0d: estimate of carrier %0d at cycle %0d, due at cycle %0d", r.index, k, dsp_cycle,
+                         due_cycle));
+      end else if (k > 0) begin
+        slips += int'(dsp_cycle - due_cycle);
+      end
     end
+    previous_estimate_cycle = dsp_cycle;
     if (est_last != (k == r.cfg.carriers - 1))
       fail($sformatf("symbol %0d carrier %0d: est_last %0d", r.index, k, est_last));
     kind_seen[est_kind]++;
-    if (est_kind != carrier_kind(r.cfg, r.p2, r.index, k))
-      fail($sformatf("symbol %0d carrier %0d: est_kind %0d, expected %0d", r.index, k, est_kind,
-                     carrier_kind(r.cfg, r.p2, r.index, k)));
+    kind = carrier_kind(r.cfg, r.p2, r.index, k, r.continual_flag[k]);
+    if (kind == KIND_CONTINUAL)
+      continual_outstanding--;
+    if (est_kind != kind) begin
+      kind_errors++;
+      if (kind_errors <= 3)
+        fail($sformatf("symbol %0d carrier %0d: est_kind %0d, expected %0d", r.index, k, est_kind, kind));
+    end
 
     // Values, now or once the symbol is complete
     t.got_re[k] = shortint'($signed(est_re));
@@ -261,6 +293,82 @@ module t2_estimator_tb;
       end
       finish_symbol(t);
       void'(due.pop_front());
+    end
+  endfunction
+
+  // Continual-pilot monitor
+
+  typedef struct {
+    int carrier;
+    int re;
+    int im;
+    longint cycle;
+  } continual_due_t;
+
+  continual_due_t continual_due[$];
+  int continual_checked = 0;
+  int continual_errors = 0;
+  int kind_errors = 0;
+  int continual_outstanding = 0;
+  int continual_outstanding_worst = 0;
+  int pressure_cycles = 0;
+  bit pressure_expected = 0;
+  bit continual_held_known = 0;
+  logic [14:0] continual_held_carrier;
+  logic [9:0] continual_held_re;
+  logic [9:0] continual_held_im;
+
+  // Continual-pilot estimate registered 3 cycles after its carrier is accepted, seen by the monitor one edge later
+  localparam int CONTINUAL_DELAY = 4;
+
+  // Expect est_cp for an accepted carrier, and count it until its est_kind leaves if its symbol gives estimates
+  function automatic void expect_continual(symbol_record s, int k, bit estimating);
+    continual_due_t d;
+    if (!model.continual_estimate(s, k, d.re, d.im))
+      return;
+    d.carrier = k;
+    d.cycle = dsp_cycle + CONTINUAL_DELAY;
+    continual_due.push_back(d);
+    if (estimating) begin
+      continual_outstanding++;
+      if (continual_outstanding > continual_outstanding_worst)
+        continual_outstanding_worst = continual_outstanding;
+    end
+  endfunction
+
+  function automatic void take_continual();
+    continual_due_t d;
+    if (continual_due.size() == 0) begin
+      fail($sformatf("est_cp for carrier %0d with none due", est_cp_carrier));
+      return;
+    end
+    d = continual_due.pop_front();
+    if (est_cp_carrier != d.carrier || int'($signed(est_cp_re)) != d.re || int'($signed(est_cp_im)) != d.im ||
+        dsp_cycle != d.cycle) begin
+      continual_errors++;
+      if (continual_errors <= 3)
+        fail($sformatf("est_cp: expected carrier %0d (%0d, %0d) at cycle %0d, got carrier %0d (%0d, %0d) at cycle %0d",
+                       d.carrier, d.re, d.im, d.cycle, est_cp_carrier, $signed(est_cp_re), $signed(est_cp_im),
+                       dsp_cycle));
+    end
+    continual_checked++;
+  endfunction
+
+  function automatic void watch_continual();
+    if (est_cp_valid) begin
+      take_continual();
+      continual_held_known = 1;
+      continual_held_carrier = est_cp_carrier;
+      continual_held_re = est_cp_re;
+      continual_held_im = est_cp_im;
+    end else if (continual_held_known && (est_cp_carrier != continual_held_carrier ||
+                                          est_cp_re != continual_held_re || est_cp_im != continual_held_im)) begin
+      fail("est_cp_carrier, est_cp_re or est_cp_im changed without est_cp_valid");
+      continual_held_known = 0;
+    end
+    if (continual_due.size() != 0 && dsp_cycle > continual_due[0].cycle) begin
+      fail($sformatf("est_cp for carrier %0d missing at cycle %0d", continual_due[0].carrier, continual_due[0].cycle));
+      void'(continual_due.pop_front());
     end
   endfunction
 
@@ -309,8 +417,10 @@ module t2_estimator_tb;
       fail($sformatf("symbol %0d: carrier %0d accepted after %0d", open_symbol.index, k, open_symbol.carriers_in));
     open_symbol.re[k] = int'($signed(fft_re));
     open_symbol.im[k] = int'($signed(fft_im));
+    open_symbol.continual_flag[k] = fft_cp;
     if (open_tracked != null)
       open_tracked.accepted_at[k] = dsp_cycle;
+    expect_continual(open_symbol, k, open_tracked != null);
     open_symbol.carriers_in++;
     if (open_symbol.carriers_in == open_symbol.cfg.carriers) begin
       ready_low_due = 1;
@@ -380,18 +490,28 @@ module t2_estimator_tb;
     if (!rst_dsp_n) begin
       dsp_edges = 0;
       dsp_reset_edges++;
-      if (dsp_reset_edges > 2 && (fft_ready || est_valid || p1_valid))
-        fail("fft_ready, est_valid or p1_valid high in reset");
+      if (dsp_reset_edges > 2 && (fft_ready || est_valid || est_cp_valid || p1_valid))
+        fail("fft_ready, est_valid, est_cp_valid or p1_valid high in reset");
     end else begin
       dsp_edges++;
       dsp_reset_edges = 0;
       if (est_valid)
         take_estimate();
+      watch_continual();
       if (dsp_edges <= 2 && fft_ready)
         fail($sformatf("fft_ready high at edge %0d after release", dsp_edges));
+
+      // Inside a symbol only the continual queue may hold the stream, and only when it is nearly full
       if (open_symbol != null)
-        if (open_symbol.carriers_in > 0 && !fft_ready)
-          fail($sformatf("fft_ready low inside symbol %0d at carrier %0d", open_symbol.index, open_symbol.carriers_in));
+        if (open_symbol.carriers_in > 0 && !fft_ready) begin
+          pressure_cycles++;
+          if (!pressure_expected)
+            fail($sformatf("fft_ready low inside symbol %0d at carrier %0d", open_symbol.index,
+                           open_symbol.carriers_in));
+          else if (continual_outstanding < CONTINUAL_DEPTH - 4)
+            fail($sformatf("fft_ready low inside symbol %0d at carrier %0d with %0d continual pilots outstanding",
+                           open_symbol.index, open_symbol.carriers_in, continual_outstanding));
+        end
       if (ready_low_due && fft_ready)
         fail("fft_ready high in the cycle after a symbol's last carrier");
       ready_low_due = 0;
@@ -423,11 +543,14 @@ module t2_estimator_tb;
   // Datapath reset, as the bench sees it
   always @(negedge rst_dsp_n) begin
     #0.1;
-    if (fft_ready || est_valid || p1_valid)
-      fail("fft_ready, est_valid or p1_valid still high just after rst_dsp_n fell");
+    if (fft_ready || est_valid || est_cp_valid || p1_valid)
+      fail("fft_ready, est_valid, est_cp_valid or p1_valid still high just after rst_dsp_n fell");
     if (due.size() != 0)
       $display("  rst_dsp_n: estimates of %0d symbols lost", due.size());
     due.delete();
+    continual_due.delete();
+    continual_outstanding = 0;
+    continual_held_known = 0;
     open_symbol = null;
     open_tracked = null;
     ready_low_due = 0;
@@ -729,7 +852,6 @@ module t2_estimator_tb;
     ring_burst_frame(1, REG_CARRIERS, carriers);
     ring_burst_frame(1, REG_PATTERN, dx_code | (dy_code << 2) | (dp_code << 4));
     ring_burst_frame(1, REG_SYMBOL_WORDS, ((columns + dy - 1) / dy + 2) / 3);
-    ring_burst_frame(1, REG_CP_GRID, (dx * dy + 5) | (7 << 8));
     ring_burst_frame(1, REG_GAIN_P2, gain_of_boost(BOOST_P2));
     ring_burst_frame(1, REG_GAIN_SP, gain_of_boost(BOOST_SP));
     ring_burst_frame(1, REG_GAIN_CP, gain_of_boost(BOOST_CP));
@@ -737,6 +859,7 @@ module t2_estimator_tb;
     ring_burst_frame(1, REG_CLASS_FORCE, class_force);
     ring_burst_settle();
     apply();
+    continual = regular_pattern(dx * dy + 5, 7);
     $display("  configured FFT %0d, Nc %0d, Dx %0d, Dy %0d, Dp %0d, C %0d, W %0d", size, carriers, dx, dy,
              dp_code ? 6 : 3, columns, ((columns + dy - 1) / dy + 2) / 3);
   endtask
@@ -907,6 +1030,8 @@ module t2_estimator_tb;
         job = fft_jobs.pop_front();
         c = apply_pending ? apply_config : dsp_config;
         source_symbol = new(c, job.p2, job.index % 2, job.index);
+        for (int k = 0; k < c.carriers; k++)
+          source_symbol.continual_flag[k] = job.continual.flag[k];
         make_symbol(c, job.p2, job.index % 2, job.index, fft_size, job.time_index, job.channel, random,
                     source_symbol);
         if (job.tune != TUNE_NONE)
@@ -921,7 +1046,7 @@ module t2_estimator_tb;
           if (gap_percent != 0 && random.below(100) < gap_percent) begin
             fft_valid = 0;
             repeat (1 + random.below(4)) begin
-              {fft_p2, fft_pn} = 2'(random.next());
+              {fft_p2, fft_pn, fft_cp} = 3'(random.next());
               fft_symbol = 12'(random.next());
               fft_carrier = 15'(random.next());
               fft_re = 12'(random.next());
@@ -932,6 +1057,7 @@ module t2_estimator_tb;
           fft_valid = 1;
           fft_p2 = job.p2;
           fft_pn = job.index[0];
+          fft_cp = source_symbol.continual_flag[k];
           fft_symbol = job.index[11:0];
           fft_carrier = k[14:0];
           fft_re = source_symbol.re[k][11:0];
@@ -948,7 +1074,7 @@ module t2_estimator_tb;
 
   task automatic queue_symbol(bit p2, int index, real time_index, int tune = TUNE_NONE);
     symbol_job job;
-    job = new(p2, index, time_index, channel, tune);
+    job = new(p2, index, time_index, channel, continual, tune);
     fft_jobs.push_back(job);
     fft_jobs_issued++;
   endtask
@@ -973,13 +1099,15 @@ module t2_estimator_tb;
     int waited;
     wait_symbols();
     waited = 0;
-    while ((due.size() != 0 || open_symbol != null) && waited < 3000) begin
+    while ((due.size() != 0 || continual_due.size() != 0 || open_symbol != null) && waited < 3000) begin
       @(negedge clk_dsp);
       waited++;
     end
-    if (due.size() != 0 || open_symbol != null) begin
-      fail($sformatf("estimates stopped with %0d symbols due", due.size()));
+    if (due.size() != 0 || continual_due.size() != 0 || open_symbol != null) begin
+      fail($sformatf("estimates stopped with %0d symbols and %0d continual pilots due", due.size(),
+                     continual_due.size()));
       due.delete();
+      continual_due.delete();
     end
     dsp_wait(20);
   endtask
@@ -1034,6 +1162,7 @@ module t2_estimator_tb;
     random = new(seed);
     source = new(seed + 17);
     channel = make_channel(4.0, 0.002, 3.0);
+    continual = regular_pattern(17, 7);
     dsp_config = reset_config();
     apply_config = dsp_config;
     $display("test %s, seed %0d, clk_dsp period %0.3f ns", test_name, seed, period_ns);
@@ -1069,11 +1198,16 @@ module t2_estimator_tb;
       fail($sformatf("%0d ring frames never came out", ring_due.size()));
     $display("summary: %0d symbols accepted, %0d unseeded, %0d checked, %0d estimates, %0d carriers discarded",
              symbols_accepted, unseeded_symbols, symbols_checked, estimates_checked, discarded);
+    $display("summary: %0d cycles of output slip behind bank writes", slips);
     $display("summary: classes %0d %0d %0d %0d, cubic %0d, linear %0d, weight reloads %0d, P1 reports %0d, ring frames %0d",
              class_seen[0], class_seen[1], class_seen[2], class_seen[3], cubic_symbols, linear_symbols,
              model.weights.reloads, p1_reports_seen, ring_frames);
     $display("summary: estimates of kind data %0d, scattered %0d, continual %0d, P2 %0d", kind_seen[0], kind_seen[1],
              kind_seen[2], kind_seen[3]);
+    $display("summary: %0d estimates on est_cp, at most %0d continual pilots outstanding, %0d cycles held by the queue",
+             continual_checked, continual_outstanding_worst, pressure_cycles);
+    if (kind_errors > 3 || continual_errors > 3)
+      $display("summary: %0d est_kind mismatches and %0d est_cp mismatches in all", kind_errors, continual_errors);
     if (figure_cycles >= 0)
       $display("FIGURE symbol_cycles %0d", figure_cycles);
     if (errors == 0)

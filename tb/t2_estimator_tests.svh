@@ -1,6 +1,6 @@
 // Estimator testbench cases
 
-  function automatic real watchdog_ns(string name);
+  function automatic real test_watchdog_ns(string name);
     case (name)
       "workload": return 3.0e6;
       "wrap": return 12.0e6;
@@ -9,7 +9,37 @@
     endcase
   endfunction
 
-  task automatic run_test(string name);
+  // Split a comma-separated list of tests
+  function automatic void test_list(string names, output string list[$]);
+    int start;
+    list.delete();
+    start = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        list.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  function automatic real watchdog_ns(string names);
+    string list[$];
+    real total;
+    test_list(names, list);
+    total = 0.0;
+    foreach (list[i])
+      total += test_watchdog_ns(list[i]);
+    return total;
+  endfunction
+
+  // Run the listed tests in order, in one simulation
+  task automatic run_test(string names);
+    string list[$];
+    test_list(names, list);
+    foreach (list[i])
+      run_one_test(list[i]);
+  endtask
+
+  task automatic run_one_test(string name);
     case (name)
       "workload": test_workload();
       "frames": test_frames();
@@ -23,6 +53,8 @@
       "ring": test_ring();
       "p1": test_p1();
       "decisions": test_decisions();
+      "continual": test_continual();
+      "continual_pressure": test_continual_pressure();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -362,9 +394,8 @@
 
   // Write back the registers that rst_ring_n returned to their reset values
   task automatic restore_registers(ring_model saved);
-    int addresses[12] = '{REG_CARRIERS, REG_PATTERN, REG_SYMBOL_WORDS, REG_CP_GRID, REG_GAIN_P2, REG_GAIN_SP,
-                          REG_GAIN_CP, REG_MODE_FORCE, REG_CLASS_FORCE, REG_DOPPLER_SHIFT, REG_CLASS_SHIFTS,
-                          REG_P1_THRESHOLD};
+    int addresses[11] = '{REG_CARRIERS, REG_PATTERN, REG_SYMBOL_WORDS, REG_GAIN_P2, REG_GAIN_SP, REG_GAIN_CP,
+                          REG_MODE_FORCE, REG_CLASS_FORCE, REG_DOPPLER_SHIFT, REG_CLASS_SHIFTS, REG_P1_THRESHOLD};
     foreach (addresses[i])
       ring_burst_frame(1, addresses[i], int'(saved.read(addresses[i])));
     ring_burst_settle();
@@ -481,11 +512,10 @@
 
   task automatic test_ring();
     int data;
-    int listed[17] = '{REG_APPLY, REG_CARRIERS, REG_PATTERN, REG_SYMBOL_WORDS, REG_CP_GRID, REG_GAIN_P2,
-                       REG_GAIN_SP, REG_GAIN_CP, REG_MODE_FORCE, REG_CLASS_FORCE, REG_DOPPLER_SHIFT,
-                       REG_CLASS_SHIFTS, REG_TABLE_ADDRESS, REG_TABLE_DATA0, 'h44, REG_TABLE_WRITE,
-                       REG_P1_THRESHOLD};
-    int unlisted[11] = '{'h02, 'h0f, 'h12, 'h15, 'h1f, 'h23, 'h34, 'h3f, 'h46, 'h4f, 'h51};
+    int listed[16] = '{REG_APPLY, REG_CARRIERS, REG_PATTERN, REG_SYMBOL_WORDS, REG_GAIN_P2, REG_GAIN_SP,
+                       REG_GAIN_CP, REG_MODE_FORCE, REG_CLASS_FORCE, REG_DOPPLER_SHIFT, REG_CLASS_SHIFTS,
+                       REG_TABLE_ADDRESS, REG_TABLE_DATA0, 'h44, REG_TABLE_WRITE, REG_P1_THRESHOLD};
+    int unlisted[12] = '{'h02, 'h0f, 'h12, 'h14, 'h15, 'h1f, 'h23, 'h34, 'h3f, 'h46, 'h4f, 'h51};
     $display("ring: registers, frames and an apply during a symbol");
 
     // Reset values
@@ -535,7 +565,8 @@
     while (open_symbol.carriers_in < 300)
       @(negedge clk_dsp);
     ring_burst_frame(1, REG_GAIN_SP, 1300);
-    ring_burst_frame(1, REG_CP_GRID, 17 | (3 << 8));
+    // Write the reserved address 0x14, which must change nothing
+    ring_burst_frame(1, 'h14, 17 | (3 << 8));
     ring_burst_frame(1, REG_MODE_FORCE, 1);
     ring_burst_settle();
     apply();
@@ -728,3 +759,95 @@
       fail("the tuned decisions did not give both modes and both classes");
     check_status("after the tuned decisions");
   endtask
+
+  // Continual pilots at irregular positions, in clusters and gaps, with a GAIN_CP change
+
+  task automatic test_continual();
+    // Positions written here, not taken from the standard: runs of neighbours, pilots on the scattered grid and
+    // gaps from 1 to 150 carriers, over the whole of a 1K symbol
+    int gaps[12] = '{1, 1, 2, 37, 5, 150, 12, 3, 1, 89, 48, 24};
+    int positions[$];
+    int expected;
+    int checked_before;
+    for (int position = 7, step = 0; position < 853; position += gaps[step % 12], step++)
+      positions.push_back(position);
+    $display("continual: 1K PP5 with %0d continual pilots at irregular positions", positions.size());
+    configure(1024, 853, 2, 1, 1, 0, 0);
+    load_weights(4'b0110, 0);
+    channel = make_channel(3.0, 0.01, 3.0);
+    checked_before = continual_checked;
+
+    // Flag the positions in every symbol, P2 included
+    continual = new();
+    foreach (positions[i])
+      continual.flag[positions[i]] = 1;
+
+    // Send a P2 and twelve data symbols, with a new GAIN_CP from the seventh
+    // Count the flagged carriers that are not scattered pilots, k mod 48 = 12 (l mod 4) at PP5.
+    expected = 0;
+    queue_symbol(1, 0, 0.0);
+    for (int l = 1; l <= 12; l++) begin
+      if (l == 7) begin
+        wait_symbols();
+        ring_write(REG_GAIN_CP, 1100);
+        apply();
+      end
+      queue_symbol(0, l, real'(l));
+      foreach (positions[i])
+        if (positions[i] % 48 != 12 * (l % 4))
+          expected++;
+    end
+    drain();
+    $display("  %0d continual pilots on est_cp, %0d expected from the positions", continual_checked - checked_before,
+             expected);
+    if (continual_checked - checked_before != expected)
+      fail("est_cp did not deliver every flagged continual pilot");
+  endtask
+
+  // Runs of flagged carriers that fill the continual queue, and rst_dsp_n while it holds the stream
+
+  task automatic test_continual_pressure();
+    int waited;
+    bit held;
+    $display("continual_pressure: 2K PP7, a run of 15 flagged carriers every 96");
+    configure(2048, 1705, 3, 1, 1, 0, 0);
+    load_weights(4'b1010, 0);
+    continual = clustered_pattern(15, 96);
+    channel = make_channel(3.0, 0.01, 3.0);
+    pressure_expected = 1;
+    queue_symbol(1, 0, 0.0);
+    for (int l = 1; l <= 4; l++)
+      queue_symbol(0, l, real'(l));
+    drain();
+    $display("  %0d cycles of back-pressure, at most %0d continual pilots outstanding", pressure_cycles,
+             continual_outstanding_worst);
+    if (pressure_cycles == 0)
+      fail("the continual queue never held the stream");
+
+    // Reset while the queue holds the stream inside a data symbol
+    queue_symbol(1, 0, 5.0);
+    queue_symbol(0, 1, 6.0);
+    waited = 0;
+    held = 0;
+    while (!held && waited < 20000) begin
+      @(negedge clk_dsp);
+      waited++;
+      if (open_symbol != null)
+        held = !open_symbol.p2 && open_symbol.carriers_in > 400 && !fft_ready;
+    end
+    if (!held)
+      fail("no back-pressure inside the data symbol before the reset");
+    rst_dsp_n = 0;
+    $display("  rst_dsp_n asserted at cycle %0d, with the stream held", dsp_cycle);
+    dsp_wait(20);
+    rst_dsp_n = 1;
+    wait_symbols();
+
+    // Send a new frame, which must find the queue empty
+    queue_symbol(1, 0, 7.0);
+    for (int l = 1; l <= 3; l++)
+      queue_symbol(0, l, real'(7 + l));
+    drain();
+    pressure_expected = 0;
+  endtask
+
