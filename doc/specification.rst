@@ -483,6 +483,69 @@ The sender raises its request with the held data stable, and holds both until th
 
 Both ends of every handshake, the request and the pending command behind it on the ``clk_ring`` side included, are reset by ``rst_dsp_n``, through a reset synchronizer on the ``clk_ring`` side. ``rst_ring_n`` reaches none of them, and the held data has no reset. A transfer whose request has been raised therefore completes with its own data through any ``rst_ring_n``. A table write that is not acknowledged when ``rst_dsp_n`` asserts is dropped, ``TABLE_BUSY`` clears, and software writes the word again. An apply is requested again after the release anyway. The held data starts unknown at power-up and is never read before its first request.
 
+Size
+----
+
+The requirements estimate about 32,000 cells. Synthesis of this RTL at F = 4, the bottom of the filter's range, gives 49,580 logic cells, of which 6,667 are flops, without the ABC buffers and the tie cells. The plan of this specification is that count. The table splits it by unit from a synthesis that keeps the module boundaries, whose total is 53,222, because flat synthesis merges logic across them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Logic cells
+     - Flops
+     - Share
+   * - P1 detector (multiplier, CORDIC, magnitude, sums and peak search)
+     - 10,877
+     - 957
+     - 20%
+   * - Time interpolator (eight 14 x 10 products)
+     - 8,306
+     - 357
+     - 16%
+   * - Frequency filter (eight 12 x 10 products and their sums)
+     - 8,127
+     - 303
+     - 15%
+   * - Channel statistics (three products and three 32-bit sums)
+     - 6,725
+     - 422
+     - 13%
+   * - Pilot extractor
+     - 3,238
+     - 232
+     - 6%
+   * - Tap network, with the planner
+     - 3,017
+     - 428
+     - 6%
+   * - Register ring, crossings and resets
+     - 3,011
+     - 744
+     - 6%
+   * - P2 delay line (40 estimates)
+     - 2,472
+     - 812
+     - 5%
+   * - Bank controller and read sequencer
+     - 2,377
+     - 594
+     - 4%
+   * - Continual queue (16 entries)
+     - 1,938
+     - 277
+     - 4%
+   * - Weight store (24 phases of F weights)
+     - 1,650
+     - 1,310
+     - 3%
+   * - Symbol control and estimate path
+     - 1,484
+     - 310
+     - 3%
+
+The multipliers of the P1 detector, the interpolator, the filter and the statistics make 64% of the logic, and they are what the estimate of the requirements left out. The clock trees, timing repair, tie cells and antenna diodes add about 14,000 cells after placement. Sign-off allows 1.5 times the 64,000 cells of the limits, buffers and ties aside.
+
 Floorplan
 ---------
 

@@ -112,12 +112,7 @@ foreach net $nets {
 }
 global_route -end_incremental -congestion_report_file [file join $stage_dir congestion_antenna.rpt]
 route_in_detail $stage_dir antenna
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-if {[catch {check_placement -verbose} message]} {
-  stage_error "check_placement: $message"
-}
-global_connect
-check_supplies
+fill_and_check
 
 write_db [file join $stage_dir 5_antenna.odb]
 puts "Antenna stage written to [file join $stage_dir 5_antenna.odb] with $count diodes,\

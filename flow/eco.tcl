@@ -201,12 +201,7 @@ global_route -end_incremental -congestion_report_file [file join $stage_dir cong
 route_in_detail $stage_dir eco
 
 # Fill again
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-if {[catch {check_placement -verbose} message]} {
-  stage_error "check_placement: $message"
-}
-global_connect
-check_supplies
+fill_and_check
 
 write_db [file join $stage_dir 5_eco.odb]
 puts "ECO written to [file join $stage_dir 5_eco.odb], [detailed_route_num_drvs] router violations"

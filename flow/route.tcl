@@ -151,12 +151,7 @@ route_in_detail $stage_dir route
 
 # Fill the rows. Decap cells are left out because they break Metal1
 # spacing (M1.b) beside some cells.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-if {[catch {check_placement -verbose} message]} {
-  stage_error "check_placement: $message"
-}
-global_connect
-check_supplies
+fill_and_check
 
 # Write the routed database and DEF before any extraction, which drops the
 # router's patches

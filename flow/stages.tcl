@@ -146,3 +146,26 @@ proc stream_gds {def_file gds_file} {
     -rd gds_files=$gds_files \
     -rd gds_out=$gds_file >@ stdout 2>@ stderr
 }
+
+# Fill the rows, then check the placement and the supply connections
+proc fill_and_check {} {
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  if {[catch {check_placement -verbose} message]} {
+    stage_error "check_placement: $message"
+  }
+  global_connect
+  check_supplies
+}
+
+# Name the view of the corner and mode that VIEW_CORNER and VIEW_MODE give
+proc view_name {} {
+  global design_name
+  set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+  if {![info exists ::env(VIEW_CORNER)] || ![dict exists $corner_names $::env(VIEW_CORNER)]} {
+    stage_error "VIEW_CORNER must be slow, typ or fast"
+  }
+  if {![info exists ::env(VIEW_MODE)] || $::env(VIEW_MODE) ni {func shift}} {
+    stage_error "VIEW_MODE must be func or shift"
+  }
+  return ${design_name}_$::env(VIEW_MODE)_[dict get $corner_names $::env(VIEW_CORNER)]
+}

@@ -3,16 +3,9 @@
 source [file join [file dirname [info script]] stages.tcl]
 
 set stage_dir [file join $build_dir final]
+set view_name [view_name]
 set corner $::env(VIEW_CORNER)
-set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
-if {![dict exists $corner_names $corner]} {
-  stage_error "VIEW_CORNER must be slow, typ or fast"
-}
 set mode $::env(VIEW_MODE)
-if {$mode ni {func shift}} {
-  stage_error "VIEW_MODE must be func or shift"
-}
-set view_name ${design_name}_${mode}_[dict get $corner_names $corner]
 puts "Writing $view_name"
 
 # Read this corner's views alone. With several corners loaded, the fast view
