@@ -120,27 +120,47 @@ proc larger_cell {master} {
   return ${family}_[lindex [lsort -integer $sizes] 0]
 }
 
-proc electrical_drivers {} {
+proc near_limit_pins {} {
   utl::redirectStringBegin
   report_check_types -max_slew -max_capacitance -max_count 5000 -digits 4
   set report [utl::redirectStringEnd]
-  set drivers {}
+  set pins {}
   foreach line [split $report "\n"] {
-    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+[-0-9.]+ \((MET|VIOLATED)\)} $line -> name limit value]} {
-      continue
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+[-0-9.]+ \((MET|VIOLATED)\)} $line -> name limit value]
+        && $value > 0.9 * $limit} {
+      lappend pins $name
     }
-    if {$value <= 0.9 * $limit} {
-      continue
-    }
-    set pin [get_pins $name]
-    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+  }
+  return $pins
+}
+
+proc electrical_drivers {{macros 0}} {
+  set drivers {}
+  foreach name [near_limit_pins] {
+    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
       set cell [get_cells -of_objects $driver]
-      if {![get_property $cell is_macro]} {
-        lappend drivers [get_full_name $cell]
+      if {[get_property $cell is_macro] == $macros} {
+        lappend drivers [expr {$macros ? [get_full_name $driver] : [get_full_name $cell]}]
       }
     }
   }
   return [lsort -unique $drivers]
+}
+
+# Buffer the SRAM outputs near their capacitance limit at the pin, since a
+# macro cannot be sized. The table's read bus is long and has the slack.
+set buffered 0
+foreach name [electrical_drivers 1] {
+  regexp {^(.*)/([^/]+)$} $name -> inst_name term_name
+  set iterm [[$block findInst $inst_name] findITerm $term_name]
+  set net [$iterm getNet]
+  set box [$iterm getBBox]
+  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -location $location \
+    -buffer_name eco_macro_buffer_$buffered -net_name eco_macro_net_$buffered
+  puts "Buffered $name at ($location) um"
+  incr buffered
 }
 
 for {set round 0} {$round < 3} {incr round} {
