@@ -134,13 +134,23 @@ proc near_limit_pins {} {
   return $pins
 }
 
+# Find the drivers in the database, since get_pins reads bus brackets as a
+# pattern. The database keeps instance names with escaped brackets.
 proc electrical_drivers {{macros 0}} {
+  set block [ord::get_db_block]
   set drivers {}
   foreach name [near_limit_pins] {
-    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
-      set cell [get_cells -of_objects $driver]
-      if {[get_property $cell is_macro] == $macros} {
-        lappend drivers [expr {$macros ? [get_full_name $driver] : [get_full_name $cell]}]
+    regexp {^(.*)/([^/]+)$} $name -> inst_name term_name
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} {
+      stage_error "no instance $inst_name in the database"
+    }
+    set net [[$inst findITerm $term_name] getNet]
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [[$driver getMaster] isBlock] == $macros} {
+        set driver_name [string map {\\[ [ \\] ]} [$driver getName]]
+        lappend drivers [expr {$macros ? "$driver_name/[[$iterm getMTerm] getName]" : $driver_name}]
       }
     }
   }
@@ -152,7 +162,7 @@ proc electrical_drivers {{macros 0}} {
 set buffered 0
 foreach name [electrical_drivers 1] {
   regexp {^(.*)/([^/]+)$} $name -> inst_name term_name
-  set iterm [[$block findInst $inst_name] findITerm $term_name]
+  set iterm [[$block findInst [string map {[ \\[ ] \\]} $inst_name]] findITerm $term_name]
   set net [$iterm getNet]
   set box [$iterm getBBox]
   set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
