@@ -9,8 +9,8 @@ fail() {
 }
 
 (( $# >= 2 )) || fail "usage: antenna_strict.sh GDS OUTPUT_DIR [TOP]"
-gds=$1
-out=$2
+gds=$(realpath -m "$1")
+out=$(realpath -m "$2")
 top=${3:-t2_estimator}
 
 # Ratios up to 220 may stand against the deck's 200
