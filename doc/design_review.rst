@@ -116,12 +116,12 @@ The signed-off block was reviewed again as a whole, from the README, the specifi
      - The continual pilots were taken from a regular grid, so for a real signal ``est_kind`` marked data carriers as continual pilots and missed the real ones, and their least-squares estimates reached no port.
      - medium
      - The frame controller flags each continual pilot on ``fft_cp``. Their estimates leave on ``est_cp_*``, and a queue of flagged carriers marks ``est_kind``.
-     - CP_TESTS
+     - ``+test=continual`` (flags at irregular positions, every ``est_cp_*`` estimate bit-exact), ``+test=continual_pressure`` (a dense pattern holds ``fft_ready``), and ``est_kind`` against the model in every run
    * - S3
      - The specification planned about 32,000 cells, and synthesis gives 48,200 logic cells at F = 4.
      - low
      - The planned size is derived again by unit from the measured counts.
-     - Size section of the specification
+     - Size section of the specification, from synthesis with module boundaries kept (run 012)
    * - S4
      - Bit 7 of the column words is a register loaded with the constant 1, which synthesis removes and sign-off had to list as retimed.
      - low
@@ -131,7 +131,7 @@ The signed-off block was reviewed again as a whole, from the README, the specifi
      - The stricter antenna deck marked two gates at cumulative ratios of 200.1 and 206.5, against 200.
      - low
      - A stage after the ECO runs that deck on the routed layout and places a diode beside each marked input.
-     - ``flow/antenna.tcl`` and ``scripts/antenna_strict.sh`` on the final GDS (run 012)
+     - ``flow/antenna.tcl`` and ``scripts/antenna_strict.sh`` on the final GDS, no gate marked (runs 012 and 013)
 
 Review of the read scheduling
 -----------------------------

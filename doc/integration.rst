@@ -39,14 +39,14 @@ Layers and power
 
 Signals use Metal2 to Metal5 inside the block. The power grid uses Metal1 followpins, horizontal Metal5 straps, which also cross the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps at a pitch of 75.6 um. The TopMetal1 straps are the block's supply pins, ``VDD`` and ``VSS``. TopMetal2 is free for the chip, which joins the TopMetal1 straps from above.
 
-The limit of 3% static IR drop applies to the block under the sustained workload, fed at its TopMetal1 pins. The chip's own drop down to those pins adds to it, so the chip's budget must leave room for the block's own 0.16% (1.9 mV on each rail at 54.7 mW, run 010).
+The limit of 3% static IR drop applies to the block under the sustained workload, fed at its TopMetal1 pins. The chip's own drop down to those pins adds to it, so the chip's budget must leave room for the block's own 0.17% (1.99 mV on VSS and 1.05 mV on VDD at 56.3 mW, run 013).
 
 Clocks and resets
 -----------------
 
 ``clk_dsp`` and ``clk_ring`` are asynchronous, and every crossing between them is a request and acknowledge handshake with held data. Port budgets count from the mean clock arrival at the registers, so the chip's clock tree must deliver both clocks with the insertion delay that the block's Liberty views give.
 
-The table gives the clock arrival at the registers of each port group in the final database (run 010, ``scripts/port_clocks.tcl``), from the clock pin, on extracted parasitics. Balance the chip's tree against the mean of each group.
+The table gives the clock arrival at the registers of each port group in the final database (run 013, ``scripts/port_clocks.tcl``), from the clock pin, on extracted parasitics. Balance the chip's tree against the mean of each group.
 
 .. list-table::
    :header-rows: 1
@@ -60,53 +60,53 @@ The table gives the clock arrival at the registers of each port group in the fin
      - Fast spread (ns)
    * - ``fft_*`` inputs
      - ``clk_dsp``
-     - 87
-     - 3.624
-     - 0.193
-     - 1.618
-     - 0.134
+     - 88
+     - 3.925
+     - 0.142
+     - 1.749
+     - 0.064
    * - ``fft_ready``
      - ``clk_dsp``
      - 1
-     - 3.631
+     - 3.904
      - 0
-     - 1.614
+     - 1.738
      - 0
    * - ``est_*``
      - ``clk_dsp``
-     - 39
-     - 3.644
-     - 0.090
-     - 1.633
-     - 0.057
+     - 75
+     - 3.916
+     - 0.139
+     - 1.749
+     - 0.062
    * - ``smp_*``
      - ``clk_dsp``
      - 21
-     - 3.673
-     - 0.037
-     - 1.652
-     - 0.013
+     - 3.908
+     - 0.027
+     - 1.742
+     - 0.017
    * - ``p1_*``
      - ``clk_dsp``
      - 29
-     - 3.610
-     - 0.008
-     - 1.625
-     - 0.010
+     - 3.897
+     - 0.019
+     - 1.744
+     - 0.016
    * - ``ring_in_*``
      - ``clk_ring``
      - 27
-     - 2.533
-     - 0.034
-     - 1.153
-     - 0.041
+     - 2.353
+     - 0.059
+     - 1.068
+     - 0.020
    * - ``ring_out_*``
      - ``clk_ring``
      - 26
-     - 2.509
-     - 0.010
-     - 1.152
-     - 0.019
+     - 2.340
+     - 0.015
+     - 1.066
+     - 0.014
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer inside the block. You can release them in either order. After ``rst_dsp_n`` is released, the block takes one apply of the ring's configuration before it accepts carriers, so the ring must be out of reset for the datapath to start.
 
@@ -213,14 +213,14 @@ Timing-model correlation
    * - outputs (``fft_ready``, ``est_*``, ``p1_*``, ``ring_out_*``, and ``scan_out*`` in ``shift``)
      - latest and earliest arrival from the clock edge at the clock port
 
-It fails when any difference exceeds 0.100 ns at the slow corner, 0.040 ns at typical or 0.025 ns at fast. The view is timed from an ideal edge at its clock ports, while the flat design is driven there by the budget's ``sg13g2_buf_4``, whose edge is 0.34 ns at slow, 0.20 ns at typical and 0.11 ns at fast. That makes every flat clock arrival 70 to 80 ps later at slow, about 20 ps at typical and under 10 ps at fast, and each tolerance covers this with some room.
+It fails when any difference exceeds 0.100 ns at the slow corner, 0.040 ns at typical or 0.025 ns at fast. The view is timed from an ideal edge at its clock ports, while the flat design is driven there by the budget's ``sg13g2_buf_4``, whose edge is 0.34 ns at slow, 0.20 ns at typical and 0.11 ns at fast. That makes every flat clock arrival 50 to 80 ps later at slow (runs 010 and 013), about 20 ps at typical and under 25 ps at fast, and each tolerance covers this with some room.
 
 ``make views`` runs both modes at the slow and fast corners. To run one, give the mode and corner::
 
    VIEW_MODE=func VIEW_CORNER=slow FLOW_BUILD=build/t2_estimator \
      openroad -no_init -exit scripts/view_correlation.tcl
 
-Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructuredText in ``correlation_MODE_CORNER.rst`` to ``build/t2_estimator/final/``. ``VIEW_LIBERTY`` names another view file to compare. The tables below come from the current final database (the layout of run 010, which run 011 rebuilt exactly) and will be renewed from the ``.rst`` files after the next full run. The ``shift`` run at the fast corner also passed, within 9 ps, and ``func`` at typical within 21 ps. ``shift`` at typical was not run.
+Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructuredText in ``correlation_MODE_CORNER.rst`` to ``build/t2_estimator/final/``. ``VIEW_LIBERTY`` names another view file to compare. The tables below come from the final database of run 013, which the release signs off. The typical corner was not run there.
 
 ``func``, slow corner:
 
@@ -236,74 +236,74 @@ Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructur
      - Difference (ns)
    * - ``fft_*`` inputs
      - setup slack
-     - 0.224
-     - 0.275
-     - -0.050
+     - 0.115
+     - 0.147
+     - -0.032
    * - ``fft_*`` inputs
      - hold slack
-     - 0.445
-     - 0.387
-     - +0.058
+     - 0.291
+     - 0.252
+     - +0.039
    * - ``fft_ready``
      - clock to output, late
-     - 4.497
-     - 4.573
-     - -0.076
+     - 4.938
+     - 4.991
+     - -0.053
    * - ``fft_ready``
      - clock to output, early
-     - 4.014
-     - 4.083
-     - -0.069
+     - 4.393
+     - 4.441
+     - -0.048
    * - ``est_*``
      - clock to output, late
-     - 5.803
-     - 5.880
-     - -0.076
+     - 6.427
+     - 6.481
+     - -0.054
    * - ``est_*``
      - clock to output, early
-     - 3.677
-     - 3.746
-     - -0.069
+     - 3.982
+     - 4.031
+     - -0.049
    * - ``smp_*``
      - setup slack
-     - 2.136
-     - 2.173
-     - -0.037
+     - 1.594
+     - 1.620
+     - -0.026
    * - ``smp_*``
      - hold slack
-     - 0.606
-     - 0.548
-     - +0.058
+     - 0.605
+     - 0.570
+     - +0.035
    * - ``p1_*``
      - clock to output, late
-     - 4.365
-     - 4.442
-     - -0.077
+     - 4.730
+     - 4.784
+     - -0.054
    * - ``p1_*``
      - clock to output, early
-     - 3.807
-     - 3.876
-     - -0.069
+     - 4.027
+     - 4.075
+     - -0.049
    * - ``ring_in_*``
      - setup slack
-     - 15.970
-     - 15.984
-     - -0.014
+     - 16.314
+     - 16.285
+     - +0.029
    * - ``ring_in_*``
      - hold slack
-     - 0.446
-     - 0.419
-     - +0.027
+     - 0.402
+     - 0.407
+     - -0.005
    * - ``ring_out_*``
      - clock to output, late
-     - 4.145
-     - 4.223
-     - -0.078
+     - 4.346
+     - 4.392
+     - -0.046
    * - ``ring_out_*``
      - clock to output, early
-     - 3.162
-     - 3.233
-     - -0.071
+     - 3.214
+     - 3.256
+     - -0.042
 
 ``func``, fast corner:
 
@@ -319,74 +319,74 @@ Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructur
      - Difference (ns)
    * - ``fft_*`` inputs
      - setup slack
-     - 3.314
-     - 3.308
-     - +0.006
+     - 3.176
+     - 3.161
+     - +0.015
    * - ``fft_*`` inputs
      - hold slack
-     - 0.085
-     - 0.090
-     - -0.004
+     - 0.062
+     - 0.076
+     - -0.014
    * - ``fft_ready``
      - clock to output, late
-     - 1.971
-     - 1.971
-     - +0.000
+     - 2.148
+     - 2.139
+     - +0.010
    * - ``fft_ready``
      - clock to output, early
-     - 1.762
-     - 1.762
-     - +0.000
+     - 1.919
+     - 1.910
+     - +0.009
    * - ``est_*``
      - clock to output, late
-     - 2.429
-     - 2.429
-     - +0.000
+     - 2.681
+     - 2.671
+     - +0.010
    * - ``est_*``
      - clock to output, early
-     - 1.662
-     - 1.662
-     - +0.000
-   * - ``smp_*``
-     - setup slack
-     - 3.434
-     - 3.425
+     - 1.780
+     - 1.771
      - +0.009
    * - ``smp_*``
+     - setup slack
+     - 3.145
+     - 3.129
+     - +0.016
+   * - ``smp_*``
      - hold slack
-     - 0.150
-     - 0.156
-     - -0.006
+     - 0.222
+     - 0.238
+     - -0.016
    * - ``p1_*``
      - clock to output, late
-     - 1.951
-     - 1.951
-     - +0.000
+     - 2.096
+     - 2.086
+     - +0.010
    * - ``p1_*``
      - clock to output, early
-     - 1.715
-     - 1.714
-     - +0.000
+     - 1.811
+     - 1.802
+     - +0.009
    * - ``ring_in_*``
      - setup slack
-     - 18.299
-     - 18.298
-     - +0.002
+     - 18.417
+     - 18.398
+     - +0.019
    * - ``ring_in_*``
      - hold slack
-     - 0.109
-     - 0.115
-     - -0.006
+     - 0.113
+     - 0.136
+     - -0.023
    * - ``ring_out_*``
      - clock to output, late
-     - 1.758
-     - 1.759
-     - -0.001
+     - 1.804
+     - 1.789
+     - +0.015
    * - ``ring_out_*``
      - clock to output, early
-     - 1.402
-     - 1.402
-     - -0.000
+     - 1.391
+     - 1.377
+     - +0.014
 
 ``shift``, slow corner:
 
@@ -402,98 +402,98 @@ Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructur
      - Difference (ns)
    * - ``fft_*`` inputs
      - setup slack
-     - 14.710
-     - 14.761
-     - -0.050
+     - 14.601
+     - 14.633
+     - -0.032
    * - ``fft_*`` inputs
      - hold slack
-     - 0.445
-     - 0.387
-     - +0.058
+     - 0.291
+     - 0.252
+     - +0.039
    * - ``fft_ready``
      - clock to output, late
-     - 4.548
-     - 4.625
-     - -0.076
+     - 4.990
+     - 5.044
+     - -0.053
    * - ``fft_ready``
      - clock to output, early
-     - 4.054
-     - 4.123
-     - -0.069
+     - 4.434
+     - 4.483
+     - -0.048
    * - ``est_*``
      - clock to output, late
-     - 5.865
-     - 5.941
-     - -0.076
+     - 6.483
+     - 6.537
+     - -0.054
    * - ``est_*``
      - clock to output, early
-     - 3.715
-     - 3.785
-     - -0.069
+     - 4.020
+     - 4.069
+     - -0.049
    * - ``smp_*``
      - setup slack
-     - 17.622
-     - 17.659
-     - -0.037
+     - 17.080
+     - 17.106
+     - -0.026
    * - ``smp_*``
      - hold slack
-     - 0.606
-     - 0.548
-     - +0.058
+     - 0.605
+     - 0.570
+     - +0.035
    * - ``p1_*``
      - clock to output, late
-     - 4.365
-     - 4.442
-     - -0.077
+     - 4.730
+     - 4.784
+     - -0.054
    * - ``p1_*``
      - clock to output, early
-     - 3.807
-     - 3.876
-     - -0.069
+     - 4.027
+     - 4.075
+     - -0.049
    * - ``ring_in_*``
      - setup slack
-     - 15.970
-     - 15.984
-     - -0.014
+     - 16.314
+     - 16.285
+     - +0.029
    * - ``ring_in_*``
      - hold slack
-     - 0.446
-     - 0.419
-     - +0.027
+     - 0.402
+     - 0.407
+     - -0.005
    * - ``ring_out_*``
      - clock to output, late
-     - 4.145
-     - 4.223
-     - -0.078
+     - 4.346
+     - 4.392
+     - -0.046
    * - ``ring_out_*``
      - clock to output, early
-     - 3.162
-     - 3.233
-     - -0.071
+     - 3.214
+     - 3.256
+     - -0.042
    * - ``scan_in*``
      - setup slack
-     - 17.472
-     - 17.515
-     - -0.044
+     - 17.228
+     - 17.254
+     - -0.026
    * - ``scan_in*``
      - hold slack
-     - 0.528
-     - 0.466
-     - +0.062
+     - 0.521
+     - 0.481
+     - +0.040
    * - ``scan_out*``
      - clock to output, late
-     - 5.849
-     - 5.923
-     - -0.074
+     - 6.389
+     - 6.442
+     - -0.053
    * - ``scan_out*``
      - clock to output, early
-     - 4.129
-     - 4.196
-     - -0.067
+     - 4.059
+     - 4.101
+     - -0.042
 
-Where the two differ, trust the flat figure. Sign-off times the block flat, with the clock edge that a real driver gives, the extracted parasitics and the derates, and the view can only approximate this at its ports. The difference has one cause and one direction. At the slow corner the view's clock is 70 to 80 ps early, so its clock-to-output is that much early, its input setup slack up to 50 ps low and its input hold slack up to 62 ps high. At the fast corner the two agree within 9 ps. When you time the chip with the views, keep 0.1 ns of extra hold margin at the block's inputs at the slow corner, or check hold there with the netlist and SPEF.
+Where the two differ, trust the flat figure. Sign-off times the block flat, with the clock edge that a real driver gives, the extracted parasitics and the derates, and the view can only approximate this at its ports. The difference has one cause and one direction. At the slow corner the view's clock is about 50 ps early in run 013, so its clock-to-output is that much early, its input setup slack up to 32 ps low and its input hold slack up to 40 ps high. At the fast corner the two agree within 23 ps. When you time the chip with the views, keep 0.1 ns of extra hold margin at the block's inputs at the slow corner, or check hold there with the netlist and SPEF.
 
-The views as ``write_timing_model`` writes them, without the two corrections above, failed the comparison. The table gives the model minus the flat figure before and after.
+The views as ``write_timing_model`` writes them, without the two corrections above, failed the comparison on the final database of run 010. The table gives the model minus the flat figure there, before and after the corrections.
 
 .. list-table::
    :header-rows: 1

@@ -7,7 +7,7 @@ Two streams pass through it. Time-domain samples enter on the west edge at 9.142
 
 Every result is bit-exact to the reference model in ``model/``. The ports and registers are listed in the interface document, which is the reference for verification.
 
-The RTL is frozen at commit ``8267479``, together with the outline that the Floorplan section derives from it. From then on an RTL change needs a reason from a report, a review or a failing test, and the reason goes into the commit and the run record that follows it.
+The RTL is frozen at commit ``5c6dbc7``, together with the outline that the Floorplan section derives from it. From then on an RTL change needs a reason from a report, a review or a failing test, and the reason goes into the commit and the run record that follows it. The first freeze, at commit ``8267479``, fixed the outline, and the RTL changes since then answer the findings S1, S2 and S4 of the design review.
 
 Clocks, resets and modes
 ------------------------
@@ -620,5 +620,6 @@ Limits of this specification
 
 - Cubic interpolation is limited to the one-bank-a-group case, as listed under Interpolation mode.
 - A flag pattern on ``fft_cp`` denser than the continual queue allows stops the stream until ``rst_dsp_n`` (Continual queue).
+- The first R bank reads of each symbol take 9 + R - c cycles to their first estimate (11 and 10 at F = 4), beyond the 9 cycles of the requirements (Estimate pipeline).
 - The statistics of a data symbol act two data symbols later.
 - A class change between symbols holds ``fft_ready`` low for the previous symbol's last L carriers and the reload, up to about 140 cycles.

@@ -114,3 +114,21 @@ Each row is one run of the flow that decided something. Its record, in this fold
      - 0
      - 0, SIGNOFF PASS
      - identical to run 010
+   * - 012 second freeze, first sign-off
+     - ``5c6dbc7``, flow ``54a6361``
+     - synthesis to GDS with the antenna stage, whole sign-off run
+     - -0.608 at placement, +0.097 at sign-off (maximum RC)
+     - 0
+     - +0.044 (fast, both modes)
+     - 0
+     - 0 router, 0 kit DRC; SIGNOFF FAIL on one SRAM output (68.07 fF against 64)
+     - 49,568 logic cells, 47.2% placed, 49.5% at the end; 87 channel tiles over 90%
+   * - 013 ECO, sign-off and release
+     - RTL ``5c6dbc7``, flow ``e78e9c6``
+     - ECO with buffered SRAM outputs, antenna stage, final views, ``--release`` run
+     - +0.135 (sign-off, maximum RC)
+     - 0
+     - +0.044 (fast, both modes)
+     - 0
+     - 0 router, 0 kit DRC, SIGNOFF PASS with ``--release``
+     - 49.5%, 56.3 mW, IR drop 0.17%
