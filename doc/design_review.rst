@@ -177,4 +177,4 @@ The sign-off command's mutant check leaves two survivors in the draw over all mo
    * - ``rtl/p1_complex_multiplier.sv`` line 41: bit 1 of the 13-bit ``shifted`` stuck at 1 in the comparison ``shifted > 511``
      - The comparison depends only on bits 12 to 9 and the sign, because 511 is 2^9 - 1. Setting bit 1 keeps a value at or below 511 at or below it and a value of 512 or more above it. A Yosys ``sat -prove`` over all 2^24 values of ``biased`` passes for this mutant and fails for the same stuck bit at bit 9.
    * - ``rtl/clock_gate.sv`` line 10: clock inverted at ``u_estimate.u_weight_store.g_word[9].u_gate``
-     - Word 9 of the weight flops then loads at the falling edge inside the cycle of its ``word_enable`` instead of the next rising edge, from the same held ``read_word``. Only the tap network's weight register sees the earlier value, and only if a carrier issues in that cycle. A reload runs only while the tap network and the filter are empty, with ``fft_ready`` low, so no carrier issues. A bound probe over all twelve bench runs saw 1,362 weight loads, 45 of them into word 9, and no issue or busy filter during any of them.
+     - Word 9 of the weight flops then loads at the falling edge inside the cycle of its ``word_enable`` instead of the next rising edge, from the same held ``read_word``. Only the tap network's weight register sees the earlier value, and only if a carrier issues in that cycle. A reload runs only while the tap network and the filter are empty, with ``fft_ready`` low, so no carrier issues. A bound probe over all twelve bench runs of the first freeze saw 1,362 weight loads, 45 of them into word 9, and no issue or busy filter during any of them.
