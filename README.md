@@ -75,7 +75,7 @@ The build folder is `build/`. The flow's databases are under `build/t2_estimator
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its database is that of run 013, which `signoff run signoff/t2_estimator.toml --release` signed off (`runs/013_release.txt`). The RTL is that of commit `5c6dbc7` and the flow that of commit `e78e9c6`, which the release commit holds unchanged apart from the stricter antenna script's handling of relative paths.
+Release 1.0 is commit `a5c6c62`, tagged `v1.0`. Its database is that of run 013, which `signoff run signoff/t2_estimator.toml --release` signed off (`runs/013_release.txt`). The RTL is that of commit `5c6dbc7` and the flow that of commit `e78e9c6`, which the release commit holds unchanged apart from the stricter antenna script's handling of relative paths.
 
 The hand-off views are built, not committed. `make final` writes them to `build/t2_estimator/final/`:
 
