@@ -108,12 +108,41 @@ The table gives the clock arrival at the registers of each port group in the fin
      - 1.066
      - 0.014
 
+The Liberty views of run 013 give the insertion delay at each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, from an ideal edge and without derates. The earliest ``clk_dsp`` arrival is that of the SRAM clock pins, which the tree clocks two stages early. The port groups' registers lie near the latest arrival, as the table above shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow, min and max (ns)
+     - Typical, min and max (ns)
+     - Fast, min and max (ns)
+   * - ``clk_dsp``
+     - 2.435, 3.561
+     - 1.625, 2.358
+     - 1.174, 1.692
+   * - ``clk_ring``
+     - 1.770, 2.006
+     - 1.193, 1.361
+     - 0.865, 0.998
+
 Each reset is asserted asynchronously and released through a two-stage synchronizer inside the block. You can release them in either order. After ``rst_dsp_n`` is released, the block takes one apply of the ring's configuration before it accepts carriers, so the ring must be out of reset for the datapath to start.
 
 Scan
 ----
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 6 on ``clk_dsp`` and chain 7 on ``clk_ring``, so that no chain crosses a clock domain. Shift with ``scan_mode`` and ``scan_en`` high and both clocks at 40 ns. ``scan_mode`` bypasses the reset synchronizers and opens every clock gate. In the functional mode, tie ``scan_mode`` and ``scan_en`` low.
+
+Known limits
+------------
+
+The specification lists its limits in its last section. Those that reach the chip are:
+
+- Cubic interpolation needs the history of four symbols in one bank a group (Dy W at most 1,024 words), so patterns beyond it, 16K PP1 among them, are interpolated linearly whatever the Doppler metric says (testbench run ``pp1_16k``).
+- The first two bank reads of each symbol take 11 and 10 cycles to their first estimate, against the 9 of the requirements (``scripts/latency_check.sh``, run 013). Every other read takes exactly 9 cycles.
+- ``fft_cp`` may flag at most 15 continual pilots in any 96 carriers of a data symbol, or ``fft_ready`` stays low until ``rst_dsp_n`` (interface document, the FFT stream).
+- A change of weight class between symbols holds ``fft_ready`` low until the previous symbol's last estimate has left and the weights have reloaded.
+- A data symbol uses the channel statistics of the data symbol two before it.
 
 Views
 -----
@@ -490,6 +519,8 @@ Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructur
      - 4.059
      - 4.101
      - -0.042
+
+The comparison was seen to fail on a wrong view. On the final database of run 010, the ``func`` view of the fast corner given as the slow one (``VIEW_LIBERTY`` with ``VIEW_CORNER=slow``) failed all 14 figures, with the ``est_*`` late clock-to-output 3.327 ns apart, and a ``func`` view compared in ``shift`` stopped with no timed path at ``scan_in*``. ``scripts/check_abstract.py`` failed on each of ten broken copies of that abstract: a pin moved off its edge, a pin on Metal2, a pin missing, two pins swapped, a TopMetal2 shape, ``VDD`` missing, ``VDD`` on Metal5, the Metal4 obstruction removed, a wrong ``SIZE`` and an unreadable line.
 
 Where the two differ, trust the flat figure. Sign-off times the block flat, with the clock edge that a real driver gives, the extracted parasitics and the derates, and the view can only approximate this at its ports. The difference has one cause and one direction. At the slow corner the view's clock is about 50 ps early in run 013, so its clock-to-output is that much early, its input setup slack up to 32 ps low and its input hold slack up to 40 ps high. At the fast corner the two agree within 23 ps. When you time the chip with the views, keep 0.1 ns of extra hold margin at the block's inputs at the slow corner, or check hold there with the netlist and SPEF.
 
