@@ -486,7 +486,7 @@ Both ends of every handshake, the request and the pending command behind it on t
 Size
 ----
 
-The requirements estimate about 32,000 cells. Synthesis of this RTL at F = 4, the bottom of the filter's range, gives 49,580 logic cells, of which 6,667 are flops, without the ABC buffers and the tie cells. The plan of this specification is that count. The table splits it by unit from a synthesis that keeps the module boundaries, whose total is 53,222, because flat synthesis merges logic across them.
+The requirements estimate about 32,000 cells. Synthesis of this RTL at F = 4, the bottom of the filter's range, gives 49,568 logic cells, of which 6,655 are registers, without the ABC buffers and the tie cells, as sign-off counts them. The plan of this specification is that count. The table splits it by unit from a synthesis that keeps the module boundaries, whose total is larger (53,222), because flat synthesis merges logic across them.
 
 .. list-table::
    :header-rows: 1

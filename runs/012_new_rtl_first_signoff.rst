@@ -6,7 +6,7 @@ The RTL of commit ``5c6dbc7`` (read scheduling by plan, continual-pilot flag and
 Synthesis and placement
 -----------------------
 
-Synthesis gives 49,580 logic cells and 6,667 flops without the ABC buffers and ties, against 48,200 and 6,450 at the first freeze. The continual queue adds about 1,900 cells and 272 flops, and the grid registers and one window slot go. The placed design fills 47.2% of the core (``scripts/check_floorplan.tcl``), and 255 pins stand on their edges in file order, 36 more than before (``fft_cp`` and ``est_cp_*``).
+Synthesis gives 49,568 logic cells and 6,655 registers without the ABC buffers and ties (sign-off's count), against 48,200 and 6,450 at the first freeze. The continual queue adds about 1,900 cells and 272 flops, and the grid registers and one window slot go. The placed design fills 47.2% of the core (``scripts/check_floorplan.tcl``), and 255 pins stand on their edges in file order, 36 more than before (``fft_cp`` and ``est_cp_*``).
 
 The worst path at placement is the pilot extractor's gain product, as in runs 003 and 007::
 

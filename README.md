@@ -20,7 +20,7 @@ Figures come from the RTL frozen at commit `5c6dbc7` and the flow of commit `e78
 | Scan shift | 40 ns on both clocks | setup and hold met in `shift`; all eight chains flush in simulation | runs/013 |
 | Throughput, 32K data symbol | 28,353 cycles | 27,949 cycles | bench `+test=workload`, runs/013 |
 | Latency, bank read address to estimate | 9 cycles, without write contention | 9 cycles for all 217,347 bank reads with a plan; 11 and 10 cycles for the first two reads of each symbol (469 reads), which miss the limit | `scripts/latency_check.sh`, runs/013 |
-| Cells | about 32,000 in the requirements; 64,000 in the limits, 1.5 times allowed without buffers and ties | 49,580 logic cells and 6,667 flops after synthesis, the specification's corrected plan; 65,172 placed cells with the tree, repair, ties and diodes | runs/012, runs/013 |
+| Cells | about 32,000 in the requirements; 64,000 in the limits, 1.5 times allowed without buffers and ties | 49,568 logic cells and 6,655 registers after synthesis (sign-off's count), the specification's corrected plan; 65,172 placed cells with the tree, repair, ties and diodes | runs/012, runs/013 |
 | Outline | 5:1, fixed at RTL freeze from 46% | 5,121.60 x 1,024.38 um (4.9997:1), 49.5% at the end | runs/013 |
 | Port budgets | 3.6 / 4.6 / 20 ns by interface | met at every corner; port-register skew 0.37 ns | runs/013 |
 | Signal layers | Metal2 to Metal5, grid on Metal5 and TopMetal1 | as specified; no TopMetal2 | runs/013 |
