@@ -345,7 +345,7 @@ Estimate pipeline
 
 The filter plans each carrier 6 cycles before it registers the carrier's taps, one carrier a cycle at most, in output order across symbols. A carrier is planned when the output lag lets it go and every column that it uses has been read, or is read in the same cycle. Columns are read only when a plan needs them. With R the filter taps right of the center (2 at F = 4 and 5, 3 at F = 6), the first carrier of column c asks for column c + R, and the read sequencer reads it in the cycle in which that carrier is planned. The read also waits until the column's current pilot, if any, has been written.
 
-A symbol's first carrier uses columns 0 to R. Columns 0 to R − 1 are read in the R cycles before column R, once the lag lets carrier 0 go and the previous symbol has at most R − c carriers left to plan. The read side takes the next symbol as soon as the previous symbol's last column has passed the interpolator, so these reads overlap the previous symbol's last plans, and consecutive symbols follow without a gap in the plans. Every symbol's carriers are therefore planned R cycles after their lag opens.
+A symbol's first carrier uses columns 0 to R. Columns 0 to R − 1 are read in the R cycles before column R, once the lag lets carrier 0 go and the previous symbol has at most R − c carriers left to plan. The read side takes the next symbol as soon as the previous symbol's last column has passed the interpolator, so these reads overlap the previous symbol's last plans, and consecutive symbols follow without a gap in the plans. While the FFT offers a carrier every cycle, every symbol's carriers are therefore planned R cycles after their lag opens.
 
 Edge 0 is the clock edge at which a bank's address register loads with a read address.
 
