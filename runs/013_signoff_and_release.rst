@@ -33,7 +33,7 @@ Sign-off and release
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS t2_estimator: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-``013_release.txt`` holds every check line. A release run leaves out the kit's extra DRC rules. Run 012 ran them, on the same layout but for the two SRAM buffers, one hold buffer and their wires, and found no marker.
+``013_release.txt`` holds every check line. A release run leaves out the kit's extra DRC rules, so ``signoff run --only drc`` ran them on the same GDS afterwards: ``PASS  drc          3 of 3 items passed, 4290 s``, no marker.
 
 .. list-table::
    :header-rows: 1

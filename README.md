@@ -27,7 +27,7 @@ Figures come from the RTL frozen at commit `5c6dbc7` and the flow of commit `e78
 | Static IR drop | 3% per rail | 0.17% (1.99 mV) on VSS and 0.09% on VDD at 56.3 mW | runs/013 |
 | Congestion map of the center | a report in `runs/` | no overflow, peak 100% in the channel, 87 channel tiles over 90% (311 at the first freeze) | runs/012 |
 | Bus lengths and slacks | a report in `runs/` | bank buses 815 to 2,313 um from the farthest DOUT pin, setup slack 1.60 to 2.16 ns; table bus 1,133 um, 4.30 ns | runs/013 |
-| DRC and LVS by the kit's decks | clean | 0 DRC markers (the release run leaves out the kit's extra rules, which found none on run 012's layout), LVS clean (SRAMs as black boxes); 0 router and antenna violations | runs/013 |
+| DRC and LVS by the kit's decks | clean | 0 DRC markers, in the release run and in a run of the kit's extra rules that the release leaves out, LVS clean (SRAMs as black boxes); 0 router and antenna violations | runs/013 |
 | Antennas, stricter deck | ratio 200, up to 220 may stand | no gate marked on the final GDS; the antenna stage gave one SRAM input (ratio 203.5) a diode | runs/013 |
 
 ## What is closed and what is open
