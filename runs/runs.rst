@@ -132,3 +132,12 @@ Each row is one run of the flow that decided something. Its record, in this fold
      - 0
      - 0 router, 0 kit DRC, SIGNOFF PASS with ``--release``
      - 49.5%, 56.3 mW, IR drop 0.17%
+   * - 014 release rebuild
+     - ``ab649fc`` (release files of ``a5c6c62``)
+     - synthesis to GDS from an empty build folder, ``--release`` run
+     - +0.135 (identical to run 013)
+     - 0
+     - +0.044 (fast)
+     - 0
+     - 0, SIGNOFF PASS with ``--release``
+     - identical to run 013

@@ -40,12 +40,12 @@ Closed:
 - The bus report and the congestion map of the center.
 - `make signoff`, which rebuilds the block and runs `signoff run` in both modes and the project's own scripts: the scan shift simulation, the four-state reset simulation, the latency check, the floorplan check on the final database, the clock arrival at the port registers, the stricter antenna deck on the final GDS, the abstract read-back and the timing-model correlation.
 - CI: lock, design, bench, coverage and mutants, the flow through placement, `signoff --early` on the placed database and the placed-design check.
+- The release rebuild: a fresh clone of the release files rebuilt the block from an empty build folder and repeated run 013 exactly, with `SIGNOFF PASS` in a `--release` run and every own script passing (runs/014).
 
 Open, or not judged by sign-off:
 
 - The first R bank reads of every symbol (two at F = 4) reach their first estimate after 11 and 10 cycles, against the 9 of the requirements. A symbol's first carrier uses R + 1 columns, and the interpolator forms one column a cycle, so this needs more than one interpolated column a cycle at a symbol's start. `scripts/latency_check.sh` reports them apart (`FIGURE latency_first_reads_cycles 11`) and passes only while they take exactly 9 + R - c cycles.
 - The center logic does not stay in the plan's center column. The interpolator, the tap network and the filter settle east of it, toward the weight flops beside the table, and the P2 delay line between the P1 SRAMs and `u_bank0`. Bank buses therefore run up to 2.3 mm from the farthest DOUT pin, against about 1.2 mm in the plan, and estimate registers up to 2 mm from the `est_*` pins. Timing is met with this placement, and the reports give no reason to move the `est_*` pins or the macros: the `est_*` outputs keep 2.55 ns of setup slack at the slow corner and the bank buses at least 1.60 ns (runs/013). A move was not tried.
-- Run 013 reused run 012's stages up to routing, whose inputs are unchanged at the release commit, so the released database was not rebuilt by one `make signoff` from an empty build folder. The last such rebuild was run 011, of the first freeze.
 - Metal density is not checked on the block, and is left to the chip's fill. The IR drop is static, with ideal supplies at the TopMetal1 pins.
 - From a random start, the RTL bench fails in Verilator, because the synchronized reset starts at 0 with no falling edge and the registers on idle gated clocks keep their random values. Gate simulation from three random starts passes in sign-off.
 - A flag pattern on `fft_cp` with more than 15 continual pilots in 96 carriers holds the FFT stream until `rst_dsp_n` (interface document, the FFT stream).
@@ -91,7 +91,7 @@ The hand-off views are built, not committed. `make final` writes them to `build/
 
 `make views` then reads the abstract back and correlates each mode's Liberty view with flat timing at the slow and fast corners. `doc/integration.rst` gives the figures and how to use the views.
 
-The release does not cover: the first-read latency miss above; a rebuild of the release commit from an empty build folder; the typical-corner correlation; metal density, which is left to the chip's fill; the SRAMs' insides, which LVS treats as black boxes; and any check of the block inside the chip.
+A fresh clone of the release files rebuilt every view from an empty build folder and gave the same `SIGNOFF PASS` with `--release` (runs/014). The release does not cover: the first-read latency miss above; the typical-corner correlation; metal density, which is left to the chip's fill; the SRAMs' insides, which LVS treats as black boxes; and any check of the block inside the chip.
 
 ## Layout of the repository
 
