@@ -110,8 +110,8 @@ The signed-off block was reviewed again as a whole, from the README, the specifi
    * - S1
      - In 32K PP2, measured end to end, the first estimate that uses a column was registered up to 27 cycles after the column's read address, and up to 177 cycles in the pattern runs. The read sequencer read up to three columns ahead of the filter, and the old latency check left out the time in the window.
      - high
-     - Each column is read when the filter plans the first carrier that uses it, 6 cycles before that carrier's taps are registered, so every read with a plan takes exactly 9 cycles. A bank write goes first, and the read and its plan slip together. Only the first R reads of each symbol wait longer (11 and 10 cycles at F = 4), which the requirements do not allow and the README lists as open.
-     - ``scripts/latency_check.sh`` over every run (end to end, every bank read), the RTL assertion in the estimate path, ``workload`` (27,949 cycles)
+     - Each column is read when the filter plans the first carrier that uses it, 6 cycles before that carrier's taps are registered, so every read with a plan takes exactly 9 cycles. A bank write goes first, and the read and its plan slip together. The first R columns of each symbol enter the pipeline earlier, so they take their taps from a copy of the head words at each bank, read 9 and 8 cycles before their first estimate at F = 4 (S1d).
+     - ``scripts/latency_check.sh`` over every run (end to end, every bank read and head column), the RTL assertions in the estimate path, ``workload`` (27,949 cycles)
    * - S2
      - The continual pilots were taken from a regular grid, so for a real signal ``est_kind`` marked data carriers as continual pilots and missed the real ones, and their least-squares estimates reached no port.
      - medium
@@ -161,7 +161,51 @@ The scheduling of S1 was reviewed before it was written in RTL, from the require
    * - S1d
      - The requirements allow only write contention as an exception to the 9 cycles, and the first R reads of each symbol exceed it.
      - medium
-     - Not fixable with one interpolated column a cycle, since a symbol's first carrier uses R + 1 columns. The reads are counted and reported apart, and the README lists the miss.
+     - A symbol's first carrier uses R + 1 columns and the interpolator forms one a cycle, so the first R columns cannot be read from the banks within 9 cycles. Each bank keeps a copy of the words that hold them, written with the SRAM, and these head columns read the copy at edge 2 (Head copy in the specification). At F = 4 they take 9 and 8 cycles. At F = 6 column 0 still takes 10, which the specification lists as a limit.
+
+Review of the head copy
+-----------------------
+
+The head copy that answers S1d was reviewed before its RTL was complete, from the requirements, the specification with the new Head copy section, and the RTL before the change. The review worked every bank layout (one and two banks a group, Dy = 2, 4 and 16, R = 2 and 3), P2 seeding and several P2 symbols in a frame, pattern and size changes, reset, short symbols, write contention, the statistics and F = 6. It found six faults, H1 to H6, which were fixed as follows. H7 was found afterwards by the test written for H2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 46
+
+   * - Code
+     - Fault
+     - Severity
+     - Fix
+   * - H1
+     - The specification still listed the first R reads as a miss of the bound and did not list the new limit at F = 6.
+     - medium
+     - The limits list gives F = 6, the change of W without a P2 and short symbols, and S1d gives the fix.
+   * - H2
+     - An apply that changes W between data symbols without a P2 leaves the copy holding the words of other addresses, so its head columns would differ from the banks and the model.
+     - low
+     - The copy is valid from a P2's first write and only for that W. A data symbol with another W reads its first R columns from the banks, at 9 + R − c cycles, and the latency check reports these apart. The ``layout`` test makes such a change, in the run ``pp1_16k,layout``.
+   * - H3
+     - With symbols much shorter than L, the next symbol can write a head word between a head column's edge 0 and edge 2.
+     - low
+     - The specification states the assumption of at least 853 carriers, and an RTL assertion reports any write that changes a head word's tag or lane while a head column uses it.
+   * - H4
+     - The Head copy section did not say at which edge the copy is written, which writes set its tag, that P2 symbols have no head columns, or which fields the descriptor carries.
+     - low
+     - The section now says all four.
+   * - H5
+     - The bank address registers loaded the read address in every cycle, so at a head column's edge 0 they held its address although no bank was enabled.
+     - low
+     - An address register now loads only with a read or a write of its bank.
+   * - H6
+     - The copy took a write only for the lanes that it keeps, which would leave a mutant that no test can tell apart.
+     - low
+     - Every write to a head word sets the copy's tag, as it sets the SRAM's.
+   * - H7
+     - Found by the ``layout`` test on the released RTL as well. After a change to a larger W without a P2, taps fall on bank words that no symbol has written since power-up. The model took such a word as a missing tap, while the RTL applies the tag check to whatever the SRAM holds, so the two disagreed.
+     - low
+     - The specification leaves these words undefined and lists the case as a limit. The model now reports a read of a word that was never written as an error, so that no test can depend on power-up contents, and the ``layout`` test writes the words with a frame of the larger W first.
+
+The review judged the reading of the bound defensible, since the copy's select at edge 2 is its read address and the data is as recent as that edge, while noting that the head column's descriptor enters the pipeline 11 and 10 cycles before its estimate. The specification and the README say both.
 
 Surviving mutants
 -----------------

@@ -139,7 +139,7 @@ Known limits
 The specification lists its limits in its last section. Those that reach the chip are:
 
 - Cubic interpolation needs the history of four symbols in one bank a group (Dy W at most 1,024 words), so patterns beyond it, 16K PP1 among them, are interpolated linearly whatever the Doppler metric says (testbench run ``pp1_16k``).
-- The first two bank reads of each symbol take 11 and 10 cycles to their first estimate, against the 9 of the requirements (``scripts/latency_check.sh``, run 013). Every other read takes exactly 9 cycles.
+- Every bank read takes 9 cycles to its first estimate, and the first two columns of each data symbol, read from the head copies at each bank, take 9 and 8 (``scripts/latency_check.sh``). After an apply that changes ``SYMBOL_WORDS`` without a P2, which a DVB-T2 stream never makes, those two columns are read from the banks and take 11 and 10 cycles until the next P2.
 - ``fft_cp`` may flag at most 15 continual pilots in any 96 carriers of a data symbol, or ``fft_ready`` stays low until ``rst_dsp_n`` (interface document, the FFT stream).
 - A change of weight class between symbols holds ``fft_ready`` low until the previous symbol's last estimate has left and the weights have reloaded.
 - A data symbol uses the channel statistics of the data symbol two before it.

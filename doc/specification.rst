@@ -345,7 +345,7 @@ Estimate pipeline
 
 The filter plans each carrier 6 cycles before it registers the carrier's taps, one carrier a cycle at most, in output order across symbols. A carrier is planned when the output lag lets it go and every column that it uses has been read, or is read in the same cycle. Columns are read only when a plan needs them. With R the filter taps right of the center (2 at F = 4 and 5, 3 at F = 6), the first carrier of column c asks for column c + R, and the read sequencer reads it in the cycle in which that carrier is planned. The read also waits until the column's current pilot, if any, has been written.
 
-A symbol's first carrier uses columns 0 to R. Columns 0 to R − 1 are read in the R cycles before column R, once the lag lets carrier 0 go and the previous symbol has at most R − c carriers left to plan. The read side takes the next symbol as soon as the previous symbol's last column has passed the interpolator, so these reads overlap the previous symbol's last plans, and consecutive symbols follow without a gap in the plans. While the FFT offers a carrier every cycle, every symbol's carriers are therefore planned R cycles after their lag opens.
+A symbol's first carrier uses columns 0 to R. Columns 0 to R − 1, the head columns, enter the pipeline in the R cycles before column R, once the lag lets carrier 0 go and the previous symbol has at most R − c carriers left to plan. The read side takes the next symbol as soon as the previous symbol's last column has passed the interpolator, so these reads overlap the previous symbol's last plans, and consecutive symbols follow without a gap in the plans. While the FFT offers a carrier every cycle, every symbol's carriers are therefore planned R cycles after their lag opens.
 
 Edge 0 is the clock edge at which a bank's address register loads with a read address.
 
@@ -392,11 +392,36 @@ A column read with a plan reaches the window at edge 5, the planned carrier's ta
 
 When a bank write and a read meet on one bank in one cycle, the write goes first. The read and the carrier planned with it both follow in the next cycle, so the read still takes 9 cycles to its estimate, and the output slips by one cycle. This is the write contention that the bound excepts. The slip is counted in the symbol's time, and the testbench reports the number of delayed reads.
 
-The time interpolator forms one column a cycle, and a symbol's first carrier uses R + 1 columns, so columns 0 to R − 1 of each symbol are read 1 to R cycles before its first plan. Their first estimate is registered 9 + R − c cycles after their read address (11 and 10 cycles at F = 4), or one cycle more for each bank write that holds back one of the symbol's first R + 1 reads. These reads at the start of each symbol are the only bank reads that exceed the bound, and they do not meet the 9 cycles of the requirements. They are counted and reported apart from the rest.
+Head copy
+^^^^^^^^^
+
+The time interpolator forms one column a cycle, and a symbol's first carrier uses R + 1 columns, so the head columns of a data symbol must enter the pipeline 1 to R cycles before column R. Read from the banks, their first estimate would come 9 + R − c cycles after the read address. The head columns are therefore not read from the SRAMs. Each bank keeps a copy, in flops at its pin edge, of the words that hold head columns, and a head column takes its taps from the copy two edges after it enters the pipeline. A P2 symbol has no head columns, since all its columns come from the P2 delay line.
+
+Column c < R has j = floor(c / Dy) <= 1 and lies in word 0 of its slot, at address k W with k < R, where k = rho (one bank a group) or rho mod Dy/2 (two banks a group). Each bank's copy holds the words at addresses k W for k = 0 to R − 1. Of each word it keeps the tag and the lanes that head columns can use, which are lane 0, and lane 1 when R = 3. The column descriptor carries a head flag and k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge of a head column
+     - Register loaded
+   * - 0
+     - column descriptor, as for a read, but no bank is enabled and no address register loads
+   * - 1
+     - descriptor and one-hot lane select
+   * - 2
+     - descriptor at the bank side, whose head flag and k select the copy's word of each tap bank for the tag check and the lane select
+   * - 3
+     - center input register, from the copy
+
+From edge 3 on a head column follows the table of the estimate pipeline. The copy is read at edge 2, so the first estimate that uses column c is registered 7 + R − c cycles after its read, which is 9 and 8 cycles at F = 4 and F = 5. At F = 6 column 0 takes 10 cycles, so the bound holds only at F = 4 and F = 5. The descriptor of column c enters the pipeline 9 + R − c cycles before that estimate, but it carries no pilot data. A head column enables no bank, so a bank write never holds it back. It still waits until its current pilot, if any, has been written.
+
+Every bank write to address k W, k < R, also writes the copy, from the same held word and at the edge at which the SRAM writes. The write sets the copy's tag, and its lane if the copy keeps that lane. The copy therefore equals the SRAM's word in the tag and the kept lanes. A head column sees the writes made up to its edge 2, where a bank read with its address at edge 0 would see those made up to edge 0. In a symbol of at least 853 carriers the head columns are read near carrier L, before the next symbol starts, so the only writes to a head word in between come from the symbol that carries the column. They go into the other lanes of the word, with the same tag, and change neither the tag check nor the lane. An assertion in the RTL requires that no write changes the tag or the lane of a head word while a head column that uses it is between edge 0 and edge 2.
+
+The copy follows the address k W of the writes, so it serves only symbols with the W of those writes. It is valid from the first write of a P2 symbol, with that symbol's W, and becomes invalid at a write of a data symbol with another W. A data symbol whose W differs from the copy's, or that comes while the copy is invalid, reads its first R columns from the banks, with 9 + R − c cycles to their first estimate. This happens only when an apply changes ``SYMBOL_WORDS`` without a P2, which a DVB-T2 stream never does, since the FFT size and the pilot pattern change only at a frame's start. Inside one frame every tap that a head column reads was written in that frame, so the copy never needs the older contents of the banks.
 
 The window holds F + R columns. The taps of a carrier are registered 6 cycles after its plan, and at Dx = 3 the plans meanwhile read up to two columns beyond the reach of the carrier being registered. At a symbol's end, the next symbol's first R columns arrive while the last carriers still use F columns.
 
-The bound is checked end to end by an assertion in the RTL, which requires the estimate of every carrier planned with a read 9 edges after that read's address, and by ``scripts/latency_check.sh``. The script runs every testbench run with a monitor that measures, for every bank column read, the cycles from its read address to the first registered estimate that uses its column. It fails when a read with a plan takes more than 9 cycles, or when one of a symbol's first R reads takes other than 9 + R − c cycles without a bank write holding it back.
+The bound is checked end to end by an assertion in the RTL, which requires the estimate of every carrier planned with a read 9 edges after that read's address, and by ``scripts/latency_check.sh``. The script runs every testbench run with a monitor that measures, for every bank column read, the cycles from its read address to the first registered estimate that uses its column. For a head column it counts from the copy's read at edge 2. It fails when any bank read or head column takes more than 9 cycles without a bank write holding back the read that completes its plan, or when a head column read from the banks after a change of W takes other than 9 + R − c cycles. A second assertion requires that the read completing a symbol's first plan is issued at most 2 cycles after each head column, unless a bank write holds it back.
 
 P1 detector
 -----------
@@ -620,6 +645,9 @@ Limits of this specification
 
 - Cubic interpolation is limited to the one-bank-a-group case, as listed under Interpolation mode.
 - A flag pattern on ``fft_cp`` denser than the continual queue allows stops the stream until ``rst_dsp_n`` (Continual queue).
-- The first R bank reads of each symbol take 9 + R - c cycles to their first estimate (11 and 10 at F = 4), beyond the 9 cycles of the requirements (Estimate pipeline).
+- At F = 6, column 0 of each symbol takes 10 cycles from its copy read to its first estimate, beyond the 9 cycles of the requirements (Head copy). The design is built at F = 4, where every read meets them.
+- After an apply that changes ``SYMBOL_WORDS`` without a P2, the first R columns of each data symbol are read from the banks and take 9 + R − c cycles to their first estimate, until the next P2 (Head copy).
+- The banks are never cleared. After an apply that raises ``SYMBOL_WORDS`` without a P2, a tap can fall on a word that no symbol has written since power-up, and the estimates that use it then depend on the SRAM's contents (Taps).
+- The head copy's timing argument assumes symbols of at least 853 carriers. With much shorter symbols the next symbol can start writing before a head column is read, which the RTL assertion on head words reports.
 - The statistics of a data symbol act two data symbols later.
 - A class change between symbols holds ``fft_ready`` low for the previous symbol's last L carriers and the reload, up to about 140 cycles.

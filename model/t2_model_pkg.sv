@@ -572,8 +572,13 @@ package t2_model_pkg;
       if (group < 0)
         return 0;
       history_place(c, group, column, bank, address, lane);
-      if (!bank_written[bank][address])
+      // Report a word that no symbol has written, since its tag and lanes are whatever the SRAM powered up with
+      if (!bank_written[bank][address]) begin
+        if (error_text == "")
+          error_text = $sformatf("group %0d of column %0d is read at bank %0d address %0d, which was never written",
+                                 group, column, bank, address);
         return 0;
+      end
       word = bank_word[bank][address];
       if (word[63:60] != 4'(group))
         return 0;

@@ -2,7 +2,9 @@
 
 module bank_controller
   import estimate_pkg::*;
-(
+#(
+  parameter int FILTER_TAPS = 4
+) (
   input  logic             clk,
   input  logic             reset_n,
 
@@ -19,6 +21,8 @@ module bank_controller
   output logic             delay_push,
 
   output logic [3:0]       write_banks,
+  output logic             copy_valid,
+  output logic [10:0]      copy_words,
   input  logic             read_issue,
   input  logic [3:0]       read_banks,
   input  logic [9:0]       read_address,
@@ -44,6 +48,11 @@ module bank_controller
   localparam logic [1:0] KIND_SCATTERED = 2'd1;
   localparam logic [1:0] KIND_P2 = 2'd3;
 
+  // Head copies hold word 0 of slots 0 to R - 1, whose lane 1 only a third head column can use
+  localparam int LEFT = (FILTER_TAPS >= 5) ? 2 : 1;
+  localparam int HEAD_WORDS = FILTER_TAPS - 1 - LEFT;
+  localparam int HEAD_LANES = (HEAD_WORDS > 2) ? 2 : 1;
+
   logic [4:0]  grid_phase;
   logic [3:0]  write_slot;
   logic [1:0]  write_lane;
@@ -66,6 +75,13 @@ module bank_controller
   logic [3:0]  held_tag;
   logic [19:0] held_pilot;
   logic [2:0]  held_lanes;
+  logic [3:0]  write_head_slot;
+  logic [3:0][HEAD_WORDS-1:0] head_write;
+
+  logic [19:0] head_lane [4][HEAD_WORDS][HEAD_LANES];
+  logic [3:0]  head_tag [4][HEAD_WORDS];
+  logic [63:0] head_word [4];
+  logic [63:0] returned_word [4];
 
   logic             sampled_valid;
   logic             returned_valid;
@@ -101,6 +117,9 @@ module bank_controller
   end
 
   assign write_banks = write_valid ? (4'b0001 << write_bank) : 4'b0000;
+
+  // Find the slot's place in its bank, as the address's multiple of the symbol's words
+  assign write_head_slot = (input_symbol.p2 ? write_slot : input_symbol.slot) & base_mask;
 
   // Step through the columns, one slot after another for P2
   always_ff @(posedge clk or negedge reset_n) begin
@@ -164,9 +183,12 @@ module bank_controller
     end
   end
 
+  // Load an address only with an access, so that a head column leaves the address registers alone
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
-      bank_address[bank] <= write_hit[bank] ? write_address : read_address;
+      if (write_hit[bank] || read_hit[bank]) begin
+        bank_address[bank] <= write_hit[bank] ? write_address : read_address;
+      end
     end
   end
 
@@ -176,6 +198,49 @@ module bank_controller
       held_tag <= write_tag;
       held_pilot <= {pilot_im, pilot_re};
       held_lanes <= 3'b001 << write_lane;
+    end
+  end
+
+  // Trust the head copies while every write since the last P2 has used its W
+  // A head word lies at address k W, so a data symbol that changes W without a P2 would find the copies holding
+  // other addresses. Its head columns and those of the symbols after it are then read from the banks.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      copy_valid <= 1'b0;
+      copy_words <= 11'd0;
+    end else if (p2_write) begin
+      copy_valid <= 1'b1;
+      copy_words <= input_symbol.symbol_words;
+    end else if (data_write && input_symbol.symbol_words != copy_words) begin
+      copy_valid <= 1'b0;
+    end
+  end
+
+  // Write the head copies with the SRAM, from the same held word
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      head_write <= '0;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int slot = 0; slot < HEAD_WORDS; slot++) begin
+          head_write[bank][slot] <= write_hit[bank] && write_word == 10'd0 && write_head_slot == 4'(slot);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int slot = 0; slot < HEAD_WORDS; slot++) begin
+        if (head_write[bank][slot]) begin
+          head_tag[bank][slot] <= held_tag;
+          for (int lane = 0; lane < HEAD_LANES; lane++) begin
+            if (held_lanes[lane]) begin
+              head_lane[bank][slot][lane] <= held_pilot;
+            end
+          end
+        end
+      end
     end
   end
 
@@ -221,6 +286,23 @@ module bank_controller
     end
   end
 
+  // Take a head column's words from the head copies, in place of the bank outputs
+  // The copy is read here at edge 2, so a head column's taps include every write that the SRAM has made by then.
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      head_word[bank] = '0;
+      for (int slot = 0; slot < HEAD_WORDS; slot++) begin
+        if (column_returned.head_slot == 2'(slot)) begin
+          head_word[bank][63:60] = head_tag[bank][slot];
+          for (int lane = 0; lane < HEAD_LANES; lane++) begin
+            head_word[bank][20 * lane +: 20] = head_lane[bank][slot][lane];
+          end
+        end
+      end
+      returned_word[bank] = column_returned.head ? head_word[bank] : bank_output[bank];
+    end
+  end
+
   // Check each tap's tag against its group
   always_comb begin
     returned_column = column_returned;
@@ -230,12 +312,12 @@ module bank_controller
   for (genvar tap = 0; tap < 4; tap++) begin : g_tag
     if (tap == 0) begin : g_newest
       always_comb begin
-        tap_match[tap] = column_returned.p2 || bank_output[tap_bank(column_returned, tap)][63:60] == column_returned.group;
+        tap_match[tap] = column_returned.p2 || returned_word[tap_bank(column_returned, tap)][63:60] == column_returned.group;
       end
     end else begin : g_older
       always_comb begin
         tap_match[tap] = !column_returned.p2 && column_returned.taps[tap]
-                      && bank_output[tap_bank(column_returned, tap)][63:60] == column_returned.group - 4'(tap);
+                      && returned_word[tap_bank(column_returned, tap)][63:60] == column_returned.group - 4'(tap);
       end
     end
   end
@@ -247,9 +329,9 @@ module bank_controller
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      returned_lanes[bank] = ({20{lane_select[0]}} & bank_output[bank][19:0])
-                           | ({20{lane_select[1]}} & bank_output[bank][39:20])
-                           | ({20{lane_select[2]}} & bank_output[bank][59:40]);
+      returned_lanes[bank] = ({20{lane_select[0]}} & returned_word[bank][19:0])
+                           | ({20{lane_select[1]}} & returned_word[bank][39:20])
+                           | ({20{lane_select[2]}} & returned_word[bank][59:40]);
     end
     if (column_returned.p2) begin
       returned_lanes[0] = delay_head;
@@ -261,6 +343,34 @@ module bank_controller
     if (reset_n) begin
       assert (!read_issue || (read_banks & write_banks) == 4'b0000)
         else $error("read issued into a bank that is being written");
+    end
+  end
+
+  // Check that no write changes a head word between a head column's edge 0 and its read at edge 2
+  function automatic logic head_uses(input column_t column, input logic valid, input int bank, input int slot);
+    logic uses;
+    uses = valid && column.head && column.head_slot == 2'(slot) && tap_bank(column, 0) == 2'(bank);
+    for (int tap = 1; tap < 4; tap++) begin
+      uses |= valid && column.head && column.head_slot == 2'(slot) && column.taps[tap]
+           && tap_bank(column, tap) == 2'(bank);
+    end
+    return uses;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int slot = 0; slot < HEAD_WORDS; slot++) begin
+          if (head_write[bank][slot] && head_uses(read_column, read_column.valid, bank, slot)) begin
+            assert (held_tag == head_tag[bank][slot] && !held_lanes[read_column.lane])
+              else $error("head word of bank %0d slot %0d written while a head column reads it", bank, slot);
+          end
+          if (head_write[bank][slot] && head_uses(column_sampled, sampled_valid, bank, slot)) begin
+            assert (held_tag == head_tag[bank][slot] && !held_lanes[column_sampled.lane])
+              else $error("head word of bank %0d slot %0d written while a head column reads it", bank, slot);
+          end
+        end
+      end
     end
   end
 

@@ -114,6 +114,8 @@ module estimate_path
   logic            delay_pop;
   logic [19:0]     delay_head;
   logic [3:0]      write_banks;
+  logic            copy_valid;
+  logic [10:0]     copy_words;
 
   symbol_t         read_symbol;
   logic            read_take;
@@ -266,7 +268,9 @@ module estimate_path
   );
 
   // Pilot history
-  bank_controller u_bank_controller (
+  bank_controller #(
+    .FILTER_TAPS (FILTER_TAPS)
+  ) u_bank_controller (
     .clk             (clk),
     .reset_n         (reset_n),
     .input_symbol    (input_symbol),
@@ -281,6 +285,8 @@ module estimate_path
     .written_done    (written_done),
     .delay_push      (delay_push),
     .write_banks     (write_banks),
+    .copy_valid      (copy_valid),
+    .copy_words      (copy_words),
     .read_issue      (read_issue),
     .read_banks      (read_banks),
     .read_address    (read_address),
@@ -312,7 +318,9 @@ module estimate_path
     .head        (delay_head)
   );
 
-  read_sequencer u_read_sequencer (
+  read_sequencer #(
+    .FILTER_TAPS (FILTER_TAPS)
+  ) u_read_sequencer (
     .clk             (clk),
     .reset_n         (reset_n),
     .input_symbol    (input_symbol),
@@ -325,6 +333,8 @@ module estimate_path
     .written_carrier (written_carrier),
     .written_done    (written_done),
     .write_banks     (write_banks),
+    .copy_valid      (copy_valid),
+    .copy_words      (copy_words),
     .read_request    (read_request),
     .delay_available (delay_available),
     .pipeline_busy   (column_busy || product_valid),
@@ -460,19 +470,34 @@ module estimate_path
   // A read reaches the window exactly 5 edges after its address, and an issued carrier reaches est_* exactly 3 edges
   // after its taps. A read that completes a plan must therefore see the planned carrier's estimate registered at edge 9,
   // which est_valid shows in the cycle after.
+  // A head column is read from its copy at edge 2, and meets the bound when the read that completes its symbol's
+  // first plan is issued at most 2 cycles after it, unless a bank write holds that read back. That read is the
+  // symbol's first column after the head columns, or its last column in a symbol of R columns or fewer.
   logic [4:0] read_history;
   logic [2:0] issue_history;
   logic [9:0] planned_read_history;
+  logic       planned_read;
+  logic [2:0] head_history;
+  logic [2:0] completed_history;
+  logic [3:0] held_history;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       read_history <= '0;
       issue_history <= '0;
       planned_read_history <= '0;
+      planned_read <= 1'b0;
+      head_history <= '0;
+      completed_history <= '0;
+      held_history <= '0;
     end else begin
       read_history <= {read_history[3:0], read_issue};
       issue_history <= {issue_history[1:0], tap_valid};
       planned_read_history <= {planned_read_history[8:0], read_issue && carrier_planned};
+      planned_read <= read_issue && carrier_planned;
+      head_history <= {head_history[1:0], read_column.valid && read_column.head};
+      completed_history <= {completed_history[1:0], read_column.valid && (!read_column.head || read_column.last) && planned_read};
+      held_history <= {held_history[2:0], read_request && !read_issue && (read_banks & write_banks) != 4'b0000};
     end
   end
 
@@ -484,6 +509,8 @@ module estimate_path
         else $error("estimate registered off its slot");
       assert (!planned_read_history[9] || est_valid)
         else $error("planned read missed its 9-cycle estimate");
+      assert (!head_history[2] || completed_history != '0 || held_history[3:1] != '0)
+        else $error("head column read more than 9 cycles before its first estimate");
     end
   end
 

@@ -27,10 +27,13 @@ package estimate_pkg;
   } symbol_t;
 
   // One column read, from the read address to the interpolator
-  // Tap 0, the column's newest pilot, is read for every column, so only taps 1 to 3 carry a flag.
+  // Tap 0, the column's newest pilot, is read for every column, so only taps 1 to 3 carry a flag. A head column
+  // takes its taps from the banks' head copies, at the word that head_slot names.
   typedef struct packed {
     logic       valid;
     logic       p2;
+    logic       head;
+    logic [1:0] head_slot;
     logic       last;
     logic       carried;
     logic       first;

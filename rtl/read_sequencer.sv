@@ -2,7 +2,9 @@
 
 module read_sequencer
   import estimate_pkg::*;
-(
+#(
+  parameter int FILTER_TAPS = 4
+) (
   input  logic        clk,
   input  logic        reset_n,
 
@@ -17,6 +19,8 @@ module read_sequencer
   input  logic [14:0] written_carrier,
   input  logic        written_done,
   input  logic [3:0]  write_banks,
+  input  logic        copy_valid,
+  input  logic [10:0] copy_words,
   input  logic        read_request,
   input  logic        delay_available,
   input  logic        pipeline_busy,
@@ -27,8 +31,14 @@ module read_sequencer
   output column_t     read_column
 );
 
+  localparam int LEFT = (FILTER_TAPS >= 5) ? 2 : 1;
+  localparam int RIGHT = FILTER_TAPS - 1 - LEFT;
+
   logic        active;
   logic        issued_valid;
+  logic [1:0]  head_count;
+  logic        leading;
+  logic        head;
   logic [3:0]  column_slot;
   logic [1:0]  column_lane;
   logic [9:0]  column_word;
@@ -76,6 +86,8 @@ module read_sequencer
   assign group_depth = 3'(read_symbol.group_floor) + 3'(in_group);
   assign tap_count = read_symbol.cubic ? 3'd4 : 3'd2;
   assign carried = !read_symbol.p2 && distance == 4'd0;
+  assign leading = !read_symbol.p2 && head_count < 2'(RIGHT);
+  assign head = leading && copy_valid && read_symbol.symbol_words == copy_words;
   assign last = 16'(column_carrier) + 16'(spacing) >= 16'(read_symbol.carriers);
 
   always_comb begin
@@ -87,6 +99,8 @@ module read_sequencer
   always_comb begin
     column.valid = 1'b1;
     column.p2 = read_symbol.p2;
+    column.head = head;
+    column.head_slot = 2'(column_slot & base_mask);
     column.last = last;
     column.carried = carried;
     column.first = carried && first_pending;
@@ -99,9 +113,10 @@ module read_sequencer
     column.taps = taps[3:1];
   end
 
+  // Enable no bank for a head column, which takes its taps from the head copies
   always_comb begin
     read_banks = 4'b0000;
-    if (!read_symbol.p2) begin
+    if (!read_symbol.p2 && !head) begin
       for (int tap = 0; tap < 4; tap++) begin
         if (taps[tap]) begin
           read_banks[tap_bank(column, tap)] = 1'b1;
@@ -139,6 +154,7 @@ module read_sequencer
       slot_base <= 11'd0;
       column_carrier <= 15'd0;
       first_pending <= 1'b0;
+      head_count <= 2'd0;
     end else if (read_take) begin
       active <= 1'b1;
       read_loaded <= 1'b1;
@@ -148,6 +164,7 @@ module read_sequencer
       slot_base <= 11'd0;
       column_carrier <= 15'd0;
       first_pending <= 1'b1;
+      head_count <= 2'd0;
     end else if (read_issue) begin
       column_slot <= (column_slot == mask) ? 4'd0 : column_slot + 4'd1;
       slot_base <= ((column_slot & base_mask) == base_mask) ? 11'd0 : slot_base + read_symbol.symbol_words;
@@ -156,6 +173,9 @@ module read_sequencer
         column_word <= (column_lane == 2'd2) ? column_word + 10'd1 : column_word;
       end
       column_carrier <= column_carrier + 15'(spacing);
+      if (leading) begin
+        head_count <= head_count + 2'd1;
+      end
       if (carried) begin
         first_pending <= 1'b0;
       end

@@ -82,7 +82,7 @@ done
 [[ -s $work/figures.txt ]] || fail "no run printed a latency summary"
 
 # Combine the runs, adding the counts and taking the worst of the worst cases
-read -r planned planned_worst cubic linear fill fill_worst fill_over delayed delayed_worst p2 p2_worst errors < <(awk '
+read -r planned planned_worst cubic linear head head_worst head_over leading leading_worst leading_off delayed delayed_worst p2 p2_worst errors < <(awk '
   {
     for (i = 2; i < NF; i += 2) {
       if ($i !~ /worst/)
@@ -93,30 +93,34 @@ read -r planned planned_worst cubic linear fill fill_worst fill_over delayed del
   }
   END {
     print total["planned"] + 0, total["planned_worst"] + 0, total["cubic"] + 0, total["linear"] + 0,
-          total["fill"] + 0, total["fill_worst"] + 0, total["fill_over"] + 0, total["delayed"] + 0,
+          total["head"] + 0, total["head_worst"] + 0, total["head_over"] + 0, total["leading"] + 0,
+          total["leading_worst"] + 0, total["leading_off"] + 0, total["delayed"] + 0,
           total["delayed_worst"] + 0, total["p2"] + 0, total["p2_worst"] + 0, total["errors"] + 0
   }
 ' "$work/figures.txt")
 
-# Report each class of read, from its read address to the first estimate that uses its column
+# Report each class of read, from its read address or copy read to the first estimate that uses its column
 echo "latency: $planned bank reads with a plan (cubic $cubic, linear $linear), worst $planned_worst cycles"
-echo "latency: $fill first reads of a symbol, worst $fill_worst cycles, $fill_over off their 9 + R - c cycles"
+echo "latency: $head head columns read from their copies, worst $head_worst cycles, $head_over over $limit"
+echo "latency: $leading head columns read from the banks after a change of W without a P2, worst $leading_worst cycles"
 echo "latency: $delayed reads delayed by a bank write, worst $delayed_worst cycles"
 echo "latency: $p2 P2 delay-line reads, worst $p2_worst cycles"
 (( errors == 0 )) || problems+=("the monitor lost track of a read or an estimate $errors times")
 (( planned > 0 )) || problems+=("no bank read with a plan was measured")
+(( head > 0 )) || problems+=("no head column was measured")
 (( cubic > 0 && linear > 0 && p2 > 0 )) || problems+=("the runs measured no cubic, no linear or no P2 read")
 (( planned_worst <= limit )) || problems+=("$planned_worst cycles from a read address to its estimate, the limit is $limit")
-(( fill_over == 0 )) || problems+=("$fill_over first reads of a symbol took other than 9 + R - c cycles")
+(( head_worst <= limit && head_over == 0 )) || problems+=("$head_over head columns over $limit cycles, worst $head_worst")
+(( leading_off == 0 )) || problems+=("$leading_off head columns read from the banks took other than 9 + R - c cycles")
 
 # Give the figures, then the verdict
-# The first R reads of each symbol exceed the limit by design, since the first carrier uses R + 1 columns and the
-# interpolator takes one column a cycle. They are reported as their own figure and listed as a miss in the README.
 echo "FIGURE latency_cycles $planned_worst"
-echo "FIGURE latency_first_reads_cycles $fill_worst"
-echo "FIGURE latency_first_reads $fill"
+echo "FIGURE latency_head_cycles $head_worst"
+echo "FIGURE latency_head_columns $head"
+echo "FIGURE latency_head_bank_reads $leading"
+echo "FIGURE latency_head_bank_reads_cycles $leading_worst"
 for problem in "${problems[@]}"; do
   echo "FAIL latency: $problem"
 done
 (( ${#problems[@]} == 0 )) || exit 1
-echo "PASS latency: $planned_worst cycles for every read with a plan, the limit is $limit"
+echo "PASS latency: $planned_worst cycles for every bank read with a plan and $head_worst for every head column, the limit is $limit"

@@ -16,6 +16,7 @@ module latency_monitor #(
   input logic        read_cubic,
   input logic [1:0]  read_dx_code,
   input logic        read_dp_code,
+  input logic        head_read,
 
   input logic        est_valid,
   input logic        est_last,
@@ -32,6 +33,8 @@ module latency_monitor #(
     int     first_carrier;
     longint address_cycle;
     bit     delayed;
+    bit     head;
+    bit     leading;
     bit     p2;
     bit     cubic;
   } read_record_t;
@@ -51,9 +54,12 @@ module latency_monitor #(
 
   int planned = 0;
   int planned_worst = -1;
-  int fill = 0;
-  int fill_worst = -1;
-  int fill_over = 0;
+  int head = 0;
+  int head_worst = -1;
+  int head_over = 0;
+  int leading = 0;
+  int leading_worst = -1;
+  int leading_off = 0;
   int delayed = 0;
   int delayed_worst = -1;
   int p2_reads = 0;
@@ -74,8 +80,13 @@ module latency_monitor #(
   endfunction
 
   // Take each read's figure from the first estimate that uses its column
-  // Column c is first used by carrier 0 when c <= R, else by the first carrier of column c - R.
+  // Column c is first used by carrier 0 when c <= R, else by the first carrier of column c - R. A head column is
+  // counted from the cycle in which its copy is read, as a bank read is from its read address.
   function automatic void close_read(input read_record_t done, input longint est_cycle);
+    if (done.address_cycle < 0) begin
+      error($sformatf("symbol %0d head column %0d reached an estimate without a copy read", done.symbol, done.column));
+      return;
+    end
     latency = int'(est_cycle - done.address_cycle - 1);
     if (done.p2) begin
       p2_reads++;
@@ -85,12 +96,18 @@ module latency_monitor #(
       delayed++;
       if (latency > delayed_worst)
         delayed_worst = latency;
-    end else if (done.column < RIGHT) begin
-      fill++;
-      if (latency > fill_worst)
-        fill_worst = latency;
+    end else if (done.leading) begin
+      leading++;
+      if (latency > leading_worst)
+        leading_worst = latency;
       if (latency != LIMIT + RIGHT - done.column)
-        fill_over++;
+        leading_off++;
+    end else if (done.head) begin
+      head++;
+      if (latency > head_worst)
+        head_worst = latency;
+      if (latency > LIMIT)
+        head_over++;
     end else begin
       planned++;
       if (latency > planned_worst)
@@ -125,6 +142,19 @@ module latency_monitor #(
           est_symbol++;
       end
 
+      // Stamp the oldest head column still waiting for its copy read
+      if (head_read) begin
+        int index;
+        index = -1;
+        foreach (pending[position])
+          if (index < 0 && pending[position].head && pending[position].address_cycle < 0)
+            index = position;
+        if (index < 0)
+          error("copy read without a head column waiting for it");
+        else
+          pending[index].address_cycle = cycle;
+      end
+
       // Count a read that a bank write holds back
       if (read_active && read_request && !read_issue && (read_banks & write_banks) != 4'b0000)
         blocked = 1;
@@ -146,7 +176,10 @@ module latency_monitor #(
         record.symbol = read_symbol_count;
         record.column = column_count;
         record.first_carrier = column_count <= RIGHT ? 0 : (column_count - RIGHT) * spacing;
-        record.address_cycle = cycle;
+        // A head column enables no bank, and one that does is read from the banks because W changed without a P2
+        record.head = !read_p2 && column_count < RIGHT && read_banks == 4'b0000;
+        record.leading = !read_p2 && column_count < RIGHT && read_banks != 4'b0000;
+        record.address_cycle = record.head ? -1 : cycle;
         record.delayed = blocked;
         record.p2 = read_p2;
         record.cubic = read_cubic;
@@ -163,12 +196,14 @@ module latency_monitor #(
       error($sformatf("%0d reads never saw an estimate", pending.size()));
     $display("latency_monitor: %0d bank reads with a plan (cubic %0d, linear %0d), worst %0d cycles to their first estimate",
              planned, cubic_reads, linear_reads, planned_worst);
-    $display("latency_monitor: %0d first reads of a symbol, worst %0d cycles, %0d off their 9 + R - c cycles",
-             fill, fill_worst, fill_over);
+    $display("latency_monitor: %0d head columns read from their copies, worst %0d cycles, %0d over %0d",
+             head, head_worst, head_over, LIMIT);
+    $display("latency_monitor: %0d head columns read from the banks after a change of W, worst %0d cycles, %0d off their 9 + R - c",
+             leading, leading_worst, leading_off);
     $display("latency_monitor: %0d reads delayed by a bank write, worst %0d cycles", delayed, delayed_worst);
     $display("latency_monitor: %0d P2 delay-line reads, worst %0d cycles", p2_reads, p2_worst);
-    $display("LATENCY planned %0d planned_worst %0d cubic %0d linear %0d fill %0d fill_worst %0d fill_over %0d delayed %0d delayed_worst %0d p2 %0d p2_worst %0d estimates %0d errors %0d",
-             planned, planned_worst, cubic_reads, linear_reads, fill, fill_worst, fill_over, delayed, delayed_worst,
+    $display("LATENCY planned %0d planned_worst %0d cubic %0d linear %0d head %0d head_worst %0d head_over %0d leading %0d leading_worst %0d leading_off %0d delayed %0d delayed_worst %0d p2 %0d p2_worst %0d estimates %0d errors %0d",
+             planned, planned_worst, cubic_reads, linear_reads, head, head_worst, head_over, leading, leading_worst, leading_off, delayed, delayed_worst,
              p2_reads, p2_worst, estimates, errors);
   end
 
@@ -190,6 +225,7 @@ bind estimate_path latency_monitor #(
   .read_cubic    (read_symbol.cubic),
   .read_dx_code  (read_symbol.dx_code),
   .read_dp_code  (read_symbol.dp_code),
+  .head_read     (u_bank_controller.sampled_valid && u_bank_controller.column_sampled.head),
   .est_valid     (est_valid),
   .est_last      (est_last),
   .est_carrier   (est_carrier)

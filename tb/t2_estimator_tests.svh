@@ -55,6 +55,7 @@
       "decisions": test_decisions();
       "continual": test_continual();
       "continual_pressure": test_continual_pressure();
+      "layout": test_layout();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -490,6 +491,38 @@
     if (cubic_symbols != 0)
       fail("a 16K PP1 symbol ran cubic in the model");
     check_status("after 16K PP1");
+  endtask
+
+  // A change of W between data symbols of one frame, without a P2
+
+  task automatic test_layout();
+    $display("layout: 1K PP7 (W 3), then PP5 (W 6) in the same frame, then a new frame, cubic forced");
+    load_weights(4'b1111, 0);
+    channel = make_channel(3.0, 0.03, 3.0);
+
+    // Write words 0 to 23 of every bank with a PP5 frame first
+    // The PP5 symbols after the change read words that the PP7 frame leaves alone, and their power-up contents are
+    // not specified.
+    $display("layout: a 1K PP5 frame writes the words that W 6 reads");
+    configure(1024, 853, 2, 1, 1, 2, 0);
+    queue_symbol(1, 0, -13.0);
+    for (int l = 1; l <= 12; l++)
+      queue_symbol(0, l, real'(l - 13));
+    wait_symbols();
+
+    configure(1024, 853, 3, 1, 1, 2, 0);
+    queue_symbol(1, 0, 0.0);
+    for (int l = 1; l <= 9; l++)
+      queue_symbol(0, l, real'(l));
+    wait_symbols();
+    configure(1024, 853, 2, 1, 1, 2, 0);
+    for (int l = 10; l <= 18; l++)
+      queue_symbol(0, l, real'(l));
+    queue_symbol(1, 0, 19.0);
+    for (int l = 1; l <= 6; l++)
+      queue_symbol(0, l, real'(19 + l));
+    drain();
+    check_status("after the change of W");
   endtask
 
   // 32K PP8 over enough data symbols to wrap the history

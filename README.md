@@ -6,7 +6,7 @@ t2_estimator is the DVB-T2 P1 detector and scattered-pilot channel estimator of 
 
 The picture is the final database of run 013, 5,121.60 x 1,024.38 um: flops coloured by unit (P1 blue, ring cyan, extractor orange, bank-side registers red, interpolator purple, tap network, filter and P2 delay line green, weights yellow, statistics brown, control pink), other cells grey and the SRAMs dark. The four pilot banks stand around the center column, the P1 detector at the west end and the weight table at the east.
 
-The design is **signed off**: run 013 gave `SIGNOFF PASS` with every check of the `signoff` command in both modes, as a `--release` run, and the project's own scripts passed on the same database. One requirement is still missed where sign-off does not look: the first two bank reads of each symbol take 11 and 10 cycles to their first estimate, against the 9 cycles of the requirements. The section on open items lists it with the other weaknesses.
+Release 1.0 is **signed off**: run 013 gave `SIGNOFF PASS` with every check of the `signoff` command in both modes, as a `--release` run, and the project's own scripts passed on the same database. Release 1.0 missed one requirement where sign-off does not look, since the first two bank reads of each symbol took 11 and 10 cycles to their first estimate against 9. The RTL after the release reads those two columns from copies of the head words at each bank, so that every read meets the 9 cycles. That RTL passes the testbench, coverage, the mutant check and the latency check, and has not yet been through the flow to sign-off. Until it has, the figures below are those of release 1.0.
 
 ## Targets
 
@@ -19,7 +19,7 @@ Figures come from the RTL frozen at commit `5c6dbc7` and the flow of commit `e78
 | `clk_ring` | 40 ns | met, inside the figures above | runs/013 |
 | Scan shift | 40 ns on both clocks | setup and hold met in `shift`; all eight chains flush in simulation | runs/013 |
 | Throughput, 32K data symbol | 28,353 cycles | 27,949 cycles | bench `+test=workload`, runs/013 |
-| Latency, bank read address to estimate | 9 cycles, without write contention | 9 cycles for all 217,347 bank reads with a plan; 11 and 10 cycles for the first two reads of each symbol (469 reads), which miss the limit | `scripts/latency_check.sh`, runs/013 |
+| Latency, bank read address to estimate | 9 cycles, without write contention | Release 1.0: 9 cycles for all 217,347 bank reads with a plan, 11 and 10 cycles for the first two reads of each symbol (469 reads), which miss the limit. RTL after the release: 9 cycles for all 219,555 bank reads with a plan and at most 9 for all 644 head columns, read from their copies; 11 for the 15 head columns read from the banks after a change of W without a P2, which a DVB-T2 stream never makes | `scripts/latency_check.sh`, runs/013 and the RTL after the release |
 | Cells | about 32,000 in the requirements; 64,000 in the limits, 1.5 times allowed without buffers and ties | 49,568 logic cells and 6,655 registers after synthesis (sign-off's count), the specification's corrected plan; 65,172 placed cells with the tree, repair, ties and diodes | runs/012, runs/013 |
 | Outline | 5:1, fixed at RTL freeze from 46% | 5,121.60 x 1,024.38 um (4.9997:1), 49.5% at the end | runs/013 |
 | Port budgets | 3.6 / 4.6 / 20 ns by interface | met at every corner; port-register skew 0.37 ns | runs/013 |
@@ -44,7 +44,8 @@ Closed:
 
 Open, or not judged by sign-off:
 
-- The first R bank reads of every symbol (two at F = 4) reach their first estimate after 11 and 10 cycles, against the 9 of the requirements. A symbol's first carrier uses R + 1 columns, and the interpolator forms one column a cycle, so this needs more than one interpolated column a cycle at a symbol's start. `scripts/latency_check.sh` reports them apart (`FIGURE latency_first_reads_cycles 11`) and passes only while they take exactly 9 + R - c cycles.
+- The RTL after release 1.0, with the head copies, has not yet been taken through the flow to a signed-off database.
+- A head column's descriptor enters the read pipeline 11 and 10 cycles before its first estimate, as before, and its taps are read from the copy at edge 2, 9 and 8 cycles before it. The specification's Head copy section gives the argument. At F = 6 (not built) column 0 would take 10 cycles, and after an apply that changes `SYMBOL_WORDS` without a P2 the head columns are read from the banks at 11 and 10 cycles until the next P2.
 - The center logic does not stay in the plan's center column. The interpolator, the tap network and the filter settle east of it, toward the weight flops beside the table, and the P2 delay line between the P1 SRAMs and `u_bank0`. Bank buses therefore run up to 2.3 mm from the farthest DOUT pin, against about 1.2 mm in the plan, and estimate registers up to 2 mm from the `est_*` pins. Timing is met with this placement, and the reports give no reason to move the `est_*` pins or the macros: the `est_*` outputs keep 2.55 ns of setup slack at the slow corner and the bank buses at least 1.60 ns (runs/013). A move was not tried.
 - Metal density is not checked on the block, and is left to the chip's fill. The IR drop is static, with ideal supplies at the TopMetal1 pins.
 - From a random start, the RTL bench fails in Verilator, because the synchronized reset starts at 0 with no falling edge and the registers on idle gated clocks keep their random values. Gate simulation from three random starts passes in sign-off.
