@@ -141,3 +141,12 @@ Each row is one run of the flow that decided something. Its record, in this fold
      - 0
      - 0, SIGNOFF PASS with ``--release``
      - identical to run 013
+   * - 015 pin and region trial
+     - ``d0be874``, four variants
+     - clock tree and global route, no detailed route
+     - -0.008 (A), -0.348 (pins east), -2.791 (column region), +0.029 (south region), after the tree
+     - -0.008, -11.5, -587.7, 0
+     - +0.080, +0.069, +0.091, +0.090 (fast, after the tree)
+     - 0 (A, B), 66,118 (C), 48,744 (D)
+     - -
+     - floorplan kept; pins east give 310 channel tiles over 90% against 87

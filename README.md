@@ -46,7 +46,7 @@ Open, or not judged by sign-off:
 
 - The RTL after release 1.0, with the head copies, has not yet been taken through the flow to a signed-off database.
 - A head column's descriptor enters the read pipeline 11 and 10 cycles before its first estimate, as before, and its taps are read from the copy at edge 2, 9 and 8 cycles before it. The specification's Head copy section gives the argument. At F = 6 (not built) column 0 would take 10 cycles, and after an apply that changes `SYMBOL_WORDS` without a P2 the head columns are read from the banks at 11 and 10 cycles until the next P2.
-- The center logic does not stay in the plan's center column. The interpolator, the tap network and the filter settle east of it, toward the weight flops beside the table, and the P2 delay line between the P1 SRAMs and `u_bank0`. Bank buses therefore run up to 2.3 mm from the farthest DOUT pin, against about 1.2 mm in the plan, and estimate registers up to 2 mm from the `est_*` pins. Timing is met with this placement, and the reports give no reason to move the `est_*` pins or the macros: the `est_*` outputs keep 2.55 ns of setup slack at the slow corner and the bank buses at least 1.60 ns (runs/013). A move was not tried.
+- The center logic does not stay in the plan's center column. The interpolator, the tap network and the filter settle east of it, toward the weight flops beside the table, and the P2 delay line between the P1 SRAMs and `u_bank0`. Bank buses therefore run up to 2.3 mm from the farthest DOUT pin, against about 1.2 mm in the plan, and estimate registers up to 2 mm from the `est_*` pins. Timing is met with this placement: the `est_*` outputs keep 2.55 ns of setup slack at the slow corner and the bank buses at least 1.60 ns (runs/013). Run 015 tried the alternatives to global route. With the `est_*` pins moved east over the estimate registers, the filter and tap network follow them, the interpolator's paths to the tap network set the worst slack after the tree (-0.348 ns against -0.008), and the channel holds 310 tiles over 90% against 87. A placement region over the column broke timing (-2.79 ns) or global routing (48,744 overflow). The pull east comes from the weight store's 1,152-bit weight bus to the tap network, which ties the tap network and filter to the weight flops beside the table, and the column is too small for the four units at the placement density. The floorplan therefore stays as it is. Macro moves were not tried.
 - Metal density is not checked on the block, and is left to the chip's fill. The IR drop is static, with ideal supplies at the TopMetal1 pins.
 - From a random start, the RTL bench fails in Verilator, because the synchronized reset starts at 0 with no falling edge and the registers on idle gated clocks keep their random values. Gate simulation from three random starts passes in sign-off.
 - A flag pattern on `fft_cp` with more than 15 continual pilots in 96 carriers holds the FFT stream until `rst_dsp_n` (interface document, the FFT stream).
