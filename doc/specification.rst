@@ -7,7 +7,7 @@ Two streams pass through it. Time-domain samples enter on the west edge at 9.142
 
 Every result is bit-exact to the reference model in ``model/``. The ports and registers are listed in the interface document, which is the reference for verification.
 
-The RTL is frozen at commit ``5c6dbc7``, together with the outline that the Floorplan section derives from it. From then on an RTL change needs a reason from a report, a review or a failing test, and the reason goes into the commit and the run record that follows it. The first freeze, at commit ``8267479``, fixed the outline, and the RTL changes since then answer the findings S1, S2 and S4 of the design review.
+The RTL is frozen at commit ``9f8be76``, together with the outline that the Floorplan section derives from it. From then on an RTL change needs a reason from a report, a review or a failing test, and the reason goes into the commit and the run record that follows it. The first freeze, at commit ``8267479``, fixed the outline, and the RTL changes since then answer the findings S1, S2, S4 and S1d of the design review. The head copies of S1d came after release 1.0, which was built from commit ``5c6dbc7``.
 
 Clocks, resets and modes
 ------------------------
@@ -511,7 +511,7 @@ Both ends of every handshake, the request and the pending command behind it on t
 Size
 ----
 
-The requirements estimate about 32,000 cells. Synthesis of this RTL at F = 4, the bottom of the filter's range, gives 49,568 logic cells, of which 6,655 are registers, without the ABC buffers and the tie cells, as sign-off counts them. The plan of this specification is that count. The table splits it by unit from a synthesis that keeps the module boundaries, whose total is larger (53,222), because flat synthesis merges logic across them.
+The requirements estimate about 32,000 cells. Synthesis of this RTL at F = 4, the bottom of the filter's range, gives 50,639 logic cells, of which 6,880 are registers, without the ABC buffers and the tie cells, as sign-off counts them. The plan of this specification is that count. The table splits the count of the RTL before the head copies (49,568 logic cells and 6,655 registers) by unit, from a synthesis that keeps the module boundaries, whose total is larger (53,222), because flat synthesis merges logic across them. The head copies, their write flags and the longer column descriptor add 1,071 logic cells and 225 registers to the bank controller and read sequencer.
 
 .. list-table::
    :header-rows: 1
