@@ -636,7 +636,7 @@ The banks stand in a 2 x 2 cluster around a center column 560 um wide (x from 2,
      - the same, from the weight table
      - about 2.1 mm, used only for reloads
 
-The bank read from edge 1 to edge 2 holds 7.4 ns of SRAM access, 0.37 ns of derate and 0.27 ns of uncertainty in the 9.114 ns period, which leaves about 0.5 ns for the register's setup, the wire and the clock. The bank output registers therefore sit in the first rows at each bank's pins. The SRAM inputs need about 1.05 ns of hold at the slow corner, so the write and address paths carry delay cells, with over 5 ns of setup to spare.
+The bank read from edge 1 to edge 2 holds 7.4 ns of SRAM access, 0.37 ns of derate and 0.27 ns of uncertainty in the 9.114 ns period, which leaves about 0.5 ns for the register's setup, the wire and the clock. The bank output registers therefore sit in the first rows at each bank's pins. Each bank's head copies sit in the two rows just outside its register band, each flop at the DOUT pin of its bit, so that the copy-or-bank choice and the lane select stay at the bank. The SRAM inputs need about 1.05 ns of hold at the slow corner, so the write and address paths carry delay cells, with over 5 ns of setup to spare.
 
 Signals use Metal2 to Metal5, and TopMetal2 is left to the chip. The power grid has Metal1 followpins, horizontal Metal5 straps that also cross every SRAM's Metal4 supply pins, and vertical TopMetal1 straps, which are the block's supply pins. Static IR drop must stay within 3% of the supply on each rail under the sustained workload.
 

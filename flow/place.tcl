@@ -36,6 +36,68 @@ foreach bank $bank_banks {
   puts [format "Pinned %d output registers of %s at y %.2f um" [dict size $registers] $bank $y]
 }
 
+# Pin each bank's head copies in the rows just outside its band, each flop at the DOUT pin of its bit
+# Left to global placement, the copies of all four banks gather in one cluster in the channel, and the 64-bit
+# words of every bank then cross to it and back (run 016). A copy holds words by slot, then lanes, then 20 bits.
+set copy_lanes {}
+set copy_tags {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {^u_estimate\.u_bank_controller\.head_lane\[(\d)\]\[(\d+)\]} $name -> number flat]} {
+    dict lappend copy_lanes $number [list $inst $flat]
+  } elseif {[regexp {^u_estimate\.u_bank_controller\.head_tag\[(\d)\]\[(\d+)\]} $name -> number flat]} {
+    dict lappend copy_tags $number [list $inst $flat]
+  }
+}
+
+foreach bank $bank_banks {
+  set macro [macro_inst $bank]
+  set box [$macro getBBox]
+  set number [string index $bank end]
+  if {![dict exists $copy_tags $number] || ![dict exists $copy_lanes $number]} {
+    stage_error "no head copies found for $bank"
+  }
+  set words [expr {[llength [dict get $copy_tags $number]] / 4}]
+  set lanes [expr {[llength [dict get $copy_lanes $number]] / (20 * $words)}]
+
+  set pin_x [dict create]
+  foreach iterm [$macro getITerms] {
+    if {[regexp {^A_DOUT\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+      set pin_box [$iterm getBBox]
+      dict set pin_x $bit [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    }
+  }
+
+  set places {}
+  foreach item [dict get $copy_lanes $number] {
+    lassign $item inst flat
+    lappend places $inst [expr {$flat / (20 * $lanes)}] [expr {$flat % (20 * $lanes)}]
+  }
+  foreach item [dict get $copy_tags $number] {
+    lassign $item inst flat
+    lappend places $inst [expr {$flat / 4}] [expr {60 + $flat % 4}]
+  }
+  foreach {inst slot bit} $places {
+    set row [expr {$bank_band_rows + $slot}]
+    if {[$macro getOrient] eq "R0"} {
+      set y [expr {[ord::dbu_to_microns [$box yMin]] - $macro_halo_y - ($row + 1) * $row_height}]
+    } else {
+      set y [expr {[ord::dbu_to_microns [$box yMax]] + $macro_halo_y + $row * $row_height}]
+    }
+    set x [dict get $pin_x $bit]
+    set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+    set left [expr {$die_margin_x + round(($x - $width / 2.0 - $die_margin_x) / $site_width) * $site_width}]
+    $inst setLocation [ord::microns_to_dbu $left] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus FIRM
+    lappend bank_register_insts $inst
+  }
+  puts [format "Pinned %d head copy registers of %s (%d words of %d lanes) outside its band" \
+    [expr {[llength $places] / 3}] $bank $words $lanes]
+}
+
 # Global placement
 global_placement -density $place_density -routability_driven -timing_driven -pad_left 1 -pad_right 1
 

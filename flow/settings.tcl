@@ -35,7 +35,8 @@ set center_west 2210.08
 set center_east 2770.6
 
 # Bank-side register band along each bank's pin edge, kept free of other logic
-set bank_band_height [expr {4 * $row_height}]
+set bank_band_rows 4
+set bank_band_height [expr {$bank_band_rows * $row_height}]
 set bank_banks {u_bank0 u_bank1 u_bank2 u_bank3}
 
 # Pins

@@ -150,3 +150,12 @@ Each row is one run of the flow that decided something. Its record, in this fold
      - 0 (A, B), 66,118 (C), 48,744 (D)
      - -
      - floorplan kept; pins east give 310 channel tiles over 90% against 87
+   * - 016 head copies, unpinned
+     - RTL ``9f8be76``, flow ``8346ea0``
+     - synthesis to ECO, stopped in the antenna stage
+     - +0.036 after the tree, -0.490 in the ECO before repair
+     - 0 after the tree
+     - +0.039 (fast, at route)
+     - 0
+     - 0 router
+     - 50,639 logic cells; copies clustered in the channel; 359 channel tiles over 90%
