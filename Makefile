@@ -135,7 +135,7 @@ views: $(BUILD)/final/$(DESIGN)_shift_fast_1p32V_m40C.lib
 	status=0; \
 	scripts/check_abstract.py $(BUILD)/final/$(DESIGN).lef 2>&1 | tee $(BUILD)/final/check_abstract.log || status=1; \
 	for mode in func shift; do \
-	  for corner in slow fast; do \
+	  for corner in slow typ fast; do \
 	    VIEW_MODE=$$mode VIEW_CORNER=$$corner $(LATE_OPENROAD) scripts/view_correlation.tcl 2>&1 | tee $(BUILD)/final/correlation_$${mode}_$$corner.log || status=1; \
 	  done; \
 	done; \
