@@ -76,7 +76,7 @@ module bank_controller
   logic [19:0] held_pilot;
   logic [2:0]  held_lanes;
   logic [3:0]  write_head_slot;
-  logic [3:0][HEAD_WORDS-1:0] head_write;
+  logic [4*HEAD_WORDS-1:0] head_write;
 
   logic [19:0] head_lane [4][HEAD_WORDS][HEAD_LANES];
   logic [3:0]  head_tag [4][HEAD_WORDS];
@@ -223,7 +223,7 @@ module bank_controller
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
         for (int slot = 0; slot < HEAD_WORDS; slot++) begin
-          head_write[bank][slot] <= write_hit[bank] && write_word == 10'd0 && write_head_slot == 4'(slot);
+          head_write[HEAD_WORDS * bank + slot] <= write_hit[bank] && write_word == 10'd0 && write_head_slot == 4'(slot);
         end
       end
     end
@@ -232,7 +232,7 @@ module bank_controller
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
       for (int slot = 0; slot < HEAD_WORDS; slot++) begin
-        if (head_write[bank][slot]) begin
+        if (head_write[HEAD_WORDS * bank + slot]) begin
           head_tag[bank][slot] <= held_tag;
           for (int lane = 0; lane < HEAD_LANES; lane++) begin
             if (held_lanes[lane]) begin
@@ -348,11 +348,12 @@ module bank_controller
 
   // Check that no write changes a head word between a head column's edge 0 and its read at edge 2
   function automatic logic head_uses(input column_t column, input logic valid, input int bank, input int slot);
-    logic uses;
+    logic       uses;
+    logic [3:1] taps;
+    taps = column.taps;
     uses = valid && column.head && column.head_slot == 2'(slot) && tap_bank(column, 0) == 2'(bank);
     for (int tap = 1; tap < 4; tap++) begin
-      uses |= valid && column.head && column.head_slot == 2'(slot) && column.taps[tap]
-           && tap_bank(column, tap) == 2'(bank);
+      uses |= valid && column.head && column.head_slot == 2'(slot) && taps[tap] && tap_bank(column, tap) == 2'(bank);
     end
     return uses;
   endfunction
@@ -361,11 +362,11 @@ module bank_controller
     if (reset_n) begin
       for (int bank = 0; bank < 4; bank++) begin
         for (int slot = 0; slot < HEAD_WORDS; slot++) begin
-          if (head_write[bank][slot] && head_uses(read_column, read_column.valid, bank, slot)) begin
+          if (head_write[HEAD_WORDS * bank + slot] && head_uses(read_column, read_column.valid, bank, slot)) begin
             assert (held_tag == head_tag[bank][slot] && !held_lanes[read_column.lane])
               else $error("head word of bank %0d slot %0d written while a head column reads it", bank, slot);
           end
-          if (head_write[bank][slot] && head_uses(column_sampled, sampled_valid, bank, slot)) begin
+          if (head_write[HEAD_WORDS * bank + slot] && head_uses(column_sampled, sampled_valid, bank, slot)) begin
             assert (held_tag == head_tag[bank][slot] && !held_lanes[column_sampled.lane])
               else $error("head word of bank %0d slot %0d written while a head column reads it", bank, slot);
           end
