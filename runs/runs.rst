@@ -159,3 +159,21 @@ Each row is one run of the flow that decided something. Its record, in this fold
      - 0
      - 0 router
      - 50,639 logic cells; copies clustered in the channel; 359 channel tiles over 90%
+   * - 017 head copies pinned
+     - RTL ``9f8be76``, flow ``4e6f68d``
+     - synthesis to GDS and the bus report
+     - +0.300 at route, -0.029 in the ECO before repair
+     - 0
+     - +0.016 (fast, at route)
+     - 0
+     - 0 router, no strict-deck gate
+     - 67 channel tiles over 90%; bank buses 2.23 to 2.65 ns
+   * - 018 clean rebuild of 017
+     - ``0ee8a96``
+     - synthesis to GDS from an empty build folder, ``--release`` run, own scripts
+     - +0.096 (sign-off)
+     - 0
+     - +0.070 (fast)
+     - 0
+     - 0 DRC, LVS clean; SIGNOFF FAIL on ``record`` only; four-state did not compile
+     - 50.1%, 59.0 mW, IR drop 0.11%; identical to run 017
