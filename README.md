@@ -6,7 +6,7 @@ t2_estimator is the DVB-T2 P1 detector and scattered-pilot channel estimator of 
 
 The picture is the final database of run 013, 5,121.60 x 1,024.38 um: flops coloured by unit (P1 blue, ring cyan, extractor orange, bank-side registers red, interpolator purple, tap network, filter and P2 delay line green, weights yellow, statistics brown, control pink), other cells grey and the SRAMs dark. The four pilot banks stand around the center column, the P1 detector at the west end and the weight table at the east.
 
-Release 1.0 is **signed off**: run 013 gave `SIGNOFF PASS` with every check of the `signoff` command in both modes, as a `--release` run, and the project's own scripts passed on the same database. Release 1.0 missed one requirement where sign-off does not look, since the first two bank reads of each symbol took 11 and 10 cycles to their first estimate against 9. The RTL after the release reads those two columns from copies of the head words at each bank, so that every read meets the 9 cycles. That RTL passes the testbench, coverage, the mutant check and the latency check, and has not yet been through the flow to sign-off. Until it has, the figures below are those of release 1.0.
+Release 1.0 is **signed off**: run 013 gave `SIGNOFF PASS` with every check of the `signoff` command in both modes, as a `--release` run, and the project's own scripts passed on the same database. Release 1.0 missed one requirement where sign-off does not look, since the first two bank reads of each symbol took 11 and 10 cycles to their first estimate against 9. The RTL after the release reads those two columns from copies of the head words at each bank, so that every read meets the 9 cycles. That RTL (commit `2f993e4`) passes the testbench, coverage, the mutant check, the latency check and the four-state simulation. Its predecessor `9f8be76`, which differs only in how the copies' write flags are indexed, went through the flow in runs 016 to 018: with the copies pinned at the banks, a clean rebuild passed every sign-off check except `record`, whose figures had not been renewed, and every own script except the four-state simulation, which Icarus could not compile (runs/017). Commit `2f993e4` is not yet through the flow. Until it is, the figures below are those of release 1.0.
 
 ## Targets
 
@@ -44,7 +44,7 @@ Closed:
 
 Open, or not judged by sign-off:
 
-- The RTL after release 1.0, with the head copies, has not yet been taken through the flow to a signed-off database.
+- The RTL after release 1.0, with the head copies (commit `2f993e4`), has not yet been taken through the flow to a signed-off database. Runs 016 to 018 took its predecessor `9f8be76` through the flow (runs/016 and runs/017).
 - A head column's descriptor enters the read pipeline 11 and 10 cycles before its first estimate, as before, and its taps are read from the copy at edge 2, 9 and 8 cycles before it. The specification's Head copy section gives the argument. At F = 6 (not built) column 0 would take 10 cycles, and after an apply that changes `SYMBOL_WORDS` without a P2 the head columns are read from the banks at 11 and 10 cycles until the next P2.
 - The center logic does not stay in the plan's center column. The interpolator, the tap network and the filter settle east of it, toward the weight flops beside the table, and the P2 delay line between the P1 SRAMs and `u_bank0`. Bank buses therefore run up to 2.3 mm from the farthest DOUT pin, against about 1.2 mm in the plan, and estimate registers up to 2 mm from the `est_*` pins. Timing is met with this placement: the `est_*` outputs keep 2.55 ns of setup slack at the slow corner and the bank buses at least 1.60 ns (runs/013). Run 015 tried the alternatives to global route. With the `est_*` pins moved east over the estimate registers, the filter and tap network follow them, the interpolator's paths to the tap network set the worst slack after the tree (-0.348 ns against -0.008), and the channel holds 310 tiles over 90% against 87. A placement region over the column broke timing (-2.79 ns) or global routing (48,744 overflow). The pull east comes from the weight store's 1,152-bit weight bus to the tap network, which ties the tap network and filter to the weight flops beside the table, and the column is too small for the four units at the placement density. The floorplan therefore stays as it is. Macro moves were not tried.
 - Metal density is not checked on the block, and is left to the chip's fill. The IR drop is static, with ideal supplies at the TopMetal1 pins.
