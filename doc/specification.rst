@@ -7,7 +7,7 @@ Two streams pass through it. Time-domain samples enter on the west edge at 9.142
 
 Every result is bit-exact to the reference model in ``model/``. The ports and registers are listed in the interface document, which is the reference for verification.
 
-The RTL is frozen at commit ``9f8be76``, together with the outline that the Floorplan section derives from it. From then on an RTL change needs a reason from a report, a review or a failing test, and the reason goes into the commit and the run record that follows it. The first freeze, at commit ``8267479``, fixed the outline, and the RTL changes since then answer the findings S1, S2, S4 and S1d of the design review. The head copies of S1d came after release 1.0, which was built from commit ``5c6dbc7``.
+The RTL is frozen at commit ``2f993e4``, together with the outline that the Floorplan section derives from it. From then on an RTL change needs a reason from a report, a review or a failing test, and the reason goes into the commit and the run record that follows it. The first freeze, at commit ``8267479``, fixed the outline, and the RTL changes since then answer the findings S1, S2, S4 and S1d of the design review. The head copies of S1d came after release 1.0, which was built from commit ``5c6dbc7``.
 
 Clocks, resets and modes
 ------------------------
