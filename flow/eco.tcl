@@ -192,10 +192,10 @@ for {set round 0} {$round < 3} {incr round} {
 
 # Repair setup by sizing and pin swaps alone, then hold. Rebuffering for
 # setup needs each net's global route, which no longer matches a routed
-# database (RSZ-0074). Sign-off times setup at maximum RC, the extraction
-# rules' capacitance times 1.12, where this stage reads the nominal SPEF, so
-# setup is repaired with 0.1 ns of margin: in run 019 an input path that this
-# stage left at +0.004 ns missed by 0.077 ns at sign-off.
+# database (RSZ-0074). Setup is repaired with 0.1 ns of margin, because
+# sign-off timed the same routed database up to 0.08 ns worse than this
+# stage does: in run 019 an input path that this stage left at +0.004 ns
+# missed by 0.077 ns at sign-off.
 repair_timing -setup -setup_margin 0.10 -sequence "sizeup,swap" -verbose
 repair_timing -hold -hold_margin 0.08 -verbose
 
