@@ -166,7 +166,7 @@ The scheduling of S1 was reviewed before it was written in RTL, from the require
 Review of the head copy
 -----------------------
 
-The head copy that answers S1d was reviewed before its RTL was complete, from the requirements, the specification with the new Head copy section, and the RTL before the change. The review worked every bank layout (one and two banks a group, Dy = 2, 4 and 16, R = 2 and 3), P2 seeding and several P2 symbols in a frame, pattern and size changes, reset, short symbols, write contention, the statistics and F = 6. It found six faults, H1 to H6, which were fixed as follows. H7 was found afterwards by the test written for H2.
+The head copy that answers S1d was reviewed before its RTL was complete, from the requirements, the specification with the new Head copy section, and the RTL before the change. The review worked every bank layout (one and two banks a group, Dy = 2, 4 and 16, R = 2 and 3), P2 seeding and several P2 symbols in a frame, pattern and size changes, reset, short symbols, write contention, the statistics and F = 6. It found six faults, H1 to H6, which were fixed as follows. H7 was found afterwards by the test written for H2, and H8 by the four-state simulation of the first clean rebuild.
 
 .. list-table::
    :header-rows: 1
@@ -204,6 +204,10 @@ The head copy that answers S1d was reviewed before its RTL was complete, from th
      - Found by the ``layout`` test on the released RTL as well. After a change to a larger W without a P2, taps fall on bank words that no symbol has written since power-up. The model took such a word as a missing tap, while the RTL applies the tag check to whatever the SRAM holds, so the two disagreed.
      - low
      - The specification leaves these words undefined and lists the case as a limit. The model now reports a read of a word that was never written as an error, so that no test can depend on power-up contents, and the ``layout`` test writes the words with a frame of the larger W first.
+   * - H8
+     - Found by the four-state simulation of run 018. Icarus 13 did not compile two constructs of the head copy RTL, two variable indices into the packed array of write flags and a variable index into a struct member in the head-word assertion.
+     - low
+     - The write flags are one vector indexed by ``HEAD_WORDS * bank + slot``, and the assertion copies the tap flags first (commit ``2f993e4``). The four-state simulation passes.
 
 The review judged the reading of the bound defensible, since the copy's select at edge 2 is its read address and the data is as recent as that edge, while noting that the head column's descriptor enters the pipeline 11 and 10 cycles before its estimate. The specification and the README say both.
 
