@@ -13,6 +13,14 @@ set block [ord::get_db_block]
 read_spef -corner slow [file join $build_dir route 5_route_slow.spef]
 read_spef -corner fast [file join $build_dir route 5_route_fast.spef]
 
+# Read the constraints again with the parasitics in. The port budgets count
+# from the mean clock arrival at the registers, which the SDC takes when it is
+# read, and without parasitics that arrival is early: on run 019's final
+# database fft_carrier[8] to fft_ready read +0.06 ns that way and -0.04 ns
+# after the parasitics, as sign-off found.
+read_constraints
+free_scan_enable
+
 # Time the scan inputs and outputs as the shift mode does, so that hold
 # repair covers the paths into the first flop of each chain too. The
 # functional constraints leave them out.
@@ -192,11 +200,9 @@ for {set round 0} {$round < 3} {incr round} {
 
 # Repair setup by sizing and pin swaps alone, then hold. Rebuffering for
 # setup needs each net's global route, which no longer matches a routed
-# database (RSZ-0074). Setup is repaired with 0.1 ns of margin, because
-# sign-off timed the same routed database up to 0.08 ns worse than this
-# stage does: in run 019 an input path that this stage left at +0.004 ns
-# missed by 0.077 ns at sign-off.
-repair_timing -setup -setup_margin 0.10 -sequence "sizeup,swap" -verbose
+# database (RSZ-0074). The 0.05 ns of margin covers the rerouting after the
+# repair and the antenna diodes, which cost run 019 0.048 ns on its worst path.
+repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -verbose
 repair_timing -hold -hold_margin 0.08 -verbose
 
 # Lock every cell that the repairs left alone, so that only new and resized
