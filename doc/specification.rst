@@ -511,7 +511,7 @@ Both ends of every handshake, the request and the pending command behind it on t
 Size
 ----
 
-The requirements estimate about 32,000 cells. Synthesis of this RTL at F = 4, the bottom of the filter's range, gives 50,639 logic cells, of which 6,880 are registers, without the ABC buffers and the tie cells, as sign-off counts them. The plan of this specification is that count. The table splits the count of the RTL before the head copies (49,568 logic cells and 6,655 registers) by unit, from a synthesis that keeps the module boundaries, whose total is larger (53,222), because flat synthesis merges logic across them. The head copies, their write flags and the longer column descriptor add 1,071 logic cells and 225 registers to the bank controller and read sequencer.
+The requirements estimate about 32,000 cells. Synthesis of this RTL at F = 4, the bottom of the filter's range, gives 50,764 logic cells, of which 6,880 are registers, without the ABC buffers and the tie cells, as sign-off counts them. The plan of this specification is that count. The table splits the count of the RTL before the head copies (49,568 logic cells and 6,655 registers) by unit, from a synthesis that keeps the module boundaries, whose total is larger (53,222), because flat synthesis merges logic across them. The head copies, their write flags and the longer column descriptor add 1,196 logic cells and 225 registers to the bank controller and read sequencer.
 
 .. list-table::
    :header-rows: 1

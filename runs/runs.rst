@@ -177,3 +177,12 @@ Each row is one run of the flow that decided something. Its record, in this fold
      - 0
      - 0 DRC, LVS clean; SIGNOFF FAIL on ``record`` only; four-state did not compile
      - 50.1%, 59.0 mW, IR drop 0.11%; identical to run 017
+   * - 019 clean rebuild of the frozen RTL
+     - ``2f993e4``, then ECO of ``741713d``
+     - synthesis to GDS from an empty build folder, ECO again with margin, recording run
+     - -0.077, then -0.034 at sign-off (``fft_carrier`` to ``fft_ready``)
+     - -0.085, then -0.034
+     - +0.056 (fast)
+     - 0
+     - 0 router; release run stopped
+     - 50,764 logic cells, 50.2%, 58.6 mW; 523 channel tiles over 90%

@@ -6,7 +6,9 @@ t2_estimator is the DVB-T2 P1 detector and scattered-pilot channel estimator of 
 
 The picture is the final database of run 013, 5,121.60 x 1,024.38 um: flops coloured by unit (P1 blue, ring cyan, extractor orange, bank-side registers red, interpolator purple, tap network, filter and P2 delay line green, weights yellow, statistics brown, control pink), other cells grey and the SRAMs dark. The four pilot banks stand around the center column, the P1 detector at the west end and the weight table at the east.
 
-Release 1.0 is **signed off**: run 013 gave `SIGNOFF PASS` with every check of the `signoff` command in both modes, as a `--release` run, and the project's own scripts passed on the same database. Release 1.0 missed one requirement where sign-off does not look, since the first two bank reads of each symbol took 11 and 10 cycles to their first estimate against 9. The RTL after the release reads those two columns from copies of the head words at each bank, so that every read meets the 9 cycles. That RTL (commit `2f993e4`) passes the testbench, coverage, the mutant check, the latency check and the four-state simulation. Its predecessor `9f8be76`, which differs only in how the copies' write flags are indexed, went through the flow in runs 016 to 018: with the copies pinned at the banks, a clean rebuild passed every sign-off check except `record`, whose figures had not been renewed, and every own script except the four-state simulation, which Icarus could not compile (runs/017). Commit `2f993e4` is not yet through the flow. Until it is, the figures below are those of release 1.0.
+Release 1.0 is **signed off**: run 013 gave `SIGNOFF PASS` with every check of the `signoff` command in both modes, as a `--release` run, and the project's own scripts passed on the same database. Release 1.0 missed one requirement where sign-off does not look, since the first two bank reads of each symbol took 11 and 10 cycles to their first estimate against 9.
+
+The RTL is now frozen at commit `2f993e4`, which reads those two columns from copies of the head words at each bank, so that every read meets the 9 cycles. It passes the testbench, coverage, the mutant check, the latency check and the four-state simulation, but it is **not signed off**. Its clean rebuild (run 019) misses setup by 0.034 ns on one input path, `fft_carrier[8]` to `fft_ready`, because the ECO read its constraints before the parasitics and saw every input path about 0.1 ns better than sign-off does. Commit `6242fac` corrects the ECO, and has not yet been through the flow. The figures below are those of release 1.0, with the head-copy RTL's figures beside them where they exist.
 
 ## Targets
 
@@ -14,19 +16,19 @@ Figures come from the RTL frozen at commit `5c6dbc7` and the flow of commit `e78
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_dsp` setup at slow_1p08V_125C | 9.114 ns, 0.27 ns uncertainty, 5% OCV, maximum RC | +0.135 ns WNS, TNS 0 | runs/013 |
+| `clk_dsp` setup at slow_1p08V_125C | 9.114 ns, 0.27 ns uncertainty, 5% OCV, maximum RC | +0.135 ns WNS, TNS 0 (release 1.0); -0.034 ns on one endpoint for RTL `2f993e4`, a miss | runs/013, runs/019 |
 | Hold at slow and fast, both modes | 50 ps uncertainty, minimum RC at fast | +0.044 ns (fast, both modes), +0.250 ns at slow | runs/013 |
 | `clk_ring` | 40 ns | met, inside the figures above | runs/013 |
 | Scan shift | 40 ns on both clocks | setup and hold met in `shift`; all eight chains flush in simulation | runs/013 |
 | Throughput, 32K data symbol | 28,353 cycles | 27,949 cycles | bench `+test=workload`, runs/013 |
-| Latency, bank read address to estimate | 9 cycles, without write contention | Release 1.0: 9 cycles for all 217,347 bank reads with a plan, 11 and 10 cycles for the first two reads of each symbol (469 reads), which miss the limit. RTL after the release: 9 cycles for all 219,555 bank reads with a plan and at most 9 for all 644 head columns, read from their copies; 11 for the 15 head columns read from the banks after a change of W without a P2, which a DVB-T2 stream never makes | `scripts/latency_check.sh`, runs/013 and the RTL after the release |
+| Latency, bank read address to estimate | 9 cycles, without write contention | Release 1.0: 9 cycles for all 217,347 bank reads with a plan, 11 and 10 cycles for the first two reads of each symbol (469 reads), which miss the limit. RTL `2f993e4`: 9 cycles for all 219,555 bank reads with a plan and at most 9 for all 644 head columns, read from their copies; 11 for the 15 head columns read from the banks after a change of W without a P2, which a DVB-T2 stream never makes | `scripts/latency_check.sh`, runs/013 and runs/019 |
 | Cells | about 32,000 in the requirements; 64,000 in the limits, 1.5 times allowed without buffers and ties | 49,568 logic cells and 6,655 registers after synthesis (sign-off's count), the specification's corrected plan; 65,172 placed cells with the tree, repair, ties and diodes | runs/012, runs/013 |
 | Outline | 5:1, fixed at RTL freeze from 46% | 5,121.60 x 1,024.38 um (4.9997:1), 49.5% at the end | runs/013 |
 | Port budgets | 3.6 / 4.6 / 20 ns by interface | met at every corner; port-register skew 0.37 ns | runs/013 |
 | Signal layers | Metal2 to Metal5, grid on Metal5 and TopMetal1 | as specified; no TopMetal2 | runs/013 |
 | Static IR drop | 3% per rail | 0.17% (1.99 mV) on VSS and 0.09% on VDD at 56.3 mW | runs/013 |
-| Congestion map of the center | a report in `runs/` | no overflow, peak 100% in the channel, 87 channel tiles over 90% (311 at the first freeze) | runs/012 |
-| Bus lengths and slacks | a report in `runs/` | bank buses 815 to 2,313 um from the farthest DOUT pin, setup slack 1.60 to 2.16 ns; table bus 1,133 um, 4.30 ns | runs/013 |
+| Congestion map of the center | a report in `runs/` | no overflow, peak 100% in the channel, 87 channel tiles over 90% (311 at the first freeze); for RTL `2f993e4` 67 tiles in run 017 and 523 in run 019, two placements of nearly the same netlist | runs/012, runs/017, runs/019 |
+| Bus lengths and slacks | a report in `runs/` | bank buses 815 to 2,313 um from the farthest DOUT pin, setup slack 1.60 to 2.16 ns; table bus 1,133 um, 4.30 ns (release 1.0); 927 to 2,273 um, 1.73 to 2.75 ns, table 1,104 um, 4.08 ns for RTL `2f993e4` | runs/013, runs/019 |
 | DRC and LVS by the kit's decks | clean | 0 DRC markers, in the release run and in a run of the kit's extra rules that the release leaves out, LVS clean (SRAMs as black boxes); 0 router and antenna violations | runs/013 |
 | Antennas, stricter deck | ratio 200, up to 220 may stand | no gate marked on the final GDS; the antenna stage gave one SRAM input (ratio 203.5) a diode | runs/013 |
 
@@ -44,7 +46,8 @@ Closed:
 
 Open, or not judged by sign-off:
 
-- The RTL after release 1.0, with the head copies (commit `2f993e4`), has not yet been taken through the flow to a signed-off database. Runs 016 to 018 took its predecessor `9f8be76` through the flow (runs/016 and runs/017).
+- The frozen RTL `2f993e4` is not signed off. Run 019 misses setup by 0.034 ns on `fft_carrier[8]` to `fft_ready`, the recording run therefore did not renew `runs/signoff.csv`, and the release run was stopped before DRC, LVS, IR drop and the gate simulation (runs/019). The ECO of commit `6242fac`, which reads the constraints after the parasitics, is the next run. Runs 016 to 018 took the RTL of `9f8be76`, which differs only in how the copies' write flags are indexed, through the flow: its clean rebuild passed every sign-off check but `record`, and every own script but the four-state simulation, which Icarus could not compile (runs/017).
+- The placement is sensitive to small netlist changes: the same floorplan gave 67 channel tiles over 90% for `9f8be76` and 523 for `2f993e4`, whose netlist has 250 more cells after ABC, and symbol control landed far from the `fft_*` pins in the second draw.
 - A head column's descriptor enters the read pipeline 11 and 10 cycles before its first estimate, as before, and its taps are read from the copy at edge 2, 9 and 8 cycles before it. The specification's Head copy section gives the argument. At F = 6 (not built) column 0 would take 10 cycles, and after an apply that changes `SYMBOL_WORDS` without a P2 the head columns are read from the banks at 11 and 10 cycles until the next P2.
 - The center logic does not stay in the plan's center column. The interpolator, the tap network and the filter settle east of it, toward the weight flops beside the table, and the P2 delay line between the P1 SRAMs and `u_bank0`. Bank buses therefore run up to 2.3 mm from the farthest DOUT pin, against about 1.2 mm in the plan, and estimate registers up to 2 mm from the `est_*` pins. Timing is met with this placement: the `est_*` outputs keep 2.55 ns of setup slack at the slow corner and the bank buses at least 1.60 ns (runs/013). Run 015 tried the alternatives to global route. With the `est_*` pins moved east over the estimate registers, the filter and tap network follow them, the interpolator's paths to the tap network set the worst slack after the tree (-0.348 ns against -0.008), and the channel holds 310 tiles over 90% against 87. A placement region over the column broke timing (-2.79 ns) or global routing (48,744 overflow). The pull east comes from the weight store's 1,152-bit weight bus to the tap network, which ties the tap network and filter to the weight flops beside the table, and the column is too small for the four units at the placement density. The floorplan therefore stays as it is. Macro moves were not tried.
 - Metal density is not checked on the block, and is left to the chip's fill. The IR drop is static, with ideal supplies at the TopMetal1 pins.
