@@ -244,12 +244,12 @@ Timing-model correlation
 
 It fails when any difference exceeds 0.100 ns at the slow corner, 0.040 ns at typical or 0.025 ns at fast. The view is timed from an ideal edge at its clock ports, while the flat design is driven there by the budget's ``sg13g2_buf_4``, whose edge is 0.34 ns at slow, 0.20 ns at typical and 0.11 ns at fast. That makes every flat clock arrival 50 to 80 ps later at slow (runs 010 and 013), about 20 ps at typical and under 25 ps at fast, and each tolerance covers this with some room.
 
-``make views`` runs both modes at the slow and fast corners. To run one, give the mode and corner::
+``make views`` runs both modes at the slow, typical and fast corners. To run one, give the mode and corner::
 
    VIEW_MODE=func VIEW_CORNER=slow FLOW_BUILD=build/t2_estimator \
      openroad -no_init -exit scripts/view_correlation.tcl
 
-Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructuredText in ``correlation_MODE_CORNER.rst`` to ``build/t2_estimator/final/``. ``VIEW_LIBERTY`` names another view file to compare. The tables below come from the final database of run 013, which the release signs off. The typical corner was not run there.
+Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructuredText in ``correlation_MODE_CORNER.rst`` to ``build/t2_estimator/final/``. ``VIEW_LIBERTY`` names another view file to compare. The tables below come from the final database of run 013, which release 1.0 signs off. The typical corner was not run there. On the final database of run 019 (RTL ``2f993e4``, not signed off) all six mode and corner runs passed, the typical ones within 0.040 ns.
 
 ``func``, slow corner:
 

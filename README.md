@@ -93,9 +93,9 @@ The hand-off views are built, not committed. `make final` writes them to `build/
 | SDC | `t2_estimator_func.sdc`, `t2_estimator_shift.sdc` |
 | Pin orders | `flow/pins/fft_order.txt`, `flow/pins/est_order.txt` (and the west and east files) |
 
-`make views` then reads the abstract back and correlates each mode's Liberty view with flat timing at the slow and fast corners. `doc/integration.rst` gives the figures and how to use the views.
+`make views` then reads the abstract back and correlates each mode's Liberty view with flat timing at the slow, typical and fast corners. `doc/integration.rst` gives the figures and how to use the views.
 
-A fresh clone of the release files rebuilt every view from an empty build folder and gave the same `SIGNOFF PASS` with `--release` (runs/014). The release does not cover: the first-read latency miss above; the typical-corner correlation; metal density, which is left to the chip's fill; the SRAMs' insides, which LVS treats as black boxes; and any check of the block inside the chip.
+A fresh clone of the release files rebuilt every view from an empty build folder and gave the same `SIGNOFF PASS` with `--release` (runs/014). The release does not cover: the first-read latency miss above; the typical-corner correlation, which `make views` now runs (passed on run 019, not on the release database); metal density, which is left to the chip's fill; the SRAMs' insides, which LVS treats as black boxes; and any check of the block inside the chip.
 
 ## Layout of the repository
 
