@@ -12,7 +12,7 @@ The RTL is now frozen at commit `2f993e4`, which reads those two columns from co
 
 ## Targets
 
-Figures come from the RTL frozen at commit `5c6dbc7` and the flow of commit `e78e9c6`, through the runs named beside them. Run 013 is the sign-off run of the final database.
+Figures come from release 1.0 (RTL of commit `5c6dbc7`, flow of commit `e78e9c6`) unless they name the frozen RTL `2f993e4`, through the runs named beside them. Run 013 is the sign-off run of release 1.0's database.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,7 +37,7 @@ Figures come from the RTL frozen at commit `5c6dbc7` and the flow of commit `e78
 Closed:
 
 - The specification, the interface, the integration notes and the design review tables (`doc/`), with the size of the design derived by unit in the specification.
-- The full RTL, frozen again at commit `5c6dbc7` after the review of the signed-off block: columns are read when the filter plans their first use, continual pilots come flagged on `fft_cp` and leave on `est_cp_*`, and the column word no longer carries a constant register. The bit-exact reference model and the self-checking testbench follow it. Coverage is 98.9% of lines and 97.4% of branches, and the mutant check catches 28 of 30 mutants and 20 of 20 in control logic. The two survivors are equivalent mutants, as `doc/design_review.rst` explains.
+- The full RTL, frozen at commit `2f993e4`: columns are read when the filter plans their first use, a symbol's first two columns come from copies of the head words at each bank, continual pilots come flagged on `fft_cp` and leave on `est_cp_*`, and the column word carries no constant register. Release 1.0 was built from the RTL of commit `5c6dbc7`, before the head copies. The bit-exact reference model and the self-checking testbench follow the RTL. Coverage is 99.0% of lines and 97.5% of branches, and the mutant check catches 28 of 30 mutants and 20 of 20 in control logic. The two survivors are equivalent mutants, as `doc/design_review.rst` explains.
 - The flow from synthesis to GDS with hashed stage inputs, the ECO stage on the routed database, the antenna stage with the stricter deck, and the hand-off views: GDS, abstract LEF, Liberty of both modes at the slow, typical and fast corners (one session a view), netlist, SPEF at three corners and the SDC of both modes. `make views` reads the abstract back and correlates the Liberty views with flat timing.
 - The bus report and the congestion map of the center.
 - `make signoff`, which rebuilds the block and runs `signoff run` in both modes and the project's own scripts: the scan shift simulation, the four-state reset simulation, the latency check, the floorplan check on the final database, the clock arrival at the port registers, the stricter antenna deck on the final GDS, the abstract read-back and the timing-model correlation.
