@@ -22,7 +22,7 @@ Figures come from release 1.0 (RTL of commit `5c6dbc7`, flow of commit `e78e9c6`
 | Scan shift | 40 ns on both clocks | setup and hold met in `shift`; all eight chains flush in simulation | runs/013 |
 | Throughput, 32K data symbol | 28,353 cycles | 27,949 cycles | bench `+test=workload`, runs/013 |
 | Latency, bank read address to estimate | 9 cycles, without write contention | Release 1.0: 9 cycles for all 217,347 bank reads with a plan, 11 and 10 cycles for the first two reads of each symbol (469 reads), which miss the limit. RTL `2f993e4`: 9 cycles for all 219,555 bank reads with a plan and at most 9 for all 644 head columns, read from their copies; 11 for the 15 head columns read from the banks after a change of W without a P2, which a DVB-T2 stream never makes | `scripts/latency_check.sh`, runs/013 and runs/019 |
-| Cells | about 32,000 in the requirements; 64,000 in the limits, 1.5 times allowed without buffers and ties | 49,568 logic cells and 6,655 registers after synthesis (sign-off's count), the specification's corrected plan; 65,172 placed cells with the tree, repair, ties and diodes | runs/012, runs/013 |
+| Cells | about 32,000 in the requirements; 64,000 in the limits, 1.5 times allowed without buffers and ties | 49,568 logic cells and 6,655 registers after synthesis (sign-off's count); 65,172 placed cells with the tree, repair, ties and diodes (release 1.0). RTL `2f993e4`: 50,764 and 6,880, the specification's plan; 67,565 placed cells | runs/012, runs/013, runs/019 |
 | Outline | 5:1, fixed at RTL freeze from 46% | 5,121.60 x 1,024.38 um (4.9997:1), 49.5% at the end | runs/013 |
 | Port budgets | 3.6 / 4.6 / 20 ns by interface | met at every corner; port-register skew 0.37 ns | runs/013 |
 | Signal layers | Metal2 to Metal5, grid on Metal5 and TopMetal1 | as specified; no TopMetal2 | runs/013 |
@@ -50,6 +50,7 @@ Open, or not judged by sign-off:
 - The placement is sensitive to small netlist changes: the same floorplan gave 67 channel tiles over 90% for `9f8be76` and 523 for `2f993e4`, whose netlist has 250 more cells after ABC, and symbol control landed far from the `fft_*` pins in the second draw.
 - A head column's descriptor enters the read pipeline 11 and 10 cycles before its first estimate, as before, and its taps are read from the copy at edge 2, 9 and 8 cycles before it. The specification's Head copy section gives the argument. At F = 6 (not built) column 0 would take 10 cycles, and after an apply that changes `SYMBOL_WORDS` without a P2 the head columns are read from the banks at 11 and 10 cycles until the next P2.
 - The center logic does not stay in the plan's center column. The interpolator, the tap network and the filter settle east of it, toward the weight flops beside the table, and the P2 delay line between the P1 SRAMs and `u_bank0`. Bank buses therefore run up to 2.3 mm from the farthest DOUT pin, against about 1.2 mm in the plan, and estimate registers up to 2 mm from the `est_*` pins. Timing is met with this placement: the `est_*` outputs keep 2.55 ns of setup slack at the slow corner and the bank buses at least 1.60 ns (runs/013). Run 015 tried the alternatives to global route. With the `est_*` pins moved east over the estimate registers, the filter and tap network follow them, the interpolator's paths to the tap network set the worst slack after the tree (-0.348 ns against -0.008), and the channel holds 310 tiles over 90% against 87. A placement region over the column broke timing (-2.79 ns) or global routing (48,744 overflow). The pull east comes from the weight store's 1,152-bit weight bus to the tap network, which ties the tap network and filter to the weight flops beside the table, and the column is too small for the four units at the placement density. The floorplan therefore stays as it is. Macro moves were not tried.
+- The head copies assume symbols of at least 853 carriers, and after an apply that raises `SYMBOL_WORDS` without a P2 some taps fall on bank words that no symbol has written, whose estimates the specification leaves undefined (specification, Limits). The model reports such reads as errors.
 - Metal density is not checked on the block, and is left to the chip's fill. The IR drop is static, with ideal supplies at the TopMetal1 pins.
 - From a random start, the RTL bench fails in Verilator, because the synchronized reset starts at 0 with no falling edge and the registers on idle gated clocks keep their random values. Gate simulation from three random starts passes in sign-off.
 - A flag pattern on `fft_cp` with more than 15 continual pilots in 96 carriers holds the FFT stream until `rst_dsp_n` (interface document, the FFT stream).
