@@ -186,3 +186,12 @@ Each row is one run of the flow that decided something. Its record, in this fold
      - 0
      - 0 router; release run stopped
      - 50,764 logic cells, 50.2%, 58.6 mW; 523 channel tiles over 90%
+   * - 020 ECO with the constraints read after the parasitics
+     - ``92faaa2`` (RTL ``2f993e4``), stages to routing from run 019
+     - ECO, antenna stage and final views again
+     - +0.055 in the ECO's own timing; sign-off not finished
+     - -
+     - -
+     - 0
+     - -
+     - -
