@@ -10,7 +10,15 @@ With the constraints read again after the SPEF, the ECO starts from the slack th
 
 The repair sized 28 cells and left the worst path at +0.055 ns against its margin of 0.05 ns.
 
+The antenna stage again marked 14 gates on the ECO's GDS and placed 7 diodes.
+
 Sign-off
 --------
 
-(not finished when this record was written)
+``signoff run --only bench,size,placement,routing,slack,constrained,exceptions,power --record`` on the final database::
+
+   PASS  bench        16 of 16 items passed, 43 s
+   FAIL  slack        38 of 39 items passed, 75 s
+         fail setup/func/slow_1p08V_125C: -0.005775 ns (at least 0), u_estimate.u_channel_statistics.frequency_imaginary[1]$_DFFE_PP_/Q to u_estimate.u_channel_statistics.frequency_sum[28]$_DFFE_PN0P_/D; 1 of 14524 endpoints miss, by 0.005775 ns in all
+
+The input path to ``fft_ready`` now meets setup. One register-to-register path in the channel statistics' frequency correlation sum misses by 6 ps, so ``runs/signoff.csv`` was not renewed. The ECO's repair left that path within its margin, and the rerouting after the repair and the antenna diodes took more than the 0.05 ns margin there. The release run was started after the recording run and had not finished when this record was written. Another ECO round on this database, or a larger margin, is the next step.

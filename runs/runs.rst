@@ -189,8 +189,8 @@ Each row is one run of the flow that decided something. Its record, in this fold
    * - 020 ECO with the constraints read after the parasitics
      - ``92faaa2`` (RTL ``2f993e4``), stages to routing from run 019
      - ECO, antenna stage and final views again
-     - +0.055 in the ECO's own timing; sign-off not finished
-     - -
+     - -0.006 at sign-off (channel statistics); +0.055 in the ECO's own timing
+     - -0.006
      - -
      - 0
      - -

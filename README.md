@@ -8,7 +8,7 @@ The picture is the final database of run 013, 5,121.60 x 1,024.38 um: flops colo
 
 Release 1.0 is **signed off**: run 013 gave `SIGNOFF PASS` with every check of the `signoff` command in both modes, as a `--release` run, and the project's own scripts passed on the same database. Release 1.0 missed one requirement where sign-off does not look, since the first two bank reads of each symbol took 11 and 10 cycles to their first estimate against 9.
 
-The RTL is now frozen at commit `2f993e4`, which reads those two columns from copies of the head words at each bank, so that every read meets the 9 cycles. It passes the testbench, coverage, the mutant check, the latency check and the four-state simulation, but it is **not signed off**. Its clean rebuild (run 019) misses setup by 0.034 ns on one input path, `fft_carrier[8]` to `fft_ready`, because the ECO read its constraints before the parasitics and saw every input path about 0.1 ns better than sign-off does. Commit `6242fac` corrects the ECO. Run 020 ran it on run 019's routed database, where it repaired the path to +0.055 ns in the ECO's own timing, but its sign-off had not finished when this was written (runs/020). The figures below are those of release 1.0, with the head-copy RTL's figures beside them where they exist.
+The RTL is now frozen at commit `2f993e4`, which reads those two columns from copies of the head words at each bank, so that every read meets the 9 cycles. It passes the testbench, coverage, the mutant check, the latency check and the four-state simulation, but it is **not signed off**. Its clean rebuild (run 019) misses setup by 0.034 ns on one input path, `fft_carrier[8]` to `fft_ready`, because the ECO read its constraints before the parasitics and saw every input path about 0.1 ns better than sign-off does. Commit `6242fac` corrects the ECO. Run 020 ran it on run 019's routed database. The input path then meets setup, but one path in the channel statistics misses by 0.006 ns at sign-off (runs/020). The figures below are those of release 1.0, with the head-copy RTL's figures beside them where they exist.
 
 ## Targets
 
@@ -16,7 +16,7 @@ Figures come from release 1.0 (RTL of commit `5c6dbc7`, flow of commit `e78e9c6`
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_dsp` setup at slow_1p08V_125C | 9.114 ns, 0.27 ns uncertainty, 5% OCV, maximum RC | +0.135 ns WNS, TNS 0 (release 1.0); -0.034 ns on one endpoint for RTL `2f993e4`, a miss | runs/013, runs/019 |
+| `clk_dsp` setup at slow_1p08V_125C | 9.114 ns, 0.27 ns uncertainty, 5% OCV, maximum RC | +0.135 ns WNS, TNS 0 (release 1.0); for RTL `2f993e4` -0.034 ns (run 019) and then -0.006 ns (run 020) on one endpoint, a miss | runs/013, runs/019, runs/020 |
 | Hold at slow and fast, both modes | 50 ps uncertainty, minimum RC at fast | +0.044 ns (fast, both modes), +0.250 ns at slow | runs/013 |
 | `clk_ring` | 40 ns | met, inside the figures above | runs/013 |
 | Scan shift | 40 ns on both clocks | setup and hold met in `shift`; all eight chains flush in simulation | runs/013 |
@@ -46,7 +46,7 @@ Closed:
 
 Open, or not judged by sign-off:
 
-- The frozen RTL `2f993e4` is not signed off. Run 019 misses setup by 0.034 ns on `fft_carrier[8]` to `fft_ready`, the recording run therefore did not renew `runs/signoff.csv`, and the release run was stopped before DRC, LVS, IR drop and the gate simulation (runs/019). The ECO of commit `6242fac`, which reads the constraints after the parasitics, ran in run 020, whose sign-off had not finished when this was written. Runs 016 to 018 took the RTL of `9f8be76`, which differs only in how the copies' write flags are indexed, through the flow: its clean rebuild passed every sign-off check but `record`, and every own script but the four-state simulation, which Icarus could not compile (runs/017).
+- The frozen RTL `2f993e4` is not signed off. Run 019 misses setup by 0.034 ns on `fft_carrier[8]` to `fft_ready`, the recording run therefore did not renew `runs/signoff.csv`, and the release run was stopped before DRC, LVS, IR drop and the gate simulation (runs/019). The ECO of commit `6242fac`, which reads the constraints after the parasitics, ran in run 020: the input path meets setup, and `frequency_imaginary[1]` to `frequency_sum[28]` in the channel statistics misses by 0.006 ns, so another ECO round is the next step. Runs 016 to 018 took the RTL of `9f8be76`, which differs only in how the copies' write flags are indexed, through the flow: its clean rebuild passed every sign-off check but `record`, and every own script but the four-state simulation, which Icarus could not compile (runs/017).
 - The placement is sensitive to small netlist changes: the same floorplan gave 67 channel tiles over 90% for `9f8be76` and 523 for `2f993e4`, whose netlist has 250 more cells after ABC, and symbol control landed far from the `fft_*` pins in the second draw.
 - A head column's descriptor enters the read pipeline 11 and 10 cycles before its first estimate, as before, and its taps are read from the copy at edge 2, 9 and 8 cycles before it. The specification's Head copy section gives the argument. At F = 6 (not built) column 0 would take 10 cycles, and after an apply that changes `SYMBOL_WORDS` without a P2 the head columns are read from the banks at 11 and 10 cycles until the next P2.
 - The center logic does not stay in the plan's center column. The interpolator, the tap network and the filter settle east of it, toward the weight flops beside the table, and the P2 delay line between the P1 SRAMs and `u_bank0`. Bank buses therefore run up to 2.3 mm from the farthest DOUT pin, against about 1.2 mm in the plan, and estimate registers up to 2 mm from the `est_*` pins. Timing is met with this placement: the `est_*` outputs keep 2.55 ns of setup slack at the slow corner and the bank buses at least 1.60 ns (runs/013). Run 015 tried the alternatives to global route. With the `est_*` pins moved east over the estimate registers, the filter and tap network follow them, the interpolator's paths to the tap network set the worst slack after the tree (-0.348 ns against -0.008), and the channel holds 310 tiles over 90% against 87. A placement region over the column broke timing (-2.79 ns) or global routing (48,744 overflow). The pull east comes from the weight store's 1,152-bit weight bus to the tap network, which ties the tap network and filter to the weight flops beside the table, and the column is too small for the four units at the placement density. The floorplan therefore stays as it is. Macro moves were not tried.
