@@ -198,11 +198,55 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
-# Repair setup by sizing and pin swaps alone, then hold. Rebuffering for
-# setup needs each net's global route, which no longer matches a routed
-# database (RSZ-0074). The 0.05 ns of margin covers the rerouting after the
-# repair and the antenna diodes, which cost run 019 0.048 ns on its worst path.
-repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -verbose
+# Repair setup by sizing alone. Rebuffering for setup needs each net's
+# global route, which no longer matches a routed database (RSZ-0074). Pin
+# swaps are left out: a swapped pin loses its node in the extracted
+# parasitics, so the session takes the wire to it as zero. On run 020's
+# routed database the three swaps of that ECO read +0.031 ns on the path to
+# frequency_sum[28] in the session, and sign-off read -0.044 ns on it. The
+# 0.05 ns of margin covers the rerouting after the repair and the antenna
+# diodes, which cost run 019 0.048 ns on its worst path.
+set setup_margin 0.05
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup" -verbose
+
+# Buffer the output of each gate that has no larger size and drives a slow
+# edge on a path within 0.1 ns of the margin, since sizing cannot speed that
+# stage. On run 020's final database an sg13g2_xnor2_1 drove 0.122 pF with a
+# 1.56 ns edge and took 1.24 ns of the path that missed. The buffer stands at
+# the driver's pin and takes over the loads and the routed wire. This is done
+# after the setup repair, since the session keeps the extracted wire on the
+# driver's net and gives the buffer's new net none, so its slack on these
+# paths is not trusted until sign-off extracts again.
+set slow_stage_slew 0.5
+set slow_drivers [dict create]
+foreach path [find_timing_paths -path_delay max -scenes slow -slack_max [expr {$setup_margin + 0.1}] \
+                -group_path_count 5000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"
+        || [get_property $pin slew_max] <= $slow_stage_slew} {
+      continue
+    }
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && [larger_cell [$master getName]] eq "" && ![dict exists $slow_drivers $iterm]} {
+      dict set slow_drivers $iterm $pin
+      puts [format "Slow stage %s (%s): %.3f ns edge on a path with %.3f ns of slack" [get_full_name $pin] \
+        [$master getName] [get_property $pin slew_max] [get_property $path slack]]
+    }
+  }
+}
+set stage_buffers 0
+dict for {iterm pin} $slow_drivers {
+  set box [$iterm getBBox]
+  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -location $location \
+    -buffer_name eco_stage_buffer_$stage_buffers -net_name eco_stage_net_$stage_buffers
+  incr stage_buffers
+}
+puts "Buffered $stage_buffers slow stages"
+
 repair_timing -hold -hold_margin 0.08 -verbose
 
 # Lock every cell that the repairs left alone, so that only new and resized
