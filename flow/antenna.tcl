@@ -21,8 +21,18 @@ if {![file exists $gates_file]} {
   stage_error "the stricter antenna deck gave no gate list"
 }
 
-# Find the cell input over each marked gate area, from the pin shape nearest to it
-proc input_at {block x y} {
+# Find the inputs that may feed each marked gate area. In a standard cell the
+# gate belongs to the input whose pin shape lies nearest to it. Inside an
+# SRAM the deck marks a gate of the macro's own layout, which is not traced
+# back to a pin here, and the pins stand 0.51 um apart: on run 021 a diode on
+# the nearest pin alone left three such gates at their ratios (207.7 on
+# u_bank0, 239.5 on u_bank3, 210.3 on u_weight_table). The gate most likely
+# lay on a neighbouring pin's net, such as A_BIST_ADDR[6] beside A_ADDR[6];
+# the SRAM's layout was not traced to tell. A macro's gate therefore gets a
+# diode on every input pin within macro_pin_reach in x of it.
+set macro_pin_reach 3.5
+proc inputs_at {block x y} {
+  global macro_pin_reach
   set dbu [$block getDbUnitsPerMicron]
   set point_x [expr {round($x * $dbu)}]
   set point_y [expr {round($y * $dbu)}]
@@ -33,6 +43,7 @@ proc input_at {block x y} {
     }
     set best ""
     set best_distance 0
+    set near {}
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] ne "SIGNAL" || [$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} {
         continue
@@ -43,12 +54,18 @@ proc input_at {block x y} {
         set best $iterm
         set best_distance $distance
       }
+      if {$distance <= $macro_pin_reach * $dbu} {
+        lappend near $iterm
+      }
     }
     if {$best ne ""} {
-      return $best
+      if {[[$inst getMaster] isBlock] && [llength $near] > 0} {
+        return $near
+      }
+      return [list $best]
     }
   }
-  return ""
+  return {}
 }
 
 set inputs [dict create]
@@ -58,13 +75,15 @@ foreach line [split [read $channel] "\n"] {
     continue
   }
   lassign $line x y ratio
-  set iterm [input_at $block $x $y]
-  if {$iterm eq ""} {
+  set iterms [inputs_at $block $x $y]
+  if {[llength $iterms] == 0} {
     stage_error "no cell input at the marked gate ($x, $y)"
   }
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  dict set inputs $name $iterm
-  puts "Gate area at ($x, $y) um, ratio $ratio: $name on net [[$iterm getNet] getName]"
+  foreach iterm $iterms {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    dict set inputs $name $iterm
+    puts "Gate area at ($x, $y) um, ratio $ratio: $name on net [[$iterm getNet] getName]"
+  }
 }
 close $channel
 
