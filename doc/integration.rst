@@ -39,14 +39,14 @@ Layers and power
 
 Signals use Metal2 to Metal5 inside the block. The power grid uses Metal1 followpins, horizontal Metal5 straps, which also cross the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps at a pitch of 75.6 um. The TopMetal1 straps are the block's supply pins, ``VDD`` and ``VSS``. TopMetal2 is free for the chip, which joins the TopMetal1 straps from above.
 
-The limit of 3% static IR drop applies to the block under the sustained workload, fed at its TopMetal1 pins. The chip's own drop down to those pins adds to it, so the chip's budget must leave room for the block's own 0.17% (1.99 mV on VSS and 1.05 mV on VDD at 56.3 mW, run 013).
+The limit of 3% static IR drop applies to the block under the sustained workload, fed at its TopMetal1 pins. The chip's own drop down to those pins adds to it, so the chip's budget must leave room for the block's own 0.14% (1.63 mV on VDD and 1.19 mV on VSS at 58.6 mW, run 021).
 
 Clocks and resets
 -----------------
 
 ``clk_dsp`` and ``clk_ring`` are asynchronous, and every crossing between them is a request and acknowledge handshake with held data. Port budgets count from the mean clock arrival at the registers, so the chip's clock tree must deliver both clocks with the insertion delay that the block's Liberty views give.
 
-The table gives the clock arrival at the registers of each port group in the final database (run 013, ``scripts/port_clocks.tcl``), from the clock pin, on extracted parasitics. Balance the chip's tree against the mean of each group.
+The table gives the clock arrival at the registers of each port group in the final database (run 021, ``scripts/port_clocks.tcl``), from the clock pin, on extracted parasitics. Balance the chip's tree against the mean of each group.
 
 .. list-table::
    :header-rows: 1
@@ -61,54 +61,54 @@ The table gives the clock arrival at the registers of each port group in the fin
    * - ``fft_*`` inputs
      - ``clk_dsp``
      - 88
-     - 3.925
-     - 0.142
-     - 1.749
-     - 0.064
+     - 3.927
+     - 0.082
+     - 1.750
+     - 0.052
    * - ``fft_ready``
      - ``clk_dsp``
      - 1
-     - 3.904
+     - 3.918
      - 0
-     - 1.738
+     - 1.750
      - 0
    * - ``est_*``
      - ``clk_dsp``
      - 75
-     - 3.916
-     - 0.139
-     - 1.749
-     - 0.062
+     - 3.985
+     - 0.434
+     - 1.796
+     - 0.261
    * - ``smp_*``
      - ``clk_dsp``
      - 21
-     - 3.908
-     - 0.027
-     - 1.742
+     - 3.903
+     - 0.024
+     - 1.747
      - 0.017
    * - ``p1_*``
      - ``clk_dsp``
      - 29
-     - 3.897
-     - 0.019
-     - 1.744
-     - 0.016
+     - 3.909
+     - 0.025
+     - 1.748
+     - 0.014
    * - ``ring_in_*``
      - ``clk_ring``
      - 27
-     - 2.353
-     - 0.059
-     - 1.068
-     - 0.020
+     - 2.292
+     - 0.032
+     - 1.048
+     - 0.027
    * - ``ring_out_*``
      - ``clk_ring``
      - 26
-     - 2.340
-     - 0.015
-     - 1.066
-     - 0.014
+     - 2.294
+     - 0.019
+     - 1.057
+     - 0.012
 
-The Liberty views of run 013 give the insertion delay at each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, from an ideal edge and without derates. The earliest ``clk_dsp`` arrival is that of the SRAM clock pins, which the tree clocks two stages early. The port groups' registers lie near the latest arrival, as the table above shows.
+The Liberty views of run 021 give the insertion delay at each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, from an ideal edge and without derates. The earliest ``clk_dsp`` arrival is that of the SRAM clock pins, which the tree clocks two stages early. The port groups' registers lie near the latest arrival, as the table above shows.
 
 .. list-table::
    :header-rows: 1
@@ -118,13 +118,13 @@ The Liberty views of run 013 give the insertion delay at each clock pin as ``min
      - Typical, min and max (ns)
      - Fast, min and max (ns)
    * - ``clk_dsp``
-     - 2.435, 3.561
-     - 1.625, 2.358
-     - 1.174, 1.692
+     - 2.400, 3.731
+     - 1.605, 2.476
+     - 1.160, 1.781
    * - ``clk_ring``
-     - 1.770, 2.006
-     - 1.193, 1.361
-     - 0.865, 0.998
+     - 1.825, 2.081
+     - 1.232, 1.418
+     - 0.889, 1.036
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer inside the block. You can release them in either order. After ``rst_dsp_n`` is released, the block takes one apply of the ring's configuration before it accepts carriers, so the ring must be out of reset for the datapath to start.
 
@@ -249,7 +249,7 @@ It fails when any difference exceeds 0.100 ns at the slow corner, 0.040 ns at ty
    VIEW_MODE=func VIEW_CORNER=slow FLOW_BUILD=build/t2_estimator \
      openroad -no_init -exit scripts/view_correlation.tcl
 
-Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructuredText in ``correlation_MODE_CORNER.rst`` to ``build/t2_estimator/final/``. ``VIEW_LIBERTY`` names another view file to compare. The tables below come from the final database of run 013, which release 1.0 signs off. The typical corner was not run there. On the final database of run 019 (RTL ``2f993e4``, not signed off) all six mode and corner runs passed, the typical ones within 0.040 ns.
+Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructuredText in ``correlation_MODE_CORNER.rst`` to ``build/t2_estimator/final/``. ``VIEW_LIBERTY`` names another view file to compare. The tables below come from the final database of run 021, which sign-off passed with ``--release``. All six mode and corner runs passed there. Release 1.0's database (run 013) passed the slow and fast runs; the typical corner was not run on it.
 
 ``func``, slow corner:
 
@@ -265,74 +265,157 @@ Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructur
      - Difference (ns)
    * - ``fft_*`` inputs
      - setup slack
-     - 0.115
-     - 0.147
-     - -0.032
+     - 0.505
+     - 0.554
+     - -0.049
    * - ``fft_*`` inputs
      - hold slack
-     - 0.291
-     - 0.252
-     - +0.039
+     - 0.357
+     - 0.303
+     - +0.054
    * - ``fft_ready``
      - clock to output, late
-     - 4.938
-     - 4.991
-     - -0.053
+     - 4.836
+     - 4.908
+     - -0.072
    * - ``fft_ready``
      - clock to output, early
-     - 4.393
-     - 4.441
-     - -0.048
+     - 4.314
+     - 4.379
+     - -0.065
    * - ``est_*``
      - clock to output, late
-     - 6.427
-     - 6.481
-     - -0.054
+     - 5.725
+     - 5.797
+     - -0.072
    * - ``est_*``
      - clock to output, early
-     - 3.982
-     - 4.031
-     - -0.049
+     - 3.954
+     - 4.019
+     - -0.065
    * - ``smp_*``
      - setup slack
-     - 1.594
-     - 1.620
-     - -0.026
+     - 1.494
+     - 1.539
+     - -0.045
    * - ``smp_*``
      - hold slack
-     - 0.605
-     - 0.570
-     - +0.035
+     - 0.609
+     - 0.555
+     - +0.054
    * - ``p1_*``
      - clock to output, late
-     - 4.730
-     - 4.784
-     - -0.054
+     - 4.691
+     - 4.763
+     - -0.072
    * - ``p1_*``
      - clock to output, early
-     - 4.027
-     - 4.075
-     - -0.049
+     - 4.056
+     - 4.121
+     - -0.065
    * - ``ring_in_*``
      - setup slack
-     - 16.314
-     - 16.285
-     - +0.029
+     - 16.271
+     - 16.272
+     - -0.002
    * - ``ring_in_*``
      - hold slack
-     - 0.402
-     - 0.407
-     - -0.005
+     - 0.572
+     - 0.551
+     - +0.021
    * - ``ring_out_*``
      - clock to output, late
-     - 4.346
-     - 4.392
-     - -0.046
+     - 3.761
+     - 3.836
+     - -0.075
    * - ``ring_out_*``
      - clock to output, early
-     - 3.214
-     - 3.256
-     - -0.042
+     - 2.956
+     - 3.023
+     - -0.068
+
+``func``, typical corner:
+
+.. Generated by scripts/view_correlation.tcl from t2_estimator_func_typ_1p20V_25C.lib and 6_final.odb, func mode, typ corner
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - Model (ns)
+     - Flat (ns)
+     - Difference (ns)
+   * - ``fft_*`` inputs
+     - setup slack
+     - 2.366
+     - 2.374
+     - -0.008
+   * - ``fft_*`` inputs
+     - hold slack
+     - 0.169
+     - 0.159
+     - +0.010
+   * - ``fft_ready``
+     - clock to output, late
+     - 3.087
+     - 3.107
+     - -0.020
+   * - ``fft_ready``
+     - clock to output, early
+     - 2.748
+     - 2.767
+     - -0.018
+   * - ``est_*``
+     - clock to output, late
+     - 3.589
+     - 3.609
+     - -0.020
+   * - ``est_*``
+     - clock to output, early
+     - 2.548
+     - 2.566
+     - -0.018
+   * - ``smp_*``
+     - setup slack
+     - 2.556
+     - 2.563
+     - -0.007
+   * - ``smp_*``
+     - hold slack
+     - 0.312
+     - 0.302
+     - +0.010
+   * - ``p1_*``
+     - clock to output, late
+     - 3.005
+     - 3.025
+     - -0.020
+   * - ``p1_*``
+     - clock to output, early
+     - 2.609
+     - 2.628
+     - -0.018
+   * - ``ring_in_*``
+     - setup slack
+     - 17.581
+     - 17.571
+     - +0.010
+   * - ``ring_in_*``
+     - hold slack
+     - 0.350
+     - 0.352
+     - -0.002
+   * - ``ring_out_*``
+     - clock to output, late
+     - 2.394
+     - 2.413
+     - -0.018
+   * - ``ring_out_*``
+     - clock to output, early
+     - 1.897
+     - 1.914
+     - -0.017
 
 ``func``, fast corner:
 
@@ -348,74 +431,74 @@ Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructur
      - Difference (ns)
    * - ``fft_*`` inputs
      - setup slack
-     - 3.176
-     - 3.161
-     - +0.015
+     - 3.386
+     - 3.381
+     - +0.005
    * - ``fft_*`` inputs
      - hold slack
-     - 0.062
-     - 0.076
-     - -0.014
+     - 0.081
+     - 0.085
+     - -0.004
    * - ``fft_ready``
      - clock to output, late
-     - 2.148
-     - 2.139
-     - +0.010
+     - 2.121
+     - 2.122
+     - -0.001
    * - ``fft_ready``
      - clock to output, early
-     - 1.919
-     - 1.910
-     - +0.009
+     - 1.897
+     - 1.898
+     - -0.001
    * - ``est_*``
      - clock to output, late
-     - 2.681
-     - 2.671
-     - +0.010
+     - 2.468
+     - 2.469
+     - -0.001
    * - ``est_*``
      - clock to output, early
-     - 1.780
-     - 1.771
-     - +0.009
+     - 1.776
+     - 1.777
+     - -0.001
    * - ``smp_*``
      - setup slack
-     - 3.145
-     - 3.129
-     - +0.016
+     - 3.162
+     - 3.157
+     - +0.005
    * - ``smp_*``
      - hold slack
-     - 0.222
-     - 0.238
-     - -0.016
+     - 0.169
+     - 0.173
+     - -0.005
    * - ``p1_*``
      - clock to output, late
-     - 2.096
-     - 2.086
-     - +0.010
+     - 2.077
+     - 2.078
+     - -0.001
    * - ``p1_*``
      - clock to output, early
-     - 1.811
-     - 1.802
-     - +0.009
+     - 1.816
+     - 1.817
+     - -0.001
    * - ``ring_in_*``
      - setup slack
-     - 18.417
-     - 18.398
-     - +0.019
+     - 18.404
+     - 18.396
+     - +0.008
    * - ``ring_in_*``
      - hold slack
-     - 0.113
-     - 0.136
-     - -0.023
+     - 0.150
+     - 0.155
+     - -0.006
    * - ``ring_out_*``
      - clock to output, late
-     - 1.804
-     - 1.789
-     - +0.015
+     - 1.610
+     - 1.610
+     - +0.000
    * - ``ring_out_*``
      - clock to output, early
-     - 1.391
-     - 1.377
-     - +0.014
+     - 1.307
+     - 1.307
+     - +0.000
 
 ``shift``, slow corner:
 
@@ -431,98 +514,98 @@ Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructur
      - Difference (ns)
    * - ``fft_*`` inputs
      - setup slack
-     - 14.601
-     - 14.633
-     - -0.032
+     - 14.991
+     - 15.040
+     - -0.049
    * - ``fft_*`` inputs
      - hold slack
-     - 0.291
-     - 0.252
-     - +0.039
+     - 0.357
+     - 0.303
+     - +0.054
    * - ``fft_ready``
      - clock to output, late
-     - 4.990
-     - 5.044
-     - -0.053
+     - 4.888
+     - 4.960
+     - -0.072
    * - ``fft_ready``
      - clock to output, early
-     - 4.434
-     - 4.483
-     - -0.048
+     - 4.355
+     - 4.420
+     - -0.065
    * - ``est_*``
      - clock to output, late
-     - 6.483
-     - 6.537
-     - -0.054
+     - 5.783
+     - 5.855
+     - -0.072
    * - ``est_*``
      - clock to output, early
-     - 4.020
-     - 4.069
-     - -0.049
+     - 3.992
+     - 4.057
+     - -0.065
    * - ``smp_*``
      - setup slack
-     - 17.080
-     - 17.106
-     - -0.026
+     - 16.980
+     - 17.025
+     - -0.045
    * - ``smp_*``
      - hold slack
-     - 0.605
-     - 0.570
-     - +0.035
+     - 0.609
+     - 0.555
+     - +0.054
    * - ``p1_*``
      - clock to output, late
-     - 4.730
-     - 4.784
-     - -0.054
+     - 4.691
+     - 4.763
+     - -0.072
    * - ``p1_*``
      - clock to output, early
-     - 4.027
-     - 4.075
-     - -0.049
+     - 4.056
+     - 4.122
+     - -0.065
    * - ``ring_in_*``
      - setup slack
-     - 16.314
-     - 16.285
-     - +0.029
+     - 16.271
+     - 16.272
+     - -0.002
    * - ``ring_in_*``
      - hold slack
-     - 0.402
-     - 0.407
-     - -0.005
+     - 0.572
+     - 0.551
+     - +0.021
    * - ``ring_out_*``
      - clock to output, late
-     - 4.346
-     - 4.392
-     - -0.046
+     - 3.761
+     - 3.836
+     - -0.075
    * - ``ring_out_*``
      - clock to output, early
-     - 3.214
-     - 3.256
-     - -0.042
+     - 2.956
+     - 3.023
+     - -0.068
    * - ``scan_in*``
      - setup slack
-     - 17.228
-     - 17.254
-     - -0.026
+     - 17.489
+     - 17.532
+     - -0.042
    * - ``scan_in*``
      - hold slack
-     - 0.521
-     - 0.481
-     - +0.040
+     - 0.558
+     - 0.504
+     - +0.055
    * - ``scan_out*``
      - clock to output, late
-     - 6.389
-     - 6.442
-     - -0.053
+     - 6.247
+     - 6.319
+     - -0.072
    * - ``scan_out*``
      - clock to output, early
-     - 4.059
-     - 4.101
-     - -0.042
+     - 4.270
+     - 4.338
+     - -0.068
 
 The comparison was seen to fail on a wrong view. On the final database of run 010, the ``func`` view of the fast corner given as the slow one (``VIEW_LIBERTY`` with ``VIEW_CORNER=slow``) failed all 14 figures, with the ``est_*`` late clock-to-output 3.327 ns apart, and a ``func`` view compared in ``shift`` stopped with no timed path at ``scan_in*``. ``scripts/check_abstract.py`` failed on each of ten broken copies of that abstract: a pin moved off its edge, a pin on Metal2, a pin missing, two pins swapped, a TopMetal2 shape, ``VDD`` missing, ``VDD`` on Metal5, the Metal4 obstruction removed, a wrong ``SIZE`` and an unreadable line.
 
-Where the two differ, trust the flat figure. Sign-off times the block flat, with the clock edge that a real driver gives, the extracted parasitics and the derates, and the view can only approximate this at its ports. The difference has one cause and one direction. At the slow corner the view's clock is about 50 ps early in run 013, so its clock-to-output is that much early, its input setup slack up to 32 ps low and its input hold slack up to 40 ps high. At the fast corner the two agree within 23 ps. When you time the chip with the views, keep 0.1 ns of extra hold margin at the block's inputs at the slow corner, or check hold there with the netlist and SPEF.
+Where the two differ, trust the flat figure. Sign-off times the block flat, with the clock edge that a real driver gives, the extracted parasitics and the derates, and the view can only approximate this at its ports. The difference has one cause and one direction. At the slow corner the view's clock is about 70 ps early in run 021, so its clock-to-output is 65 to 75 ps early, its input setup slack up to 49 ps low and its input hold slack up to 55 ps high. At the typical corner the two agree within 20 ps, and at the fast corner within 8 ps. When you time the chip with the views, keep 0.1 ns of extra hold margin at the block's inputs at the slow corner, or check hold there with the netlist and SPEF.
 
 The views as ``write_timing_model`` writes them, without the two corrections above, failed the comparison on the final database of run 010. The table gives the model minus the flat figure there, before and after the corrections.
 

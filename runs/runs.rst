@@ -195,3 +195,12 @@ Each row is one run of the flow that decided something. Its record, in this fold
      - 0
      - -
      - -
+   * - 021 ECO by sizing alone, slow stages buffered
+     - ``a891254`` (RTL ``2f993e4``), stages to routing from run 019
+     - ECO, antenna stage and final views again, recording run, ``--release`` run, own scripts on the layout
+     - +0.103 (sign-off)
+     - 0
+     - +0.056 (fast)
+     - 0
+     - 0 DRC, LVS clean; SIGNOFF PASS with ``--release``; stricter antenna deck failed on three gates inside SRAMs (worst 239.5)
+     - 67,569 placed cells, 50.2%, 58.6 mW, IR drop 0.14%
