@@ -39,14 +39,14 @@ Layers and power
 
 Signals use Metal2 to Metal5 inside the block. The power grid uses Metal1 followpins, horizontal Metal5 straps, which also cross the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps at a pitch of 75.6 um. The TopMetal1 straps are the block's supply pins, ``VDD`` and ``VSS``. TopMetal2 is free for the chip, which joins the TopMetal1 straps from above.
 
-The limit of 3% static IR drop applies to the block under the sustained workload, fed at its TopMetal1 pins. The chip's own drop down to those pins adds to it, so the chip's budget must leave room for the block's own 0.14% (1.63 mV on VDD and 1.19 mV on VSS at 58.6 mW, run 021).
+The limit of 3% static IR drop applies to the block under the sustained workload, fed at its TopMetal1 pins. The chip's own drop down to those pins adds to it, so the chip's budget must leave room for the block's own 0.14% (1.63 mV on VDD and 1.19 mV on VSS at 58.6 mW, run 023).
 
 Clocks and resets
 -----------------
 
 ``clk_dsp`` and ``clk_ring`` are asynchronous, and every crossing between them is a request and acknowledge handshake with held data. Port budgets count from the mean clock arrival at the registers, so the chip's clock tree must deliver both clocks with the insertion delay that the block's Liberty views give.
 
-The table gives the clock arrival at the registers of each port group in the final database (run 021, ``scripts/port_clocks.tcl``), from the clock pin, on extracted parasitics. Balance the chip's tree against the mean of each group.
+The table gives the clock arrival at the registers of each port group in the final database (run 023, ``scripts/port_clocks.tcl``), from the clock pin, on extracted parasitics. Balance the chip's tree against the mean of each group.
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +97,7 @@ The table gives the clock arrival at the registers of each port group in the fin
      - ``clk_ring``
      - 27
      - 2.292
-     - 0.032
+     - 0.033
      - 1.048
      - 0.027
    * - ``ring_out_*``
@@ -108,7 +108,7 @@ The table gives the clock arrival at the registers of each port group in the fin
      - 1.057
      - 0.012
 
-The Liberty views of run 021 give the insertion delay at each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, from an ideal edge and without derates. The earliest ``clk_dsp`` arrival is that of the SRAM clock pins, which the tree clocks two stages early. The port groups' registers lie near the latest arrival, as the table above shows.
+The Liberty views of run 023 give the insertion delay at each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, from an ideal edge and without derates. The earliest ``clk_dsp`` arrival is that of the SRAM clock pins, which the tree clocks two stages early. The port groups' registers lie near the latest arrival, as the table above shows.
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +249,7 @@ It fails when any difference exceeds 0.100 ns at the slow corner, 0.040 ns at ty
    VIEW_MODE=func VIEW_CORNER=slow FLOW_BUILD=build/t2_estimator \
      openroad -no_init -exit scripts/view_correlation.tcl
 
-Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructuredText in ``correlation_MODE_CORNER.rst`` to ``build/t2_estimator/final/``. ``VIEW_LIBERTY`` names another view file to compare. The tables below come from the final database of run 021, which sign-off passed with ``--release``. All six mode and corner runs passed there. Release 1.0's database (run 013) passed the slow and fast runs; the typical corner was not run on it.
+Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructuredText in ``correlation_MODE_CORNER.rst`` to ``build/t2_estimator/final/``. ``VIEW_LIBERTY`` names another view file to compare. The tables below come from the final database of run 023, which sign-off passed with ``--release``. All six mode and corner runs passed there. Release 1.0's database (run 013) passed the slow and fast runs; the typical corner was not run on it.
 
 ``func``, slow corner:
 
@@ -605,7 +605,7 @@ Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructur
 
 The comparison was seen to fail on a wrong view. On the final database of run 010, the ``func`` view of the fast corner given as the slow one (``VIEW_LIBERTY`` with ``VIEW_CORNER=slow``) failed all 14 figures, with the ``est_*`` late clock-to-output 3.327 ns apart, and a ``func`` view compared in ``shift`` stopped with no timed path at ``scan_in*``. ``scripts/check_abstract.py`` failed on each of ten broken copies of that abstract: a pin moved off its edge, a pin on Metal2, a pin missing, two pins swapped, a TopMetal2 shape, ``VDD`` missing, ``VDD`` on Metal5, the Metal4 obstruction removed, a wrong ``SIZE`` and an unreadable line.
 
-Where the two differ, trust the flat figure. Sign-off times the block flat, with the clock edge that a real driver gives, the extracted parasitics and the derates, and the view can only approximate this at its ports. The difference has one cause and one direction. At the slow corner the view's clock is about 70 ps early in run 021, so its clock-to-output is 65 to 75 ps early, its input setup slack up to 49 ps low and its input hold slack up to 55 ps high. At the typical corner the two agree within 20 ps, and at the fast corner within 8 ps. When you time the chip with the views, keep 0.1 ns of extra hold margin at the block's inputs at the slow corner, or check hold there with the netlist and SPEF.
+Where the two differ, trust the flat figure. Sign-off times the block flat, with the clock edge that a real driver gives, the extracted parasitics and the derates, and the view can only approximate this at its ports. The difference has one cause and one direction. At the slow corner the view's clock is about 70 ps early in run 023, so its clock-to-output is 65 to 75 ps early, its input setup slack up to 49 ps low and its input hold slack up to 55 ps high. At the typical corner the two agree within 20 ps, and at the fast corner within 8 ps. When you time the chip with the views, keep 0.1 ns of extra hold margin at the block's inputs at the slow corner, or check hold there with the netlist and SPEF.
 
 The views as ``write_timing_model`` writes them, without the two corrections above, failed the comparison on the final database of run 010. The table gives the model minus the flat figure there, before and after the corrections.
 

@@ -204,3 +204,21 @@ Each row is one run of the flow that decided something. Its record, in this fold
      - 0
      - 0 DRC, LVS clean; SIGNOFF PASS with ``--release``; stricter antenna deck failed on three gates inside SRAMs (worst 239.5)
      - 67,569 placed cells, 50.2%, 58.6 mW, IR drop 0.14%
+   * - 022 clean rebuild of 021
+     - ``a891254``
+     - ``make signoff`` from an empty build folder, stopped in ``signoff run`` once run 021's antenna failure was found
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - stage databases up to the antenna stage identical to run 021's
+   * - 023 diodes on every nearby SRAM pin
+     - ``3cc19bf`` (RTL ``2f993e4``), stages to the ECO from run 021
+     - antenna stage and final views again, recording run, ``--release`` run, every own script
+     - +0.104 (sign-off)
+     - 0
+     - +0.057 (fast)
+     - 0
+     - 0 DRC, LVS clean, no gate in the stricter antenna deck; SIGNOFF PASS with ``--release``
+     - 67,586 placed cells, 50.2%, 58.6 mW, IR drop 0.14%

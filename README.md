@@ -2,35 +2,35 @@
 
 t2_estimator is the DVB-T2 P1 detector and scattered-pilot channel estimator of a single-tuner demodulator, hardened flat as one macro on IHP SG13G2 at 109.714 MHz. It sits in a 5:1 strip between the FFT to the north and the equalizer to the south. FFT carriers enter on the north edge at one carrier per cycle and leave as channel estimates on the south edge, beside the least-squares estimates of the continual pilots. Time-domain samples enter and P1 results leave on the west edge, and a register ring on its own 25 MHz clock runs from west to east. Seven SRAM macros hold the P1 history, four symbols of pilot history and the Wiener filter's weight table.
 
-![Routed design, run 021](runs/021_final_layout.png)
+![Routed design, run 023](runs/023_final_layout.png)
 
-The picture is the final database of run 021, 5,121.60 x 1,024.38 um: flops coloured by unit (P1 blue, ring cyan, extractor orange, bank-side registers red, interpolator purple, tap network, filter and P2 delay line green, weights yellow, statistics brown, control pink), other cells grey and the SRAMs dark. The four pilot banks stand around the center column, the P1 detector at the west end and the weight table at the east.
+The picture is the final database of run 023, 5,121.60 x 1,024.38 um: flops coloured by unit (P1 blue, ring cyan, extractor orange, bank-side registers red, interpolator purple, tap network, filter and P2 delay line green, weights yellow, statistics brown, control pink), other cells grey and the SRAMs dark. The four pilot banks stand around the center column, the P1 detector at the west end and the weight table at the east.
 
-The RTL frozen at commit `2f993e4` is **not yet signed off**. Run 021 gave `SIGNOFF PASS` with every check of the `signoff` command in both modes, as a `--release` run, on the final database that the flow of commit `a891254` builds from it, and every own script but one passed on it: the stricter antenna deck still marks three gates inside SRAMs on its GDS, one of them at a ratio of 239.5 against the 220 that may stand. Commit `3cc19bf` gives such gates diodes on every nearby SRAM pin, and run 023 takes that stage on run 021's ECO database. This RTL reads the first two columns of each symbol from copies of the head words at each bank, so that every read meets the limit of 9 cycles to its first estimate.
+The RTL frozen at commit `2f993e4` is **signed off**: run 023 gave `SIGNOFF PASS` with every check of the `signoff` command in both modes, as a `--release` run, on the final database that the flow of commit `3cc19bf` builds from it, and every one of the project's own scripts passed on the same database. This RTL reads the first two columns of each symbol from copies of the head words at each bank, so that every read meets the limit of 9 cycles to its first estimate.
 
 Release 1.0 (run 013, RTL `5c6dbc7`) was signed off before the head copies, and missed that limit for the first two reads of each symbol, where sign-off does not look.
 
 ## Targets
 
-Figures come from the RTL frozen at `2f993e4` and the flow of commit `a891254`, through the runs named beside them. Run 021 is the `--release` run of that database. Release 1.0's figures (run 013) stand beside some of them.
+Figures come from the RTL frozen at `2f993e4` and the flow of commit `3cc19bf`, through the runs named beside them. Run 023 is the sign-off run of that database. Release 1.0's figures (run 013) stand beside some of them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_dsp` setup at slow_1p08V_125C | 9.114 ns, 0.27 ns uncertainty, 5% OCV, maximum RC | +0.103 ns WNS, TNS 0 (`returned_column[20]` to `tap_value[3][6]`); release 1.0 +0.135 ns | runs/021 |
-| Hold at slow and fast, both modes | 50 ps uncertainty, minimum RC at fast | +0.056 ns (fast, both modes, to the weight table's `A_DIN[12]`), +0.136 ns at slow | runs/021 |
-| `clk_ring` | 40 ns | met, inside the figures above | runs/021 |
-| Scan shift | 40 ns on both clocks | setup and hold met in `shift`; all eight chains flush in simulation | runs/021 |
-| Throughput, 32K data symbol | 28,353 cycles | 27,949 cycles | bench `+test=workload`, runs/021 |
-| Latency, bank read address to estimate | 9 cycles, without write contention | 9 cycles for all 219,555 bank reads with a plan, at most 9 for all 644 head columns, read from their copies; 11 for the 15 head columns read from the banks after a change of W without a P2, which a DVB-T2 stream never makes, counted apart. Release 1.0 took 11 and 10 cycles for the first two reads of each symbol | `scripts/latency_check.sh`, runs/019 |
-| Cells | about 32,000 in the requirements; 64,000 in the limits, 1.5 times allowed without buffers and ties | 50,764 logic cells and 6,880 registers after synthesis (sign-off's count), the specification's plan; 67,569 placed cells with the tree, repair, ties and diodes | runs/021 |
-| Outline | 5:1, fixed at RTL freeze from 46% | 5,121.60 x 1,024.38 um (4.9997:1), 50.2% at the end | runs/021 |
-| Port budgets | 3.6 / 4.6 / 20 ns by interface | met at every corner; port-register skew 0.39 ns | runs/021 |
-| Signal layers | Metal2 to Metal5, grid on Metal5 and TopMetal1 | as specified; no TopMetal2 | runs/021 |
-| Static IR drop | 3% per rail | 0.14% (1.63 mV) on VDD and 0.10% on VSS at 58.6 mW | runs/021 |
-| Congestion map of the center | a report in `runs/` | no overflow, peak 100% in the channel, 523 channel tiles over 90% (run 019's placement, which run 021 keeps; 67 in run 017 and 311 at the first freeze) | runs/019 |
-| Bus lengths and slacks | a report in `runs/` | bank buses 1,004 to 2,273 um from the farthest DOUT pin, setup slack 1.73 to 2.77 ns; table bus 1,104 um, 4.08 ns | runs/021 |
-| DRC and LVS by the kit's decks | clean | 0 DRC markers in the release run, LVS clean (SRAMs as black boxes); 0 router and antenna violations; the kit's extra rules, which a release run leaves out, not run on this database | runs/021 |
-| Antennas, stricter deck | ratio 200, up to 220 may stand | a miss: three gates inside SRAMs marked on the final GDS, worst ratio 239.5 on `u_bank3`; the antenna stage had placed 7 diodes, one at the nearest pin of each gate that the deck marked on the ECO's layout (worst ratio 249.0) | runs/021 |
+| `clk_dsp` setup at slow_1p08V_125C | 9.114 ns, 0.27 ns uncertainty, 5% OCV, maximum RC | +0.104 ns WNS, TNS 0 (`returned_column[20]` to `tap_value[3][6]`); release 1.0 +0.135 ns | runs/023 |
+| Hold at slow and fast, both modes | 50 ps uncertainty, minimum RC at fast | +0.057 ns (fast, both modes, to the weight table's `A_DIN[12]`), +0.136 ns at slow | runs/023 |
+| `clk_ring` | 40 ns | met, inside the figures above | runs/023 |
+| Scan shift | 40 ns on both clocks | setup and hold met in `shift`; all eight chains flush in simulation | runs/023 |
+| Throughput, 32K data symbol | 28,353 cycles | 27,949 cycles | bench `+test=workload`, runs/023 |
+| Latency, bank read address to estimate | 9 cycles, without write contention | 9 cycles for all 219,555 bank reads with a plan, at most 9 for all 644 head columns, read from their copies; 11 for the 15 head columns read from the banks after a change of W without a P2, which a DVB-T2 stream never makes, counted apart. Release 1.0 took 11 and 10 cycles for the first two reads of each symbol | `scripts/latency_check.sh`, runs/023 |
+| Cells | about 32,000 in the requirements; 64,000 in the limits, 1.5 times allowed without buffers and ties | 50,764 logic cells and 6,880 registers after synthesis (sign-off's count), the specification's plan; 67,586 placed cells with the tree, repair, ties and diodes | runs/023 |
+| Outline | 5:1, fixed at RTL freeze from 46% | 5,121.60 x 1,024.38 um (4.9997:1), 50.2% at the end | runs/023 |
+| Port budgets | 3.6 / 4.6 / 20 ns by interface | met at every corner; port-register skew 0.39 ns | runs/023 |
+| Signal layers | Metal2 to Metal5, grid on Metal5 and TopMetal1 | as specified; no TopMetal2 | runs/023 |
+| Static IR drop | 3% per rail | 0.14% (1.63 mV) on VDD and 0.10% on VSS at 58.6 mW | runs/023 |
+| Congestion map of the center | a report in `runs/` | no overflow, peak 100% in the channel, 523 channel tiles over 90% (run 019's placement, which runs 021 and 023 keep; 67 in run 017 and 311 at the first freeze) | runs/019 |
+| Bus lengths and slacks | a report in `runs/` | bank buses 1,004 to 2,273 um from the farthest DOUT pin, setup slack 1.73 to 2.77 ns; table bus 1,104 um, 4.08 ns | runs/023 |
+| DRC and LVS by the kit's decks | clean | 0 DRC markers in the release run, LVS clean (SRAMs as black boxes); 0 router and antenna violations; the kit's extra rules, which a release run leaves out, not run on this GDS | runs/023 |
+| Antennas, stricter deck | ratio 200, up to 220 may stand | no gate marked on the final GDS; the antenna stage placed 24 diodes for the 7 gates that the deck marked on the ECO's layout (worst ratio 249.0), on every SRAM input pin within 3.5 um of a gate inside an SRAM. Run 021, with a diode on the nearest pin alone, left three gates inside SRAMs marked (worst 239.5) | runs/023, runs/021 |
 
 ## What is closed and what is open
 
@@ -38,7 +38,8 @@ Closed:
 
 - The specification, the interface, the integration notes and the design review tables (`doc/`), with the size of the design derived by unit in the specification.
 - The full RTL, frozen at commit `2f993e4`: columns are read when the filter plans their first use, a symbol's first two columns come from copies of the head words at each bank, continual pilots come flagged on `fft_cp` and leave on `est_cp_*`, and the column word carries no constant register. Release 1.0 was built from the RTL of commit `5c6dbc7`, before the head copies. The bit-exact reference model and the self-checking testbench follow the RTL. Coverage is 99.0% of lines and 97.5% of branches, and the mutant check catches 28 of 30 mutants and 20 of 20 in control logic. The two survivors are equivalent mutants, as `doc/design_review.rst` explains.
-- The flow from synthesis to GDS with hashed stage inputs, the ECO stage on the routed database (sizing on the extracted parasitics, then a buffer at each slow stage that the kit cannot size), the antenna stage with the stricter deck, and the hand-off views: GDS, abstract LEF, Liberty of both modes at the slow, typical and fast corners (one session a view), netlist, SPEF at three corners and the SDC of both modes. `make views` reads the abstract back and correlates the Liberty views with flat timing.
+- Sign-off of the frozen RTL: `SIGNOFF PASS` with `--release` on run 023's final database, `runs/signoff.csv` recorded from it, and every own script passing on it (runs/023).
+- The flow from synthesis to GDS with hashed stage inputs, the ECO stage on the routed database (sizing on the extracted parasitics, then a buffer at each slow stage that the kit cannot size), the antenna stage with the stricter deck (diodes at the gates that it marks, on every nearby pin for a gate inside an SRAM), and the hand-off views: GDS, abstract LEF, Liberty of both modes at the slow, typical and fast corners (one session a view), netlist, SPEF at three corners and the SDC of both modes. `make views` reads the abstract back and correlates the Liberty views with flat timing.
 - The bus report and the congestion map of the center.
 - `make signoff`, which rebuilds the block and runs `signoff run` in both modes and the project's own scripts: the scan shift simulation, the four-state reset simulation, the latency check, the floorplan check on the final database, the clock arrival at the port registers, the stricter antenna deck on the final GDS, the abstract read-back and the timing-model correlation.
 - CI: lock, design, bench, coverage and mutants, the flow through placement, `signoff --early` on the placed database and the placed-design check.
@@ -46,10 +47,10 @@ Closed:
 
 Open, or not judged by sign-off:
 
-- The frozen RTL `2f993e4` is not signed off. Run 021 (flow of `a891254`, whose ECO repairs by sizing and buffers slow stages) passed `signoff` with `--release` and recorded `runs/signoff.csv`, but the stricter antenna deck failed on its final GDS (runs/021). The antenna stage of commit `3cc19bf` runs in run 023.
+- `make signoff` from an empty build folder at the commit that records run 023 (run 024), which would also run the kit's extra DRC rules on this GDS, had not finished when these figures were written. Run 022, the same rebuild at commit `a891254`, gave stage databases identical to run 021's up to the antenna stage, byte for byte, and was stopped when run 021's antenna failure was found.
 - The placement is sensitive to small netlist changes: the same floorplan gave 67 channel tiles over 90% for `9f8be76` and 523 for `2f993e4`, whose netlist has 250 more cells after ABC, and symbol control landed far from the `fft_*` pins in the second draw.
 - A head column's descriptor enters the read pipeline 11 and 10 cycles before its first estimate, as before, and its taps are read from the copy at edge 2, 9 and 8 cycles before it. The specification's Head copy section gives the argument. At F = 6 (not built) column 0 would take 10 cycles, and after an apply that changes `SYMBOL_WORDS` without a P2 the head columns are read from the banks at 11 and 10 cycles until the next P2.
-- The center logic does not stay in the plan's center column. The interpolator, the tap network and the filter settle east of it, toward the weight flops beside the table, and the P2 delay line between the P1 SRAMs and `u_bank0`. Bank buses therefore run up to 2.3 mm from the farthest DOUT pin, against about 1.2 mm in the plan, and estimate registers up to 2 mm from the `est_*` pins. Timing is met with this placement: the `est_*` outputs keep 3.31 ns of setup slack at the slow corner and the bank buses at least 1.73 ns (runs/021). Run 015 tried the alternatives to global route. With the `est_*` pins moved east over the estimate registers, the filter and tap network follow them, the interpolator's paths to the tap network set the worst slack after the tree (-0.348 ns against -0.008), and the channel holds 310 tiles over 90% against 87. A placement region over the column broke timing (-2.79 ns) or global routing (48,744 overflow). The pull east comes from the weight store's 1,152-bit weight bus to the tap network, which ties the tap network and filter to the weight flops beside the table, and the column is too small for the four units at the placement density. The floorplan therefore stays as it is. Macro moves were not tried.
+- The center logic does not stay in the plan's center column. The interpolator, the tap network and the filter settle east of it, toward the weight flops beside the table, and the P2 delay line between the P1 SRAMs and `u_bank0`. Bank buses therefore run up to 2.3 mm from the farthest DOUT pin, against about 1.2 mm in the plan, and estimate registers up to 2 mm from the `est_*` pins. Timing is met with this placement: the `est_*` outputs keep 3.31 ns of setup slack at the slow corner and the bank buses at least 1.73 ns (runs/023). Run 015 tried the alternatives to global route. With the `est_*` pins moved east over the estimate registers, the filter and tap network follow them, the interpolator's paths to the tap network set the worst slack after the tree (-0.348 ns against -0.008), and the channel holds 310 tiles over 90% against 87. A placement region over the column broke timing (-2.79 ns) or global routing (48,744 overflow). The pull east comes from the weight store's 1,152-bit weight bus to the tap network, which ties the tap network and filter to the weight flops beside the table, and the column is too small for the four units at the placement density. The floorplan therefore stays as it is. Macro moves were not tried.
 - The head copies assume symbols of at least 853 carriers, and after an apply that raises `SYMBOL_WORDS` without a P2 some taps fall on bank words that no symbol has written, whose estimates the specification leaves undefined (specification, Limits). The model reports such reads as errors.
 - The Liberty views' clock is about 70 ps early at the slow corner against flat timing, so input hold slack reads up to 55 ps high in the view there (`doc/integration.rst`, Timing-model correlation).
 - Metal density is not checked on the block, and is left to the chip's fill. The IR drop is static, with ideal supplies at the TopMetal1 pins.
