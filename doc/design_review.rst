@@ -130,8 +130,8 @@ The signed-off block was reviewed again as a whole, from the README, the specifi
    * - S5
      - The stricter antenna deck marked two gates at cumulative ratios of 200.1 and 206.5, against 200.
      - low
-     - A stage after the ECO runs that deck on the routed layout and places a diode beside each marked input.
-     - ``flow/antenna.tcl`` and ``scripts/antenna_strict.sh`` on the final GDS, no gate marked (runs 012 and 013)
+     - A stage after the ECO runs that deck on the routed layout and places a diode beside each marked input. A gate inside an SRAM is not traced to its pin, so it gets a diode on every input pin of the SRAM within 3.5 um of it: with the nearest pin alone, run 021 left three such gates marked on the final GDS (worst 239.5).
+     - ``flow/antenna.tcl`` and ``scripts/antenna_strict.sh`` on the final GDS, no gate marked (runs 012, 013 and 023); failed on run 021
 
 Review of the read scheduling
 -----------------------------
