@@ -36,7 +36,7 @@ Sign-off
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS t2_estimator: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-The clone's folder has no locked limits beside it, so ``lock`` was not applicable there. ``signoff run --only lock`` in the working checkout, whose files at commit ``738a7c1`` are those of the clone, passed: ``PASS  lock  2 of 2 items passed``.
+The clone's folder has no locked limits beside it, so ``lock`` was not applicable there. ``signoff run --only lock`` in the working checkout, whose ``signoff/`` folder is the clone's, passed: ``PASS  lock  2 of 2 items passed``.
 
 The 17 diodes more than in run 021 moved its slacks by less than 0.2 ps, and its power, wire length and cell area by at most 0.01%:
 

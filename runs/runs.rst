@@ -222,3 +222,12 @@ Each row is one run of the flow that decided something. Its record, in this fold
      - 0
      - 0 DRC, LVS clean, no gate in the stricter antenna deck; SIGNOFF PASS with ``--release``
      - 67,586 placed cells, 50.2%, 58.6 mW, IR drop 0.14%
+   * - 024 clean ``make signoff``
+     - ``3cc19bf``, records of ``9139de9``
+     - synthesis to GDS from an empty build folder, ``signoff run`` with the kit's extra DRC rules, every own script
+     - +0.104 (sign-off)
+     - 0
+     - +0.057 (fast)
+     - 0
+     - 0 DRC with the extra rules, LVS clean, no gate in the stricter antenna deck; SIGNOFF PASS
+     - identical to run 023

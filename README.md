@@ -6,7 +6,7 @@ t2_estimator is the DVB-T2 P1 detector and scattered-pilot channel estimator of 
 
 The picture is the final database of run 023, 5,121.60 x 1,024.38 um: flops coloured by unit (P1 blue, ring cyan, extractor orange, bank-side registers red, interpolator purple, tap network, filter and P2 delay line green, weights yellow, statistics brown, control pink), other cells grey and the SRAMs dark. The four pilot banks stand around the center column, the P1 detector at the west end and the weight table at the east.
 
-The RTL frozen at commit `2f993e4` is **signed off**: run 023 gave `SIGNOFF PASS` with every check of the `signoff` command in both modes, as a `--release` run, on the final database that the flow of commit `3cc19bf` builds from it, and every one of the project's own scripts passed on the same database. This RTL reads the first two columns of each symbol from copies of the head words at each bank, so that every read meets the limit of 9 cycles to its first estimate.
+The RTL frozen at commit `2f993e4` is **signed off**: run 023 gave `SIGNOFF PASS` with every check of the `signoff` command in both modes, as a `--release` run, on the final database that the flow of commit `3cc19bf` builds from it, and every one of the project's own scripts passed on the same database. `make signoff` from an empty build folder (run 024) rebuilt the same databases byte for byte (the GDS apart from its time stamps) and gave `SIGNOFF PASS` in both modes, the kit's extra DRC rules included, with every own script passing. This RTL reads the first two columns of each symbol from copies of the head words at each bank, so that every read meets the limit of 9 cycles to its first estimate.
 
 Release 1.0 (run 013, RTL `5c6dbc7`) was signed off before the head copies, and missed that limit for the first two reads of each symbol, where sign-off does not look.
 
@@ -21,7 +21,7 @@ Figures come from the RTL frozen at `2f993e4` and the flow of commit `3cc19bf`, 
 | `clk_ring` | 40 ns | met, inside the figures above | runs/023 |
 | Scan shift | 40 ns on both clocks | setup and hold met in `shift`; all eight chains flush in simulation | runs/023 |
 | Throughput, 32K data symbol | 28,353 cycles | 27,949 cycles | bench `+test=workload`, runs/023 |
-| Latency, bank read address to estimate | 9 cycles, without write contention | 9 cycles for all 219,555 bank reads with a plan, at most 9 for all 644 head columns, read from their copies; 11 for the 15 head columns read from the banks after a change of W without a P2, which a DVB-T2 stream never makes, counted apart. Release 1.0 took 11 and 10 cycles for the first two reads of each symbol | `scripts/latency_check.sh`, runs/023 |
+| Latency, bank read address to estimate | 9 cycles, without write contention | 9 cycles for all 219,555 bank reads with a plan, at most 9 for all 644 head columns, read from their copies; 11 for the 15 head columns read from the banks after a change of W without a P2, which a DVB-T2 stream never makes, and up to 12 for the 16 reads that a bank write delayed, both counted apart. Release 1.0 took 11 and 10 cycles for the first two reads of each symbol | `scripts/latency_check.sh`, runs/023 and runs/024 |
 | Cells | about 32,000 in the requirements; 64,000 in the limits, 1.5 times allowed without buffers and ties | 50,764 logic cells and 6,880 registers after synthesis (sign-off's count), the specification's plan; 67,586 placed cells with the tree, repair, ties and diodes | runs/023 |
 | Outline | 5:1, fixed at RTL freeze from 46% | 5,121.60 x 1,024.38 um (4.9997:1), 50.2% at the end | runs/023 |
 | Port budgets | 3.6 / 4.6 / 20 ns by interface | met at every corner; port-register skew 0.39 ns | runs/023 |
@@ -29,7 +29,7 @@ Figures come from the RTL frozen at `2f993e4` and the flow of commit `3cc19bf`, 
 | Static IR drop | 3% per rail | 0.14% (1.63 mV) on VDD and 0.10% on VSS at 58.6 mW | runs/023 |
 | Congestion map of the center | a report in `runs/` | no overflow, peak 100% in the channel, 523 channel tiles over 90% (run 019's placement, which runs 021 and 023 keep; 67 in run 017 and 311 at the first freeze) | runs/019 |
 | Bus lengths and slacks | a report in `runs/` | bank buses 1,004 to 2,273 um from the farthest DOUT pin, setup slack 1.73 to 2.77 ns; table bus 1,104 um, 4.08 ns | runs/023 |
-| DRC and LVS by the kit's decks | clean | 0 DRC markers in the release run, LVS clean (SRAMs as black boxes); 0 router and antenna violations; the kit's extra rules, which a release run leaves out, not run on this GDS | runs/023 |
+| DRC and LVS by the kit's decks | clean | 0 DRC markers in the release run, LVS clean (SRAMs as black boxes); 0 router and antenna violations; the kit's extra rules, which a release run leaves out, found no marker on the same GDS in run 024 | runs/023, runs/024 |
 | Antennas, stricter deck | ratio 200, up to 220 may stand | no gate marked on the final GDS; the antenna stage placed 24 diodes for the 7 gates that the deck marked on the ECO's layout (worst ratio 249.0), on every SRAM input pin within 3.5 um of a gate inside an SRAM. Run 021, with a diode on the nearest pin alone, left three gates inside SRAMs marked (worst 239.5) | runs/023, runs/021 |
 
 ## What is closed and what is open
@@ -38,7 +38,7 @@ Closed:
 
 - The specification, the interface, the integration notes and the design review tables (`doc/`), with the size of the design derived by unit in the specification.
 - The full RTL, frozen at commit `2f993e4`: columns are read when the filter plans their first use, a symbol's first two columns come from copies of the head words at each bank, continual pilots come flagged on `fft_cp` and leave on `est_cp_*`, and the column word carries no constant register. Release 1.0 was built from the RTL of commit `5c6dbc7`, before the head copies. The bit-exact reference model and the self-checking testbench follow the RTL. Coverage is 99.0% of lines and 97.5% of branches, and the mutant check catches 28 of 30 mutants and 20 of 20 in control logic. The two survivors are equivalent mutants, as `doc/design_review.rst` explains.
-- Sign-off of the frozen RTL: `SIGNOFF PASS` with `--release` on run 023's final database, `runs/signoff.csv` recorded from it, and every own script passing on it (runs/023).
+- Sign-off of the frozen RTL: `SIGNOFF PASS` with `--release` on run 023's final database, `runs/signoff.csv` recorded from it, and every own script passing on it (runs/023). `make signoff` from an empty build folder repeated it byte for byte (the GDS apart from its time stamps), with `SIGNOFF PASS` in both modes, the kit's extra DRC rules included, and every own script passing (runs/024).
 - The flow from synthesis to GDS with hashed stage inputs, the ECO stage on the routed database (sizing on the extracted parasitics, then a buffer at each slow stage that the kit cannot size), the antenna stage with the stricter deck (diodes at the gates that it marks, on every nearby pin for a gate inside an SRAM), and the hand-off views: GDS, abstract LEF, Liberty of both modes at the slow, typical and fast corners (one session a view), netlist, SPEF at three corners and the SDC of both modes. `make views` reads the abstract back and correlates the Liberty views with flat timing.
 - The bus report and the congestion map of the center.
 - `make signoff`, which rebuilds the block and runs `signoff run` in both modes and the project's own scripts: the scan shift simulation, the four-state reset simulation, the latency check, the floorplan check on the final database, the clock arrival at the port registers, the stricter antenna deck on the final GDS, the abstract read-back and the timing-model correlation.
@@ -47,11 +47,11 @@ Closed:
 
 Open, or not judged by sign-off:
 
-- `make signoff` from an empty build folder at the commit that records run 023 (run 024), which would also run the kit's extra DRC rules on this GDS, had not finished when these figures were written. Run 022, the same rebuild at commit `a891254`, gave stage databases identical to run 021's up to the antenna stage, byte for byte, and was stopped when run 021's antenna failure was found.
 - The placement is sensitive to small netlist changes: the same floorplan gave 67 channel tiles over 90% for `9f8be76` and 523 for `2f993e4`, whose netlist has 250 more cells after ABC, and symbol control landed far from the `fft_*` pins in the second draw.
 - A head column's descriptor enters the read pipeline 11 and 10 cycles before its first estimate, as before, and its taps are read from the copy at edge 2, 9 and 8 cycles before it. The specification's Head copy section gives the argument. At F = 6 (not built) column 0 would take 10 cycles, and after an apply that changes `SYMBOL_WORDS` without a P2 the head columns are read from the banks at 11 and 10 cycles until the next P2.
 - The center logic does not stay in the plan's center column. The interpolator, the tap network and the filter settle east of it, toward the weight flops beside the table, and the P2 delay line between the P1 SRAMs and `u_bank0`. Bank buses therefore run up to 2.3 mm from the farthest DOUT pin, against about 1.2 mm in the plan, and estimate registers up to 2 mm from the `est_*` pins. Timing is met with this placement: the `est_*` outputs keep 3.31 ns of setup slack at the slow corner and the bank buses at least 1.73 ns (runs/023). Run 015 tried the alternatives to global route. With the `est_*` pins moved east over the estimate registers, the filter and tap network follow them, the interpolator's paths to the tap network set the worst slack after the tree (-0.348 ns against -0.008), and the channel holds 310 tiles over 90% against 87. A placement region over the column broke timing (-2.79 ns) or global routing (48,744 overflow). The pull east comes from the weight store's 1,152-bit weight bus to the tap network, which ties the tap network and filter to the weight flops beside the table, and the column is too small for the four units at the placement density. The floorplan therefore stays as it is. Macro moves were not tried.
 - The head copies assume symbols of at least 853 carriers, and after an apply that raises `SYMBOL_WORDS` without a P2 some taps fall on bank words that no symbol has written, whose estimates the specification leaves undefined (specification, Limits). The model reports such reads as errors.
+- Which SRAM input carried each of the three gates that run 021's antenna stage left marked was not traced in the SRAM's layout. The antenna stage therefore puts diodes on every input pin within 3.5 um of a marked gate inside an SRAM (24 diodes in run 023, where 7 gates were marked).
 - The Liberty views' clock is about 70 ps early at the slow corner against flat timing, so input hold slack reads up to 55 ps high in the view there (`doc/integration.rst`, Timing-model correlation).
 - Metal density is not checked on the block, and is left to the chip's fill. The IR drop is static, with ideal supplies at the TopMetal1 pins.
 - From a random start, the RTL bench fails in Verilator, because the synchronized reset starts at 0 with no falling edge and the registers on idle gated clocks keep their random values. Gate simulation from three random starts passes in sign-off.
@@ -80,9 +80,9 @@ Other targets:
 
 The build folder is `build/`. The flow's databases are under `build/t2_estimator/<stage>/`, and the hand-off views under `build/t2_estimator/final/`. The flow runs with 8 threads (`THREADS`), and its results repeat at that count. The block is flat, so sign-off's timing is the flat timing of the whole macro.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `a5c6c62`, tagged `v1.0`. Its database is that of run 013, which `signoff run signoff/t2_estimator.toml --release` signed off (`runs/013_release.txt`). The RTL is that of commit `5c6dbc7` and the flow that of commit `e78e9c6`, which the release commit holds unchanged apart from the stricter antenna script's handling of relative paths.
+Release 1.1 is the commit tagged `v1.1`. Its database is that of run 023: the RTL frozen at commit `2f993e4` through the flow of commit `3cc19bf`, which `signoff run signoff/t2_estimator.toml --release` signed off (`runs/023_release.txt`), with every own script passing. `make signoff` rebuilt it from an empty build folder in run 024, with identical stage databases, `SIGNOFF PASS` in both modes with the kit's extra DRC rules, and every own script passing.
 
 The hand-off views are built, not committed. `make final` writes them to `build/t2_estimator/final/`:
 
@@ -98,7 +98,11 @@ The hand-off views are built, not committed. `make final` writes them to `build/
 
 `make views` then reads the abstract back and correlates each mode's Liberty view with flat timing at the slow, typical and fast corners. `doc/integration.rst` gives the figures and how to use the views.
 
-A fresh clone of the release files rebuilt every view from an empty build folder and gave the same `SIGNOFF PASS` with `--release` (runs/014). The release does not cover: the first-read latency miss above; the typical-corner correlation, which `make views` now runs (passed on run 019, not on the release database); metal density, which is left to the chip's fill; the SRAMs' insides, which LVS treats as black boxes; and any check of the block inside the chip.
+The release does not cover: metal density, which is left to the chip's fill; the SRAMs' insides, which LVS treats as black boxes; and any check of the block inside the chip.
+
+## Release 1.0
+
+Release 1.0 is commit `a5c6c62`, tagged `v1.0`. Its database is that of run 013, which `signoff run signoff/t2_estimator.toml --release` signed off (`runs/013_release.txt`), and a fresh clone rebuilt it exactly (runs/014). The RTL is that of commit `5c6dbc7`, before the head copies, so the first two bank reads of each symbol took 11 and 10 cycles to their first estimate against the limit of 9. Release 1.1 replaces it.
 
 ## Layout of the repository
 
