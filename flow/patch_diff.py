@@ -10,6 +10,7 @@ import re
 import sys
 
 VECTOR_BITS = 1024
+PROOF_CONE_LIMIT = 400
 MASK = (1 << VECTOR_BITS) - 1
 SEQUENTIAL = re.compile(r"^sg13g2_(s?dfr|dll|dlh|slgcp|lgcp)")
 BUFFER = re.compile(r"^sg13g2_buf_\d+$")
@@ -233,13 +234,61 @@ def common_prefix(first, second):
     return first[:length]
 
 
+def cone_size(netlist, net):
+    return sum(1 for master, _ in cone(netlist, [net]).values() if not BUFFER.match(master))
+
+
+# Structure of each net's cone, buffers read as wires and the inputs of
+# symmetric gates in any order. Equal structure means equal function.
+SYMMETRIC = re.compile(r"^sg13g2_(nand|nor|and|or|xor|xnor)\d")
+GROUPED = re.compile(r"^sg13g2_[ao]\d")
+
+
+def structure(netlist):
+    memo = {}
+
+    def value(net):
+        net = netlist.resolve(net)
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            key = netlist.source_key(current)
+            if key is not None:
+                memo[current] = key
+                stack.pop()
+                continue
+            instance, pin = netlist.driver[current]
+            master, pins = netlist.instances[instance]
+            inputs = [p for p in netlist.cells[master]["inputs"] if p in pins]
+            missing = [netlist.resolve(pins[p]) for p in inputs if netlist.resolve(pins[p]) not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            if BUFFER.match(master):
+                memo[current] = memo[netlist.resolve(pins["A"])]
+            else:
+                def kind(p):
+                    if SYMMETRIC.match(master):
+                        return ""
+                    return re.sub(r"\d+$", "", p) if GROUPED.match(master) else p
+                items = sorted((kind(p), memo[netlist.resolve(pins[p])]) for p in inputs)
+                memo[current] = hashlib.sha1(repr((re.sub(r"_\d+$", "", master), pin, items)).encode()).hexdigest()
+            stack.pop()
+        return memo[net]
+
+    return value
+
+
 # Netlist for the proof: every net but the sources renamed apart, and each
 # endpoint named alike in both designs
 def escape(name):
     return "\\" + name + " "
 
 
-def write_proof_netlist(netlist, points, path, module, prefix):
+def write_proof_netlist(netlist, points, inputs, path, module, prefix):
     names = {}
 
     def name(net):
@@ -247,52 +296,55 @@ def write_proof_netlist(netlist, points, path, module, prefix):
         if net in CONSTANTS:
             return net
         if net not in names:
-            names[net] = escape(net) if netlist.source_key(net) is not None else escape(f"{prefix}{len(names)}")
+            key = netlist.source_key(net)
+            names[net] = escape("source:" + key) if key is not None else escape(f"{prefix}{len(names)}")
         return names[net]
 
     lines = []
     for instance, (master, pins) in netlist.instances.items():
-        connections = {}
-        for pin, net in pins.items():
-            base = re.sub(r"\[\d+\]$", "", pin)
-            connections.setdefault(base, {})[pin] = name(net)
-        args = []
-        for base, bits in connections.items():
-            if list(bits) == [base]:
-                args.append(f".{base}({bits[base]})")
-            else:
-                width = max(int(re.search(r"\[(\d+)\]$", pin).group(1)) for pin in bits) + 1
-                ordered = [bits.get(f"{base}[{index}]", "1'bx") for index in reversed(range(width))]
-                args.append(f".{base}({{{', '.join(ordered)}}})")
-        lines.append(f"  {master} {escape(prefix + 'cell' + str(len(lines)))} ({', '.join(args)});")
-    wires = sorted(set(names.values()))
+        if netlist.is_state(master):
+            continue
+        args = ", ".join(f".{pin}({name(net)})" for pin, net in pins.items())
+        lines.append(f"  {master} {escape(prefix + 'cell' + str(len(lines)))} ({args});")
     endpoints = []
     for key, net in sorted(points.items()):
         alias = escape("endpoint:" + key)
         endpoints.append(alias)
         lines.append(f"  assign {alias} = {name(net)};")
+    ports = [escape("source:" + key) for key in sorted(inputs)]
+    wires = sorted(set(names.values()) - set(ports))
     with open(path, "w") as handle:
-        handle.write(f"module {module} ();\n")
+        handle.write(f"module {module} ({', '.join(ports + endpoints)});\n")
+        for port in ports:
+            handle.write(f"  input {port};\n")
+        for wire in endpoints:
+            handle.write(f"  output {wire};\n")
         for wire in wires:
             handle.write(f"  wire {wire};\n")
-        for wire in endpoints:
-            handle.write(f"  (* keep *) wire {wire};\n")
         handle.write("\n".join(lines) + "\nendmodule\n")
 
 
+# Prove each endpoint's combinational function of the sources, which are
+# the same inputs in both designs
 def prove_endpoints(old, new, old_points, new_points, liberty, work):
-    shared = sorted(set(old_points) & set(new_points))
-    write_proof_netlist(old, {k: old_points[k] for k in shared}, f"{work}/proof_old.v", "gold", "old_internal_")
-    write_proof_netlist(new, {k: new_points[k] for k in shared}, f"{work}/proof_new.v", "gate", "new_internal_")
-    with open(f"{work}/proof_stub.v", "w") as handle:
-        handle.write("(* blackbox *)\nmodule sg13g2_slgcp_1 (input GATE, input SCE, input CLK, output GCLK);\nendmodule\n")
-    script = [f"read_liberty -ignore_miss_func {liberty[0]}"]
-    script += [f"read_liberty -lib {path}" for path in liberty[1:]]
-    script += [f"read_verilog -lib {work}/proof_stub.v",
-               f"read_verilog {work}/proof_old.v", f"read_verilog {work}/proof_new.v",
-               "flatten gold gate", "async2sync", "opt_clean",
-               "equiv_make gold gate equiv", "hierarchy -top equiv", "async2sync",
-               "equiv_simple", "equiv_status"]
+    inputs = set()
+    for netlist, points in ((old, old_points), (new, new_points)):
+        for gate in cone(netlist, list(points.values())).values():
+            for pin, net in gate[1].items():
+                net = netlist.resolve(net)
+                if netlist.source_key(net) is not None and net not in CONSTANTS:
+                    inputs.add(netlist.source_key(net))
+        for net in points.values():
+            net = netlist.resolve(net)
+            if netlist.source_key(net) is not None and net not in CONSTANTS:
+                inputs.add(netlist.source_key(net))
+    write_proof_netlist(old, old_points, inputs, f"{work}/proof_old.v", "gold", "old_internal_")
+    write_proof_netlist(new, new_points, inputs, f"{work}/proof_new.v", "gate", "new_internal_")
+    script = [f"read_liberty -ignore_miss_func {liberty[0]}",
+              f"read_verilog {work}/proof_old.v", f"read_verilog {work}/proof_new.v",
+              "flatten gold gate", "opt_clean",
+              "equiv_make gold gate equiv", "hierarchy -top equiv",
+              "equiv_simple", "equiv_status"]
     with open(f"{work}/proof.ys", "w") as handle:
         handle.write("\n".join(script) + "\n")
     result = subprocess.run(["yosys", "-q", "-l", f"{work}/proof.log", f"{work}/proof.ys"],
@@ -300,18 +352,17 @@ def prove_endpoints(old, new, old_points, new_points, liberty, work):
     if result.returncode != 0:
         fail(f"yosys failed, see {work}/proof.log: {result.stderr.strip()[-300:]}")
     unproven = set()
-    proven_count = None
+    summary = False
     with open(f"{work}/proof.log") as handle:
         for line in handle:
-            match = re.search(r"Unproven \$equiv .*\\endpoint:(\S+)", line)
+            match = re.search(r"Unproven \$equiv .*\\endpoint:(\S+)_gold ", line)
             if match:
                 unproven.add(match.group(1))
-            match = re.search(r"Found (\d+) \$equiv cells", line)
-            if match:
-                proven_count = int(match.group(1))
-    if proven_count is None:
+            if re.search(r"Found \d+ \$equiv cells", line):
+                summary = True
+    if not summary:
         fail(f"no equivalence summary in {work}/proof.log")
-    return [key for key in shared if key in unproven]
+    return sorted(key for key in old_points if key in unproven)
 
 
 def main():
@@ -337,17 +388,27 @@ def main():
     new_points = endpoints(new, output_ports(args.new))
 
     # Compare each endpoint's function of the registers, ports and macro
-    # outputs: by random vectors, then by a proof of every endpoint in Yosys,
-    # since a change behind a wide condition can escape the vectors
-    simulated = []
-    for key in sorted(set(old_points) & set(new_points)):
-        if old_value(old_points[key]) != new_value(new_points[key]):
-            simulated.append(key)
+    # outputs. Equal cone structure settles most of them. Of the rest, those
+    # that differ under random vectors have changed, and those with small
+    # cones go to a proof in Yosys, since a change behind a wide condition
+    # can escape the vectors. Large cones, restructured arithmetic where a
+    # proof would take hours, rest on the vectors, and sign-off's equivalence
+    # check of the patched layout against the new netlist covers them.
+    old_structure = structure(old)
+    new_structure = structure(new)
+    shared = sorted(set(old_points) & set(new_points))
+    restructured = [key for key in shared if old_structure(old_points[key]) != new_structure(new_points[key])]
+    simulated = [key for key in restructured if old_value(old_points[key]) != new_value(new_points[key])]
+    to_prove = [key for key in restructured if key not in simulated
+                and cone_size(new, new_points[key]) <= PROOF_CONE_LIMIT]
     work = os.path.dirname(os.path.abspath(args.patch))
-    changed = prove_endpoints(old, new, old_points, new_points, args.liberty, work)
-    print(f"patch_diff: {len(simulated)} endpoints differ in simulation, {len(changed)} are not proved equal")
-    if not set(simulated) <= set(changed):
-        fail("an endpoint that differs in simulation was proved equal")
+    unproven = prove_endpoints(old, new, {k: old_points[k] for k in to_prove},
+                               {k: new_points[k] for k in to_prove}, args.liberty, work) if to_prove else []
+    changed = sorted(simulated + unproven)
+    print(f"patch_diff: {len(shared) - len(restructured)} endpoints of equal structure, {len(restructured)} restructured: "
+          f"{len(simulated)} differ under random vectors, {len(to_prove)} with cones of at most {PROOF_CONE_LIMIT} gates "
+          f"sent to the proof ({len(unproven)} not proved equal), "
+          f"{len(restructured) - len(simulated) - len(to_prove)} larger cones equal under the vectors")
     added = sorted(set(new_points) - set(old_points))
     removed = sorted(set(old_points) - set(new_points))
     print(f"patch_diff: {len(old_points)} endpoints before, {len(new_points)} after, "
