@@ -132,6 +132,63 @@ The signed-off block was reviewed again as a whole, from the README, the specifi
      - low
      - A stage after the ECO runs that deck on the routed layout and places a diode beside each marked input. A gate inside an SRAM is not traced to its pin, so it gets a diode on every input pin of the SRAM within 3.5 um of it: with the nearest pin alone, run 021 left three such gates marked on the final GDS (worst 239.5).
      - ``flow/antenna.tcl`` and ``scripts/antenna_strict.sh`` on the final GDS, no gate marked (runs 012, 013 and 023); failed on run 021
+   * - S6
+     - A data symbol whose ``fft_cp`` flags fill the continual queue while the filter waits at the lag, such as 16 flagged carriers in a row, holds ``fft_ready`` low until ``rst_dsp_n``. A bit error on ``fft_cp`` or a frame controller that has misread L1 makes such a pattern, and nothing outside the block knows that it waits for a reset.
+     - high
+     - The continual overflow change (release 1.2): the hold is released in the one state where it could never end, a push that then finds the queue full is lost from ``est_kind`` and sets ``CP_LOST`` in ``STATUS``, and every pattern that the hold alone lets through is carried exactly as before (specification, Overflow). Reviewed as Q1 to Q9 below.
+     - ``continual_overflow`` (dense patterns, every carrier flagged, pauses at several positions, ``fft_ready`` bound, ``CP_LOST``), ``continual_pressure``; the new test fails on release 1.1's RTL (runs/025)
+
+Review of the continual overflow change
+---------------------------------------
+
+The change that answers S6 was reviewed before its RTL was written, from the requirements, the specification, the interface and a description of the change against the RTL of release 1.1. The review worked pauses at every position in the window, symbol ends and starts, P2 symbols and symbols that give no estimates, ``rst_dsp_n`` in mid-symbol, densities just under and over the old bound, every carrier flagged, and the flag set while a ring read of ``STATUS`` crosses, with simulations of release 1.1 and of the proposal. The proposal removed the hold altogether and cleared the flag with an apply. The review found nine faults, which were fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 46
+
+   * - Code
+     - Fault
+     - Severity
+     - Fix
+   * - Q1
+     - A lost push still added one to the queue's level, which then counted past 16, and the next pop kept a stale copy of the last entry, so every continual pilot of the following symbol left with ``est_kind`` 0.
+     - high
+     - The level saturates at 16: a push counts only when it is stored. An RTL assertion checks that the level never exceeds 16.
+   * - Q2
+     - Without the hold, patterns that release 1.1 carries exactly lost pilots. Runs of 15 flagged carriers every 96, which the bench uses, lost 280 of 1,062.
+     - high
+     - The hold stays, and is released only when the queue is full and the filter waits at the lag of the symbol being input with nothing in flight, a state that release 1.1 never leaves. Every pattern that release 1.1 completes gives the same outputs and the same ``fft_ready`` in every cycle.
+   * - Q3
+     - Whether a pilot is lost depends on cycle timing, and the interface did not define it, so the model could not predict it.
+     - medium
+     - The interface gives the rule at the ports (the continual pilot accepted at edge n is lost when 16 earlier pilots, not lost themselves, have their estimates registered at edge n + 7 or later), and the testbench predicts losses from the port timing.
+   * - Q4
+     - A continual pilot that leaves as kind 0 looks like a data cell to a consumer that selects cells by kind.
+     - medium
+     - The integration notes tell the equalizer to take continual-pilot positions from ``est_cp_carrier``, which stays complete, and to treat the symbols around a ``CP_LOST`` as suspect.
+   * - Q5
+     - Clearing the flag with an apply could hide a loss that came 1 to 23 ``clk_dsp`` cycles before the apply landed, and applied any configuration staged in the ring.
+     - medium
+     - The ``clk_dsp`` flag clears when a status snapshot takes it, and ``CP_LOST`` on the ring side gathers every snapshot until software writes 1 to it.
+   * - Q6
+     - The clearing and the resets were given without cycle counts.
+     - low
+     - The interface gives the age of ``STATUS`` (3 to 10 ``clk_ring`` cycles) and a row for each reset under Requests that meet.
+   * - Q7
+     - The description of release 1.1 was wrong on two points. It hangs without any pause of the FFT (16 flagged carriers in a row are enough), and it holds patterns of 11 in 107 for a few cycles at symbol starts, because the window spans the boundary.
+     - low
+     - The specification counts the window across symbol boundaries and names the run of 16 as the case that hangs.
+   * - Q8
+     - The proposal did not list the three new flops, their scan stitching, the removal of dead logic, the equivalence of the patched netlist or the test and document changes.
+     - medium
+     - The patch stage adds the flops as scan flops on the nearest chain of their clock, sweeps the gates left driving nothing, and sign-off's ``equiv`` and ``frozen`` checks cover the result. The tests and documents are changed with the RTL.
+   * - Q9
+     - The bound on ``fft_ready`` inside a symbol needed ``rst_dsp_n`` as an exception.
+     - low
+     - The specification and the interface state it.
+
+The review weighed a per-carrier kind bit, a FIFO of 128 flags, against this change. It keeps every flag, but as a change on the released layout it needs new synthesis and placement of about 300 flops in the channel that is already the most crowded, and a hold of its own inside a symbol. The review would take it for a later full release if ``est_kind`` must be exact for every pattern, and took the small patch for this one.
 
 Review of the read scheduling
 -----------------------------

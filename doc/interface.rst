@@ -271,12 +271,14 @@ A carrier is accepted at a rising edge of ``clk_dsp`` where ``fft_valid`` and ``
 - The statistics of the data symbol two before it are not yet complete.
 - The continual queue is nearly full.
 
-The continual queue carries each continual pilot of a symbol that gives estimates from the extractor to ``est_kind``. It holds 16 entries and is nearly full when its entries, the flagged carriers of data symbols accepted in the last three cycles that have not reached it, and one carrier for a high ``fft_ready`` add up to 16. Inside a symbol, ``fft_ready`` drops only for this reason. ``fft_cp`` must flag at most 15 continual pilots (carriers that are not scattered pilots) in any 96 consecutive carriers of a data symbol. A denser pattern can hold ``fft_ready`` low until ``rst_dsp_n``, because the estimates that free the queue wait for carriers that the queue holds back.
+The continual queue carries each continual pilot of a symbol that gives estimates from the extractor to ``est_kind``. It holds 16 entries and is nearly full when its entries, the flagged carriers of data symbols accepted in the last three cycles that have not reached it, and one carrier for a high ``fft_ready`` add up to 16. Inside a symbol, ``fft_ready`` drops only for this reason and for ``rst_dsp_n``, and never for more than 107 consecutive cycles, plus one for each read that a bank write delays meanwhile (specification, Overflow).
+
+No flag pattern can stop the stream. When the queue is full and its entries wait for carriers that the hold keeps out, the stream is let in, and a continual pilot that then finds the queue full is lost from ``est_kind``: its carrier leaves with ``est_kind`` 0, while its estimate still leaves on ``est_cp_*``. The continual pilot accepted at edge n is lost when 16 earlier continual pilots of symbols that give estimates, not lost themselves, have their estimates registered at edge n + 7 or later. Every loss sets ``CP_LOST`` in ``STATUS``. A pattern that the hold alone lets through loses no pilot, so losses begin only with patterns such as 16 flagged carriers in a row.
 
 The estimate stream
 ^^^^^^^^^^^^^^^^^^^
 
-``est_valid`` is high for one cycle per estimate, and the equalizer must take every estimate. Estimates come in carrier order within a symbol and in symbol order, one for every accepted carrier of a seeded symbol. The estimate of carrier k is never registered before carrier k + 96 of the same symbol is accepted, or before the symbol's last carrier if that comes first. A data symbol that arrives before any P2 since ``rst_dsp_n`` gives no estimates, and neither do the carriers discarded after a release until the first carrier 0. ``est_kind`` is 2 for exactly the carriers of a data symbol that have ``fft_cp`` set and are not scattered pilots.
+``est_valid`` is high for one cycle per estimate, and the equalizer must take every estimate. Estimates come in carrier order within a symbol and in symbol order, one for every accepted carrier of a seeded symbol. The estimate of carrier k is never registered before carrier k + 96 of the same symbol is accepted, or before the symbol's last carrier if that comes first. A data symbol that arrives before any P2 since ``rst_dsp_n`` gives no estimates, and neither do the carriers discarded after a release until the first carrier 0. ``est_kind`` is 2 for the carriers of a data symbol that have ``fft_cp`` set and are not scattered pilots, except for continual pilots lost by the continual queue (the FFT stream), which leave with 0.
 
 Continual-pilot estimates
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -305,10 +307,10 @@ All registers are 16 bits and belong to the ``clk_ring`` domain. A register that
      - a write starts an apply. Bit 0 reads 1 while an apply is pending or in flight (``APPLY_BUSY``)
    * - 0x01
      - ``STATUS``
-     - R
+     - R, W
      - 0
      - no
-     - bits 1:0 class and bit 2 cubic of the latest symbol started, bit 3 history seeded, bit 4 weight set valid, bits 15:8 count of P1 reports modulo 256
+     - bits 1:0 class and bit 2 cubic of the latest symbol started, bit 3 history seeded, bit 4 weight set valid, bit 5 ``CP_LOST``, bits 15:8 count of P1 reports modulo 256. ``CP_LOST`` is set when a continual pilot has been lost from ``est_kind``, and stays set until a write to ``STATUS`` with bit 5 at 1 clears it. The write's other bits do nothing
    * - 0x10
      - ``CARRIERS``
      - W, R
@@ -394,7 +396,9 @@ All registers are 16 bits and belong to the ``clk_ring`` domain. A register that
      - yes
      - bits 15:0
 
-The nodes stand in the ring in the order 0, 1, 2, 3, 4, 5, so a frame reaches ``ring_out_*`` six ``clk_ring`` cycles after it enters. A read returns the register's value at the cycle in which the frame passes its node. ``STATUS`` is refreshed from the ``clk_dsp`` side by the status crossing, so it can be a few ``clk_ring`` cycles old.
+The nodes stand in the ring in the order 0, 1, 2, 3, 4, 5, so a frame reaches ``ring_out_*`` six ``clk_ring`` cycles after it enters. A read returns the register's value at the cycle in which the frame passes its node. ``STATUS`` is refreshed from the ``clk_dsp`` side by the status crossing, so it can be 3 to 10 ``clk_ring`` cycles old.
+
+A loss of a continual pilot is carried by the next status snapshot, which lands 3 to 10 ``clk_ring`` cycles later. ``CP_LOST`` then holds it, however many snapshots follow, until software clears it. To see whether losses continue, write 1 to bit 5 and read ``STATUS`` again later. If a snapshot with the bit set lands in the cycle of the write, ``CP_LOST`` stays set.
 
 Any write to ``APPLY`` or ``TABLE_WRITE`` starts the operation, whatever its data. A write while the same operation is busy is ignored, so software polls the busy bit first. The apply request rises five ``clk_ring`` cycles after ``APPLY`` passes node 0, so every register written by an earlier frame is included. ``APPLY_BUSY`` reads 1 from then until the apply lands, and also while ``rst_dsp_n`` is asserted, since the ``clk_dsp`` side's own apply is pending then. An ``APPLY`` that ``rst_ring_n`` catches in those five cycles is still raised after the release, and carries the reset values. Software must not change ``TABLE_ADDRESS`` or ``TABLE_DATA`` while ``TABLE_BUSY`` is set, nor an applied register while ``APPLY_BUSY`` is set, because the held data is captured when the request rises and a change in the same cycle is taken or not.
 
@@ -420,6 +424,8 @@ Requests that meet
      - ``fft_ready``, ``est_valid``, ``est_cp_valid`` and ``p1_valid`` drop at once. Estimates of the interrupted symbols are lost, and the continual queue empties. After release, the apply is requested again, carriers are discarded until the next carrier 0, data symbols give no estimates until a P2 has passed, and P1 results wait for 2,048 samples. The ring's registers are unchanged. A table write not yet acknowledged is dropped and ``TABLE_BUSY`` clears.
    * - The first cycle after ``rst_dsp_n`` rises
      - ``fft_ready`` is still low, since the apply has not landed. The reset synchronizer releases at the second rising edge of ``clk_dsp`` after ``rst_dsp_n`` rises, so the first sample taken is one presented at the third edge or later. It becomes sample 0. A sample offered earlier is ignored.
+   * - A continual pilot lost during ``rst_dsp_n`` or ``rst_ring_n``
+     - ``rst_dsp_n`` clears a loss that no snapshot has taken yet, and ``STATUS`` keeps its last snapshot until the first one after the release, ``CP_LOST`` included. ``rst_ring_n`` clears ``CP_LOST``, and ``STATUS`` reads 0 for up to 10 ``clk_ring`` cycles after its release.
    * - ``rst_ring_n`` alone, in mid-traffic
      - The ring's registers return to their reset values and ``ring_out_valid`` is low. Frames presented during the reset are lost. The datapath keeps its applied configuration and streams on. A table write or apply already requested completes with its own data.
    * - The first cycle after ``rst_ring_n`` rises

@@ -174,15 +174,24 @@ The estimate needs no history, so a data symbol that arrives with an empty histo
 Continual queue
 ^^^^^^^^^^^^^^^
 
-``est_kind`` is 2 for exactly the carriers classed as continual pilots in the symbols that give estimates. The estimate of carrier k leaves about L carriers after the carrier is accepted, so the classification travels to the tap network in a queue of 16 entries. Each entry holds the symbol's 2-bit id and the carrier index. The extractor side pushes an entry for each continual pilot of a symbol that gives estimates, in the cycle in which the pilot is registered on ``est_cp_*``. The tap network compares the oldest entry with the id and index of the carrier whose taps it registers. When both match in a data symbol and the carrier is not a scattered pilot, it marks the carrier continual and pops the entry. Only symbols that give estimates push, so every entry is popped, in order. An assertion in the RTL checks that the queue never overflows and is never popped while empty.
+``est_kind`` is 2 for the carriers classed as continual pilots in the symbols that give estimates. The estimate of carrier k leaves about L carriers after the carrier is accepted, so the classification travels to the tap network in a queue of 16 entries. Each entry holds the symbol's 2-bit id and the carrier index. The extractor side pushes an entry for each continual pilot of a symbol that gives estimates, in the cycle in which the pilot is registered on ``est_cp_*``. The tap network compares the oldest entry with the id and index of the carrier whose taps it registers. When both match in a data symbol and the carrier is not a scattered pilot, it marks the carrier continual and pops the entry. Only symbols that give estimates push, so every entry is popped, in order. RTL assertions check that the queue never holds more than 16 entries and is never popped while empty.
 
 An entry is pushed 3 cycles after its carrier is accepted and popped when the carrier's taps are registered, 3 cycles before its estimate. With the latency of the Estimate stream section, the queue therefore holds the continual pilots among the last L + 9 + R carriers accepted (107 at F = 4), plus one carrier for each cycle that the output has slipped within the symbol. The window can span the end of one symbol and the start of the next.
 
 ``fft_ready`` is a register, so symbol control decides a cycle ahead. It holds ``fft_ready`` low in the next cycle when the entries in the queue, the flagged carriers in the three stages ahead of the queue, and the carrier that the current ``fft_ready`` may still let in add up to 16. Every push then finds room, even if no entry leaves meanwhile. The stages count every flagged carrier of a data symbol, scattered pilots and symbols without estimates included, so the reserve can exceed the pushes that follow.
 
-While the output keeps pace, the queue and its stages hold the flags among about 107 consecutive carriers, and the reserve adds up to 4 more. With 16 entries the stream is therefore never held while fewer than 12 carriers in any 107 are flagged, a density of about one in nine. The standard's continual pilots are a few percent of the carriers.
+While the output keeps pace, the queue and its stages hold the flags among about 107 consecutive carriers, and the reserve adds up to 4 more. With 16 entries the stream is therefore never held while fewer than 12 carriers in any 107 consecutive carriers are flagged, counted across symbol boundaries, a density of about one in nine. The standard's continual pilots are a few percent of the carriers.
 
-When the input stops inside a symbol, the output stops L carriers behind it, and the queue must then hold every continual pilot among the last L carriers accepted. The stream resumes only when these are at most 15. A flag pattern with more than 15 continual pilots in some L consecutive carriers of a data symbol therefore holds ``fft_ready`` low until ``rst_dsp_n``.
+Overflow
+^^^^^^^^
+
+Entries leave the queue only as their carriers are planned, and the filter plans a carrier only once the input has reached L carriers beyond it. A hold therefore ends by itself while the filter can still plan, because every pop makes room. It could never end once the queue is full and the filter waits at the lag of the symbol being input with nothing in flight, since only an accepted carrier moves the lag. Symbol control lets the stream in then: in that state alone the hold is released, even with the queue full. This happens only for patterns that would otherwise stop the stream for good, such as 16 flagged carriers in a run, so every pattern that the hold alone lets through is carried exactly as before.
+
+A push that finds 16 entries and no entry leaving in the same cycle is lost. The pilot still leaves on ``est_cp_*``, since that output needs no queue, but its carrier leaves on ``est_*`` with ``est_kind`` 0, because the head of the queue is a later pilot. The entries after it are pushed and popped in order as before. At the ports, the continual pilot accepted at edge n is lost when 16 earlier continual pilots of symbols that give estimates, not lost themselves, have their estimates registered at edge n + 7 or later.
+
+A lost push sets a flag on the ``clk_dsp`` side, which the next status snapshot carries to ``CP_LOST`` in ``STATUS`` (bit 5) and clears. ``CP_LOST`` stays set until software writes 1 to it, so every loss is seen, whichever cycle it falls in. ``rst_dsp_n`` clears the ``clk_dsp`` flag and ``rst_ring_n`` clears ``CP_LOST`` (interface document, Registers).
+
+The hold ends once the filter has planned up to the lag of the symbol being input. Within a symbol the filter is at most R + 1 carriers behind that point, plus one carrier for each read that a bank write has delayed, and at a symbol's start it also has the previous symbol's last L carriers to plan. The planned carriers leave the plan 6 cycles later, and one cycle more for the registered ``fft_ready``. Inside a symbol, from the acceptance of its carrier 0 to that of its last carrier, ``fft_ready`` is therefore low for at most L + R + 9 + s consecutive cycles, 107 at F = 4, where s is the number of reads that bank writes delay in that time. ``rst_dsp_n`` is the only other cause, and drops ``fft_ready`` at once.
 
 Pilot history
 -------------
@@ -644,7 +653,7 @@ Limits of this specification
 ----------------------------
 
 - Cubic interpolation is limited to the one-bank-a-group case, as listed under Interpolation mode.
-- A flag pattern on ``fft_cp`` denser than the continual queue allows stops the stream until ``rst_dsp_n`` (Continual queue).
+- A flag pattern on ``fft_cp`` that would fill the continual queue while the filter waits for input loses continual pilots from ``est_kind``, never from ``est_cp_*``, and sets ``CP_LOST`` (Overflow).
 - At F = 6, column 0 of each symbol takes 10 cycles from its copy read to its first estimate, beyond the 9 cycles of the requirements (Head copy). The design is built at F = 4, where every read meets them.
 - After an apply that changes ``SYMBOL_WORDS`` without a P2, the first R columns of each data symbol are read from the banks and take 9 + R − c cycles to their first estimate, until the next P2 (Head copy).
 - The banks are never cleared. After an apply that raises ``SYMBOL_WORDS`` without a P2, a tap can fall on a word that no symbol has written since power-up, and the estimates that use it then depend on the SRAM's contents (Taps).

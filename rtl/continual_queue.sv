@@ -10,6 +10,7 @@ module continual_queue #(
   input  logic [1:0]                 push_id,
   input  logic [14:0]                push_carrier,
   output logic [$clog2(DEPTH+1)-1:0] level,
+  output logic                       lost,
 
   output logic                       continual_head_valid,
   output logic [1:0]                 continual_head_id,
@@ -43,9 +44,12 @@ module continual_queue #(
     if (!reset_n) begin
       level <= '0;
     end else begin
-      level <= level + LEVEL_BITS'(push) - LEVEL_BITS'(continual_pop);
+      level <= level + LEVEL_BITS'(push && !lost) - LEVEL_BITS'(continual_pop);
     end
   end
+
+  // Drop a push that finds every slot taken and none leaving
+  assign lost = push && !continual_pop && level == LEVEL_BITS'(DEPTH);
 
   assign continual_head_valid = level != '0;
   assign continual_head_id = entry_id[0];
@@ -54,8 +58,8 @@ module continual_queue #(
   // Check the fill
   always_ff @(posedge clk) begin
     if (reset_n) begin
-      assert (!(push && !continual_pop && level == LEVEL_BITS'(DEPTH)))
-        else $error("continual queue overflow");
+      assert (level <= LEVEL_BITS'(DEPTH))
+        else $error("continual queue level beyond its depth");
       assert (!(continual_pop && level == '0))
         else $error("continual queue popped while empty");
     end

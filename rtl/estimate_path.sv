@@ -17,6 +17,8 @@ module estimate_path
   output logic             cubic,
   output logic             seeded,
   output logic             set_valid,
+  output logic             continual_lost,
+  input  logic             status_taken,
 
   input  logic             fft_valid,
   output logic             fft_ready,
@@ -82,6 +84,8 @@ module estimate_path
 
   logic            continual_push;
   logic [$clog2(t2_pkg::CONTINUAL_DEPTH+1)-1:0] continual_level;
+  logic            continual_push_lost;
+  logic            output_blocked;
   logic            continual_head_valid;
   logic [1:0]      continual_head_id;
   logic [14:0]     continual_head_carrier;
@@ -200,6 +204,7 @@ module estimate_path
     .carrier_index     (carrier_index),
     .continual_level   (continual_level),
     .continual_flight  (continual_flight),
+    .output_blocked    (output_blocked),
     .reload_start      (reload_start),
     .reload_set        (reload_set),
     .reload_busy       (reload_busy),
@@ -261,11 +266,24 @@ module estimate_path
     .push_id                (input_symbol.id),
     .push_carrier           (pilot_index),
     .level                  (continual_level),
+    .lost                   (continual_push_lost),
     .continual_head_valid   (continual_head_valid),
     .continual_head_id      (continual_head_id),
     .continual_head_carrier (continual_head_carrier),
     .continual_pop          (continual_pop)
   );
+
+  // Keep a lost push until a status snapshot has taken it
+  // A loss in the cycle of a snapshot stays for the next one, so that no loss goes unseen.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      continual_lost <= 1'b0;
+    end else if (continual_push_lost) begin
+      continual_lost <= 1'b1;
+    end else if (status_taken) begin
+      continual_lost <= 1'b0;
+    end
+  end
 
   // Pilot history
   bank_controller #(
@@ -404,6 +422,7 @@ module estimate_path
     .continual_id      (continual_head_id),
     .continual_carrier (continual_head_carrier),
     .continual_taken   (continual_pop),
+    .output_blocked    (output_blocked),
     .window_write      (window_write),
     .window_last       (window_last),
     .window_value      (window_value),

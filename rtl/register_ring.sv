@@ -19,7 +19,8 @@ module register_ring (
   output logic               table_write_valid,
   output logic [8:0]         table_write_address,
   output logic [63:0]        table_write_data,
-  input  t2_pkg::status_t    dsp_status
+  input  t2_pkg::status_t    dsp_status,
+  output logic               status_taken
 );
 
   import t2_pkg::*;
@@ -64,6 +65,7 @@ module register_ring (
   logic [8:0]  ring_table_address;
   logic [63:0] ring_table_data;
   status_t     ring_status;
+  logic        lost_clear;
 
   // Ring nodes, west to east
   assign frame_valid[0] = ring_in_valid;
@@ -111,6 +113,7 @@ module register_ring (
     .apply_busy      (apply_busy),
     .table_busy      (table_busy),
     .ring_status     (ring_status),
+    .lost_clear      (lost_clear),
     .apply_start     (apply_start),
     .table_start     (table_start),
     .ring_config     (ring_config),
@@ -155,6 +158,8 @@ module register_ring (
     .crossing_reset_n (crossing_reset_n),
     .ring_reset_n     (ring_reset_n),
     .dsp_status       (dsp_status),
+    .status_taken     (status_taken),
+    .lost_clear       (lost_clear),
     .ring_status      (ring_status)
   );
 

@@ -14,6 +14,7 @@ module ring_registers #(
   input  t2_pkg::status_t  ring_status,
   output logic             apply_start,
   output logic             table_start,
+  output logic             lost_clear,
   output t2_pkg::config_t  ring_config,
   output logic [8:0]       table_address,
   output logic [63:0]      table_data
@@ -24,6 +25,7 @@ module ring_registers #(
   // Commands
   assign apply_start = access_write[0] && access_register[0] == 4'h0;
   assign table_start = access_write[4] && access_register[4] == 4'h5;
+  assign lost_clear = access_write[0] && access_register[0] == 4'h1 && access_data[0][5];
 
   // Register writes
   always_ff @(posedge clk or negedge reset_n) begin
@@ -91,8 +93,8 @@ module ring_registers #(
 
     case (access_register[0])
       4'h0: read_value[0] = {15'd0, apply_busy};
-      4'h1: read_value[0] = {ring_status.p1_count, 3'd0, ring_status.set_valid, ring_status.seeded,
-                             ring_status.cubic, ring_status.symbol_class};
+      4'h1: read_value[0] = {ring_status.p1_count, 2'd0, ring_status.continual_lost, ring_status.set_valid,
+                             ring_status.seeded, ring_status.cubic, ring_status.symbol_class};
       default: ;
     endcase
 

@@ -22,6 +22,7 @@ module symbol_control
 
   input  logic [$clog2(t2_pkg::CONTINUAL_DEPTH+1)-1:0] continual_level,
   input  logic [1:0]      continual_flight,
+  input  logic            output_blocked,
 
   output logic            reload_start,
   output logic [3:0]      reload_set,
@@ -135,8 +136,11 @@ module symbol_control
 
   // Hold the stream while the continual queue could fill
   // The count takes the flagged carriers already accepted and one more that the current fft_ready can still let in,
-  // so every push finds room even when no entry leaves meanwhile.
-  assign continual_full = 7'(continual_level) + 7'(continual_flight) + 7'(fft_ready) >= 7'(t2_pkg::CONTINUAL_DEPTH);
+  // so every push finds room even when no entry leaves meanwhile. A full queue whose pops wait for input that the
+  // hold keeps out would hold the stream for good, so the stream is let in then, and pushes that find no room are
+  // lost.
+  assign continual_full = 7'(continual_level) + 7'(continual_flight) + 7'(fft_ready) >= 7'(t2_pkg::CONTINUAL_DEPTH)
+                       && !(output_blocked && continual_level == 5'(t2_pkg::CONTINUAL_DEPTH));
 
   // Sequence the input stream
   // fft_ready drops after every last carrier, because a registered ready cannot hold a carrier 0 that needs a

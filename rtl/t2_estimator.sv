@@ -59,6 +59,7 @@ module t2_estimator #(
   config_t dsp_config;
   logic    config_ready;
   status_t dsp_status;
+  logic    status_taken;
 
   logic        table_write_valid;
   logic [8:0]  table_write_address;
@@ -139,7 +140,8 @@ module t2_estimator #(
     .table_write_valid   (table_write_valid),
     .table_write_address (table_write_address),
     .table_write_data    (table_write_data),
-    .dsp_status          (dsp_status)
+    .dsp_status          (dsp_status),
+    .status_taken        (status_taken)
   );
 
   // P1 detector
@@ -205,6 +207,8 @@ module t2_estimator #(
     .cubic               (dsp_status.cubic),
     .seeded              (dsp_status.seeded),
     .set_valid           (dsp_status.set_valid),
+    .continual_lost      (dsp_status.continual_lost),
+    .status_taken        (status_taken),
     .fft_valid           (fft_valid),
     .fft_ready           (fft_ready),
     .fft_p2              (fft_p2),

@@ -26,6 +26,7 @@ package t2_pkg;
   } config_t;
 
   typedef struct packed {
+    logic       continual_lost;
     logic [1:0] symbol_class;
     logic       cubic;
     logic       seeded;

@@ -19,6 +19,7 @@ module tap_network
   input  logic [1:0]                      continual_id,
   input  logic [14:0]                     continual_carrier,
   output logic                            continual_taken,
+  output logic                            output_blocked,
 
   input  logic                            window_write,
   input  logic                            window_last,
@@ -261,6 +262,11 @@ module tap_network
 
   // Register the carrier planned six cycles before
   assign issue = plan_history[PLAN_LEAD-1];
+
+  // Flag a plan that waits at the lag of the symbol being input with nothing in flight
+  // No entry can leave the continual queue then until another carrier is accepted.
+  assign output_blocked = plan_active && !plan_lag_open && plan_id == progress_id && !progress_done
+                       && plan_history == '0;
 
   // Classify the carrier for est_kind, taking continual pilots from the head of their queue
   assign continual_match = continual_valid && continual_id == filter_symbol.id && continual_carrier == carrier;

@@ -319,7 +319,7 @@ package t2_bench_pkg;
     return pattern;
   endfunction
 
-  // A symbol for the FFT driver to send
+  // A symbol for the FFT driver to send, with the cycles that fft_valid stays low before some of its carriers
   class symbol_job;
     bit p2;
     int index;
@@ -327,6 +327,7 @@ package t2_bench_pkg;
     channel_model channel;
     continual_pattern continual;
     int tune;
+    int pause[int];
 
     function new(bit p2_symbol, int symbol_index, real symbol_time, channel_model symbol_channel,
                  continual_pattern symbol_continual, int tune_kind);
@@ -351,6 +352,7 @@ package t2_bench_pkg;
     longint first_cycle;
     bit measured;
     int serial;
+    bit lost[int];
 
     function new(symbol_record r, longint cycle, int symbol_serial);
       record = r;
@@ -360,6 +362,81 @@ package t2_bench_pkg;
       mismatches = 0;
       first_cycle = cycle;
       measured = 0;
+    endfunction
+  endclass
+
+  // Continual queue, cycle by cycle
+  // A pilot is pushed 3 cycles after its carrier is accepted and popped in the cycle in which its carrier's taps are
+  // registered. A push that finds every entry taken, with no pop in the same cycle, is lost.
+  class continual_queue_model;
+    tracked_symbol entry_symbol[$];
+    int entry_carrier[$];
+    longint push_cycle[$];
+    tracked_symbol push_symbol[$];
+    int push_carrier[$];
+    int worst;
+    int recent_worst;
+    int lost;
+    int full_with_pop;
+    longint last_lost_cycle;
+    string error_text;
+
+    function new();
+      worst = 0;
+      recent_worst = 0;
+      lost = 0;
+      full_with_pop = 0;
+      last_lost_cycle = -1;
+      error_text = "";
+    endfunction
+
+    function void reset();
+      entry_symbol.delete();
+      entry_carrier.delete();
+      push_cycle.delete();
+      push_symbol.delete();
+      push_carrier.delete();
+    endfunction
+
+    function void schedule(longint cycle, tracked_symbol t, int k);
+      push_cycle.push_back(cycle);
+      push_symbol.push_back(t);
+      push_carrier.push_back(k);
+    endfunction
+
+    // Take one cycle, with the carrier whose taps are registered in it; 1 when that carrier pops the head
+    function bit step(longint cycle, tracked_symbol t, int k);
+      bit pop;
+      pop = t != null && entry_symbol.size() != 0 && entry_symbol[0] == t && entry_carrier[0] == k;
+      while (push_cycle.size() != 0 && push_cycle[0] <= cycle) begin
+        tracked_symbol s;
+        int carrier;
+        if (push_cycle[0] < cycle && error_text == "")
+          error_text = $sformatf("queue model: push of carrier %0d due at cycle %0d, stepped at %0d", push_carrier[0],
+                                 push_cycle[0], cycle);
+        s = push_symbol.pop_front();
+        carrier = push_carrier.pop_front();
+        void'(push_cycle.pop_front());
+        if (entry_symbol.size() >= CONTINUAL_DEPTH && pop)
+          full_with_pop++;
+        if (entry_symbol.size() - int'(pop) >= CONTINUAL_DEPTH) begin
+          s.lost[carrier] = 1;
+          lost++;
+          last_lost_cycle = cycle;
+        end else begin
+          entry_symbol.push_back(s);
+          entry_carrier.push_back(carrier);
+        end
+      end
+      if (pop) begin
+        void'(entry_symbol.pop_front());
+        void'(entry_carrier.pop_front());
+      end
+      if (entry_symbol.size() > worst)
+        worst = entry_symbol.size();
+      if (entry_symbol.size() > recent_worst)
+        recent_worst = entry_symbol.size();
+      return pop;
     endfunction
   endclass
 

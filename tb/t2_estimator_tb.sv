@@ -167,6 +167,24 @@ module t2_estimator_tb;
   int unseeded_symbols = 0;
   longint figure_cycles = -1;
   int lag_errors = 0;
+  int ready_low_run = 0;
+  int ready_low_cycles = 0;
+  int ready_low_holds = 0;
+  int ready_low_index = 0;
+  int ready_low_carrier = 0;
+  int ready_low_bound = 0;
+  int hold_worst = 0;
+  int hold_worst_index = 0;
+  int hold_worst_carrier = 0;
+  int hold_worst_bound = 0;
+  int test_hold_worst = 0;
+  int test_hold_index = 0;
+  int test_hold_carrier = 0;
+  int test_hold_bound = 0;
+  int slips_at_previous_start = 0;
+  int slips_at_start = 0;
+  int start_wait = 0;
+  int start_wait_worst = 0;
   int kind_seen[4] = '{0, 0, 0, 0};
   int class_seen[4] = '{0, 0, 0, 0};
   int cubic_symbols = 0;
@@ -208,9 +226,18 @@ module t2_estimator_tb;
     symbols_checked++;
     if (t.mismatches > 3)
       $display("  symbol %0d: %0d mismatching estimates in all", t.serial, t.mismatches);
+    if (t.lost.size() != 0)
+      $display("  symbol %0d (l = %0d): %0d continual pilots lost from est_kind, the first at carrier %0d", t.serial,
+               r.index, t.lost.size(), first_lost(t));
     if (r.candidates > 1)
       $display("  symbol %0d (l = %0d) matched weight candidates %0b of %0d", t.serial, r.index, t.alive,
                r.candidates);
+  endfunction
+
+  function automatic int first_lost(tracked_symbol t);
+    int k;
+    void'(t.lost.first(k));
+    return k;
   endfunction
 
   function automatic void take_estimate();
@@ -219,15 +246,18 @@ module t2_estimator_tb;
     int k;
     int last;
     int kind;
+    bit popped;
     longint due_cycle;
     due_cycle = -1;
     if (due.size() == 0) begin
       fail($sformatf("estimate for carrier %0d with none due", est_carrier));
+      void'(step_queue(null, 0));
       return;
     end
     t = due[0];
     r = t.record;
     k = t.outputs;
+    popped = step_queue(t, k);
 
     // Order and flags
     if (est_carrier != k)
@@ -270,6 +300,14 @@ module t2_estimator_tb;
     kind = carrier_kind(r.cfg, r.p2, r.index, k, r.continual_flag[k]);
     if (kind == KIND_CONTINUAL)
       continual_outstanding--;
+
+    // A continual pilot whose push was lost leaves as data
+    if (kind == KIND_CONTINUAL && !popped) begin
+      if (!t.lost.exists(k))
+        fail($sformatf("symbol %0d carrier %0d: continual pilot neither lost nor at the head of the queue", r.index,
+                       k));
+      kind = KIND_DATA;
+    end
     if (est_kind != kind) begin
       kind_errors++;
       if (kind_errors <= 3)
@@ -310,9 +348,6 @@ module t2_estimator_tb;
   int continual_errors = 0;
   int kind_errors = 0;
   int continual_outstanding = 0;
-  int continual_outstanding_worst = 0;
-  int pressure_cycles = 0;
-  bit pressure_expected = 0;
   bit continual_held_known = 0;
   logic [14:0] continual_held_carrier;
   logic [9:0] continual_held_re;
@@ -321,19 +356,74 @@ module t2_estimator_tb;
   // Continual-pilot estimate registered 3 cycles after its carrier is accepted, seen by the monitor one edge later
   localparam int CONTINUAL_DELAY = 4;
 
-  // Expect est_cp for an accepted carrier, and count it until its est_kind leaves if its symbol gives estimates
-  function automatic void expect_continual(symbol_record s, int k, bit estimating);
+  // Taps registered 3 cycles before their estimate, which the monitor sees one edge later
+  localparam int TAPS_DELAY = 4;
+
+  // Expect est_cp for an accepted carrier, and queue it for est_kind if its symbol gives estimates
+  function automatic void expect_continual(symbol_record s, int k, tracked_symbol t);
     continual_due_t d;
     if (!model.continual_estimate(s, k, d.re, d.im))
       return;
     d.carrier = k;
     d.cycle = dsp_cycle + CONTINUAL_DELAY;
     continual_due.push_back(d);
-    if (estimating) begin
+    if (t != null) begin
+      queue_model.schedule(dsp_cycle + CONTINUAL_DELAY - 1, t, k);
       continual_outstanding++;
-      if (continual_outstanding > continual_outstanding_worst)
-        continual_outstanding_worst = continual_outstanding;
     end
+  endfunction
+
+  // Continual queue and CP_LOST
+
+  continual_queue_model queue_model = new();
+  bit cp_lost = 0;
+  bit cp_lost_known = 1;
+  longint cp_lost_changed = 0;
+  longint clear_from = -1;
+  longint clear_to = -1;
+  int cp_lost_checks = 0;
+  int cp_lost_reads_high = 0;
+
+  // A loss has reached STATUS after this many clk_dsp cycles, the 10 clk_ring cycles in which its snapshot lands
+  longint status_age = 44;
+  localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
+
+  // Clear the model's CP_LOST; a loss from clear_from on may land before or after the clear
+  function automatic void clear_cp_lost(longint from, longint to);
+    clear_from = from;
+    clear_to = to;
+    if (queue_model.last_lost_cycle >= from) begin
+      cp_lost_known = 0;
+    end else begin
+      cp_lost = 0;
+      cp_lost_known = 1;
+    end
+    cp_lost_changed = to;
+  endfunction
+
+  // Step the queue through the cycle whose taps the monitor sees now
+  function automatic bit step_queue(tracked_symbol t, int k);
+    int lost_before;
+    bit popped;
+    longint cycle;
+    cycle = dsp_cycle - TAPS_DELAY;
+    lost_before = queue_model.lost;
+    popped = queue_model.step(cycle, t, k);
+    if (queue_model.error_text != "") begin
+      fail(queue_model.error_text);
+      queue_model.error_text = "";
+    end
+    if (queue_model.lost != lost_before) begin
+      if (cycle >= clear_from && cycle <= clear_to) begin
+        cp_lost_known = 0;
+      end else begin
+        cp_lost = 1;
+        cp_lost_known = 1;
+      end
+      if (cp_lost_changed < cycle)
+        cp_lost_changed = cycle;
+    end
+    return popped;
   endfunction
 
   function automatic void take_continual();
@@ -385,6 +475,8 @@ module t2_estimator_tb;
         model.error_text = "";
       end
       symbols_accepted++;
+      slips_at_previous_start = slips_at_start;
+      slips_at_start = slips;
       begin
         string text;
         text = open_symbol.p2 ? "P2" : (open_symbol.cubic ? "data, cubic" : "data, linear");
@@ -420,7 +512,7 @@ module t2_estimator_tb;
     open_symbol.continual_flag[k] = fft_cp;
     if (open_tracked != null)
       open_tracked.accepted_at[k] = dsp_cycle;
-    expect_continual(open_symbol, k, open_tracked != null);
+    expect_continual(open_symbol, k, open_tracked);
     open_symbol.carriers_in++;
     if (open_symbol.carriers_in == open_symbol.cfg.carriers) begin
       ready_low_due = 1;
@@ -497,21 +589,25 @@ module t2_estimator_tb;
       dsp_reset_edges = 0;
       if (est_valid)
         take_estimate();
+      else
+        void'(step_queue(null, 0));
       watch_continual();
       if (dsp_edges <= 2 && fft_ready)
         fail($sformatf("fft_ready high at edge %0d after release", dsp_edges));
 
-      // Inside a symbol only the continual queue may hold the stream, and only when it is nearly full
-      if (open_symbol != null)
-        if (open_symbol.carriers_in > 0 && !fft_ready) begin
-          pressure_cycles++;
-          if (!pressure_expected)
-            fail($sformatf("fft_ready low inside symbol %0d at carrier %0d", open_symbol.index,
-                           open_symbol.carriers_in));
-          else if (continual_outstanding < CONTINUAL_DEPTH - 4)
-            fail($sformatf("fft_ready low inside symbol %0d at carrier %0d with %0d continual pilots outstanding",
-                           open_symbol.index, open_symbol.carriers_in, continual_outstanding));
+      // Inside a symbol fft_ready never drops
+      watch_ready(open_symbol);
+
+      // Time the waits before a carrier 0
+      if (fft_valid && fft_carrier == 0 && open_symbol == null) begin
+        if (fft_ready) begin
+          if (start_wait > start_wait_worst)
+            start_wait_worst = start_wait;
+          start_wait = 0;
+        end else begin
+          start_wait++;
         end
+      end
       if (ready_low_due && fft_ready)
         fail("fft_ready high in the cycle after a symbol's last carrier");
       ready_low_due = 0;
@@ -540,6 +636,68 @@ module t2_estimator_tb;
     end
   end
 
+  // fft_ready low inside a symbol for at most L + R + 9 cycles, and one more for each read that a bank write delays
+  localparam int HOLD_BOUND = OUTPUT_LAG + RIGHT_TAPS + 9;
+  int hold_errors = 0;
+
+  // Time a hold from its first cycle
+  // Copy the symbol's fields under the null test. Read inside the hold's message, they made a Verilator build
+  // dereference a null symbol.
+  function automatic void watch_ready(symbol_record s);
+    bit held;
+    int index;
+    int carrier;
+    held = 0;
+    index = 0;
+    carrier = 0;
+    if (s != null) begin
+      index = s.index;
+      carrier = s.carriers_in;
+      held = carrier > 0 && !fft_ready;
+    end
+    if (held) begin
+      if (ready_low_run == 0) begin
+        ready_low_holds++;
+        ready_low_index = index;
+        ready_low_carrier = carrier;
+      end
+      ready_low_run++;
+      ready_low_cycles++;
+
+      // Only a nearly full continual queue holds the stream
+      if (continual_outstanding < CONTINUAL_DEPTH - 4) begin
+        hold_errors++;
+        if (hold_errors <= 3)
+          fail($sformatf("fft_ready low at carrier %0d of symbol l = %0d with %0d continual pilots outstanding",
+                         carrier, index, continual_outstanding));
+      end
+
+      // Check the bound, with the reads delayed since the previous symbol started
+      ready_low_bound = HOLD_BOUND + slips - slips_at_previous_start;
+      if (ready_low_run == ready_low_bound + 1)
+        fail($sformatf("fft_ready low for more than %0d cycles from carrier %0d of symbol l = %0d",
+                       ready_low_bound, ready_low_carrier, ready_low_index));
+    end else if (ready_low_run != 0) begin
+      end_hold();
+    end
+  endfunction
+
+  function automatic void end_hold();
+    if (ready_low_run > hold_worst) begin
+      hold_worst = ready_low_run;
+      hold_worst_index = ready_low_index;
+      hold_worst_carrier = ready_low_carrier;
+      hold_worst_bound = ready_low_bound;
+    end
+    if (ready_low_run > test_hold_worst) begin
+      test_hold_worst = ready_low_run;
+      test_hold_index = ready_low_index;
+      test_hold_carrier = ready_low_carrier;
+      test_hold_bound = ready_low_bound;
+    end
+    ready_low_run = 0;
+  endfunction
+
   // Datapath reset, as the bench sees it
   always @(negedge rst_dsp_n) begin
     #0.1;
@@ -549,7 +707,16 @@ module t2_estimator_tb;
       $display("  rst_dsp_n: estimates of %0d symbols lost", due.size());
     due.delete();
     continual_due.delete();
+    // A loss not yet taken by a snapshot is cleared, and a recent one may not have been taken
+    if (queue_model.last_lost_cycle >= dsp_cycle - status_age ||
+        queue_model.entry_symbol.size() + queue_model.push_cycle.size() > CONTINUAL_DEPTH)
+      cp_lost_known = 0;
+    cp_lost_changed = NEVER;
+    queue_model.reset();
     continual_outstanding = 0;
+    if (ready_low_run != 0)
+      end_hold();
+    start_wait = 0;
     continual_held_known = 0;
     open_symbol = null;
     open_tracked = null;
@@ -570,6 +737,7 @@ module t2_estimator_tb;
   // The apply after release carries the ring's copy
   always @(posedge rst_dsp_n) begin
     dsp_config = ring.applied();
+    cp_lost_changed = dsp_cycle;
   end
 
   // Ring monitor
@@ -580,6 +748,7 @@ module t2_estimator_tb;
     int data;
     int mask;
     longint cycle;
+    longint dsp_taken;
     int tag;
   } frame_t;
 
@@ -594,11 +763,16 @@ module t2_estimator_tb;
     f.write = ring_in_write;
     f.address = ring_in_addr;
     f.cycle = ring_cycle;
+    f.dsp_taken = dsp_cycle;
     f.tag = ring_tag;
     if (ring_in_write) begin
       f.data = ring_in_data;
       f.mask = 'hffff;
       ring.write(ring_in_addr, ring_in_data);
+
+      // A write of 1 to bit 5 of STATUS clears CP_LOST as it passes node 0, a cycle or two later
+      if (ring_in_addr == REG_STATUS && ring_in_data[5])
+        clear_cp_lost(dsp_cycle - status_age, dsp_cycle + 12);
     end else begin
       f.data = ring.read(ring_in_addr);
       f.mask = 'hffff;
@@ -615,6 +789,18 @@ module t2_estimator_tb;
   function automatic int status_value();
     return model.status_class | (int'(model.status_cubic) << 2) | (int'(model.seeded) << 3) |
            (int'(model.weights.loaded_valid) << 4) | ((p1_reports_since_reset & 'hff) << 8);
+  endfunction
+
+  // Compare CP_LOST when it has not changed for long enough to have crossed
+  function automatic void status_cp_lost(inout frame_t f);
+    f.mask = f.mask & ~(1 << 5);
+    if (cp_lost_known && cp_lost_changed < f.dsp_taken - status_age) begin
+      f.mask = f.mask | (1 << 5);
+      f.data = (f.data & ~(1 << 5)) | (int'(cp_lost) << 5);
+      cp_lost_checks++;
+      if (cp_lost)
+        cp_lost_reads_high++;
+    end
   endfunction
 
   // The cubic bit is compared only after a data symbol
@@ -645,6 +831,8 @@ module t2_estimator_tb;
             ring_latency = latency;
           if (latency != ring_latency || latency < 5 || latency > 7)
             fail($sformatf("ring frame to %02h took %0d cycles, earlier %0d", f.address, latency, ring_latency));
+          if (!f.write && f.address == REG_STATUS)
+            status_cp_lost(f);
           if (ring_out_write != f.write || ring_out_addr != f.address[7:0] ||
               ((ring_out_data ^ f.data) & f.mask) != 0)
             fail($sformatf("ring frame out: expected %s %02h data %04h (mask %04h), got %s %02h data %04h",
@@ -659,8 +847,16 @@ module t2_estimator_tb;
     end
   end
 
+  // rst_ring_n clears CP_LOST, and a snapshot that lands during the reset is lost
   always @(negedge rst_ring_n) begin
     ring.reset();
+    clear_cp_lost(dsp_cycle - status_age, NEVER);
+  end
+
+  always @(posedge rst_ring_n) begin
+    clear_to = dsp_cycle;
+    if (rst_dsp_n)
+      cp_lost_changed = dsp_cycle;
   end
 
   // Ring driver, one operation at a time from a queue
@@ -1042,6 +1238,20 @@ module t2_estimator_tb;
               fft_valid = 0;
               @(negedge clk_dsp);
             end
+
+          // Pause where the test asks, with random values on the other inputs
+          if (job.pause.exists(k)) begin
+            fft_valid = 0;
+            repeat (job.pause[k]) begin
+              {fft_p2, fft_pn, fft_cp} = 3'(random.next());
+              fft_symbol = 12'(random.next());
+              fft_carrier = 15'(random.next());
+              fft_re = 12'(random.next());
+              fft_im = 12'(random.next());
+              @(negedge clk_dsp);
+            end
+          end
+
           // Drive random values on the other FFT inputs in a gap, which the estimator must ignore
           if (gap_percent != 0 && random.below(100) < gap_percent) begin
             fft_valid = 0;
@@ -1072,9 +1282,13 @@ module t2_estimator_tb;
     end
   end
 
+  // Pauses before given carriers of the symbols queued next
+  int pause_plan[int];
+
   task automatic queue_symbol(bit p2, int index, real time_index, int tune = TUNE_NONE);
     symbol_job job;
     job = new(p2, index, time_index, channel, continual, tune);
+    job.pause = pause_plan;
     fft_jobs.push_back(job);
     fft_jobs_issued++;
   endtask
@@ -1159,6 +1373,7 @@ module t2_estimator_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    status_age = longint'($ceil(10.0 * 40.0 / period_ns));
     random = new(seed);
     source = new(seed + 17);
     channel = make_channel(4.0, 0.002, 3.0);
@@ -1170,6 +1385,9 @@ module t2_estimator_tb;
     fork
       begin
         #(watchdog_ns(test_name));
+        if (ready_low_run != 0)
+          $display("  fft_ready has been low for %0d cycles inside a symbol, from carrier %0d of symbol l = %0d",
+                   ready_low_run, ready_low_carrier, ready_low_index);
         fail("watchdog expired");
         $display("BENCH FAIL");
         $finish;
@@ -1204,8 +1422,16 @@ module t2_estimator_tb;
              model.weights.reloads, p1_reports_seen, ring_frames);
     $display("summary: estimates of kind data %0d, scattered %0d, continual %0d, P2 %0d", kind_seen[0], kind_seen[1],
              kind_seen[2], kind_seen[3]);
-    $display("summary: %0d estimates on est_cp, at most %0d continual pilots outstanding, %0d cycles held by the queue",
-             continual_checked, continual_outstanding_worst, pressure_cycles);
+    $display("summary: %0d estimates on est_cp, at most %0d entries in the continual queue, %0d lost from est_kind",
+             continual_checked, queue_model.worst, queue_model.lost);
+    if (queue_model.full_with_pop != 0)
+      $display("summary: %0d pushes found the continual queue full with a pop in the same cycle",
+               queue_model.full_with_pop);
+    $display("summary: fft_ready low inside symbols %0d times for %0d cycles", ready_low_holds, ready_low_cycles);
+    if (hold_worst != 0)
+      $display("summary: longest hold %0d cycles from carrier %0d of symbol l = %0d, bound %0d", hold_worst,
+               hold_worst_carrier, hold_worst_index, hold_worst_bound);
+    $display("summary: CP_LOST compared in %0d STATUS reads, %0d of them 1", cp_lost_checks, cp_lost_reads_high);
     if (kind_errors > 3 || continual_errors > 3)
       $display("summary: %0d est_kind mismatches and %0d est_cp mismatches in all", kind_errors, continual_errors);
     if (figure_cycles >= 0)

@@ -31,12 +31,23 @@
     return total;
   endfunction
 
-  // Run the listed tests in order, in one simulation
+  // Run the listed tests in order, in one simulation, and report the continual queue of each
   task automatic run_test(string names);
     string list[$];
+    int lost;
+    int holds;
     test_list(names, list);
-    foreach (list[i])
+    foreach (list[i]) begin
+      lost = queue_model.lost;
+      holds = ready_low_holds;
+      test_hold_worst = 0;
       run_one_test(list[i]);
+      $display("%s: %0d continual pilots lost from est_kind, fft_ready low inside symbols %0d times", list[i],
+               queue_model.lost - lost, ready_low_holds - holds);
+      if (test_hold_worst != 0)
+        $display("%s: longest hold %0d cycles from carrier %0d of symbol l = %0d, bound %0d", list[i],
+                 test_hold_worst, test_hold_carrier, test_hold_index, test_hold_bound);
+    end
   endtask
 
   task automatic run_one_test(string name);
@@ -55,6 +66,7 @@
       "decisions": test_decisions();
       "continual": test_continual();
       "continual_pressure": test_continual_pressure();
+      "continual_overflow": test_continual_overflow();
       "layout": test_layout();
       default: fail($sformatf("unknown test %s", name));
     endcase
@@ -74,6 +86,49 @@
   task automatic wait_samples(int count);
     while (p1.count < count)
       dsp_wait(120);
+  endtask
+
+  // CP_LOST, read once its last change has crossed, against the model and what the test expects
+  task automatic check_cp_lost(bit expected, string where);
+    int data;
+    int checks;
+    drain();
+    while (cp_lost_changed >= dsp_cycle - status_age - 2)
+      dsp_wait(10);
+    checks = cp_lost_checks;
+    ring_read(REG_STATUS, data);
+    $display("  STATUS %s: %04h, CP_LOST %0d", where, data, (data >> 5) & 1);
+    if (cp_lost_checks == checks)
+      fail($sformatf("CP_LOST %s could not be compared, since the model does not know it", where));
+    else if (cp_lost != expected)
+      fail($sformatf("CP_LOST %s is %0d in the model, the test expects %0d", where, cp_lost, expected));
+  endtask
+
+  // Wait for the queued symbols while reading STATUS, so that CP_LOST is also compared during traffic
+  task automatic stream_reading_status();
+    int data;
+    while (fft_jobs_done < fft_jobs_issued) begin
+      ring_read(REG_STATUS, data);
+      dsp_wait(40);
+    end
+    drain();
+  endtask
+
+  localparam int SOME = 1;
+  localparam int NONE = 0;
+  localparam int ANY = -1;
+
+  // Report the pilots lost and the holds since a step began, and check the losses against the plan
+  task automatic step_lost(string what, int lost_from, int holds_from, int plan);
+    int lost;
+    lost = queue_model.lost - lost_from;
+    $display("  %s: %0d continual pilots lost, at most %0d entries in the queue, fft_ready low %0d times", what,
+             lost, queue_model.recent_worst, ready_low_holds - holds_from);
+    queue_model.recent_worst = 0;
+    if (plan == SOME && lost == 0)
+      fail($sformatf("%s: no continual pilot was lost", what));
+    if (plan == NONE && lost != 0)
+      fail($sformatf("%s: %0d continual pilots lost", what, lost));
   endtask
 
   // Status, read when the datapath is idle
@@ -842,20 +897,24 @@
   task automatic test_continual_pressure();
     int waited;
     bit held;
+    int lost_before;
+    int holds_before;
     $display("continual_pressure: 2K PP7, a run of 15 flagged carriers every 96");
     configure(2048, 1705, 3, 1, 1, 0, 0);
     load_weights(4'b1010, 0);
     continual = clustered_pattern(15, 96);
     channel = make_channel(3.0, 0.01, 3.0);
-    pressure_expected = 1;
+    queue_model.recent_worst = 0;
+    lost_before = queue_model.lost;
+    holds_before = ready_low_holds;
     queue_symbol(1, 0, 0.0);
     for (int l = 1; l <= 4; l++)
       queue_symbol(0, l, real'(l));
     drain();
-    $display("  %0d cycles of back-pressure, at most %0d continual pilots outstanding", pressure_cycles,
-             continual_outstanding_worst);
-    if (pressure_cycles == 0)
+    step_lost("runs of 15 every 96", lost_before, holds_before, NONE);
+    if (ready_low_holds == holds_before)
       fail("the continual queue never held the stream");
+    check_cp_lost(0, "after the runs");
 
     // Reset while the queue holds the stream inside a data symbol
     queue_symbol(1, 0, 5.0);
@@ -877,10 +936,221 @@
     wait_symbols();
 
     // Send a new frame, which must find the queue empty
+    lost_before = queue_model.lost;
+    holds_before = ready_low_holds;
     queue_symbol(1, 0, 7.0);
     for (int l = 1; l <= 3; l++)
       queue_symbol(0, l, real'(7 + l));
     drain();
-    pressure_expected = 0;
+    step_lost("the frame after the reset", lost_before, holds_before, NONE);
+    check_cp_lost(0, "after the new frame");
   endtask
 
+  // Flag every carrier in [first, first + length)
+  function automatic continual_pattern flag_range(continual_pattern pattern, int first, int length);
+    for (int k = first; k < first + length && k < MAX_CARRIERS; k++)
+      pattern.flag[k] = 1;
+    return pattern;
+  endfunction
+
+  // Flag patterns beyond the continual queue, with pauses of the FFT stream around them
+
+  task automatic test_continual_overflow();
+    int lost_before;
+    int holds_before;
+    int waited;
+    bit reached;
+    int lengths[3] = '{16, 17, 20};
+    int starts[3] = '{384, 480, 576};
+    int pause_before[3] = '{12, 3, 150};
+    int pause_inside[3] = '{200, 97, 2};
+    int pause_after[3] = '{1, 4, 60};
+    int pause_end[3] = '{7, 1, 20};
+    int pause_between[3] = '{30, 1, 5};
+    int plans[3] = '{ANY, SOME, SOME};
+    int pilots;
+    ring_model saved;
+    $display("continual_overflow: 1K PP1, flag runs and densities beyond the continual queue, with FFT pauses");
+    configure(1024, 853, 0, 1, 0, 0, 0);
+    load_weights(4'b0001, 0);
+    channel = make_channel(3.0, 0.01, 3.0);
+    ring_write(REG_STATUS, 'h0020);
+    check_cp_lost(0, "after a write of 1 to CP_LOST");
+    queue_model.recent_worst = 0;
+
+    // Every carrier flagged in data symbols right after rst_dsp_n, which give no estimates
+    continual = regular_pattern(1, 0);
+    pause_plan.delete();
+    pause_plan[0] = 3;
+    pause_plan[400] = 30;
+    pause_plan[852] = 5;
+    @(negedge clk_dsp);
+    rst_dsp_n = 0;
+    dsp_wait(12);
+    queue_symbol(0, 1, 1.0);
+    queue_symbol(0, 2, 2.0);
+    rst_dsp_n = 1;
+    lost_before = queue_model.lost;
+    holds_before = ready_low_holds;
+    stream_reading_status();
+    step_lost("flagged data symbols without estimates", lost_before, holds_before, NONE);
+    check_cp_lost(0, "after symbols without estimates");
+
+    // A P2 with every carrier flagged, then one flag in 9, 8 and 7 carriers
+    pause_plan.delete();
+    pause_plan[0] = 25;
+    pause_plan[500] = 150;
+    lost_before = queue_model.lost;
+    holds_before = ready_low_holds;
+    queue_symbol(1, 0, 3.0);
+    pause_plan.delete();
+    pause_plan[0] = 3;
+    pause_plan[300] = 120;
+    pause_plan[851] = 8;
+    for (int period = 9; period >= 7; period--) begin
+      continual = regular_pattern(period, 2);
+      queue_symbol(0, 10 - period, real'(13 - period));
+    end
+    stream_reading_status();
+    step_lost("a flagged P2 and one flag in 9, 8 and 7 carriers", lost_before, holds_before, NONE);
+    check_cp_lost(0, "after one flag in 7 carriers");
+
+    // One flag in 6 carriers, which stopped the stream for good in release 1.1
+    lost_before = queue_model.lost;
+    holds_before = ready_low_holds;
+    continual = regular_pattern(6, 1);
+    queue_symbol(0, 4, 7.0);
+    queue_symbol(0, 5, 8.0);
+    stream_reading_status();
+    step_lost("one flag in 6 carriers", lost_before, holds_before, SOME);
+    check_cp_lost(1, "after one flag in 6 carriers");
+
+    // Neither an apply nor a write of 0 to bit 5 clears CP_LOST, and a write of 1 does
+    apply();
+    check_cp_lost(1, "after an APPLY");
+    ring_write(REG_STATUS, 'hffdf);
+    check_cp_lost(1, "after a write of 0 to CP_LOST");
+    ring_write(REG_STATUS, 'h0020);
+    check_cp_lost(0, "after a write of 1 to CP_LOST");
+
+    // Runs of 16, 17 and 20 every 96 carriers, with pauses before, inside and after a run, before the last carriers
+    // and between symbols
+    // A run keeps its scattered pilots, one in 12 carriers at PP1, so a run of 16 holds 14 or 15 continual pilots and
+    // need not lose any.
+    foreach (lengths[i]) begin
+      pilots = 0;
+      for (int k = 0; k < lengths[i]; k++)
+        if (k % 12 != 3 * ((6 + i) % 4))
+          pilots++;
+      lost_before = queue_model.lost;
+      holds_before = ready_low_holds;
+      continual = clustered_pattern(lengths[i], 96);
+      pause_plan.delete();
+      pause_plan[0] = pause_between[i];
+      pause_plan[starts[i] - 4] = pause_before[i];
+      pause_plan[starts[i] + lengths[i] / 2] = pause_inside[i];
+      pause_plan[starts[i] + lengths[i] + 1] = pause_after[i];
+      pause_plan[852 - i] = pause_end[i];
+      queue_symbol(0, 6 + i, real'(9 + i));
+      stream_reading_status();
+      step_lost($sformatf("runs of %0d every 96, %0d continual pilots each", lengths[i], pilots), lost_before,
+                holds_before, plans[i]);
+    end
+
+    // Every carrier flagged, then a run of 20 at the start of the next symbol, with pauses in the dense part
+    lost_before = queue_model.lost;
+    holds_before = ready_low_holds;
+    continual = regular_pattern(1, 0);
+    pause_plan.delete();
+    pause_plan[100] = 200;
+    pause_plan[101] = 2;
+    pause_plan[852] = 10;
+    queue_symbol(0, 9, 12.0);
+    queue_symbol(0, 10, 13.0);
+    continual = new();
+    continual = flag_range(continual, 0, 20);
+    pause_plan.delete();
+    queue_symbol(0, 11, 14.0);
+    stream_reading_status();
+    step_lost("every carrier flagged", lost_before, holds_before, SOME);
+    check_cp_lost(1, "after every carrier flagged");
+
+    // rst_dsp_n while idle keeps CP_LOST, which lives on the ring side
+    @(negedge clk_dsp);
+    rst_dsp_n = 0;
+    dsp_wait(20);
+    rst_dsp_n = 1;
+    dsp_wait(20);
+    check_cp_lost(1, "after rst_dsp_n while idle");
+
+    // rst_dsp_n inside a data symbol with every carrier flagged, then a write of 1 to CP_LOST
+    lost_before = queue_model.lost;
+    holds_before = ready_low_holds;
+    continual = regular_pattern(1, 0);
+    queue_symbol(1, 0, 15.0);
+    queue_symbol(0, 1, 16.0);
+    waited = 0;
+    reached = 0;
+    while (!reached && waited < 20000) begin
+      @(negedge clk_dsp);
+      waited++;
+      if (open_symbol != null)
+        reached = !open_symbol.p2 && open_symbol.carriers_in > 500;
+    end
+    if (!reached)
+      fail("the dense data symbol never reached carrier 500 before the reset");
+    rst_dsp_n = 0;
+    $display("  rst_dsp_n asserted at cycle %0d, with %0d entries in the queue", dsp_cycle,
+             queue_model.entry_symbol.size());
+    dsp_wait(20);
+    rst_dsp_n = 1;
+    wait_symbols();
+    step_lost("a P2 and a data symbol cut by rst_dsp_n", lost_before, holds_before, SOME);
+    ring_write(REG_STATUS, 'h0020);
+    check_cp_lost(0, "after rst_dsp_n and a write of 1");
+
+    // A dense symbol before a P2 loses nothing, those after it lose pilots again
+    lost_before = queue_model.lost;
+    holds_before = ready_low_holds;
+    queue_symbol(0, 13, 17.0);
+    stream_reading_status();
+    step_lost("a flagged data symbol before a P2", lost_before, holds_before, NONE);
+    check_cp_lost(0, "before a P2");
+    lost_before = queue_model.lost;
+    holds_before = ready_low_holds;
+    queue_symbol(1, 0, 18.0);
+    queue_symbol(0, 1, 19.0);
+    queue_symbol(0, 2, 20.0);
+    stream_reading_status();
+    step_lost("flagged symbols after a P2", lost_before, holds_before, SOME);
+    check_cp_lost(1, "after the P2 and its data symbols");
+
+    // rst_ring_n clears CP_LOST
+    saved = new();
+    saved.value = ring.value;
+    @(negedge clk_ring);
+    rst_ring_n = 0;
+    repeat (4)
+      @(negedge clk_ring);
+    rst_ring_n = 1;
+    repeat (4)
+      @(negedge clk_ring);
+    restore_registers(saved);
+    check_cp_lost(0, "after rst_ring_n");
+
+    // One flag in 9 carriers keeps CP_LOST at 0 throughout
+    lost_before = queue_model.lost;
+    holds_before = ready_low_holds;
+    continual = regular_pattern(9, 4);
+    pause_plan.delete();
+    pause_plan[0] = 2;
+    pause_plan[200] = 100;
+    pause_plan[852] = 3;
+    for (int l = 3; l <= 5; l++)
+      queue_symbol(0, l, real'(18 + l));
+    stream_reading_status();
+    step_lost("one flag in 9 carriers", lost_before, holds_before, NONE);
+    check_cp_lost(0, "after one flag in 9 carriers");
+    pause_plan.delete();
+    $display("  longest wait of a presented carrier 0: %0d cycles", start_wait_worst);
+  endtask
