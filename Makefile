@@ -122,6 +122,7 @@ $(BUILD)/route/5_route.odb: $(BUILD)/patch/inputs.sha256
 	flow/patch_diff.py $(BASE_BUILD)/synth/1_synth.v $(BUILD)/synth/1_synth.v $(BUILD)/patch/patch.json \
 	  --liberty $(PATCH_LIBERTY) 2>&1 | tee $(BUILD)/patch/patch_diff.log
 	QT_QPA_PLATFORM=offscreen PATCH_BASE=$(BASE_FINAL) $(LATE_OPENROAD) flow/patch.tcl 2>&1 | tee $(BUILD)/patch/patch.log
+	scripts/frozen_except.py $(BUILD)/patch/patch.json $(BUILD)/patch/removed_cells.txt $(BUILD)/patch/frozen.toml
 	EXTRACT_DATABASE=$(BUILD)/route/5_route.odb $(LATE_OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/route/extract.log
 
 # Setup and hold ECO on the extracted routed database
@@ -179,6 +180,7 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?= --release
 signoff: $(BUILD)/final/$(DESIGN)_shift_fast_1p32V_m40C.lib $(BUILD)/final/6_final.buses.rpt
 	status=0; \
+	cmp $(BUILD)/patch/frozen.toml signoff/$(DESIGN).frozen.toml || { echo "FAIL frozen settings: signoff/$(DESIGN).frozen.toml differs from this build's"; status=1; }; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) || status=1; \
 	scripts/scan_shift_sim.sh $(BUILD)/final/6_final.v || status=1; \
 	scripts/four_state_sim.sh || status=1; \

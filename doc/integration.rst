@@ -140,7 +140,7 @@ The specification lists its limits in its last section. Those that reach the chi
 
 - Cubic interpolation needs the history of four symbols in one bank a group (Dy W at most 1,024 words), so patterns beyond it, 16K PP1 among them, are interpolated linearly whatever the Doppler metric says (testbench run ``pp1_16k``).
 - Every bank read takes 9 cycles to its first estimate, and the first two columns of each data symbol, read from the head copies at each bank, take 9 and 8 (``scripts/latency_check.sh``). After an apply that changes ``SYMBOL_WORDS`` without a P2, which a DVB-T2 stream never makes, those two columns are read from the banks and take 11 and 10 cycles until the next P2.
-- ``fft_cp`` may flag at most 15 continual pilots in any 96 carriers of a data symbol, or ``fft_ready`` stays low until ``rst_dsp_n`` (interface document, the FFT stream).
+- No flag pattern on ``fft_cp`` stops the FFT stream. A pattern that would fill the continual queue while the filter waits for input, such as 16 flagged carriers in a row after a bit error or a misread L1, loses continual pilots from ``est_kind``: such a carrier leaves with ``est_kind`` 0, its estimate still leaves on ``est_cp_*``, and ``CP_LOST`` sets in ``STATUS`` (interface document, the FFT stream). Take the continual-pilot positions for the equalizer from ``est_cp_carrier``, which stays complete, rather than from ``est_kind``, or treat the symbols before a ``CP_LOST`` as suspect. Software clears ``CP_LOST`` by writing 1 to bit 5 of ``STATUS``.
 - A change of weight class between symbols holds ``fft_ready`` low until the previous symbol's last estimate has left and the weights have reloaded.
 - A data symbol uses the channel statistics of the data symbol two before it.
 
@@ -230,7 +230,7 @@ Constraints
 Timing-model correlation
 ------------------------
 
-``scripts/view_correlation.tcl`` times one Liberty view against the flat design at one corner and mode. The flat side reads ``6_final.odb``, the corner's SPEF, its cell and SRAM views and the mode's SDC. It then starts a second OpenROAD session, which reads the abstract LEF and the view into a small top level where each block port is wired to its pin of one ``t2_estimator`` instance, and applies the same SDC with the same corner's cells as drivers. The top level has no registers for the budgets to count from, so each budget counts from the arrival that the flat design gives its reference register, the late one for setup and the early one for hold. Both sides then see the same arrival and required times at the ports. The script compares these figures for each port group:
+``scripts/view_correlation.tcl`` times one Liberty view against the flat design at one corner and mode. The flat side reads ``6_final.odb``, the corner's SPEF, its cell and SRAM views and the mode's SDC. It then starts a second OpenROAD session, which reads the abstract LEF and the view into a small top level where each block port is wired to its pin of one ``t2_estimator`` instance, and applies the same SDC with the same corner's cells. Both sides therefore drive every input, the clock pins among them, from the budget's ``sg13g2_buf_4``, which is also the driver that the views are written behind. An ideal edge at the clock pins on both sides would agree as well, but your tree drives these pins from a real buffer, and the block's first clock buffer switches later on a real edge than on an ideal one. The top level has no registers for the budgets to count from, so each budget counts from the arrival that the flat design gives its reference register, the late one for setup and the early one for hold. Both sides then see the same arrival and required times at the ports. The script compares these figures for each port group:
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +242,7 @@ Timing-model correlation
    * - outputs (``fft_ready``, ``est_*``, ``p1_*``, ``ring_out_*``, and ``scan_out*`` in ``shift``)
      - latest and earliest arrival from the clock edge at the clock port
 
-It fails when any difference exceeds 0.100 ns at the slow corner, 0.040 ns at typical or 0.025 ns at fast. The view is timed from an ideal edge at its clock ports, while the flat design is driven there by the budget's ``sg13g2_buf_4``, whose edge is 0.34 ns at slow, 0.20 ns at typical and 0.11 ns at fast. That makes every flat clock arrival 50 to 80 ps later at slow (runs 010 and 013), about 20 ps at typical and under 25 ps at fast, and each tolerance covers this with some room.
+It fails when any difference exceeds 0.025 ns, half the hold uncertainty, at any corner. Views written as the Liberty views section describes agree with the flat design within 0.001 ns in every mode and corner of release 1.1's database, so a larger difference points to a wrong or stale view.
 
 ``make views`` runs both modes at the slow, typical and fast corners. To run one, give the mode and corner::
 
@@ -603,9 +603,9 @@ Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructur
      - 4.338
      - -0.068
 
-The comparison was seen to fail on a wrong view. On the final database of run 010, the ``func`` view of the fast corner given as the slow one (``VIEW_LIBERTY`` with ``VIEW_CORNER=slow``) failed all 14 figures, with the ``est_*`` late clock-to-output 3.327 ns apart, and a ``func`` view compared in ``shift`` stopped with no timed path at ``scan_in*``. ``scripts/check_abstract.py`` failed on each of ten broken copies of that abstract: a pin moved off its edge, a pin on Metal2, a pin missing, two pins swapped, a TopMetal2 shape, ``VDD`` missing, ``VDD`` on Metal5, the Metal4 obstruction removed, a wrong ``SIZE`` and an unreadable line.
+The comparison was seen to fail on wrong views. On release 1.1's database, the ``func`` view of the typical corner given as the slow one (``VIEW_LIBERTY`` with ``VIEW_CORNER=slow``) failed all 14 figures, with the ``est_*`` late clock-to-output 2.117 ns apart. The views written from an ideal clock edge failed 12 of 14 figures in ``func`` and 16 of 18 in ``shift`` at the slow corner. On the final database of run 010, a ``func`` view compared in ``shift`` stopped with no timed path at ``scan_in*``. ``scripts/check_abstract.py`` failed on each of ten broken copies of that abstract: a pin moved off its edge, a pin on Metal2, a pin missing, two pins swapped, a TopMetal2 shape, ``VDD`` missing, ``VDD`` on Metal5, the Metal4 obstruction removed, a wrong ``SIZE`` and an unreadable line.
 
-Where the two differ, trust the flat figure. Sign-off times the block flat, with the clock edge that a real driver gives, the extracted parasitics and the derates, and the view can only approximate this at its ports. The difference has one cause and one direction. At the slow corner the view's clock is about 70 ps early in run 023, so its clock-to-output is 65 to 75 ps early, its input setup slack up to 49 ps low and its input hold slack up to 55 ps high. At the typical corner the two agree within 20 ps, and at the fast corner within 8 ps. When you time the chip with the views, keep 0.1 ns of extra hold margin at the block's inputs at the slow corner, or check hold there with the netlist and SPEF.
+Where the two differ, trust the flat figure. Sign-off times the block flat, with the extracted parasitics and the derates, and the view can only approximate this at its ports. The views hold for clock pins driven as the budget assumes. Each clock pin reaches its first buffer through about 1.2 mm of wire (0.173 pF at ``clk_dsp`` and 0.197 pF at ``clk_ring``, the pin capacitance in the views), and at the slow corner the budget's ``sg13g2_buf_4`` gives it a rising edge of 0.29 ns at ``clk_dsp`` and 0.32 ns at ``clk_ring``. A faster edge from your tree clocks the block's registers earlier than the views say. Views of release 1.1's database written from an ideal edge instead differed from the flat design by up to 0.075 ns at slow, 0.020 ns at typical and 0.008 ns at fast, with the clock-to-output early, which bounds the effect. An early clock makes the views optimistic for setup at the block's inputs and for hold at the receivers of its outputs, so if your tree's edge at these pins is faster than the budget's, keep that margin on those paths at the slow corner, or time them with the netlist and SPEF.
 
 The views as ``write_timing_model`` writes them, without the two corrections above, failed the comparison on the final database of run 010. The table gives the model minus the flat figure there, before and after the corrections.
 

@@ -36,6 +36,38 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Note the cells that drove nothing before the patch. The clock trees' dummy
+# loads are among them by design, and the sweep below leaves them.
+proc drives_nothing {inst} {
+  set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+  if {[llength $outputs] == 0} {
+    return 0
+  }
+  foreach iterm $outputs {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && ![string match sg13g2_antenna* [[[$load getInst] getMaster] getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set idle_before [dict create]
+foreach inst [$block getInsts] {
+  if {[drives_nothing $inst]} {
+    dict set idle_before [$inst getName] 1
+  }
+}
+puts "[dict size $idle_before] released cells drove nothing before the patch"
+
 # Find registers and SRAMs by their RTL names
 set registers [dict create]
 foreach inst [$block getInsts] {
@@ -144,36 +176,20 @@ foreach connection [dict get $patch connections] {
 
 # Remove the gates that drive nothing any more. Antenna diodes count as no
 # load, and go with their net's driver.
+
 proc sweep_dead {} {
+  global idle_before
   set block [ord::get_db_block]
   set removed {}
   while 1 {
     set dead {}
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
-      if {[$master isBlock] || [$inst isDoNotTouch] || [regexp {^sg13g2_(s?dfr|dll|slgcp|fill|decap|antenna)} [$master getName]]} {
+      if {[$master isBlock] || [$inst isDoNotTouch] || [regexp {^sg13g2_(s?dfr|dll|slgcp|fill|decap|antenna)} [$master getName]]
+          || [dict exists $idle_before [$inst getName]]} {
         continue
       }
-      set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
-      if {[llength $outputs] == 0} {
-        continue
-      }
-      set used 0
-      foreach iterm $outputs {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-          continue
-        }
-        if {[llength [$net getBTerms]] > 0} {
-          set used 1
-        }
-        foreach load [$net getITerms] {
-          if {[$load isInputSignal] && ![string match sg13g2_antenna* [[[$load getInst] getMaster] getName]]} {
-            set used 1
-          }
-        }
-      }
-      if {!$used} {
+      if {[drives_nothing $inst]} {
         lappend dead $inst
       }
     }

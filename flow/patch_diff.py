@@ -10,7 +10,7 @@ import re
 import sys
 
 VECTOR_BITS = 1024
-PROOF_CONE_LIMIT = 400
+PROOF_CONE_LIMIT = 200
 MASK = (1 << VECTOR_BITS) - 1
 SEQUENTIAL = re.compile(r"^sg13g2_(s?dfr|dll|dlh|slgcp|lgcp)")
 BUFFER = re.compile(r"^sg13g2_buf_\d+$")
