@@ -605,7 +605,7 @@ Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructur
 
 The comparison was seen to fail on wrong views. On release 1.1's database, the ``func`` view of the typical corner given as the slow one (``VIEW_LIBERTY`` with ``VIEW_CORNER=slow``) failed all 14 figures, with the ``est_*`` late clock-to-output 2.117 ns apart. The views written from an ideal clock edge failed 12 of 14 figures in ``func`` and 16 of 18 in ``shift`` at the slow corner. On the final database of run 010, a ``func`` view compared in ``shift`` stopped with no timed path at ``scan_in*``. ``scripts/check_abstract.py`` failed on each of ten broken copies of that abstract: a pin moved off its edge, a pin on Metal2, a pin missing, two pins swapped, a TopMetal2 shape, ``VDD`` missing, ``VDD`` on Metal5, the Metal4 obstruction removed, a wrong ``SIZE`` and an unreadable line.
 
-Where the two differ, trust the flat figure. Sign-off times the block flat, with the extracted parasitics and the derates, and the view can only approximate this at its ports. The views hold for clock pins driven as the budget assumes. Each clock pin reaches its first buffer through about 1.2 mm of wire (0.173 pF at ``clk_dsp`` and 0.197 pF at ``clk_ring``, the pin capacitance in the views), and at the slow corner the budget's ``sg13g2_buf_4`` gives it a rising edge of 0.29 ns at ``clk_dsp`` and 0.32 ns at ``clk_ring``. A faster edge from your tree clocks the block's registers earlier than the views say. Views of release 1.1's database written from an ideal edge instead differed from the flat design by up to 0.075 ns at slow, 0.020 ns at typical and 0.008 ns at fast, with the clock-to-output early, which bounds the effect. An early clock makes the views optimistic for setup at the block's inputs and for hold at the receivers of its outputs, so if your tree's edge at these pins is faster than the budget's, keep that margin on those paths at the slow corner, or time them with the netlist and SPEF.
+Where the two differ, trust the flat figure. Sign-off times the block flat, with the extracted parasitics and the derates, and the view can only approximate this at its ports. The views hold for clock pins driven as the budget assumes. Each clock pin reaches its first buffer through 0.9 to 1.2 mm of wire (0.173 pF at ``clk_dsp`` and 0.197 pF at ``clk_ring``, the pin capacitance in the views), and at the slow corner the budget's ``sg13g2_buf_4`` gives it a rising edge of 0.29 ns at ``clk_dsp`` and 0.32 ns at ``clk_ring``. A faster edge from your tree clocks the block's registers earlier than the views say. Views of release 1.1's database written from an ideal edge instead differed from the flat design by up to 0.075 ns at slow, 0.020 ns at typical and 0.008 ns at fast, with the clock-to-output early, which bounds the effect. An early clock makes the views optimistic for setup at the block's inputs and for hold at the receivers of its outputs, so if your tree's edge at these pins is faster than the budget's, keep that margin on those paths at the slow corner, or time them with the netlist and SPEF.
 
 The views as ``write_timing_model`` writes them, without the two corrections above, failed the comparison on the final database of run 010. The table gives the model minus the flat figure there, before and after the corrections.
 

@@ -21,17 +21,9 @@ foreach library $libraries {
 }
 read_db [file join $stage_dir 6_final.odb]
 
-# Read the mode's constraints without the driving cells, which the model
-# would otherwise count into every arc
-set channel [open [file join $project_root constraints $mode.sdc]]
-set lines [lsearch -all -inline -not -regexp [split [read $channel] "\n"] {^\s*set_driving_cell}]
-close $channel
-set view_sdc [file join $stage_dir view_${mode}_$corner.sdc]
-set channel [open $view_sdc w]
-puts $channel [join $lines "\n"]
-close $channel
+# Read the mode's constraints as sign-off does, driving cells included
 set ::clock_tree_built 1
-read_sdc $view_sdc
+read_sdc [file join $project_root constraints $mode.sdc]
 read_spef [file join $stage_dir 6_final_$corner.spef]
 
 # Report this corner's slack, with its own parasitics alone
@@ -50,6 +42,69 @@ close $channel
 # until the next read_spef, so each output arc would count its load twice.
 set_load 0 [all_outputs]
 read_spef [file join $stage_dir 6_final_$corner.spef]
+
+# Wires from each input port to its loads, which carry the driving cell's delay
+proc input_wires {} {
+  set wires {}
+  foreach port [all_inputs] {
+    set vertex [lindex [[sta::find_pin [get_full_name $port]] vertices] 0]
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] eq "wire"} {
+        lappend wires $edge
+      }
+    }
+    $edges finish
+  }
+  return $wires
+}
+
+# Delay of each input wire and edge, early and late, with the current
+# calculator. The search runs first, because a change of calculator leaves
+# the arc delays stale until then.
+proc wire_delays {wires} {
+  set scene [sta::cmd_scene]
+  sta::worst_slack_cmd max
+  set delays {}
+  foreach edge $wires {
+    foreach arc [$edge timing_arcs] {
+      foreach side {min max} {
+        dict set delays "$edge $arc $side" [$edge arc_delay $arc $scene $side]
+      }
+    }
+  }
+  return $delays
+}
+
+# Take the driver's delay into a lumped load of the pin capacitance out of
+# every input wire, because the chip times its own driver into that
+# capacitance again. The wire's share and the driver's edge stay, so the
+# view behind the budget's sg13g2_buf_4 gives the flat design's arrivals.
+set wires [input_wires]
+set flat [wire_delays $wires]
+set_delay_calculator lumped_cap
+set lumped [wire_delays $wires]
+
+# Return to the session's own calculator and check that nothing moved
+set_delay_calculator dmp_ceff_elmore
+dict for {key delay} [wire_delays $wires] {
+  if {abs($delay - [dict get $flat $key]) > 1e-15} {
+    stage_error "dmp_ceff_elmore is not the session's delay calculator"
+  }
+}
+
+# Annotate each wire with its share
+set scene [sta::cmd_scene]
+set shares {}
+dict for {key delay} $flat {
+  lassign $key edge arc side
+  set share [expr {$delay - [dict get $lumped $key]}]
+  sta::set_arc_delay $edge $arc $scene $side $share
+  lappend shares $share
+}
+puts [format "Driver delay taken out of %d input wire arcs, leaving %.3f to %.3f ns" [llength $shares] \
+  [expr {[tcl::mathfunc::min {*}$shares] * 1e9}] [expr {[tcl::mathfunc::max {*}$shares] * 1e9}]]
 
 # Leave the source latency out, which the chip's tree provides
 set_clock_latency -source 0 [all_clocks]

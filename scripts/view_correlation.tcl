@@ -14,13 +14,10 @@ if {[info exists ::env(VIEW_LIBERTY)]} {
 set work_dir [file join $stage_dir correlation_${mode}_$corner]
 set side [expr {[info exists ::env(CORRELATION_SIDE)] ? $::env(CORRELATION_SIDE) : "flat"}]
 
-# The view is timed from an ideal edge at its clock ports, because the
-# chip's tree will drive them, while the flat design here is driven by the
-# budget's sg13g2_buf_4. Its edge at the clock port (0.34 ns at slow, 0.20
-# at typ, 0.11 at fast) makes every flat clock arrival later by 70 to 80 ps
-# at slow, about 20 ps at typ and under 10 ps at fast. Each corner's
-# tolerance covers that with some room.
-set tolerance [dict get {slow 0.100 typ 0.040 fast 0.025} $corner]
+# Both sides drive every input, clocks included, from the budget's
+# sg13g2_buf_4, the driver that the view was written behind. Half the hold
+# uncertainty is allowed at every corner.
+set tolerance 0.025
 
 # Port groups and what is compared at each
 set groups {
