@@ -10,6 +10,8 @@ The RTL frozen at commit `2f993e4` is **signed off**: run 023 gave `SIGNOFF PASS
 
 Release 1.0 (run 013, RTL `5c6dbc7`) was signed off before the head copies, and missed that limit for the first two reads of each symbol, where sign-off does not look.
 
+Release 1.2 is in progress: the continual overflow change (RTL of commit `3a3712e`), by which no flag pattern on `fft_cp` stops the FFT stream, made as an ECO on release 1.1's final database (`make patch`), with spare cell groups. It is not signed off yet, and the figures below are release 1.1's.
+
 ## Targets
 
 Figures come from the RTL frozen at `2f993e4` and the flow of commit `3cc19bf`, through the runs named beside them. Run 023 is the sign-off run of that database. Release 1.0's figures (run 013) stand beside some of them.
@@ -55,7 +57,7 @@ Open, or not judged by sign-off:
 - The Liberty views' clock is about 70 ps early at the slow corner against flat timing, so input hold slack reads up to 55 ps high in the view there (`doc/integration.rst`, Timing-model correlation).
 - Metal density is not checked on the block, and is left to the chip's fill. The IR drop is static, with ideal supplies at the TopMetal1 pins.
 - From a random start, the RTL bench fails in Verilator, because the synchronized reset starts at 0 with no falling edge and the registers on idle gated clocks keep their random values. Gate simulation from three random starts passes in sign-off.
-- A flag pattern on `fft_cp` with more than 15 continual pilots in 96 carriers holds the FFT stream until `rst_dsp_n` (interface document, the FFT stream).
+- In release 1.1, a flag pattern on `fft_cp` that fills the continual queue while the filter waits for input (16 flagged carriers in a row) holds the FFT stream until `rst_dsp_n`. The continual overflow change of release 1.2 removes this, and its test fails on release 1.1 (runs/025).
 
 ## Using it
 
@@ -82,7 +84,7 @@ The build folder is `build/`. The flow's databases are under `build/t2_estimator
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`. Its database is that of run 023: the RTL frozen at commit `2f993e4` through the flow of commit `3cc19bf`, which `signoff run signoff/t2_estimator.toml --release` signed off (`runs/023_release.txt`), with every own script passing. `make signoff` rebuilt it from an empty build folder in run 024, with identical stage databases, `SIGNOFF PASS` in both modes with the kit's extra DRC rules, and every own script passing.
+Release 1.1 is commit `94c08a8`. Its database is that of run 023: the RTL frozen at commit `2f993e4` through the flow of commit `3cc19bf`, which `signoff run signoff/t2_estimator.toml --release` signed off (`runs/023_release.txt`), with every own script passing. `make signoff` rebuilt it from an empty build folder in run 024, with identical stage databases, `SIGNOFF PASS` in both modes with the kit's extra DRC rules, and every own script passing.
 
 The hand-off views are built, not committed. `make final` writes them to `build/t2_estimator/final/`:
 
@@ -102,7 +104,7 @@ The release does not cover: metal density, which is left to the chip's fill; the
 
 ## Release 1.0
 
-Release 1.0 is commit `a5c6c62`, tagged `v1.0`. Its database is that of run 013, which `signoff run signoff/t2_estimator.toml --release` signed off (`runs/013_release.txt`), and a fresh clone rebuilt it exactly (runs/014). The RTL is that of commit `5c6dbc7`, before the head copies, so the first two bank reads of each symbol took 11 and 10 cycles to their first estimate against the limit of 9. Release 1.1 replaces it.
+Release 1.0 is commit `a5c6c62`. Its database is that of run 013, which `signoff run signoff/t2_estimator.toml --release` signed off (`runs/013_release.txt`), and a fresh clone rebuilt it exactly (runs/014). The RTL is that of commit `5c6dbc7`, before the head copies, so the first two bank reads of each symbol took 11 and 10 cycles to their first estimate against the limit of 9. Release 1.1 replaces it.
 
 ## Layout of the repository
 
