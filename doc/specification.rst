@@ -7,7 +7,7 @@ Two streams pass through it. Time-domain samples enter on the west edge at 9.142
 
 Every result is bit-exact to the reference model in ``model/``. The ports and registers are listed in the interface document, which is the reference for verification.
 
-The RTL is frozen at commit ``2f993e4``, together with the outline that the Floorplan section derives from it. From then on an RTL change needs a reason from a report, a review or a failing test, and the reason goes into the commit and the run record that follows it. The first freeze, at commit ``8267479``, fixed the outline, and the RTL changes since then answer the findings S1, S2, S4 and S1d of the design review. The head copies of S1d came after release 1.0, which was built from commit ``5c6dbc7``.
+The RTL is frozen at commit ``3a3712e``, the continual overflow change of release 1.2 made on the RTL of release 1.1 (commit ``2f993e4``), together with the outline that the Floorplan section derives from it. Release 1.2 is built as an ECO on release 1.1's final database, so that everything that the change does not touch keeps its place and timing. From then on an RTL change needs a reason from a report, a review or a failing test, and the reason goes into the commit and the run record that follows it. The first freeze, at commit ``8267479``, fixed the outline, and the RTL changes since then answer the findings S1, S2, S4 and S1d of the design review. The head copies of S1d came after release 1.0, which was built from commit ``5c6dbc7``.
 
 Clocks, resets and modes
 ------------------------
@@ -46,6 +46,8 @@ While ``rst_dsp_n`` is asserted, ``fft_ready``, ``est_valid``, ``est_cp_valid`` 
 While ``rst_ring_n`` is asserted, the ring ignores ``ring_in_*``, drives ``ring_out_valid`` low and returns its registers to their reset values. The datapath keeps the configuration that it last applied. The held data, address and request of each crossing are not reset by ``rst_ring_n``, so a transfer whose request has been raised completes with its own data. The reset only blocks new requests. The first frame on ``ring_in_*`` that is taken after release is the one presented at the third rising edge of ``clk_ring`` after ``rst_ring_n`` rises, since the reset synchronizer releases at the second.
 
 In ``shift`` mode every reset synchronizer is bypassed, so ``rst_dsp_n`` and ``rst_ring_n`` reach the registers directly, and every clock gate is forced open.
+
+Every functional flop is on a scan chain, the three flops that release 1.2 adds among them, each on the chain of its clock next to its nearest neighbour. The spare flops are on no chain. Their clock, reset, data and scan inputs are tied low with the rest of their group, so they sit in reset, and a metal change that puts one to use also decides its chain.
 
 Number formats
 --------------
