@@ -126,6 +126,7 @@ proc spare_centres {} {
 proc add_spare_groups {} {
   global spare_kinds
   set block [ord::get_db_block]
+  set supplies [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
   set insts {}
   set group 0
   foreach centre [spare_centres] {
@@ -143,7 +144,14 @@ proc add_spare_groups {} {
       }
       lappend insts $inst
     }
+    # Join the supplies here, since global_connect skips dont_touch cells
     foreach inst [lrange $insts end-8 end] {
+      foreach iterm [$inst getITerms] {
+        set type [$iterm getSigType]
+        if {[dict exists $supplies $type]} {
+          $iterm connect [dict get $supplies $type]
+        }
+      }
       $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
       $inst setPlacementStatus PLACED
       $inst setDoNotTouch 1
