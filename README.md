@@ -69,8 +69,10 @@ The test command, which CI runs:
 
 Other targets:
 
-    make synth floorplan place      # each stage reruns when its inputs' content changes
-    make cts route eco antenna final    # the clock trees, routing, the ECO, the antenna diodes and the hand-off views
+    make base                       # release 1.1 from its commit, built in build/release_1.1 by its own Makefile
+    make synth patch                # the new netlist, and the patch on release 1.1's final database
+    make eco antenna final          # timing repair, the antenna diodes and the hand-off views
+    make floorplan place cts        # the current RTL from scratch (CI's flow check), not part of a release
     make views                      # abstract read-back and timing-model correlation
     make buses                      # length and slack of the bank and table buses
     make signoff                    # everything above, then signoff run and the own scripts
@@ -79,8 +81,19 @@ Other targets:
     scripts/scan_shift_sim.sh NETLIST   # scan shift through every chain
     scripts/latency_check.sh        # read-address-to-estimate latency over every bench run
     scripts/antenna_strict.sh GDS DIR   # the stricter antenna deck on a GDS
+    CHECK_DB=ODB openroad -exit scripts/check_spares.tcl   # spare groups and their reach
 
 The build folder is `build/`. The flow's databases are under `build/t2_estimator/<stage>/`, and the hand-off views under `build/t2_estimator/final/`. The flow runs with 8 threads (`THREADS`), and its results repeat at that count. The block is flat, so sign-off's timing is the flat timing of the whole macro.
+
+## Release 1.2
+
+Release 1.2 carries the continual overflow change (RTL frozen at commit `3a3712e`), made as an ECO on release 1.1's final database, and adds spare cells. `make signoff` builds it from committed files alone:
+
+1. `make base` extracts release 1.1 (commit `94c08a8`) with `git archive` into `build/release_1.1` and builds it there with its own Makefile. Its figures equal release 1.1's `runs/signoff.csv`, and its databases repeat (runs/026).
+2. `make synth` synthesizes the new RTL with release 1.1's settings.
+3. `make patch` compares the two netlists endpoint by endpoint (`flow/patch_diff.py`: equal cone structure, random vectors, then a Yosys proof of each restructured cone of up to 200 gates). It finds three changed endpoints (`fft_ready`, the queue's `level[0]` and ring node 0's `out_data[5]`) and three new registers. `flow/patch.tcl` brings their cones into release 1.1's final database, sweeps the gates that then drive nothing (17), adds the new registers on the nearest leaf of their clock tree and on the nearest scan chain, adds 105 spare groups (`flow/spares.tcl`), legalizes only the new cells with every released cell locked, and routes incrementally.
+4. `make eco antenna final` repairs timing on the extracted parasitics, places the antenna diodes and writes the final database and the hand-off views, as for release 1.1.
+5. `make signoff` runs `signoff run --release`, whose configuration now freezes the ports, pins, pin order, outline, placement and clock trees against release 1.1's final database (`signoff/t2_estimator.frozen.toml`, written by `scripts/frozen_except.py`), and every own script, the spare check among them.
 
 ## Release 1.1
 
@@ -114,8 +127,8 @@ Release 1.0 is commit `a5c6c62`. Its database is that of run 013, which `signoff
 | `model/` | the bit-exact reference model |
 | `tb/` | the testbench, its tests, the latency monitor and the four-state and scan benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | synthesis settings and the OpenROAD stages, with the pin-order files in `flow/pins/` |
+| `flow/` | synthesis settings, the OpenROAD stages, the patch stage and its register diff, and the spare groups, with the pin-order files in `flow/pins/` |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
-| `scripts/` | the project's own checks and report scripts |
+| `scripts/` | the project's own checks and report scripts, and the generator of the frozen settings |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the table of runs, their records, pictures and `signoff.csv` |
