@@ -131,7 +131,7 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 6 on ``clk_dsp`` and chain 7 on ``clk_ring``, so that no chain crosses a clock domain. Shift with ``scan_mode`` and ``scan_en`` high and both clocks at 40 ns. ``scan_mode`` bypasses the reset synchronizers and opens every clock gate. In the functional mode, tie ``scan_mode`` and ``scan_en`` low.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 6 on ``clk_dsp`` and chain 7 on ``clk_ring``, so that no chain crosses a clock domain. Release 1.2 adds its three new flops to the chains, each after its nearest scan flop of the same clock, so three chains are one flop longer than in release 1.1. The spare flops are on no chain. Shift with ``scan_mode`` and ``scan_en`` high and both clocks at 40 ns. ``scan_mode`` bypasses the reset synchronizers and opens every clock gate. In the functional mode, tie ``scan_mode`` and ``scan_en`` low.
 
 Known limits
 ------------
@@ -192,16 +192,18 @@ Each view holds one cell, ``t2_estimator``, in a library that has the name of it
      - ``t2_estimator_shift_typ_1p20V_25C.lib``
      - ``t2_estimator_shift_fast_1p32V_m40C.lib``
 
-The final stage writes each view with ``flow/timing_view.tcl`` in an OpenROAD session of its own, with only that corner's cell and SRAM views and SPEF loaded. With several corners loaded, the fast view would get the slow clock-to-output and hide hold misses at the chip. The constraints are the mode's SDC without its ``set_driving_cell`` lines, which the model would otherwise count into every arc, so the clock ports are timed from an ideal edge. The clock's source latency is left out, since the chip's tree provides it.
+The final stage writes each view with ``flow/timing_view.tcl`` in an OpenROAD session of its own, with only that corner's cell and SRAM views and SPEF loaded. With several corners loaded, the fast view would get the slow clock-to-output and hide hold misses at the chip. The constraints are the mode's SDC as sign-off reads it, driving cells included, so every pin, the clock pins among them, sees the edge of the budget's ``sg13g2_buf_4``. The driver's own delay into a lumped load of the pin's capacitance is then taken out of each input wire, because your timing adds your driver's delay into that capacitance. What stays is the wire's share and the effect of the edge on the first cell behind the pin. The clock's source latency is left out, since the chip's tree provides it.
 
-Two corrections follow ``write_timing_model``, because the tool alone writes a view that is optimistic at the ports:
+Three corrections follow ``write_timing_model``, because the tool alone writes a view that is optimistic at the ports:
+
+* Each input wire keeps the flat design's delay less the driver's delay into the lumped pin capacitance, as above. ``clk_dsp`` runs through about 1.2 mm of wire to its first buffer, and without this the view's clock came about 70 ps early at the slow corner.
 
 * The port loads are taken off and the SPEF is read again before the model is written. The model sets the loads aside, but the reduced parasitics keep them until the next ``read_spef``, so each clock-to-output arc counted its load twice (about 140 ps too late on the 30 fF ``p1_*`` outputs at the slow corner).
 * The block's own 5% derates are added to every setup and hold value. The model is timed with the derates set aside, and your cell derates scale the view's clock-to-output arcs but not its setup and hold values. Without the correction, input slack was up to 0.31 ns optimistic at the slow corner and 0.16 ns at the fast corner.
 
 Set your derates on the views with ``-cell_delay`` and ``-net_delay`` only. A ``-cell_check`` derate would count the block's derates twice.
 
-The clock pins carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, the insertion delay to the earliest and latest register from an ideal edge and without derates. Balance your tree against the mean arrivals in the table under Clocks and resets, which include the derates and the budget's driver.
+The clock pins carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, the insertion delay to the earliest and latest register behind the budget's driver, less its delay into the pin capacitance, and without derates. Balance your tree against the mean arrivals in the table under Clocks and resets, which include the derates and the budget's driver.
 
 In ``func`` the scan ports have no arcs, because the mode declares them false paths, and ``scan_en`` and ``scan_mode`` have none in either mode, because case analysis holds them. In ``shift`` both clocks are 40 ns and every budget is 20 ns. Each ``scan_in[i]`` has setup and hold checks against its chain's clock, and each ``scan_out[i]`` a clock-to-output arc. The cell library gives the flops' data checks no condition on the scan enable, so the shift views also keep the functional inputs' checks at the shift clock.
 
@@ -226,6 +228,47 @@ Constraints
 ~~~~~~~~~~~
 
 ``t2_estimator_func.sdc`` and ``t2_estimator_shift.sdc`` are copies of ``constraints/func.sdc`` and ``constraints/shift.sdc``. They are written for the flat netlist and SPEF, as sign-off reads them. They source ``/opt/signoff/sdc.tcl`` and count every budget from the mean clock arrival at the block's registers. When you time the chip with the Liberty views, the block has no registers to count from, so a budget counts from the clock edge at the block's clock pin plus the port group's mean arrival in the table under Clocks and resets.
+
+Release 1.2
+-----------
+
+Release 1.2 carries one functional change, the continual overflow change, made as an ECO on release 1.1's final database, and adds spare cells for later metal-only changes. The pins, pin order, outline, power grid and clock trees, and the place of every cell that the patch does not remove, are those of release 1.1. Sign-off's ``frozen`` check compares the final database with release 1.1's and lists every difference, and the release run records its figures.
+
+What changed at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - Pins, layers, pin order, outline, supply straps
+     - as listed above
+     - unchanged
+   * - ``fft_ready``
+     - low until ``rst_dsp_n`` after a flag pattern that fills the continual queue while the filter waits for input
+     - never held for good. Inside a symbol it is low for at most 107 consecutive cycles, plus one for each read that a bank write delays
+   * - ``est_kind``
+     - 2 for every continual pilot
+     - 0 for a continual pilot lost to such a pattern, otherwise as before. Every pattern that release 1.1 carries gives the same outputs in every cycle
+   * - ``STATUS``
+     - bit 5 reads 0, writes ignored
+     - bit 5 is ``CP_LOST``, set by a loss and cleared by a write of 1 to it or by ``rst_ring_n``. The other bits ignore writes as before
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds 105 spare groups. Each group has one ``sg13g2_sdfrbpq_1`` (scan flop with reset), ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_inv_1``, ``sg13g2_mux2_1`` and ``sg13g2_buf_1``, named ``spare_G_KIND``, and one ``sg13g2_tielo`` (``spare_G_tie``) whose net ``spare_G_low`` ties every input of the group, the flop's clock, reset and scan inputs included. The outputs are open, and every spare cell is marked dont_touch. That is 105 cells of each kind, 840 in all. The groups stand on a hexagonal grid of five rows, the outer rows 60 um inside the core, about 255 um apart in each row and offset by half a pitch between rows. A centre that falls on an SRAM moves to the SRAM's nearest free edge, and a group is added where a logic cell would otherwise lie more than 147 um from every group. ``scripts/check_spares.tcl`` lists every group with its position, and gives the largest distance from a logic cell to the nearest complete group, which must stay within 150 um. ``make signoff`` writes the list to ``build/t2_estimator/final/spares.rpt``.
+
+To use a spare in a metal-only change, cut its input from ``spare_G_low`` and connect it, and for the flop connect its clock to a leaf of the clock tree and its reset to the reset net of its neighbours. The flops are on no scan chain.
+
+Checks to repeat at the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The chip's DRC, LVS and antenna checks with the new GDS and netlist, because the patch changes the base layers.
+* Chip timing with the new Liberty views. The table below gives each port group's figures in release 1.2's views and their difference from release 1.1's views written the same way. Release 1.1's views as shipped were timed from an ideal clock edge, and at the slow corner their clock came up to 75 ps early against the views of this release (Timing-model correlation).
+* Scan: three chains are one flop longer, so the chip's scan patterns must be generated again from the new netlist.
+* Software: ``STATUS`` bit 5 and its clearing.
 
 Timing-model correlation
 ------------------------

@@ -12,14 +12,20 @@ The patch of release 1.2 starts from release 1.1's final database, built by ``ma
 
 Every figure equals the one recorded from run 023 (setup slack 0.103573 ns, hold slack 0.056516 ns, 58.5882 mW, 3.59605 m of wire, 1.07741 mm2 of cells), so this is run 023's database. The other checks were not run here, since they judge the same database that run 023 signed off.
 
-The clean rebuild of release 1.2 (run 028) built release 1.1 again from an empty build folder inside its own ``build/release_1.1``. Its synthesized netlist and its routed database equal this run's byte for byte:
+``make base`` in a fresh clone of commit ``b4fec87`` then built release 1.1 a second time from an empty build folder, inside its own ``build/release_1.1``. Its stage databases equal this run's byte for byte:
 
 .. list-table::
    :header-rows: 1
 
    * - File
-     - SHA-256, both runs
+     - SHA-256, both builds
    * - ``synth/1_synth.v``
-     - ``90fa0c8c362e6b59...``
+     - ``90fa0c8c362e6b59f4ce2ce1eb4eaf4a...``
    * - ``route/5_route.odb``
-     - ``09198b5486371...``
+     - ``09198b54863712c7ca6c146263e19aee...``
+   * - ``eco/5_eco.odb``
+     - ``358da0421d3e451bdaccc09a03efcf20...``
+   * - ``final/6_final.odb``
+     - ``9de519e21e36b18432925f5eb8964d23...``
+   * - ``final/6_final.v``
+     - ``161d73a10f3f81037f5522f637c44783...``

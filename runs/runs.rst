@@ -231,3 +231,30 @@ Each row is one run of the flow that decided something. Its record, in this fold
      - 0
      - 0 DRC with the extra rules, LVS clean, no gate in the stricter antenna deck; SIGNOFF PASS
      - identical to run 023
+   * - 025 continual overflow test on release 1.1
+     - ``94c08a8`` (RTL ``2f993e4``) and ``3a3712e``, bench of ``3a3712e``
+     - testbench only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``continual_overflow`` fails on release 1.1 (``fft_ready`` low until the watchdog) and passes on the change; every other run gives the same log on both
+   * - 026 release 1.1 rebuilt
+     - ``94c08a8``
+     - synthesis to the final views from an empty build folder, ``signoff --only`` on the recorded figures
+     - +0.104 (sign-off)
+     - 0
+     - +0.057 (fast)
+     - -
+     - -
+     - every figure equal to release 1.1's ``runs/signoff.csv``; the start of the patch
+   * - 027 first patch on release 1.1's database
+     - ``b58d3d2`` (RTL ``3a3712e``), release 1.1 from run 026
+     - patch routed, ECO stage stopped in its repair
+     - -3.715 (extracted patch)
+     - -3.715
+     - +0.057 (fast)
+     - 0
+     - 0 router violations; ``frozen`` passed (1,229 cells added, 17 removed, none resized or moved, 913 nets rerouted)
+     - 105 spare groups, largest distance 149.4 um; the unrepaired cone of ``fft_ready`` misses setup

@@ -10,7 +10,7 @@ The RTL frozen at commit `2f993e4` is **signed off**: run 023 gave `SIGNOFF PASS
 
 Release 1.0 (run 013, RTL `5c6dbc7`) was signed off before the head copies, and missed that limit for the first two reads of each symbol, where sign-off does not look.
 
-Release 1.2 is in progress: the continual overflow change (RTL of commit `3a3712e`), by which no flag pattern on `fft_cp` stops the FFT stream, made as an ECO on release 1.1's final database (`make patch`), with spare cell groups. It is not signed off yet, and the figures below are release 1.1's.
+Release 1.2 is in progress and **not signed off**: the continual overflow change (RTL frozen at commit `3a3712e`), by which no flag pattern on `fft_cp` stops the FFT stream, made as an ECO on release 1.1's final database, with spare cell groups. Its first patch (run 027) kept every released cell in place and passed sign-off's `frozen` check, but missed setup by 3.715 ns on the patched `fft_valid` to `fft_ready` path, because the patch stage placed and routed the synthesized cones without repair. The next step is a repair of the new cells alone in the patch stage, before routing. The figures below are release 1.1's.
 
 ## Targets
 
@@ -36,7 +36,15 @@ Figures come from the RTL frozen at `2f993e4` and the flow of commit `3cc19bf`, 
 
 ## What is closed and what is open
 
-Closed:
+Closed in release 1.2 (RTL `3a3712e`):
+
+- The continual overflow change: no flag pattern on `fft_cp` stops the FFT stream. The hold of release 1.1 stays and is released only in the one state that it could never leave, a continual pilot that then finds the queue full is lost from `est_kind` (never from `est_cp_*`), and `CP_LOST` in `STATUS` records the loss until software writes 1 to it. Every pattern that release 1.1 carries gives the same outputs and the same `fft_ready` in every cycle. The change was reviewed before its RTL (nine faults, Q1 to Q9 in `doc/design_review.rst`, and the change as review row S6).
+- The bench: `+test=continual_overflow` (densities of one in 9 to 6, runs of 16, 17 and 20, every carrier flagged, pauses at several positions, symbols without estimates, a flagged P2, `CP_LOST` over the ring) and `+test=continual_pressure` with release 1.1's holds. The new test fails on release 1.1's RTL and passes on the change (runs/025). Coverage 98.98% of lines and 97.54% of branches, mutants 28 of 30 and 20 of 20 in control logic, the same two equivalent survivors.
+- The ECO flow: release 1.1 rebuilt from its commit by `make base` with figures equal to its `runs/signoff.csv` (runs/026), the register diff, the patch with its sweep, spare groups, locked legalization and incremental routing, and `signoff/t2_estimator.frozen.toml` generated from the patch. `scripts/check_spares.tcl` lists the groups and the largest distance from a logic cell to a complete group, and fails on a database with groups removed.
+- Timing views written with the clock ports driven as in flat timing, and the correlation tolerance tightened to 0.025 ns at every corner. On release 1.1's database all six correlations pass within 0.001 ns, and release 1.1's shipped views fail the slow corner at that tolerance by up to 0.075 ns.
+- Releases are named by commit hash.
+
+Closed in release 1.1:
 
 - The specification, the interface, the integration notes and the design review tables (`doc/`), with the size of the design derived by unit in the specification.
 - The full RTL, frozen at commit `2f993e4`: columns are read when the filter plans their first use, a symbol's first two columns come from copies of the head words at each bank, continual pilots come flagged on `fft_cp` and leave on `est_cp_*`, and the column word carries no constant register. Release 1.0 was built from the RTL of commit `5c6dbc7`, before the head copies. The bit-exact reference model and the self-checking testbench follow the RTL. Coverage is 99.0% of lines and 97.5% of branches, and the mutant check catches 28 of 30 mutants and 20 of 20 in control logic. The two survivors are equivalent mutants, as `doc/design_review.rst` explains.
@@ -54,7 +62,9 @@ Open, or not judged by sign-off:
 - The center logic does not stay in the plan's center column. The interpolator, the tap network and the filter settle east of it, toward the weight flops beside the table, and the P2 delay line between the P1 SRAMs and `u_bank0`. Bank buses therefore run up to 2.3 mm from the farthest DOUT pin, against about 1.2 mm in the plan, and estimate registers up to 2 mm from the `est_*` pins. Timing is met with this placement: the `est_*` outputs keep 3.31 ns of setup slack at the slow corner and the bank buses at least 1.73 ns (runs/023). Run 015 tried the alternatives to global route. With the `est_*` pins moved east over the estimate registers, the filter and tap network follow them, the interpolator's paths to the tap network set the worst slack after the tree (-0.348 ns against -0.008), and the channel holds 310 tiles over 90% against 87. A placement region over the column broke timing (-2.79 ns) or global routing (48,744 overflow). The pull east comes from the weight store's 1,152-bit weight bus to the tap network, which ties the tap network and filter to the weight flops beside the table, and the column is too small for the four units at the placement density. The floorplan therefore stays as it is. Macro moves were not tried.
 - The head copies assume symbols of at least 853 carriers, and after an apply that raises `SYMBOL_WORDS` without a P2 some taps fall on bank words that no symbol has written, whose estimates the specification leaves undefined (specification, Limits). The model reports such reads as errors.
 - Which SRAM input carried each of the three gates that run 021's antenna stage left marked was not traced in the SRAM's layout. The antenna stage therefore puts diodes on every input pin within 3.5 um of a marked gate inside an SRAM (24 diodes in run 023, where 7 gates were marked).
-- The Liberty views' clock is about 70 ps early at the slow corner against flat timing, so input hold slack reads up to 55 ps high in the view there (`doc/integration.rst`, Timing-model correlation).
+- Release 1.1's shipped Liberty views have their clock about 70 ps early at the slow corner against flat timing. Release 1.2's views are written the new way.
+- The register diff proves restructured cones of up to 200 gates; 915 larger ones (arithmetic) rest on 1,024 random vectors, and sign-off's `equiv` check of the patched layout against the new netlist is what covers them.
+- A push that finds the continual queue full while an entry leaves in the same cycle never occurs in the bench, and a hand-made mutant that loses such a push passed it. A `CP_LOST` snapshot landing in the cycle of a write of 1, and `rst_dsp_n` clearing a loss that no snapshot has taken, are not placed by the bench (runs/025).
 - Metal density is not checked on the block, and is left to the chip's fill. The IR drop is static, with ideal supplies at the TopMetal1 pins.
 - From a random start, the RTL bench fails in Verilator, because the synchronized reset starts at 0 with no falling edge and the registers on idle gated clocks keep their random values. Gate simulation from three random starts passes in sign-off.
 - In release 1.1, a flag pattern on `fft_cp` that fills the continual queue while the filter waits for input (16 flagged carriers in a row) holds the FFT stream until `rst_dsp_n`. The continual overflow change of release 1.2 removes this, and its test fails on release 1.1 (runs/025).
