@@ -108,7 +108,7 @@ The table gives the clock arrival at the registers of each port group in the fin
      - 1.057
      - 0.012
 
-The Liberty views of run 023 give the insertion delay at each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, from an ideal edge and without derates. The earliest ``clk_dsp`` arrival is that of the SRAM clock pins, which the tree clocks two stages early. The port groups' registers lie near the latest arrival, as the table above shows.
+The Liberty views of release 1.1's final database, written the new way (Liberty views), give the insertion delay at each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, behind the budget's driver less its delay into the pin capacitance, and without derates. Release 1.1's views as shipped gave 2.400 and 3.731 ns for ``clk_dsp`` at the slow corner, from an ideal edge. The earliest ``clk_dsp`` arrival is that of the SRAM clock pins, which the tree clocks two stages early. The port groups' registers lie near the latest arrival, as the table above shows.
 
 .. list-table::
    :header-rows: 1
@@ -118,13 +118,13 @@ The Liberty views of run 023 give the insertion delay at each clock pin as ``min
      - Typical, min and max (ns)
      - Fast, min and max (ns)
    * - ``clk_dsp``
-     - 2.400, 3.731
-     - 1.605, 2.476
-     - 1.160, 1.781
+     - 2.465, 3.800
+     - 1.623, 2.495
+     - 1.160, 1.782
    * - ``clk_ring``
-     - 1.825, 2.081
-     - 1.232, 1.418
-     - 0.889, 1.036
+     - 1.897, 2.152
+     - 1.249, 1.435
+     - 0.889, 1.035
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer inside the block. You can release them in either order. After ``rst_dsp_n`` is released, the block takes one apply of the ring's configuration before it accepts carriers, so the ring must be out of reset for the datapath to start.
 
@@ -292,7 +292,8 @@ It fails when any difference exceeds 0.025 ns, half the hold uncertainty, at any
    VIEW_MODE=func VIEW_CORNER=slow FLOW_BUILD=build/t2_estimator \
      openroad -no_init -exit scripts/view_correlation.tcl
 
-Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructuredText in ``correlation_MODE_CORNER.rst`` to ``build/t2_estimator/final/``. ``VIEW_LIBERTY`` names another view file to compare. The tables below come from the final database of run 023, which sign-off passed with ``--release``. All six mode and corner runs passed there. Release 1.0's database (run 013) passed the slow and fast runs; the typical corner was not run on it.
+Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructuredText in ``correlation_MODE_CORNER.rst`` to ``build/t2_estimator/final/``. ``VIEW_LIBERTY`` names another view file to compare. The tables below come from release 1.1's final database (runs 023 and 026) with views written the new way, since release 1.2's final database is not built yet. All six mode and corner runs passed within 0.001 ns. Release 1.1's views as shipped, from an ideal clock edge, fail the slow corner at this tolerance, with differences up to 0.075 ns on the ``ring_out_*`` outputs, and a typical view given as the slow one fails with every figure beyond it.
+
 
 ``func``, slow corner:
 
@@ -308,74 +309,74 @@ Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructur
      - Difference (ns)
    * - ``fft_*`` inputs
      - setup slack
-     - 0.505
      - 0.554
-     - -0.049
+     - 0.554
+     - +0.000
    * - ``fft_*`` inputs
      - hold slack
-     - 0.357
      - 0.303
-     - +0.054
+     - 0.303
+     - +0.000
    * - ``fft_ready``
      - clock to output, late
-     - 4.836
      - 4.908
-     - -0.072
+     - 4.908
+     - +0.000
    * - ``fft_ready``
      - clock to output, early
-     - 4.314
      - 4.379
-     - -0.065
+     - 4.379
+     - +0.000
    * - ``est_*``
      - clock to output, late
-     - 5.725
      - 5.797
-     - -0.072
+     - 5.797
+     - -0.000
    * - ``est_*``
      - clock to output, early
-     - 3.954
      - 4.019
-     - -0.065
+     - 4.019
+     - +0.000
    * - ``smp_*``
      - setup slack
-     - 1.494
      - 1.539
-     - -0.045
+     - 1.539
+     - -0.000
    * - ``smp_*``
      - hold slack
-     - 0.609
      - 0.555
-     - +0.054
+     - 0.555
+     - +0.000
    * - ``p1_*``
      - clock to output, late
-     - 4.691
      - 4.763
-     - -0.072
+     - 4.763
+     - -0.000
    * - ``p1_*``
      - clock to output, early
-     - 4.056
      - 4.121
-     - -0.065
+     - 4.121
+     - -0.000
    * - ``ring_in_*``
      - setup slack
-     - 16.271
      - 16.272
-     - -0.002
+     - 16.272
+     - -0.000
    * - ``ring_in_*``
      - hold slack
-     - 0.572
      - 0.551
-     - +0.021
+     - 0.551
+     - +0.000
    * - ``ring_out_*``
      - clock to output, late
-     - 3.761
      - 3.836
-     - -0.075
+     - 3.836
+     - -0.000
    * - ``ring_out_*``
      - clock to output, early
-     - 2.956
      - 3.023
-     - -0.068
+     - 3.023
+     - -0.000
 
 ``func``, typical corner:
 
@@ -391,74 +392,74 @@ Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructur
      - Difference (ns)
    * - ``fft_*`` inputs
      - setup slack
-     - 2.366
      - 2.374
-     - -0.008
+     - 2.374
+     - +0.000
    * - ``fft_*`` inputs
      - hold slack
-     - 0.169
      - 0.159
-     - +0.010
+     - 0.159
+     - -0.000
    * - ``fft_ready``
      - clock to output, late
-     - 3.087
+     - 3.106
      - 3.107
-     - -0.020
+     - -0.000
    * - ``fft_ready``
      - clock to output, early
-     - 2.748
+     - 2.766
      - 2.767
-     - -0.018
+     - -0.000
    * - ``est_*``
      - clock to output, late
-     - 3.589
      - 3.609
-     - -0.020
+     - 3.609
+     - -0.000
    * - ``est_*``
      - clock to output, early
-     - 2.548
      - 2.566
-     - -0.018
+     - 2.566
+     - -0.000
    * - ``smp_*``
      - setup slack
-     - 2.556
      - 2.563
-     - -0.007
+     - 2.563
+     - -0.000
    * - ``smp_*``
      - hold slack
-     - 0.312
      - 0.302
-     - +0.010
+     - 0.302
+     - -0.000
    * - ``p1_*``
      - clock to output, late
-     - 3.005
+     - 3.024
      - 3.025
-     - -0.020
+     - -0.001
    * - ``p1_*``
      - clock to output, early
-     - 2.609
+     - 2.627
      - 2.628
-     - -0.018
+     - -0.000
    * - ``ring_in_*``
      - setup slack
-     - 17.581
+     - 17.570
      - 17.571
-     - +0.010
+     - -0.000
    * - ``ring_in_*``
      - hold slack
-     - 0.350
      - 0.352
-     - -0.002
+     - 0.352
+     - +0.000
    * - ``ring_out_*``
      - clock to output, late
-     - 2.394
+     - 2.412
      - 2.413
-     - -0.018
+     - -0.000
    * - ``ring_out_*``
      - clock to output, early
-     - 1.897
      - 1.914
-     - -0.017
+     - 1.914
+     - -0.000
 
 ``func``, fast corner:
 
@@ -474,74 +475,74 @@ Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructur
      - Difference (ns)
    * - ``fft_*`` inputs
      - setup slack
-     - 3.386
      - 3.381
-     - +0.005
+     - 3.381
+     - +0.000
    * - ``fft_*`` inputs
      - hold slack
-     - 0.081
      - 0.085
-     - -0.004
+     - 0.085
+     - +0.000
    * - ``fft_ready``
      - clock to output, late
-     - 2.121
      - 2.122
-     - -0.001
+     - 2.122
+     - -0.000
    * - ``fft_ready``
      - clock to output, early
-     - 1.897
      - 1.898
-     - -0.001
+     - 1.898
+     - -0.000
    * - ``est_*``
      - clock to output, late
-     - 2.468
      - 2.469
-     - -0.001
+     - 2.469
+     - -0.000
    * - ``est_*``
      - clock to output, early
-     - 1.776
      - 1.777
-     - -0.001
+     - 1.777
+     - -0.000
    * - ``smp_*``
      - setup slack
-     - 3.162
      - 3.157
-     - +0.005
+     - 3.157
+     - -0.000
    * - ``smp_*``
      - hold slack
-     - 0.169
      - 0.173
-     - -0.005
+     - 0.173
+     - +0.000
    * - ``p1_*``
      - clock to output, late
-     - 2.077
+     - 2.078
      - 2.078
      - -0.001
    * - ``p1_*``
      - clock to output, early
-     - 1.816
      - 1.817
-     - -0.001
+     - 1.817
+     - -0.000
    * - ``ring_in_*``
      - setup slack
-     - 18.404
      - 18.396
-     - +0.008
+     - 18.396
+     - -0.000
    * - ``ring_in_*``
      - hold slack
-     - 0.150
+     - 0.156
      - 0.155
-     - -0.006
+     - +0.000
    * - ``ring_out_*``
      - clock to output, late
      - 1.610
      - 1.610
-     - +0.000
+     - -0.000
    * - ``ring_out_*``
      - clock to output, early
      - 1.307
      - 1.307
-     - +0.000
+     - -0.000
 
 ``shift``, slow corner:
 
@@ -557,126 +558,297 @@ Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructur
      - Difference (ns)
    * - ``fft_*`` inputs
      - setup slack
-     - 14.991
      - 15.040
-     - -0.049
+     - 15.040
+     - +0.000
    * - ``fft_*`` inputs
      - hold slack
-     - 0.357
      - 0.303
-     - +0.054
+     - 0.303
+     - +0.000
    * - ``fft_ready``
      - clock to output, late
-     - 4.888
      - 4.960
-     - -0.072
+     - 4.960
+     - -0.000
    * - ``fft_ready``
      - clock to output, early
-     - 4.355
      - 4.420
-     - -0.065
+     - 4.420
+     - +0.000
    * - ``est_*``
      - clock to output, late
-     - 5.783
      - 5.855
-     - -0.072
+     - 5.855
+     - -0.000
    * - ``est_*``
      - clock to output, early
-     - 3.992
      - 4.057
-     - -0.065
+     - 4.057
+     - +0.000
    * - ``smp_*``
      - setup slack
-     - 16.980
      - 17.025
-     - -0.045
+     - 17.025
+     - -0.000
    * - ``smp_*``
      - hold slack
-     - 0.609
      - 0.555
-     - +0.054
+     - 0.555
+     - +0.000
    * - ``p1_*``
      - clock to output, late
-     - 4.691
      - 4.763
-     - -0.072
+     - 4.763
+     - -0.000
    * - ``p1_*``
      - clock to output, early
-     - 4.056
+     - 4.121
      - 4.122
-     - -0.065
+     - -0.000
    * - ``ring_in_*``
      - setup slack
-     - 16.271
      - 16.272
-     - -0.002
+     - 16.272
+     - -0.000
    * - ``ring_in_*``
      - hold slack
-     - 0.572
      - 0.551
-     - +0.021
+     - 0.551
+     - +0.000
    * - ``ring_out_*``
      - clock to output, late
-     - 3.761
      - 3.836
-     - -0.075
+     - 3.836
+     - -0.000
    * - ``ring_out_*``
      - clock to output, early
-     - 2.956
      - 3.023
-     - -0.068
+     - 3.023
+     - -0.000
    * - ``scan_in*``
      - setup slack
-     - 17.489
      - 17.532
-     - -0.042
+     - 17.532
+     - -0.000
    * - ``scan_in*``
      - hold slack
-     - 0.558
      - 0.504
-     - +0.055
+     - 0.504
+     - -0.000
    * - ``scan_out*``
      - clock to output, late
-     - 6.247
      - 6.319
-     - -0.072
+     - 6.319
+     - -0.000
    * - ``scan_out*``
      - clock to output, early
-     - 4.270
      - 4.338
-     - -0.068
+     - 4.338
+     - -0.000
 
-The comparison was seen to fail on wrong views. On release 1.1's database, the ``func`` view of the typical corner given as the slow one (``VIEW_LIBERTY`` with ``VIEW_CORNER=slow``) failed all 14 figures, with the ``est_*`` late clock-to-output 2.117 ns apart. The views written from an ideal clock edge failed 12 of 14 figures in ``func`` and 16 of 18 in ``shift`` at the slow corner. On the final database of run 010, a ``func`` view compared in ``shift`` stopped with no timed path at ``scan_in*``. ``scripts/check_abstract.py`` failed on each of ten broken copies of that abstract: a pin moved off its edge, a pin on Metal2, a pin missing, two pins swapped, a TopMetal2 shape, ``VDD`` missing, ``VDD`` on Metal5, the Metal4 obstruction removed, a wrong ``SIZE`` and an unreadable line.
+``shift``, typical corner:
 
-Where the two differ, trust the flat figure. Sign-off times the block flat, with the extracted parasitics and the derates, and the view can only approximate this at its ports. The views hold for clock pins driven as the budget assumes. Each clock pin reaches its first buffer through 0.9 to 1.2 mm of wire (0.173 pF at ``clk_dsp`` and 0.197 pF at ``clk_ring``, the pin capacitance in the views), and at the slow corner the budget's ``sg13g2_buf_4`` gives it a rising edge of 0.29 ns at ``clk_dsp`` and 0.32 ns at ``clk_ring``. A faster edge from your tree clocks the block's registers earlier than the views say. Views of release 1.1's database written from an ideal edge instead differed from the flat design by up to 0.075 ns at slow, 0.020 ns at typical and 0.008 ns at fast, with the clock-to-output early, which bounds the effect. An early clock makes the views optimistic for setup at the block's inputs and for hold at the receivers of its outputs, so if your tree's edge at these pins is faster than the budget's, keep that margin on those paths at the slow corner, or time them with the netlist and SPEF.
-
-The views as ``write_timing_model`` writes them, without the two corrections above, failed the comparison on the final database of run 010. The table gives the model minus the flat figure there, before and after the corrections.
+.. Generated by scripts/view_correlation.tcl from t2_estimator_shift_typ_1p20V_25C.lib and 6_final.odb, shift mode, typ corner
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Slow, before (ns)
-     - Slow, after (ns)
-     - Fast, before (ns)
-     - Fast, after (ns)
-   * - ``fft_*`` setup slack
-     - +0.312
-     - -0.050
-     - +0.159
-     - +0.006
-   * - ``fft_*`` hold slack
-     - +0.246
-     - +0.058
-     - +0.081
-     - -0.004
-   * - ``smp_*`` hold slack
-     - +0.264
-     - +0.058
-     - +0.088
-     - -0.006
-   * - ``p1_*`` clock to output, late
-     - +0.068
-     - -0.077
-     - +0.060
+   * - Ports
+     - Check
+     - Model (ns)
+     - Flat (ns)
+     - Difference (ns)
+   * - ``fft_*`` inputs
+     - setup slack
+     - 16.860
+     - 16.860
      - +0.000
+   * - ``fft_*`` inputs
+     - hold slack
+     - 0.159
+     - 0.159
+     - -0.000
+   * - ``fft_ready``
+     - clock to output, late
+     - 3.139
+     - 3.139
+     - -0.000
+   * - ``fft_ready``
+     - clock to output, early
+     - 2.792
+     - 2.792
+     - -0.000
+   * - ``est_*``
+     - clock to output, late
+     - 3.646
+     - 3.646
+     - -0.000
+   * - ``est_*``
+     - clock to output, early
+     - 2.589
+     - 2.590
+     - -0.000
+   * - ``smp_*``
+     - setup slack
+     - 18.049
+     - 18.049
+     - -0.000
+   * - ``smp_*``
+     - hold slack
+     - 0.302
+     - 0.302
+     - -0.000
+   * - ``p1_*``
+     - clock to output, late
+     - 3.024
+     - 3.025
+     - -0.001
+   * - ``p1_*``
+     - clock to output, early
+     - 2.627
+     - 2.628
+     - -0.000
+   * - ``ring_in_*``
+     - setup slack
+     - 17.570
+     - 17.571
+     - -0.000
+   * - ``ring_in_*``
+     - hold slack
+     - 0.352
+     - 0.352
+     - +0.000
+   * - ``ring_out_*``
+     - clock to output, late
+     - 2.412
+     - 2.413
+     - -0.000
+   * - ``ring_out_*``
+     - clock to output, early
+     - 1.914
+     - 1.914
+     - -0.000
+   * - ``scan_in*``
+     - setup slack
+     - 18.242
+     - 18.242
+     - +0.000
+   * - ``scan_in*``
+     - hold slack
+     - 0.239
+     - 0.239
+     - -0.000
+   * - ``scan_out*``
+     - clock to output, late
+     - 4.026
+     - 4.026
+     - -0.000
+   * - ``scan_out*``
+     - clock to output, early
+     - 2.783
+     - 2.783
+     - -0.000
+
+``shift``, fast corner:
+
+.. Generated by scripts/view_correlation.tcl from t2_estimator_shift_fast_1p32V_m40C.lib and 6_final.odb, shift mode, fast corner
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - Model (ns)
+     - Flat (ns)
+     - Difference (ns)
+   * - ``fft_*`` inputs
+     - setup slack
+     - 17.867
+     - 17.867
+     - +0.000
+   * - ``fft_*`` inputs
+     - hold slack
+     - 0.085
+     - 0.085
+     - +0.000
+   * - ``fft_ready``
+     - clock to output, late
+     - 2.143
+     - 2.143
+     - -0.000
+   * - ``fft_ready``
+     - clock to output, early
+     - 1.915
+     - 1.915
+     - -0.000
+   * - ``est_*``
+     - clock to output, late
+     - 2.492
+     - 2.492
+     - -0.000
+   * - ``est_*``
+     - clock to output, early
+     - 1.793
+     - 1.793
+     - -0.000
+   * - ``smp_*``
+     - setup slack
+     - 18.643
+     - 18.643
+     - -0.000
+   * - ``smp_*``
+     - hold slack
+     - 0.173
+     - 0.173
+     - +0.000
+   * - ``p1_*``
+     - clock to output, late
+     - 2.078
+     - 2.078
+     - -0.001
+   * - ``p1_*``
+     - clock to output, early
+     - 1.817
+     - 1.817
+     - -0.000
+   * - ``ring_in_*``
+     - setup slack
+     - 18.396
+     - 18.396
+     - -0.000
+   * - ``ring_in_*``
+     - hold slack
+     - 0.156
+     - 0.155
+     - +0.000
+   * - ``ring_out_*``
+     - clock to output, late
+     - 1.610
+     - 1.610
+     - -0.000
+   * - ``ring_out_*``
+     - clock to output, early
+     - 1.307
+     - 1.307
+     - -0.000
+   * - ``scan_in*``
+     - setup slack
+     - 18.659
+     - 18.659
+     - -0.000
+   * - ``scan_in*``
+     - hold slack
+     - 0.115
+     - 0.114
+     - +0.000
+   * - ``scan_out*``
+     - clock to output, late
+     - 2.767
+     - 2.767
+     - -0.000
+   * - ``scan_out*``
+     - clock to output, early
+     - 1.932
+     - 1.932
+     - -0.000
