@@ -166,11 +166,27 @@ foreach gate [dict get $patch gates] {
 }
 puts "Added [llength [dict get $patch gates]] gates"
 
-# Move the changed and new register pins onto the patch's nets
+# Move the changed and new register pins onto the patch's nets. A released
+# register takes its new data through a buffer of the patch at its pin, so
+# that the repair below can buffer the cone's nets without touching it.
+set sinks {}
 foreach connection [dict get $patch connections] {
   set iterm [register_pin [dict get $connection register] [dict get $connection pin]]
+  set net [patch_net [dict get $connection net]]
   $iterm disconnect
-  $iterm connect [patch_net [dict get $connection net]]
+  set inst [$iterm getInst]
+  if {[dict exists $released [$inst getName]] && [dict get $connection pin] eq "D"} {
+    set sink [odb::dbInst_create $block [master_of sg13g2_buf_2] patch_sink_[llength $sinks]]
+    set sink_net [odb::dbNet_create $block patch_sink_net_[llength $sinks]]
+    [$sink findITerm A] connect $net
+    [$sink findITerm X] connect $sink_net
+    $iterm connect $sink_net
+    $sink setLocation {*}[$inst getLocation]
+    $sink setPlacementStatus PLACED
+    lappend sinks $sink
+  } else {
+    $iterm connect $net
+  }
   puts "Connected [dict get $connection register]/[dict get $connection pin] to [[$iterm getNet] getName]"
 }
 
@@ -277,6 +293,8 @@ foreach inst $new_insts {
   $inst setLocation {*}[dict get $spot $inst]
   $inst setPlacementStatus PLACED
 }
+
+lappend new_insts {*}$sinks
 
 # Spare cells, in groups over the standard-cell area
 source [file join $project_root flow spares.tcl]
@@ -386,6 +404,77 @@ foreach inst $new_insts {
   $best_next disconnect
   $best_next connect [[$inst findITerm Q] getNet]
   puts "Stitched [$inst getName] after [$best getName], before [[$best_next getInst] getName]"
+}
+# Repair the patch on placement parasitics with every released cell
+# dont_touch, so that only new cells are sized and only patch nets get
+# buffers. The cones come from synthesis at the smallest sizes and without
+# buffers; unrepaired, fft_valid to fft_ready missed setup by 3.7 ns on the
+# extracted routing.
+
+# Give the patch's loads on each released net a buffer of their own at the
+# driver, so that the repair below never has to split a net whose loads it
+# may not touch
+set isolated 0
+dict for {key net} $patch_nets {
+  if {![string match state:* $key] && ![string match port:* $key]} {
+    continue
+  }
+  set pins {}
+  set others 0
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[string match patch_* [[$iterm getInst] getName]]} {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    } else {
+      incr others
+    }
+  }
+  if {[llength $pins] == 0 || $others == 0 || $driver eq "NULL"} {
+    continue
+  }
+  lassign [pin_centre $driver] x y
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -load_pins [get_pins $pins] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name patch_source_$isolated -net_name patch_source_net_$isolated
+  incr isolated
+}
+puts "Buffered the patch's loads on $isolated released nets"
+
+foreach inst [$block getInsts] {
+  if {[dict exists $released [$inst getName]] && ![string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [dict exists $pins_before [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+estimate_parasitics -placement
+set_max_transition 0.4 [current_design]
+repair_design -max_wire_length 400 -verbose
+repair_timing -setup -setup_margin 0.1 -verbose
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+corner_slacks "patch repair" [file join $stage_dir patch_summary.rpt]
+foreach inst [$block getInsts] {
+  if {[dict exists $released [$inst getName]]} {
+    $inst setDoNotTouch 0
+    if {[dict get $released [$inst getName]] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $released [$inst getName]] && [dict get $released [$inst getName]] eq "PLACED"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 write_db [file join $stage_dir 1_patch.odb]
 
