@@ -10,7 +10,7 @@ The RTL frozen at commit `2f993e4` is **signed off**: run 023 gave `SIGNOFF PASS
 
 Release 1.0 (run 013, RTL `5c6dbc7`) was signed off before the head copies, and missed that limit for the first two reads of each symbol, where sign-off does not look.
 
-Release 1.2 is in progress and **not signed off**: the continual overflow change (RTL frozen at commit `3a3712e`), by which no flag pattern on `fft_cp` stops the FFT stream, made as an ECO on release 1.1's final database, with spare cell groups. Its first patch (run 027) kept every released cell in place and passed sign-off's `frozen` check, but missed setup by 3.715 ns on the patched `fft_valid` to `fft_ready` path, because the patch stage placed and routed the synthesized cones without repair. The next step is a repair of the new cells alone in the patch stage, before routing. The figures below are release 1.1's.
+Release 1.2 is in progress and **not signed off**: the continual overflow change (RTL frozen at commit `3a3712e`), by which no flag pattern on `fft_cp` stops the FFT stream, made as an ECO on release 1.1's final database, with spare cell groups. Its first patch (run 027) kept every released cell in place and passed sign-off's `frozen` check, but missed setup by 3.715 ns on the patched `fft_valid` to `fft_ready` path, because the patch stage placed and routed the synthesized cones without repair. The patch stage now repairs the new cells alone before routing (commit `98ee1d6`), which brought that path to -0.538 ns on placement parasitics, and the ECO stage repairs on the extracted routing after it. Run 028 builds release 1.2 with it. The figures below are release 1.1's.
 
 ## Targets
 
@@ -101,9 +101,9 @@ Release 1.2 carries the continual overflow change (RTL frozen at commit `3a3712e
 
 1. `make base` extracts release 1.1 (commit `94c08a8`) with `git archive` into `build/release_1.1` and builds it there with its own Makefile. Its figures equal release 1.1's `runs/signoff.csv`, and its databases repeat (runs/026).
 2. `make synth` synthesizes the new RTL with release 1.1's settings.
-3. `make patch` compares the two netlists endpoint by endpoint (`flow/patch_diff.py`: equal cone structure, random vectors, then a Yosys proof of each restructured cone of up to 200 gates). It finds three changed endpoints (`fft_ready`, the queue's `level[0]` and ring node 0's `out_data[5]`) and three new registers. `flow/patch.tcl` brings their cones into release 1.1's final database, sweeps the gates that then drive nothing (17), adds the new registers on the nearest leaf of their clock tree and on the nearest scan chain, adds 105 spare groups (`flow/spares.tcl`), legalizes only the new cells with every released cell locked, and routes incrementally.
+3. `make patch` compares the two netlists endpoint by endpoint (`flow/patch_diff.py`: equal cone structure, random vectors, then a Yosys proof of each restructured cone of up to 200 gates). It finds three changed endpoints (`fft_ready`, the queue's `level[0]` and ring node 0's `out_data[5]`) and three new registers. `flow/patch.tcl` brings their cones into release 1.1's final database, sweeps the gates that then drive nothing (17), adds the new registers on the nearest leaf of their clock tree and on the nearest scan chain, adds 105 spare groups (`flow/spares.tcl`), repairs the new cells on placement parasitics with every released cell and net held, legalizes only the new cells with every released cell locked, and routes incrementally.
 4. `make eco antenna final` repairs timing on the extracted parasitics, places the antenna diodes and writes the final database and the hand-off views, as for release 1.1.
-5. `make signoff` runs `signoff run --release`, whose configuration now freezes the ports, pins, pin order, outline, placement and clock trees against release 1.1's final database (`signoff/t2_estimator.frozen.toml`, written by `scripts/frozen_except.py`), and every own script, the spare check among them.
+5. `make signoff` (not yet run on release 1.2) runs `signoff run --release`, whose configuration now freezes the ports, pins, pin order, outline, placement and clock trees against release 1.1's final database (`signoff/t2_estimator.frozen.toml`, written by `scripts/frozen_except.py`), and every own script, the spare check among them.
 
 ## Release 1.1
 
