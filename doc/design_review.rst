@@ -182,7 +182,7 @@ The change that answers S6 was reviewed before its RTL was written, from the req
    * - Q8
      - The proposal did not list the three new flops, their scan stitching, the removal of dead logic, the equivalence of the patched netlist or the test and document changes.
      - medium
-     - The patch stage adds the flops as scan flops on the nearest chain of their clock, sweeps the gates left driving nothing, and sign-off's ``equiv`` and ``frozen`` checks cover the result. The tests and documents are changed with the RTL.
+     - The patch stage adds the flops as scan flops on the nearest chain of their clock and sweeps the gates left driving nothing. Sign-off's ``frozen`` check passed on the routed patch of run 027, and its ``equiv`` check judges the final database of release 1.2, which is not built yet. The tests and documents are changed with the RTL.
    * - Q9
      - The bound on ``fft_ready`` inside a symbol needed ``rst_dsp_n`` as an exception.
      - low
