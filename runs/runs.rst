@@ -260,10 +260,10 @@ Each row is one run of the flow that decided something. Its record, in this fold
      - 105 spare groups, largest distance 149.4 um; the unrepaired cone of ``fft_ready`` misses setup
    * - 028 patch with repair
      - ``98ee1d6`` (RTL ``3a3712e``), release 1.1 from run 026
-     - running at the end of the session: patch, ECO, antenna and final stages
-     - -0.538 (placement parasitics, patch stage)
-     - -
-     - -
-     - -
-     - -
-     - the record follows when the run ends
+     - patch routed and extracted, ECO stage
+     - -0.581 (extracted patch, before the ECO)
+     - -0.581
+     - +0.057 (fast)
+     - 0
+     - 0 router violations; ``frozen`` passed (1,452 cells added, 17 removed, none resized or moved, 1,148 nets rerouted)
+     - the cone of ``fft_ready`` spreads over about 1.5 mm; not signed off
