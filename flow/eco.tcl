@@ -28,22 +28,6 @@ sta::unset_path_exceptions -from [get_ports scan_in*]
 sta::unset_path_exceptions -to [get_ports scan_out*]
 corner_slacks "before" $summary
 
-# Record each net's pins, so that rewired nets can be found after the repair
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set terms {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-    }
-    dict set pins [$net getName] [lsort $terms]
-  }
-  return $pins
-}
 set pins_before [net_pins]
 
 # Record each cell's master, so that resized cells can be found
@@ -61,10 +45,6 @@ global_route -start_incremental
 # slow corner is about 130 ps at the typical one. The SRAM clock pins stay
 # where the clock tree stage hung them.
 set max_clock_slew 0.16
-proc tree_name {net_name} {
-  regsub {^clknet_(leaf_)?[0-9_]+} $net_name "" name
-  return [string trimleft $name "_"]
-}
 
 set leaves {}
 foreach net [$block getNets] {

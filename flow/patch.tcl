@@ -11,22 +11,6 @@ set patch [json::json2dict [read [open [file join $stage_dir patch.json]]]]
 read_stage $base_db
 set block [ord::get_db_block]
 
-# Record the released pins of every net, so that rewired nets can be found
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set terms {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
-    }
-    dict set pins [$net getName] [lsort $terms]
-  }
-  return $pins
-}
 set pins_before [net_pins]
 
 remove_fillers
@@ -325,10 +309,6 @@ puts [format "Legalized %d new cells, the patch's farthest %.1f um from its spot
 
 # Hang the new registers on the nearest leaf of their clock tree, as the
 # released registers are
-proc tree_name {net_name} {
-  regsub {^clknet_(leaf_)?[0-9_]+} $net_name "" name
-  return [string trimleft $name "_"]
-}
 foreach inst $new_insts {
   if {![string match sg13g2_sdfr* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue

@@ -169,3 +169,27 @@ proc view_name {} {
   }
   return ${design_name}_$::env(VIEW_MODE)_[dict get $corner_names $::env(VIEW_CORNER)]
 }
+
+# Each net's pins with their cells, places and orientations, so that rewired
+# nets can be found after an edit
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+# Name of the clock tree that a leaf or trunk net belongs to
+proc tree_name {net_name} {
+  regsub {^clknet_(leaf_)?[0-9_]+} $net_name "" name
+  return [string trimleft $name "_"]
+}
