@@ -232,7 +232,7 @@ Constraints
 Release 1.2
 -----------
 
-Release 1.2 carries one functional change, the continual overflow change, made as an ECO on release 1.1's final database, and adds spare cells for later metal-only changes. The pins, pin order, outline, power grid and clock trees, and the place of every cell that the patch does not remove, are those of release 1.1. Sign-off's ``frozen`` check compares the final database with release 1.1's and lists every difference, and the release run records its figures.
+Release 1.2 carries one functional change, the continual overflow change, made as an ECO on release 1.1's final database, and adds spare cells for later metal-only changes. The pins, pin order, outline, power grid and clock trees, and the place of every cell that the patch does not remove, are those of release 1.1. Sign-off's ``frozen`` check compares the database with release 1.1's and lists every difference. It passed on the routed patch of runs 027 and 028 (1,452 cells added, 17 removed, none resized or moved). Release 1.2 is not signed off yet: the patched path from ``fft_valid`` to ``fft_ready`` misses setup by 0.581 ns in run 028, so the views of release 1.2 are not released and the port timing table below waits for them.
 
 What changed at the ports:
 
@@ -258,7 +258,7 @@ What changed at the ports:
 Spare cells
 ~~~~~~~~~~~
 
-The block holds 105 spare groups. Each group has one ``sg13g2_sdfrbpq_1`` (scan flop with reset), ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_inv_1``, ``sg13g2_mux2_1`` and ``sg13g2_buf_1``, named ``spare_G_KIND``, and one ``sg13g2_tielo`` (``spare_G_tie``) whose net ``spare_G_low`` ties every input of the group, the flop's clock, reset and scan inputs included. The outputs are open, and every spare cell is marked dont_touch. That is 105 cells of each kind, 840 in all. The groups stand on a hexagonal grid of five rows, the outer rows 60 um inside the core, about 255 um apart in each row and offset by half a pitch between rows. A centre that falls on an SRAM moves to the SRAM's nearest free edge, and a group is added where a logic cell would otherwise lie more than 147 um from every group. ``scripts/check_spares.tcl`` lists every group with its position, and gives the largest distance from a logic cell to the nearest complete group, which must stay within 150 um. ``make signoff`` writes the list to ``build/t2_estimator/final/spares.rpt``.
+The block holds 105 spare groups. Each group has one ``sg13g2_sdfrbpq_1`` (scan flop with reset), ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_inv_1``, ``sg13g2_mux2_1`` and ``sg13g2_buf_1``, named ``spare_G_KIND``, and one ``sg13g2_tielo`` (``spare_G_tie``) whose net ``spare_G_low`` ties every input of the group, the flop's clock, reset and scan inputs included. The outputs are open, and every spare cell is marked dont_touch. That is 105 cells of each kind, 840 in all. The groups stand on a hexagonal grid of five rows, the outer rows 60 um inside the core, about 255 um apart in each row and offset by half a pitch between rows. A centre that falls on an SRAM moves to the SRAM's nearest free edge, and a group is added where a logic cell would otherwise lie more than 147 um from every group. ``scripts/check_spares.tcl`` lists every group with its position, and gives the largest distance from a logic cell to the nearest complete group, which must stay within 150 um (149.4 um on the routed patch of run 027, and 286.2 um there with five groups removed, which fails). ``make signoff`` writes the list to ``build/t2_estimator/final/spares.rpt``.
 
 To use a spare in a metal-only change, cut its input from ``spare_G_low`` and connect it, and for the flop connect its clock to a leaf of the clock tree and its reset to the reset net of its neighbours. The flops are on no scan chain.
 
@@ -266,7 +266,7 @@ Checks to repeat at the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The chip's DRC, LVS and antenna checks with the new GDS and netlist, because the patch changes the base layers.
-* Chip timing with the new Liberty views. The table below gives each port group's figures in release 1.2's views and their difference from release 1.1's views written the same way. Release 1.1's views as shipped were timed from an ideal clock edge, and at the slow corner their clock came up to 75 ps early against the views of this release (Timing-model correlation).
+* Chip timing with the new Liberty views. ``scripts/view_difference.py`` tabulates each port group's figures in release 1.2's views and their difference from release 1.1's views written the same way, once release 1.2's views exist. Release 1.1's views as shipped were timed from an ideal clock edge, and at the slow corner their clock came up to 75 ps early against the views of this release (Timing-model correlation).
 * Scan: three chains are one flop longer, so the chip's scan patterns must be generated again from the new netlist.
 * Software: ``STATUS`` bit 5 and its clearing.
 
