@@ -270,6 +270,44 @@ for {set round 0} {$round < 10} {incr round} {
   }
   set spot $next
 }
+# Pull each gate halfway toward the register that its cone feeds. The far
+# registers' nets then carry the long wires, and the paths from the ports,
+# which have the least time, stay short.
+set targets [dict create]
+set queue {}
+foreach connection [dict get $patch connections] {
+  set key [dict get $connection net]
+  if {![string match net:* $key]} {
+    continue
+  }
+  set register [dict get $registers [dict get $connection register]]
+  set place [expr {[dict exists $spot $register] ? [dict get $spot $register] : [pin_centre [$register findITerm [dict get $connection pin]]]}]
+  lappend queue [list [dict get $patch_nets $key] $place]
+}
+while {[llength $queue] > 0} {
+  lassign [lindex $queue 0] net place
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![dict exists $spot $inst] || [dict exists $targets $inst]} {
+      continue
+    }
+    dict set targets $inst $place
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend queue [list [$input getNet] $place]
+      }
+    }
+  }
+}
+dict for {inst place} $targets {
+  if {[dict get $spot $inst] ne {} && $place ne {}} {
+    lassign [dict get $spot $inst] x y
+    lassign $place target_x target_y
+    dict set spot $inst [list [expr {($x + $target_x) / 2}] [expr {($y + $target_y) / 2}]]
+  }
+}
+
 foreach inst $new_insts {
   if {[dict get $spot $inst] eq {}} {
     stage_error "[$inst getName] connects to no placed cell"
