@@ -232,7 +232,7 @@ Constraints
 Release 1.2
 -----------
 
-Release 1.2 carries one functional change, the continual overflow change, made as an ECO on release 1.1's final database, and adds spare cells for later metal-only changes. The pins, pin order, outline, power grid and clock trees, and the place of every cell that the patch does not remove, are those of release 1.1. Sign-off's ``frozen`` check compares the database with release 1.1's and lists every difference. It passed on the routed patch of runs 027 and 028 (1,452 cells added, 17 removed, none resized or moved). Release 1.2 is not signed off yet: the patched path from ``fft_valid`` to ``fft_ready`` misses setup by 0.581 ns in run 028, so the views of release 1.2 are not released and the port timing table below waits for them.
+Release 1.2 carries one functional change, the continual overflow change, made as an ECO on release 1.1's final database, and adds spare cells for later metal-only changes. The pins, pin order, outline, power grid and clock trees, and the place of every cell that the patch does not remove, are those of release 1.1. Sign-off's ``frozen`` check compares the database with release 1.1's and lists every difference. It passed on the routed patch of runs 027 to 029 (run 029: 1,443 cells added, 17 removed, none resized or moved). Release 1.2 is not signed off yet. Its routed patch meets setup with +0.107 ns and hold with +0.057 ns on the extracted routing (run 029), but the final database, the views and sign-off are still to run, so the port timing table below waits for them.
 
 What changed at the ports:
 
