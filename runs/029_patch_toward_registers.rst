@@ -23,4 +23,9 @@ Release 1.1 had +0.104 ns of setup and +0.057 ns of hold at sign-off (run 023). 
 
    PASS spares: 105 complete groups, largest distance 149.4 um (bound 150.0 um)
 
-Not reached in this run: the ECO stage's result, the antenna stage, the final database and views, ``make signoff`` and the own scripts on the final netlist. The timing above is the session's own on the extracted parasitics (the same extraction that sign-off's figures matched within 5 ps in runs 021 to 023), not sign-off's.
+The ECO stage then sized one released buffer near its slew limit (``place20882``, ``sg13g2_buf_1`` to ``sg13g2_buf_2``), found no slow stage to buffer, repaired 5 hold endpoints under its 0.08 ns margin, and rerouted with no router violation. Sign-off's ``frozen`` check on the ECO's database passed::
+
+   PASS  frozen       7 of 7 items passed, 154 s
+   cells_added 1445, cells_removed 17, cells_resized 1, cells_moved 0, nets_rerouted 1127
+
+Not reached in the session: the antenna stage's result, the final database and views, ``make signoff`` and the own scripts on the final netlist. The timing above is the session's own on the extracted parasitics (the same extraction that sign-off's figures matched within 5 ps in runs 021 to 023), not sign-off's.

@@ -269,10 +269,10 @@ Each row is one run of the flow that decided something. Its record, in this fold
      - the cone of ``fft_ready`` spreads over about 1.5 mm; not signed off
    * - 029 patch placed toward its registers
      - ``1d50ef1`` (RTL ``3a3712e``), release 1.1 from run 026
-     - patch routed and extracted; ECO, antenna and final stages not reached in the session
+     - patch routed and extracted, ECO stage (one released buffer sized, 5 hold endpoints repaired); antenna and final stages not reached in the session
      - +0.107 (extracted patch, before the ECO)
      - 0
      - +0.057 (fast)
      - 0
-     - 0 router violations; ``frozen`` passed (1,443 cells added, 17 removed, none resized or moved, 1,120 nets rerouted)
+     - 0 router violations; ``frozen`` passed after the ECO (1,445 cells added, 17 removed, 1 resized, none moved, 1,127 nets rerouted)
      - spares at 149.4 um; not signed off
