@@ -101,7 +101,7 @@ Release 1.2 carries the continual overflow change (RTL frozen at commit `3a3712e
 
 1. `make base` extracts release 1.1 (commit `94c08a8`) with `git archive` into `build/release_1.1` and builds it there with its own Makefile. Its figures equal release 1.1's `runs/signoff.csv`, and its databases repeat (runs/026).
 2. `make synth` synthesizes the new RTL with release 1.1's settings.
-3. `make patch` compares the two netlists endpoint by endpoint (`flow/patch_diff.py`: equal cone structure, random vectors, then a Yosys proof of each restructured cone of up to 200 gates). It finds three changed endpoints (`fft_ready`, the queue's `level[0]` and ring node 0's `out_data[5]`) and three new registers. `flow/patch.tcl` brings their cones into release 1.1's final database, sweeps the gates that then drive nothing (17), adds the new registers on the nearest leaf of their clock tree and on the nearest scan chain, adds 105 spare groups (`flow/spares.tcl`), repairs the new cells on placement parasitics with every released cell and net held, legalizes only the new cells with every released cell locked, and routes incrementally.
+3. `make patch` compares the two netlists endpoint by endpoint (`flow/patch_diff.py`: equal cone structure, random vectors, then a Yosys proof of each restructured cone of up to 200 gates). It finds three changed endpoints (`fft_ready`, the queue's `level[0]` and ring node 0's `out_data[5]`) and three new registers. `flow/patch.tcl` brings their cones into release 1.1's final database, sweeps the gates that then drive nothing (17), adds the new registers on the nearest leaf of their clock tree and on the nearest scan chain, places each new gate between the mean of its pins and the register that its cone feeds, adds 105 spare groups (`flow/spares.tcl`), repairs the new cells on placement parasitics with every released cell and net held, legalizes only the new cells with every released cell locked, and routes incrementally.
 4. `make eco antenna final` repairs timing on the extracted parasitics, places the antenna diodes and writes the final database and the hand-off views, as for release 1.1.
 5. `make signoff` (not yet run on release 1.2) runs `signoff run --release`, whose configuration now freezes the ports, pins, pin order, outline, placement and clock trees against release 1.1's final database (`signoff/t2_estimator.frozen.toml`, written by `scripts/frozen_except.py`), and every own script, the spare check among them.
 
