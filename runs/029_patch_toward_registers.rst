@@ -28,4 +28,12 @@ The ECO stage then sized one released buffer near its slew limit (``place20882``
    PASS  frozen       7 of 7 items passed, 154 s
    cells_added 1445, cells_removed 17, cells_resized 1, cells_moved 0, nets_rerouted 1127
 
-Not reached in the session: the antenna stage's result, the final database and views, ``make signoff`` and the own scripts on the final netlist. The timing above is the session's own on the extracted parasitics (the same extraction that sign-off's figures matched within 5 ps in runs 021 to 023), not sign-off's.
+The antenna stage ran the stricter deck on the ECO's GDS and found no gate to mend (``PASS antenna: no gate above 220``, no diode added). The final stage wrote the final database and its parasitics. Sign-off's ``equiv`` and ``frozen`` checks on it, with ``--only``::
+
+   PASS  equiv        6 of 6 items passed, 96 s
+   PASS  frozen       7 of 7 items passed, 156 s
+   cells_added 1445, cells_removed 17, cells_resized 1, cells_moved 0, nets_rerouted 1127
+
+``equiv`` compares the final netlist with the new synthesized netlist register by register, so the patch is the change and nothing else, the 915 large restructured cones that the register diff left to random vectors included.
+
+Not reached in the session: the views of release 1.2, ``make signoff`` with ``--release`` and the own scripts on the final netlist, the recording of ``runs/signoff.csv`` and the clean rebuild from an empty build folder. The timing above is the session's own on the extracted parasitics (the same extraction that sign-off's figures matched within 5 ps in runs 021 to 023), not sign-off's.

@@ -269,7 +269,7 @@ Each row is one run of the flow that decided something. Its record, in this fold
      - the cone of ``fft_ready`` spreads over about 1.5 mm; not signed off
    * - 029 patch placed toward its registers
      - ``1d50ef1`` (RTL ``3a3712e``), release 1.1 from run 026
-     - patch routed and extracted, ECO stage (one released buffer sized, 5 hold endpoints repaired); antenna and final stages not reached in the session
+     - patch, ECO (one released buffer sized, 5 hold endpoints repaired), antenna (no gate marked) and final database; ``equiv`` and ``frozen`` passed on it; views and ``make signoff`` not reached in the session
      - +0.107 (extracted patch, before the ECO)
      - 0
      - +0.057 (fast)

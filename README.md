@@ -10,7 +10,7 @@ The RTL frozen at commit `2f993e4` is **signed off**: run 023 gave `SIGNOFF PASS
 
 Release 1.0 (run 013, RTL `5c6dbc7`) was signed off before the head copies, and missed that limit for the first two reads of each symbol, where sign-off does not look.
 
-Release 1.2 is in progress and **not signed off**: the continual overflow change (RTL frozen at commit `3a3712e`), by which no flag pattern on `fft_cp` stops the FFT stream, made as an ECO on release 1.1's final database, with spare cell groups. Its first patch (run 027) kept every released cell in place and passed sign-off's `frozen` check, but missed setup by 3.715 ns on the patched `fft_valid` to `fft_ready` path, because the patch stage placed and routed the synthesized cones without repair. The patch stage now repairs the new cells alone before routing (commit `98ee1d6`), and pulls each gate toward the register that its cone feeds (commit `1d50ef1`). In run 029 the routed and extracted patch meets setup with +0.107 ns and hold with +0.057 ns before the ECO stage's repair, release 1.1's margins, and passes sign-off's `frozen` check (1,443 cells added, 17 removed, none resized or moved, 1,120 nets rerouted). The ECO, antenna and final stages, `make signoff` with `--release`, the clean rebuild from an empty build folder and the views of release 1.2 are still to run. The figures below are release 1.1's.
+Release 1.2 is in progress and **not signed off**: the continual overflow change (RTL frozen at commit `3a3712e`), by which no flag pattern on `fft_cp` stops the FFT stream, made as an ECO on release 1.1's final database, with spare cell groups. Its first patch (run 027) kept every released cell in place and passed sign-off's `frozen` check, but missed setup by 3.715 ns on the patched `fft_valid` to `fft_ready` path, because the patch stage placed and routed the synthesized cones without repair. The patch stage now repairs the new cells alone before routing (commit `98ee1d6`), and pulls each gate toward the register that its cone feeds (commit `1d50ef1`). In run 029 the routed and extracted patch meets setup with +0.107 ns and hold with +0.057 ns before the ECO stage's repair, release 1.1's margins, and passes sign-off's `frozen` check (1,443 cells added, 17 removed, none resized or moved, 1,120 nets rerouted). The ECO, antenna and final stages followed, and sign-off's `equiv` check proved the final netlist equal to the new synthesized one register by register, with `frozen` passing on the final database. The views of release 1.2, `make signoff` with `--release` and every own script, the recording of `runs/signoff.csv` and the clean rebuild from an empty build folder are still to run. The figures below are release 1.1's.
 
 ## Targets
 
