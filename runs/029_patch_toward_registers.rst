@@ -36,4 +36,9 @@ The antenna stage ran the stricter deck on the ECO's GDS and found no gate to me
 
 ``equiv`` compares the final netlist with the new synthesized netlist register by register, so the patch is the change and nothing else, the 915 large restructured cones that the register diff left to random vectors included.
 
+Two own scripts ran on the final database. ``scripts/check_spares.tcl`` passed (105 complete groups, largest distance 149.4 um). ``scripts/scan_shift_sim.sh`` first failed, because its trace counted the 105 spare flops, which are on no chain by design, among the flops that the chains must hold (6,883 of 6,988). The trace now counts them apart, and the simulation passed::
+
+   Scan flops: 6883 functional, 105 spare
+   PASS scan_shift: 8 chains, longest 908 flops
+
 Not reached in the session: the views of release 1.2, ``make signoff`` with ``--release`` and the own scripts on the final netlist, the recording of ``runs/signoff.csv`` and the clean rebuild from an empty build folder. The timing above is the session's own on the extracted parasitics (the same extraction that sign-off's figures matched within 5 ps in runs 021 to 023), not sign-off's.

@@ -24,13 +24,20 @@ if {[info exists ::env(SCAN_DATABASE)]} {
 }
 set block [ord::get_db_block]
 
-# Count the scan flops
+# Count the scan flops. The spare groups' flops are on no chain by design,
+# with every input tied, and are counted apart.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[regexp {^spare_\d+_flop$} [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
+puts "Scan flops: $scan_flops functional, $spare_flops spare"
 
 # Collect the scan data pins and scan outputs that a net reaches, looking
 # through the buffers that port buffering, repair and hold fixing insert
