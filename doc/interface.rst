@@ -101,14 +101,14 @@ The pin order on each edge follows the table, from west to east on the north and
      - west
      - ``clk_dsp``
      - 4.6 ns
-     - sample number of the peak, modulo 65,536, held until the next report
+     - sample number of the peak, modulo 65,536, held until the next report. ``rst_dsp_n`` clears it to 0
    * - ``p1_ffo``
      - out
      - 12
      - west
      - ``clk_dsp``
      - 4.6 ns
-     - angle of the A-B correlation at the peak, units of pi / 2048, held
+     - angle of the A-B correlation at the peak, units of pi / 2048, held until the next report. ``rst_dsp_n`` clears it to 0
    * - ``ring_in_valid``
      - in
      - 1
@@ -283,7 +283,7 @@ The estimate stream
 Continual-pilot estimates
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``est_cp_valid`` is high for one cycle for each continual pilot of every accepted data symbol, whether the symbol gives estimates on ``est_*`` or not. The estimate of a carrier accepted at edge n is registered at edge n + 3, so the pilots come in carrier order and in symbol order, and the equalizer must take every one. ``est_cp_re`` and ``est_cp_im`` are the least-squares estimate with ``GAIN_CP``, and ``est_cp_carrier`` is the pilot's index k. The three hold their values between estimates. P2 symbols and the carriers discarded after a release of ``rst_dsp_n`` give no continual-pilot estimates.
+``est_cp_valid`` is high for one cycle for each continual pilot of every accepted data symbol, whether the symbol gives estimates on ``est_*`` or not. The estimate of a carrier accepted at edge n is registered at edge n + 3, so the pilots come in carrier order and in symbol order, and the equalizer must take every one. ``est_cp_re`` and ``est_cp_im`` are the least-squares estimate with ``GAIN_CP``, and ``est_cp_carrier`` is the pilot's index k. The three hold their values between estimates, and ``rst_dsp_n`` clears them to 0. P2 symbols and the carriers discarded after a release of ``rst_dsp_n`` give no continual-pilot estimates.
 
 Registers
 ---------
@@ -310,7 +310,7 @@ All registers are 16 bits and belong to the ``clk_ring`` domain. A register that
      - R, W
      - 0
      - no
-     - bits 1:0 class and bit 2 cubic of the latest symbol started, bit 3 history seeded, bit 4 weight set valid, bit 5 ``CP_LOST``, bits 15:8 count of P1 reports modulo 256. ``CP_LOST`` is set when a continual pilot has been lost from ``est_kind``, and stays set until a write to ``STATUS`` with bit 5 at 1 clears it. The write's other bits do nothing
+     - bits 1:0 class and bit 2 cubic of the latest symbol started (bit 2 is 0 after a P2 symbol starts), bit 3 history seeded (1 from the first P2 after ``rst_dsp_n``, which alone clears it), bit 4 weight set valid (0 from the start of a reload to its end, and from a table write into the loaded set until that set has reloaded), bit 5 ``CP_LOST``, bits 15:8 count of P1 reports modulo 256. ``CP_LOST`` is set when a continual pilot has been lost from ``est_kind``, and stays set until a write to ``STATUS`` with bit 5 at 1 clears it. The write's other bits do nothing
    * - 0x10
      - ``CARRIERS``
      - W, R
@@ -394,7 +394,7 @@ All registers are 16 bits and belong to the ``clk_ring`` domain. A register that
      - W, R
      - 65535
      - yes
-     - bits 15:0
+     - bits 15:0, takes effect when the apply lands
 
 The nodes stand in the ring in the order 0, 1, 2, 3, 4, 5, so a frame reaches ``ring_out_*`` six ``clk_ring`` cycles after it enters. A read returns the register's value at the cycle in which the frame passes its node. ``STATUS`` is refreshed from the ``clk_dsp`` side by the status crossing, so it can be 3 to 10 ``clk_ring`` cycles old.
 

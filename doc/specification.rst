@@ -41,7 +41,7 @@ Setup uncertainty is 0.27 ns and hold uncertainty 50 ps on every clock in every 
 
 Each reset acts on its own domain alone.
 
-While ``rst_dsp_n`` is asserted, ``fft_ready``, ``est_valid``, ``est_cp_valid`` and ``p1_valid`` are low. The reset returns the ``clk_dsp`` copy of the configuration to its reset values, marks the pilot history and the loaded weight set empty, empties the continual queue, clears the channel statistics and the P1 sample count, and clears both ends of every crossing's handshake. After release, the ``clk_dsp`` side asks the ring for one apply of the configuration held there, and ``fft_ready`` stays low until that apply lands. It then accepts and discards carriers until the first carrier whose ``fft_carrier`` is 0, so no bank is written from a partial symbol. Data estimates resume after the next P2 symbol has seeded the history, and continual-pilot estimates with the first data symbol accepted. P1 results resume once 2,048 samples have been received after release.
+While ``rst_dsp_n`` is asserted, ``fft_ready``, ``est_valid``, ``est_cp_valid`` and ``p1_valid`` are low. The reset returns the ``clk_dsp`` copy of the configuration to its reset values, marks the pilot history and the loaded weight set empty, empties the continual queue, clears the channel statistics, the P1 sample count and the count of P1 reports, and clears both ends of every crossing's handshake. After release, the ``clk_dsp`` side asks the ring for one apply of the configuration held there, and ``fft_ready`` stays low until that apply lands. It then accepts and discards carriers until the first carrier whose ``fft_carrier`` is 0, so no bank is written from a partial symbol. Data estimates resume after the next P2 symbol has seeded the history, and continual-pilot estimates with the first data symbol accepted. P1 results resume once 2,048 samples have been received after release.
 
 While ``rst_ring_n`` is asserted, the ring ignores ``ring_in_*``, drives ``ring_out_valid`` low and returns its registers to their reset values. The datapath keeps the configuration that it last applied. The held data, address and request of each crossing are not reset by ``rst_ring_n``, so a transfer whose request has been raised completes with its own data. The reset only blocks new requests. The first frame on ``ring_in_*`` that is taken after release is the one presented at the third rising edge of ``clk_ring`` after ``rst_ring_n`` rises, since the reset synchronizer releases at the second.
 
@@ -103,7 +103,7 @@ A symbol takes the pattern registers of the configuration applied by the cycle i
    * - l
      - symbol index in the frame, ``fft_symbol`` (P2 symbols first)
    * - l0
-     - index of the first data symbol after the last P2 symbol
+     - the last P2 symbol's index plus 1
    * - m
      - data symbol number in the frame, l - l0
    * - g
@@ -236,7 +236,7 @@ P2 as group 0
 
 The P2 symbol's pilot spacing Dp divides Dx for every DVB-T2 pattern, so P2 has a pilot on every column of the Dx grid. While a P2 symbol streams, its pilot on each column c is written to group 0, slot c mod Dy. Group 0 is therefore the stored symbols that the first Dy data symbols would otherwise look back to, in the order in which they revisit their columns, and the circular store overwrites each P2 slot only when a data symbol carries that slot's columns again.
 
-The first carrier of a P2 symbol marks the previous frame's history empty. With several P2 symbols in a frame, each one seeds group 0 again, so the last one counts. l0 is the index of the first data symbol after it.
+The first carrier of a P2 symbol marks the previous frame's history empty. With several P2 symbols in a frame, each one seeds group 0 again, so the last one counts, and l0 is its index plus 1. A data symbol that arrives before any P2 since ``rst_dsp_n`` writes no bank.
 
 Taps
 ^^^^
@@ -338,7 +338,7 @@ The sums are 32 bits, P unsigned and Rt and Rf signed, and saturate. After the s
    cubic_wanted = (P - Rt) > (P >> DOPPLER_SHIFT)
    class        = [(P - Rf) > (P >> CLASS_SHIFT0)] + [(P - Rf) > (P >> CLASS_SHIFT1)] + [(P - Rf) > (P >> CLASS_SHIFT2)]
 
-A data symbol uses the decisions of the data symbol two before it. The two are kept by the parity of a count of the data symbols that follow a P2, which ``rst_dsp_n`` clears with both decisions set to linear and class 0. A data symbol that arrives before any P2 since ``rst_dsp_n`` neither counts nor accumulates statistics, since it has no history. A P2 symbol uses the class that the next data symbol will use, by the same parity, and updates nothing. ``MODE_FORCE`` and ``CLASS_FORCE`` override the decisions. A symbol's first carrier is not accepted until the statistics of the data symbol two before it are complete, which they always are unless that symbol's tail is still in the pipeline.
+A data symbol uses the decisions of the data symbol two before it. The two are kept by the parity of a count of the data symbols that follow a P2, which ``rst_dsp_n`` clears with both decisions set to linear and class 0. A P2 does not restart the count. A data symbol that arrives before any P2 since ``rst_dsp_n`` neither counts nor accumulates statistics, since it has no history. A P2 symbol uses the class that the next data symbol will use, by the same parity, and updates nothing. ``MODE_FORCE`` and ``CLASS_FORCE`` override the decisions. A symbol's first carrier is not accepted until the statistics of the data symbol two before it are complete, which they always are unless that symbol's tail is still in the pipeline.
 
 Estimate stream
 ---------------
@@ -471,7 +471,7 @@ The angle comes from a CORDIC in vectoring mode, in units of pi / 65536:
    atan_i  = round(65536 atan(2^-i) / pi)
    p1_ffo  = sat(rnd(z, 5), 12)                       units of pi / 2048
 
-The twiddles count from sample 0, so the angle also holds the P1's start. With a frequency offset of df carriers and a P1 that starts at sample n0 = p1_position - 2047, the A-B product turns by 2 pi df 964 / 1024 - 2 pi n0 / 1024. Software removes the start term first, adding 4 ((p1_position + 1) mod 1024) units modulo 4096, and then takes df = p1_ffo / 2048 x 1024 / 964.
+The twiddles count from sample 0, so the angle also holds the P1's start. With a frequency offset of df carriers and a P1 that starts at sample n0 = p1_position - 2047, the A-B product turns by 2 pi df 482 / 1024 - 2 pi n0 / 1024. Software removes the start term first, adding 4 ((p1_position + 1) mod 1024) units modulo 4096, and then takes df = p1_ffo / 2048 x 1024 / 964.
 
 The report follows the window's last sample by a fixed 49 cycles of ``clk_dsp``, and a ``rst_dsp_n`` in that time loses it. A new search can start at the sample 1,024 after the one that ended the window.
 
