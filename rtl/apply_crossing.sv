@@ -71,4 +71,22 @@ module apply_crossing #(
     end
   end
 
+  // Check that the ring reset stays released from the capture to the edge after it
+  logic capture;
+  logic check_clean;
+  logic check_capture;
+  logic check_busy;
+
+  assign capture = launch && !handshake_busy;
+
+  always_ff @(posedge clk_ring) begin
+    check_clean <= capture ? ring_reset_n : check_clean && ring_reset_n;
+    check_capture <= capture;
+    check_busy <= handshake_busy;
+    if (crossing_reset_n && handshake_busy && !check_busy) begin
+      assert (check_clean && (ring_reset_n || !check_capture))
+        else $error("apply request raised on a configuration that the ring reset reached");
+    end
+  end
+
 endmodule

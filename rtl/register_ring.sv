@@ -140,6 +140,7 @@ module register_ring (
   table_crossing u_table (
     .clk_ring            (clk_ring),
     .clk_dsp             (clk_dsp),
+    .ring_reset_n        (ring_reset_n),
     .crossing_reset_n    (crossing_reset_n),
     .dsp_reset_n         (dsp_reset_n),
     .table_start         (table_start),

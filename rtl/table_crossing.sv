@@ -3,6 +3,7 @@
 module table_crossing (
   input  logic        clk_ring,
   input  logic        clk_dsp,
+  input  logic        ring_reset_n,
   input  logic        crossing_reset_n,
   input  logic        dsp_reset_n,
   input  logic        table_start,
@@ -43,6 +44,24 @@ module table_crossing (
         table_write_address <= held_word[72:64];
         table_write_data <= held_word[63:0];
       end
+    end
+  end
+
+  // Check that the ring reset stays released from the capture to the edge after it
+  logic capture;
+  logic check_clean;
+  logic check_capture;
+  logic check_busy;
+
+  assign capture = table_start && !table_busy;
+
+  always_ff @(posedge clk_ring) begin
+    check_clean <= capture ? ring_reset_n : check_clean && ring_reset_n;
+    check_capture <= capture;
+    check_busy <= table_busy;
+    if (crossing_reset_n && table_busy && !check_busy) begin
+      assert (check_clean && (ring_reset_n || !check_capture))
+        else $error("table write request raised on a word that the ring reset reached");
     end
   end
 

@@ -59,6 +59,8 @@
       "weights": test_weights();
       "reset_dsp": test_reset_dsp();
       "reset_ring": test_reset_ring();
+      "table_in_reset": test_table_in_reset();
+      "reset_at_request": test_reset_at_request();
       "pp1_16k": test_pp1_16k();
       "wrap": test_wrap();
       "ring": test_ring();
@@ -530,6 +532,199 @@
     ring_manual = 0;
     $display("  both resets: rst_dsp_n released first, rst_ring_n 60 cycles later");
     drain();
+  endtask
+
+  // Present one write frame by hand, and return just after the edge that takes it at node 0
+  task automatic ring_frame_now(int address, int data);
+    ring_manual = 1;
+    @(negedge clk_ring);
+    ring_tag++;
+    ring_in_valid = 1;
+    ring_in_write = 1;
+    ring_in_addr = address[7:0];
+    ring_in_data = data[15:0];
+    @(posedge clk_ring);
+    #1;
+    ring_in_valid = 0;
+    ring_in_write = 0;
+    ring_manual = 0;
+  endtask
+
+  // Weight words of sets 0 and 1 (class 0, spacings 3 and 6)
+  task automatic class0_words(int variant, output int address[$], output bit [63:0] word[$]);
+    int weight[MAX_WEIGHTS];
+    bit [63:0] words[32];
+    address.delete();
+    word.delete();
+    for (int code = 0; code < 2; code++) begin
+      class_weights(0, spacing_of_code(code), variant, weight);
+      pack_weights(spacing_of_code(code), weight, words);
+      for (int w = 0; w < weight_store::set_words(spacing_of_code(code)); w++) begin
+        address.push_back(32 * code + w);
+        word.push_back(words[w]);
+      end
+    end
+  endtask
+
+  // Table writes sent during rst_dsp_n, and in the two clk_ring cycles after its release
+
+  task automatic test_table_in_reset();
+    int address[$];
+    bit [63:0] word[$];
+    int data;
+    int sent;
+    int waited;
+    int next;
+    $display("table_in_reset: 2K PP2, sets 0 and 1 written while rst_dsp_n is asserted and as it is released");
+    configure(2048, 1705, 1, 0, 0, 0, 4);
+    class0_words(0, address, word);
+    foreach (address[i])
+      table_write(address[i], word[i]);
+    class0_words(3, address, word);
+
+    // Write by the polling sequence in rst_dsp_n, and release after three writes or 200 ring cycles
+    @(negedge clk_dsp);
+    rst_dsp_n = 0;
+    sent = 0;
+    fork
+      begin
+        for (int i = 0; i < 8; i++) begin
+          table_stage(address[i], word[i]);
+          table_trigger();
+          sent++;
+          if (!rst_dsp_n) begin
+            ring_read(REG_TABLE_WRITE, data);
+            $display("  word %0d sent in rst_dsp_n: TABLE_WRITE reads %04h", address[i], data);
+            if ((data & 1) == 0)
+              fail($sformatf("TABLE_WRITE reads %04h right after a write sent in rst_dsp_n", data));
+          end
+          table_finish();
+        end
+      end
+      begin
+        waited = 0;
+        while (sent < 3 && waited < 200) begin
+          @(posedge clk_ring);
+          waited++;
+        end
+        @(negedge clk_dsp);
+        rst_dsp_n = 1;
+        $display("  rst_dsp_n released after %0d words were sent", sent);
+      end
+    join
+
+    // TABLE_WRITE passes node 4 at the second, then at the first clk_ring edge after rst_dsp_n rises
+    next = 8;
+    for (int edge_after = 2; edge_after >= 1; edge_after--) begin
+      table_stage(address[next], word[next]);
+      @(negedge clk_dsp);
+      rst_dsp_n = 0;
+      dsp_wait(20);
+      model.table_issue(ring.read(REG_TABLE_ADDRESS), ring.table_word());
+      table_pending = 1;
+      ring_frame_now(REG_TABLE_WRITE, 1);
+      repeat (4 - edge_after)
+        @(posedge clk_ring);
+      @(negedge clk_ring);
+      rst_dsp_n = 1;
+      table_finish();
+      $display("  word %0d passed node 4 at clk_ring edge %0d after rst_dsp_n rose", address[next], edge_after);
+      next++;
+    end
+    for (int i = next; i < address.size(); i++)
+      table_write(address[i], word[i]);
+
+    // A P2 and four data symbols, all from the written sets
+    wait_not_busy(REG_APPLY, "APPLY after rst_dsp_n");
+    channel = make_channel(4.0, 0.01, 3.0);
+    queue_symbol(1, 0, 0.0);
+    for (int l = 1; l <= 4; l++)
+      queue_symbol(0, l, real'(l));
+    drain();
+    check_status("after the writes around rst_dsp_n");
+  endtask
+
+  // rst_ring_n asserted in the clk_ring cycle before or after a request's capture edge, or after its request edge
+  // Zero-delay simulation orders the reset against the edge, so the crossings' own checks, which require the ring
+  // reset to stay released from the capture to the edge after it, are what this case sets off.
+
+  task automatic ring_reset_after(int edges);
+    repeat (edges)
+      @(posedge clk_ring);
+    #1;
+    rst_ring_n = 0;
+    $display("  rst_ring_n asserted at ring cycle %0d", ring_cycle);
+    ring_manual = 1;
+    ring_in_valid = 0;
+    repeat (3)
+      @(negedge clk_ring);
+    rst_ring_n = 1;
+    ring_manual = 0;
+    repeat (2)
+      @(posedge clk_ring);
+  endtask
+
+  task automatic test_reset_at_request();
+    int data;
+    int address[$];
+    bit [63:0] word[$];
+    ring_model saved;
+    model_config_t written;
+    $display("reset_at_request: 1K PP2, rst_ring_n around the capture and request edges of APPLY and TABLE_WRITE");
+    configure(1024, 853, 1, 0, 1, 0, 4);
+    load_weights(4'b0010, 0);
+    channel = make_channel(3.0, 0.01, 3.0);
+    saved = new();
+    saved.value = ring.value;
+
+    // APPLY: capture five edges after node 0 and request at the sixth
+    for (int edges = 4; edges <= 6; edges++) begin
+      ring_write(REG_GAIN_SP, 1400 + edges);
+      wait_not_busy(REG_APPLY, "APPLY");
+      written = ring.applied();
+      ring_frame_now(REG_APPLY, 1);
+      ring_reset_after(edges);
+      ring_read(REG_APPLY, data);
+      $display("  APPLY, reset after edge %0d: APPLY reads %04h in the first frame after release", edges, data);
+      if (edges <= 5 && (data & 1) == 0)
+        fail($sformatf("APPLY reads %04h after rst_ring_n caught its capture edge", data));
+      wait_not_busy(REG_APPLY, "APPLY after rst_ring_n");
+      dsp_config = (edges <= 5) ? ring.applied() : written;
+      fft_size = (edges <= 5) ? 32768 : 1024;
+      send_symbol(1, 0, real'(edges));
+      drain();
+      restore_registers(saved);
+      apply();
+    end
+
+    // TABLE_WRITE: capture at node 4, four edges after node 0, and request at the fifth
+    class0_words(13, address, word);
+    for (int edges = 3; edges <= 5; edges++) begin
+      int index;
+      index = edges - 1 + 4;
+      table_stage(address[index], word[index]);
+      if (edges == 5) begin
+        model.table_issue(ring.read(REG_TABLE_ADDRESS), ring.table_word());
+        table_pending = 1;
+      end
+      ring_frame_now(REG_TABLE_WRITE, 1);
+      ring_reset_after(edges);
+      wait_not_busy(REG_TABLE_WRITE, "TABLE_WRITE after rst_ring_n");
+      table_finish();
+      if (edges == 5)
+        $display("  TABLE_WRITE of word %0d, reset after edge %0d: lands", address[index], edges);
+      else
+        $display("  TABLE_WRITE of word %0d, reset after edge %0d: dropped", address[index], edges);
+      restore_registers(saved);
+    end
+
+    // The set holds the words that landed and keeps the others
+    apply();
+    queue_symbol(1, 0, 10.0);
+    queue_symbol(0, 1, 11.0);
+    queue_symbol(0, 2, 12.0);
+    drain();
+    check_status("after the resets at the request edges");
   endtask
 
   // 16K PP1 with cubic forced runs linear
