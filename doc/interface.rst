@@ -400,7 +400,7 @@ The nodes stand in the ring in the order 0, 1, 2, 3, 4, 5, so a frame reaches ``
 
 A loss of a continual pilot is carried by the next status snapshot, which lands 3 to 10 ``clk_ring`` cycles later. ``CP_LOST`` then holds it, however many snapshots follow, until software clears it. To see whether losses continue, write 1 to bit 5 and read ``STATUS`` again later. If a snapshot with the bit set lands in the cycle of the write, ``CP_LOST`` stays set.
 
-Any write to ``APPLY`` or ``TABLE_WRITE`` starts the operation, whatever its data. A write while the same operation is busy is ignored, so software polls the busy bit first. The apply request rises five ``clk_ring`` cycles after ``APPLY`` passes node 0, so every register written by an earlier frame is included. ``APPLY_BUSY`` reads 1 from then until the apply lands, and also while ``rst_dsp_n`` is asserted, since the ``clk_dsp`` side's own apply is pending then. An ``APPLY`` that ``rst_ring_n`` catches in those five cycles is still raised after the release, and carries the reset values. Software must not change ``TABLE_ADDRESS`` or ``TABLE_DATA`` while ``TABLE_BUSY`` is set, nor an applied register while ``APPLY_BUSY`` is set, because the held data is captured when the request rises and a change in the same cycle is taken or not.
+Any write to ``APPLY`` or ``TABLE_WRITE`` starts the operation, whatever its data. A write while the same operation is busy is ignored, so software polls the busy bit first. The apply captures the ring's registers five ``clk_ring`` cycles after ``APPLY`` passes node 0, so every register written by an earlier frame is included, and its request rises one cycle later. ``APPLY_BUSY`` reads 1 from the write until the apply lands, and also while ``rst_dsp_n`` is asserted, since the ``clk_dsp`` side's own apply is pending then. A table write captures ``TABLE_ADDRESS`` and ``TABLE_DATA`` as ``TABLE_WRITE`` passes node 4. ``TABLE_BUSY`` reads 1 from then until the write has landed and the handshake is idle again, also while ``rst_dsp_n`` holds the write back. Software must not change ``TABLE_ADDRESS`` or ``TABLE_DATA`` while ``TABLE_BUSY`` is set, nor an applied register while ``APPLY_BUSY`` is set, because the apply captures its registers in a cycle that software does not see, and a change in that cycle is taken or not.
 
 Requests that meet
 ------------------
@@ -421,14 +421,18 @@ Requests that meet
    * - An apply that lands during a symbol
      - The symbol in progress keeps its parameters. The next symbol's first carrier takes the new ones.
    * - ``rst_dsp_n`` alone, in mid-traffic
-     - ``fft_ready``, ``est_valid``, ``est_cp_valid`` and ``p1_valid`` drop at once. Estimates of the interrupted symbols are lost, and the continual queue empties. After release, the apply is requested again, carriers are discarded until the next carrier 0, data symbols give no estimates until a P2 has passed, and P1 results wait for 2,048 samples. The ring's registers are unchanged. A table write not yet acknowledged is dropped and ``TABLE_BUSY`` clears.
+     - ``fft_ready``, ``est_valid``, ``est_cp_valid`` and ``p1_valid`` drop at once. Estimates of the interrupted symbols are lost, and the continual queue empties. After release, the apply is requested again, carriers are discarded until the next carrier 0, data symbols give no estimates until a P2 has passed, and P1 results wait for 2,048 samples. The ring's registers are unchanged. A table write not yet acknowledged stays pending, with ``TABLE_BUSY`` at 1, and is requested again after release. If it had already landed, the same word is written again.
+   * - ``TABLE_WRITE`` during ``rst_dsp_n``, or passing node 4 at the first or second ``clk_ring`` edge after it rises
+     - The write is captured and waits with ``TABLE_BUSY`` at 1. Its request rises once the ``clk_ring`` end of the handshake is released, at the second ``clk_ring`` edge after ``rst_dsp_n`` rises, and the word lands. ``TABLE_BUSY`` then clears. A ``TABLE_WRITE`` sent while the first write waits is ignored, as at any other time.
    * - The first cycle after ``rst_dsp_n`` rises
      - ``fft_ready`` is still low, since the apply has not landed. The reset synchronizer releases at the second rising edge of ``clk_dsp`` after ``rst_dsp_n`` rises, so the first sample taken is one presented at the third edge or later. It becomes sample 0. A sample offered earlier is ignored.
    * - A continual pilot lost during ``rst_dsp_n`` or ``rst_ring_n``
      - ``rst_dsp_n`` clears a loss that no snapshot has taken yet, and ``STATUS`` keeps its last snapshot until the first one after the release, ``CP_LOST`` included. ``rst_ring_n`` clears ``CP_LOST``, and ``STATUS`` reads 0 for up to 10 ``clk_ring`` cycles after its release.
    * - ``rst_ring_n`` alone, in mid-traffic
-     - The ring's registers return to their reset values and ``ring_out_valid`` is low. Frames presented during the reset are lost. The datapath keeps its applied configuration and streams on. A table write or apply already requested completes with its own data.
+     - The ring's registers return to their reset values and ``ring_out_valid`` is low. Frames presented during the reset are lost. The datapath keeps its applied configuration and streams on. A table write or apply whose request has risen completes with its own data. An apply whose request has not risen is requested after the release and carries the reset values. A table write whose request has not risen is dropped, and ``TABLE_BUSY`` reads 0 after the release.
+   * - ``rst_ring_n`` asserted at the edge that captures an apply or a table write
+     - The request does not rise, whether the reset reaches the held word's registers before or after the edge, so no partly reset word is sent. The outcome is that of a reset before the request, as in the row above. A reset after the request edge lets the transfer complete with the word captured one edge earlier.
    * - The first cycle after ``rst_ring_n`` rises
      - The reset synchronizer releases at the second rising edge of ``clk_ring`` after ``rst_ring_n`` rises, so the first frame taken is one presented at the third edge or later. A frame presented earlier is ignored.
    * - Both resets together
-     - Each behaves as above. The apply that ``rst_dsp_n`` requests waits for ``rst_ring_n`` to be released and then carries the reset values of the ring's registers.
+     - Each behaves as above. The apply that ``rst_dsp_n`` requests waits for ``rst_ring_n`` to be released and then carries the reset values of the ring's registers. A table write whose acknowledge has not returned is dropped.

@@ -41,9 +41,9 @@ Setup uncertainty is 0.27 ns and hold uncertainty 50 ps on every clock in every 
 
 Each reset acts on its own domain alone.
 
-While ``rst_dsp_n`` is asserted, ``fft_ready``, ``est_valid``, ``est_cp_valid`` and ``p1_valid`` are low. The reset returns the ``clk_dsp`` copy of the configuration to its reset values, marks the pilot history and the loaded weight set empty, empties the continual queue, clears the channel statistics and the P1 sample count, and clears both ends of every crossing's handshake. After release, the ``clk_dsp`` side asks the ring for one apply of the configuration held there, and ``fft_ready`` stays low until that apply lands. It then accepts and discards carriers until the first carrier whose ``fft_carrier`` is 0, so no bank is written from a partial symbol. Data estimates resume after the next P2 symbol has seeded the history, and continual-pilot estimates with the first data symbol accepted. P1 results resume once 2,048 samples have been received after release.
+While ``rst_dsp_n`` is asserted, ``fft_ready``, ``est_valid``, ``est_cp_valid`` and ``p1_valid`` are low. The reset returns the ``clk_dsp`` copy of the configuration to its reset values, marks the pilot history and the loaded weight set empty, empties the continual queue, clears the channel statistics and the P1 sample count, and clears both ends of every crossing's handshake. A table write that the reset holds back or cuts off stays pending on the ``clk_ring`` side and lands after release. After release, the ``clk_dsp`` side asks the ring for one apply of the configuration held there, and ``fft_ready`` stays low until that apply lands. It then accepts and discards carriers until the first carrier whose ``fft_carrier`` is 0, so no bank is written from a partial symbol. Data estimates resume after the next P2 symbol has seeded the history, and continual-pilot estimates with the first data symbol accepted. P1 results resume once 2,048 samples have been received after release.
 
-While ``rst_ring_n`` is asserted, the ring ignores ``ring_in_*``, drives ``ring_out_valid`` low and returns its registers to their reset values. The datapath keeps the configuration that it last applied. The held data, address and request of each crossing are not reset by ``rst_ring_n``, so a transfer whose request has been raised completes with its own data. The reset only blocks new requests. The first frame on ``ring_in_*`` that is taken after release is the one presented at the third rising edge of ``clk_ring`` after ``rst_ring_n`` rises, since the reset synchronizer releases at the second.
+While ``rst_ring_n`` is asserted, the ring ignores ``ring_in_*``, drives ``ring_out_valid`` low and returns its registers to their reset values. The datapath keeps the configuration that it last applied. A transfer whose request has risen completes with its own data. A command whose request has not risen is held back, and the Crossings section gives what becomes of it. The first frame on ``ring_in_*`` that is taken after release is the one presented at the third rising edge of ``clk_ring`` after ``rst_ring_n`` rises, since the reset synchronizer releases at the second.
 
 In ``shift`` mode every reset synchronizer is bypassed, so ``rst_dsp_n`` and ``rst_ring_n`` reach the registers directly, and every clock gate is forced open.
 
@@ -507,17 +507,27 @@ Every crossing is held data qualified by a request and an acknowledge, each thro
      - Held data
    * - apply
      - ``clk_ring`` to ``clk_dsp``
-     - the ring's copy of the configuration, captured when the request rises
+     - the ring's copy of the configuration, captured one edge before the request rises
    * - table write
      - ``clk_ring`` to ``clk_dsp``
-     - table address and 64-bit word
+     - table address and 64-bit word, captured as ``TABLE_WRITE`` passes node 4
    * - status
      - ``clk_dsp`` to ``clk_ring``
      - class, mode, seeded history, weight set valid and P1 count, captured when the request rises
 
-The sender raises its request with the held data stable, and holds both until the acknowledge returns. The receiver takes the data when it sees the request and raises its acknowledge, and the sender then drops the request. A new request waits for the acknowledge to fall, and the ``clk_ring`` side raises one only while ``rst_ring_n`` is released.
+The sender raises its request with the held data stable, and holds both until the acknowledge returns. The receiver takes the data when it sees the request and raises its acknowledge, and the sender then drops the request. A new request waits for the acknowledge to fall.
 
-Both ends of every handshake, the request and the pending command behind it on the ``clk_ring`` side included, are reset by ``rst_dsp_n``, through a reset synchronizer on the ``clk_ring`` side. ``rst_ring_n`` reaches none of them, and the held data has no reset. A transfer whose request has been raised therefore completes with its own data through any ``rst_ring_n``. A table write that is not acknowledged when ``rst_dsp_n`` asserts is dropped, ``TABLE_BUSY`` clears, and software writes the word again. An apply is requested again after the release anyway. The held data starts unknown at power-up and is never read before its first request.
+Both ends of every handshake are reset by ``rst_dsp_n``, the ``clk_ring`` end through a reset synchronizer on the ``clk_ring`` side. ``rst_ring_n`` reaches neither, and the held data has no reset, so a transfer whose request has risen completes with its own data through any ``rst_ring_n``. The held data starts unknown at power-up and is never read before its first request.
+
+On the ``clk_ring`` side the held data is captured at one edge and the request rises at a later one, and only if ``rst_ring_n`` has not been asserted since the capture. The reason is that ``rst_ring_n`` clears the ring's registers and the node decode asynchronously, and nothing orders its arrival at those flops against a clock edge. A reset that lands around the capture edge can leave a word in the held data that is partly old, partly written and partly reset. The same reset clears a flag of the command, which the request needs, before the next edge, so that word is never sent. This holds as long as the assertion of ``rst_ring_n`` reaches the flag less than one ``clk_ring`` period after it reaches the registers. An assertion in each of the two crossings requires that a request rises only on held data captured with ``rst_ring_n`` released at the capture edge and at the edge after it.
+
+The apply waits four cycles after ``APPLY`` passes node 0, so that register writes sent before it have landed, and is then pending. While the handshake is idle, the configuration is captured and an armed flag set, and the request rises at the next edge. ``rst_ring_n`` clears the armed flag and leaves the apply pending, so an apply whose request has not risen is captured again after the release and carries the reset values. ``rst_dsp_n`` sets the apply pending, since every release is followed by one apply.
+
+``TABLE_WRITE`` captures the address and word as it passes node 4, while ``TABLE_BUSY`` is clear, and sets the write pending. The request rises at the next edge at which the ``clk_ring`` end of the handshake is out of reset, and the write stays pending until its acknowledge returns. ``TABLE_BUSY`` is the pending flag or the handshake's busy. Only ``rst_ring_n`` clears the pending flag, with these outcomes:
+
+- A write sent while ``rst_dsp_n`` is asserted, or up to the second ``clk_ring`` edge after it rises, waits with ``TABLE_BUSY`` at 1 and lands once the handshake is released.
+- A write that ``rst_dsp_n`` cuts off in flight is requested again after the release. If it had already landed, the same word is written a second time.
+- ``rst_ring_n`` drops a write whose request has not risen. One whose request has risen completes, but it is no longer pending, so ``rst_dsp_n`` asserted before its acknowledge returns drops it too.
 
 Size
 ----

@@ -393,13 +393,6 @@ package t2_model_pkg;
         loaded_valid = 0;
     endfunction
 
-    // A write that may or may not have landed leaves its word unknown
-    function void forget(int address);
-      table_known[address] = 0;
-      if (loaded_valid && address / 32 == 4 * loaded_class + spacing_code(loaded_spacing))
-        loaded_valid = 0;
-    endfunction
-
     function void reset();
       loaded_valid = 0;
     endfunction
@@ -486,13 +479,6 @@ package t2_model_pkg;
       if (pending_address.size() == 0)
         return;
       weights.write(pending_address.pop_front(), pending_data.pop_front());
-    endfunction
-
-    function void table_drop();
-      while (pending_address.size() != 0) begin
-        weights.forget(pending_address.pop_front());
-        void'(pending_data.pop_front());
-      end
     endfunction
 
     // Decide the symbol's mode, class and weight candidates at its first carrier

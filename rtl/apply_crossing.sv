@@ -19,16 +19,18 @@ module apply_crossing #(
 
   logic [3:0] apply_delay;
   logic       apply_pending;
-  logic       launch;
+  logic       apply_armed;
+  logic       capture;
   logic       handshake_busy;
   logic       landing;
   config_t    held_config;
 
   assign apply_busy = apply_pending || (|apply_delay) || handshake_busy;
 
-  // Delay the request until earlier frames have passed nodes 1 to 5
+  // Delay the apply until earlier frames have passed nodes 1 to 5
   // APPLY sits in node 0, so a register write sent just before it lands up to four cycles later.
-  // The pending flag resets to 1 because every rst_dsp_n release is followed by one apply.
+  // The pending flag resets to 1 because every rst_dsp_n release is followed by one apply. It clears once the
+  // request is seen, and rst_ring_n leaves it set.
   always_ff @(posedge clk_ring or negedge crossing_reset_n) begin
     if (!crossing_reset_n) begin
       apply_delay <= '0;
@@ -37,23 +39,35 @@ module apply_crossing #(
       apply_delay <= {apply_delay[2:0], apply_start && !apply_busy};
       if (apply_delay[3]) begin
         apply_pending <= 1'b1;
-      end else if (launch) begin
+      end else if (handshake_busy) begin
         apply_pending <= 1'b0;
       end
     end
   end
 
-  // Raise the request only while the ring is out of reset
-  assign launch = apply_pending && !handshake_busy && ring_reset_n;
+  // Capture the configuration at one edge and raise the request at the next
+  // rst_ring_n clears the armed flag, so a ring reset that reaches the ring's registers around the capture edge
+  // stops the request, and the apply is captured again after the release.
+  assign capture = apply_pending && !handshake_busy && !apply_armed;
+
+  always_ff @(posedge clk_ring or negedge ring_reset_n) begin
+    if (!ring_reset_n) begin
+      apply_armed <= 1'b0;
+    end else begin
+      apply_armed <= capture;
+    end
+  end
 
   handshake_crossing #(
     .WIDTH ($bits(config_t))
   ) u_handshake (
     .source_clk          (clk_ring),
     .source_reset_n      (crossing_reset_n),
-    .launch              (launch),
+    .capture             (capture),
+    .launch              (apply_armed),
     .source_data         (ring_config),
     .source_busy         (handshake_busy),
+    .source_acknowledged (),
     .destination_clk     (clk_dsp),
     .destination_reset_n (dsp_reset_n),
     .landing             (landing),
@@ -72,12 +86,9 @@ module apply_crossing #(
   end
 
   // Check that the ring reset stays released from the capture to the edge after it
-  logic capture;
   logic check_clean;
   logic check_capture;
   logic check_busy;
-
-  assign capture = launch && !handshake_busy;
 
   always_ff @(posedge clk_ring) begin
     check_clean <= capture ? ring_reset_n : check_clean && ring_reset_n;

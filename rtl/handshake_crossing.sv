@@ -5,9 +5,11 @@ module handshake_crossing #(
 ) (
   input  logic             source_clk,
   input  logic             source_reset_n,
+  input  logic             capture,
   input  logic             launch,
   input  logic [WIDTH-1:0] source_data,
   output logic             source_busy,
+  output logic             source_acknowledged,
   input  logic             destination_clk,
   input  logic             destination_reset_n,
   output logic             landing,
@@ -22,6 +24,7 @@ module handshake_crossing #(
 
   // Source side
   assign source_busy = request || acknowledge_sync;
+  assign source_acknowledged = acknowledge_sync;
   assign start = launch && !source_busy;
 
   always_ff @(posedge source_clk or negedge source_reset_n) begin
@@ -34,10 +37,10 @@ module handshake_crossing #(
     end
   end
 
-  // Capture the held data as the request rises
+  // Load the held data when the sender captures it
   // It has no reset, so a reset of either domain never changes a word that is in flight.
   always_ff @(posedge source_clk) begin
-    if (start) begin
+    if (capture) begin
       held_data <= source_data;
     end
   end

@@ -24,9 +24,11 @@ module status_crossing (
   ) u_handshake (
     .source_clk          (clk_dsp),
     .source_reset_n      (dsp_reset_n),
+    .capture             (status_taken),
     .launch              (1'b1),
     .source_data         (dsp_status),
     .source_busy         (busy),
+    .source_acknowledged (),
     .destination_clk     (clk_ring),
     .destination_reset_n (crossing_reset_n),
     .landing             (landing),

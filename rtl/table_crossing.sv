@@ -15,17 +15,41 @@ module table_crossing (
   output logic [63:0] table_write_data
 );
 
+  logic        table_pending;
+  logic        capture;
+  logic        handshake_busy;
+  logic        acknowledged;
   logic        landing;
   logic [72:0] held_word;
+
+  assign table_busy = table_pending || handshake_busy;
+
+  // Capture the word as TABLE_WRITE passes node 4
+  assign capture = table_start && !table_busy;
+
+  // Hold the write from its capture until the acknowledge returns
+  // Only rst_ring_n clears it. A write sent during rst_dsp_n, or cut by it, is requested after the release, and
+  // a ring reset that reaches the word's registers around the capture edge clears it before its request rises.
+  always_ff @(posedge clk_ring or negedge ring_reset_n) begin
+    if (!ring_reset_n) begin
+      table_pending <= 1'b0;
+    end else if (capture) begin
+      table_pending <= 1'b1;
+    end else if (acknowledged) begin
+      table_pending <= 1'b0;
+    end
+  end
 
   handshake_crossing #(
     .WIDTH (73)
   ) u_handshake (
     .source_clk          (clk_ring),
     .source_reset_n      (crossing_reset_n),
-    .launch              (table_start),
+    .capture             (capture),
+    .launch              (table_pending),
     .source_data         ({ring_table_address, ring_table_data}),
-    .source_busy         (table_busy),
+    .source_busy         (handshake_busy),
+    .source_acknowledged (acknowledged),
     .destination_clk     (clk_dsp),
     .destination_reset_n (dsp_reset_n),
     .landing             (landing),
@@ -48,18 +72,15 @@ module table_crossing (
   end
 
   // Check that the ring reset stays released from the capture to the edge after it
-  logic capture;
   logic check_clean;
   logic check_capture;
   logic check_busy;
 
-  assign capture = table_start && !table_busy;
-
   always_ff @(posedge clk_ring) begin
     check_clean <= capture ? ring_reset_n : check_clean && ring_reset_n;
     check_capture <= capture;
-    check_busy <= table_busy;
-    if (crossing_reset_n && table_busy && !check_busy) begin
+    check_busy <= handshake_busy;
+    if (crossing_reset_n && handshake_busy && !check_busy) begin
       assert (check_clean && (ring_reset_n || !check_capture))
         else $error("table write request raised on a word that the ring reset reached");
     end

@@ -722,14 +722,12 @@ module t2_estimator_tb;
     open_tracked = null;
     ready_low_due = 0;
     model.reset();
-    model.table_drop();
     p1.reset();
     p1_due_position.delete();
     p1_due_ffo.delete();
     p1_due_cycle.delete();
     p1_held_known = 0;
     p1_reports_since_reset = 0;
-    table_pending = 0;
     status_known = 0;
     dsp_config = reset_config();
   end

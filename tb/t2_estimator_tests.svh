@@ -360,9 +360,8 @@
     wait_symbols();
     $display("  %0d carriers discarded after release", discarded);
 
-    // TABLE_BUSY clears, and the ring kept its registers
-    wait_not_busy(REG_TABLE_WRITE, "TABLE_WRITE after rst_dsp_n");
-    table_write(32 * (4 * 1 + 2) + 1, words[1]);
+    // The table write lands after release, and the ring kept its registers
+    table_finish();
     ring_read(REG_CARRIERS, data);
     ring_read(REG_PATTERN, data);
     ring_read(REG_P1_THRESHOLD, data);
@@ -566,7 +565,7 @@
     end
   endtask
 
-  // Table writes sent during rst_dsp_n, and in the two clk_ring cycles after its release
+  // Table writes sent during rst_dsp_n, in the two clk_ring cycles after its release, and cut off in flight
 
   task automatic test_table_in_reset();
     int address[$];
@@ -631,6 +630,21 @@
       $display("  word %0d passed node 4 at clk_ring edge %0d after rst_dsp_n rose", address[next], edge_after);
       next++;
     end
+
+    // rst_dsp_n just after a request has risen, before the word lands
+    table_stage(address[next], word[next]);
+    model.table_issue(ring.read(REG_TABLE_ADDRESS), ring.table_word());
+    table_pending = 1;
+    ring_frame_now(REG_TABLE_WRITE, 1);
+    repeat (5)
+      @(posedge clk_ring);
+    #1;
+    rst_dsp_n = 0;
+    dsp_wait(20);
+    rst_dsp_n = 1;
+    table_finish();
+    $display("  word %0d cut off in flight by rst_dsp_n", address[next]);
+    next++;
     for (int i = next; i < address.size(); i++)
       table_write(address[i], word[i]);
 
