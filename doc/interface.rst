@@ -423,7 +423,7 @@ Requests that meet
    * - ``rst_dsp_n`` alone, in mid-traffic
      - ``fft_ready``, ``est_valid``, ``est_cp_valid`` and ``p1_valid`` drop at once. Estimates of the interrupted symbols are lost, and the continual queue empties. After release, the apply is requested again, carriers are discarded until the next carrier 0, data symbols give no estimates until a P2 has passed, and P1 results wait for 2,048 samples. The ring's registers are unchanged. A table write not yet acknowledged stays pending, with ``TABLE_BUSY`` at 1, and is requested again after release. If it had already landed, the same word is written again.
    * - ``TABLE_WRITE`` during ``rst_dsp_n``, or passing node 4 at the first or second ``clk_ring`` edge after it rises
-     - The write is captured and waits with ``TABLE_BUSY`` at 1. Its request rises once the ``clk_ring`` end of the handshake is released, at the second ``clk_ring`` edge after ``rst_dsp_n`` rises, and the word lands. ``TABLE_BUSY`` then clears. A ``TABLE_WRITE`` sent while the first write waits is ignored, as at any other time.
+     - The write is captured and waits with ``TABLE_BUSY`` at 1. Its request rises at the third ``clk_ring`` edge after ``rst_dsp_n`` rises, once the ``clk_ring`` end of the handshake is released, and the word lands. ``TABLE_BUSY`` then clears. A ``TABLE_WRITE`` sent while the first write waits is ignored, as at any other time.
    * - The first cycle after ``rst_dsp_n`` rises
      - ``fft_ready`` is still low, since the apply has not landed. The reset synchronizer releases at the second rising edge of ``clk_dsp`` after ``rst_dsp_n`` rises, so the first sample taken is one presented at the third edge or later. It becomes sample 0. A sample offered earlier is ignored.
    * - A continual pilot lost during ``rst_dsp_n`` or ``rst_ring_n``

@@ -519,15 +519,15 @@ The sender raises its request with the held data stable, and holds both until th
 
 Both ends of every handshake are reset by ``rst_dsp_n``, the ``clk_ring`` end through a reset synchronizer on the ``clk_ring`` side. ``rst_ring_n`` reaches neither, and the held data has no reset, so a transfer whose request has risen completes with its own data through any ``rst_ring_n``. The held data starts unknown at power-up and is never read before its first request.
 
-On the ``clk_ring`` side the held data is captured at one edge and the request rises at a later one, and only if ``rst_ring_n`` has not been asserted since the capture. The reason is that ``rst_ring_n`` clears the ring's registers and the node decode asynchronously, and nothing orders its arrival at those flops against a clock edge. A reset that lands around the capture edge can leave a word in the held data that is partly old, partly written and partly reset. The same reset clears a flag of the command, which the request needs, before the next edge, so that word is never sent. This holds as long as the assertion of ``rst_ring_n`` reaches the flag less than one ``clk_ring`` period after it reaches the registers. An assertion in each of the two crossings requires that a request rises only on held data captured with ``rst_ring_n`` released at the capture edge and at the edge after it.
+On the ``clk_ring`` side the held data is captured at one edge and the request rises at a later one, and only if ``rst_ring_n`` has not been asserted since the capture. The reason is that ``rst_ring_n`` clears the ring's registers and the node decode asynchronously, and nothing orders its arrival at those flops against a clock edge. A reset that lands around the capture edge can leave a word in the held data that is partly old, partly written and partly reset. The request needs a flag of the command that the same reset clears before the next edge, so that word is never sent. This holds as long as the assertion of ``rst_ring_n`` reaches the flag less than one ``clk_ring`` period after it reaches the registers. An assertion in each of the two crossings requires that a request rises only on held data captured with ``rst_ring_n`` released at the capture edge and at the edge after it.
 
 The apply waits four cycles after ``APPLY`` passes node 0, so that register writes sent before it have landed, and is then pending. While the handshake is idle, the configuration is captured and an armed flag set, and the request rises at the next edge. ``rst_ring_n`` clears the armed flag and leaves the apply pending, so an apply whose request has not risen is captured again after the release and carries the reset values. ``rst_dsp_n`` sets the apply pending, since every release is followed by one apply.
 
-``TABLE_WRITE`` captures the address and word as it passes node 4, while ``TABLE_BUSY`` is clear, and sets the write pending. The request rises at the next edge at which the ``clk_ring`` end of the handshake is out of reset, and the write stays pending until its acknowledge returns. ``TABLE_BUSY`` is the pending flag or the handshake's busy. Only ``rst_ring_n`` clears the pending flag, with these outcomes:
+``TABLE_WRITE`` captures the address and word as it passes node 4, while ``TABLE_BUSY`` is clear, and sets the write pending. The request rises at the next edge at which the ``clk_ring`` end of the handshake is out of reset, and the write stays pending until its acknowledge returns. ``TABLE_BUSY`` is the pending flag or the handshake's busy. Of the two resets only ``rst_ring_n`` clears the pending flag, which gives these outcomes:
 
-- A write sent while ``rst_dsp_n`` is asserted, or up to the second ``clk_ring`` edge after it rises, waits with ``TABLE_BUSY`` at 1 and lands once the handshake is released.
+- A write that passes node 4 while ``rst_dsp_n`` is asserted, or at the first or second ``clk_ring`` edge after it rises, waits with ``TABLE_BUSY`` at 1. Its request rises at the third edge, once the ``clk_ring`` end of the handshake is released, and the word lands.
 - A write that ``rst_dsp_n`` cuts off in flight is requested again after the release. If it had already landed, the same word is written a second time.
-- ``rst_ring_n`` drops a write whose request has not risen. One whose request has risen completes, but it is no longer pending, so ``rst_dsp_n`` asserted before its acknowledge returns drops it too.
+- ``rst_ring_n`` drops a write whose request has not risen. One whose request has risen completes, but its pending flag is clear, so a ``rst_dsp_n`` asserted before its acknowledge returns drops it.
 
 Size
 ----

@@ -659,8 +659,8 @@
   endtask
 
   // rst_ring_n asserted in the clk_ring cycle before or after a request's capture edge, or after its request edge
-  // Zero-delay simulation orders the reset against the edge, so the crossings' own checks, which require the ring
-  // reset to stay released from the capture to the edge after it, are what this case sets off.
+  // A zero-delay simulation orders the reset against the edge, so a partly reset word shows only through the
+  // crossings' checks, which require the ring reset to stay released from the capture to the edge after it.
 
   task automatic ring_reset_after(int edges);
     repeat (edges)
