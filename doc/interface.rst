@@ -400,7 +400,7 @@ The nodes stand in the ring in the order 0, 1, 2, 3, 4, 5, so a frame reaches ``
 
 A loss of a continual pilot is carried by the next status snapshot, which lands 3 to 10 ``clk_ring`` cycles later. ``CP_LOST`` then holds it, however many snapshots follow, until software clears it. To see whether losses continue, write 1 to bit 5 and read ``STATUS`` again later. If a snapshot with the bit set lands in the cycle of the write, ``CP_LOST`` stays set.
 
-Any write to ``APPLY`` or ``TABLE_WRITE`` starts the operation, whatever its data. A write while the same operation is busy is ignored, so software polls the busy bit first. The apply captures the ring's registers five ``clk_ring`` cycles after ``APPLY`` passes node 0, so every register written by an earlier frame is included, and its request rises one cycle later. ``APPLY_BUSY`` reads 1 from the write until the apply lands, and also while ``rst_dsp_n`` is asserted, since the ``clk_dsp`` side's own apply is pending then. A table write captures ``TABLE_ADDRESS`` and ``TABLE_DATA`` as ``TABLE_WRITE`` passes node 4. ``TABLE_BUSY`` reads 1 from then until the write has landed and the handshake is idle again, also while ``rst_dsp_n`` holds the write back. Software must not change ``TABLE_ADDRESS`` or ``TABLE_DATA`` while ``TABLE_BUSY`` is set, nor an applied register while ``APPLY_BUSY`` is set, because the apply captures its registers in a cycle that software does not see, and a change in that cycle is taken or not.
+Any write to ``APPLY`` or ``TABLE_WRITE`` starts the operation, whatever its data. A write while the same operation is busy is ignored, so software polls the busy bit first. The apply captures the ring's registers five ``clk_ring`` cycles after ``APPLY`` passes node 0, so every register written by an earlier frame is included, and its request rises one cycle later. ``APPLY_BUSY`` reads 1 from the cycle after ``APPLY`` passes node 0 until the apply lands, and also while ``rst_dsp_n`` is asserted, since the ``clk_dsp`` side's own apply is pending then. A table write captures ``TABLE_ADDRESS`` and ``TABLE_DATA`` as ``TABLE_WRITE`` passes node 4, and its request rises at the next ``clk_ring`` edge unless ``rst_dsp_n`` holds it back. A ``rst_ring_n`` before that edge drops the write. ``TABLE_BUSY`` reads 1 from the cycle after ``TABLE_WRITE`` passes node 4 until the write has landed and the handshake is idle again, also while ``rst_dsp_n`` holds the write back. Software must not change ``TABLE_ADDRESS`` or ``TABLE_DATA`` while ``TABLE_BUSY`` is set, nor an applied register while ``APPLY_BUSY`` is set, because the apply captures its registers in a cycle that software does not see, and a change in that cycle is taken or not.
 
 Requests that meet
 ------------------
