@@ -199,6 +199,11 @@ module t2_estimator_tb;
   longint previous_estimate_cycle = -1;
   int slips = 0;
 
+  // Estimates of earlier symbols still to come when a carrier 0 is accepted, at most L + R + 10
+  localparam int START_BOUND = OUTPUT_LAG + RIGHT_TAPS + 10;
+  int start_outstanding_worst = 0;
+  int start_bound_errors = 0;
+
   function automatic void compare_estimate(tracked_symbol t, int k);
     symbol_record r;
     int still;
@@ -462,12 +467,29 @@ module t2_estimator_tb;
     end
   endfunction
 
+  // Check that the output has won back its slip before a symbol starts
+  function automatic void check_start_slip();
+    int outstanding;
+    outstanding = 0;
+    foreach (due[i])
+      outstanding += due[i].record.cfg.carriers - due[i].outputs;
+    if (outstanding > start_outstanding_worst)
+      start_outstanding_worst = outstanding;
+    if (outstanding > START_BOUND) begin
+      start_bound_errors++;
+      if (start_bound_errors <= 3)
+        fail($sformatf("carrier 0 of symbol l = %0d accepted with %0d estimates of earlier symbols to come, bound %0d",
+                       fft_symbol, outstanding, START_BOUND));
+    end
+  endfunction
+
   function automatic void take_carrier();
     int k;
     k = fft_carrier;
     if (k == 0) begin
       if (open_symbol != null)
         fail($sformatf("symbol %0d restarted at carrier %0d", open_symbol.index, open_symbol.carriers_in));
+      check_start_slip();
       open_symbol = new(dsp_config, fft_p2, fft_pn, fft_symbol);
       model.begin_symbol(open_symbol);
       if (model.error_text != "") begin
@@ -1417,6 +1439,10 @@ module t2_estimator_tb;
     $display("summary: %0d symbols accepted, %0d unseeded, %0d checked, %0d estimates, %0d carriers discarded",
              symbols_accepted, unseeded_symbols, symbols_checked, estimates_checked, discarded);
     $display("summary: %0d cycles of output slip behind bank writes", slips);
+    $display("summary: at most %0d estimates of earlier symbols to come at an accepted carrier 0, bound %0d",
+             start_outstanding_worst, START_BOUND);
+    if (start_bound_errors > 3)
+      $display("summary: %0d carriers 0 accepted beyond the bound", start_bound_errors);
     $display("summary: classes %0d %0d %0d %0d, cubic %0d, linear %0d, weight reloads %0d, P1 reports %0d, ring frames %0d",
              class_seen[0], class_seen[1], class_seen[2], class_seen[3], cubic_symbols, linear_symbols,
              model.weights.reloads, p1_reports_seen, ring_frames);

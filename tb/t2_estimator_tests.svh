@@ -5,6 +5,7 @@
       "workload": return 3.0e6;
       "wrap": return 12.0e6;
       "p1": return 4.0e6;
+      "slip_cubic": return 6.0e6;
       default: return 2.5e6;
     endcase
   endfunction
@@ -68,6 +69,8 @@
       "continual_pressure": test_continual_pressure();
       "continual_overflow": test_continual_overflow();
       "layout": test_layout();
+      "slip_p2": test_slip_p2();
+      "slip_cubic": test_slip_cubic();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1153,4 +1156,40 @@
     check_cp_lost(0, "after one flag in 9 carriers");
     pause_plan.delete();
     $display("  longest wait of a presented carrier 0: %0d cycles", start_wait_worst);
+  endtask
+
+  // 1K PP1 back to back, where about 2.5 reads a symbol meet a bank write
+
+  task automatic test_slip_p2();
+    $display("slip_p2: 1K PP1 linear, a P2, 20 data symbols and the next frame's P2, fft_valid high throughout");
+    configure(1024, 853, 0, 1, 0, 1, 4);
+    load_weights(4'b0001, 0);
+    continual = new();
+    channel = make_channel(3.0, 0.01, 3.0);
+    queue_symbol(1, 0, 0.0);
+    for (int l = 1; l <= 20; l++)
+      queue_symbol(0, l, real'(l));
+    queue_symbol(1, 0, 21.0);
+    for (int l = 1; l <= 4; l++)
+      queue_symbol(0, l, real'(21 + l));
+    drain();
+  endtask
+
+  // 1K PP1 cubic over a frame long enough to reach the oldest tap's bank with an unbounded slip
+
+  task automatic test_slip_cubic();
+    int symbols;
+    symbols = 540;
+    void'($value$plusargs("symbols=%d", symbols));
+    $display("slip_cubic: 1K PP1 cubic, a P2 and %0d data symbols, fft_valid high throughout", symbols);
+    configure(1024, 853, 0, 1, 0, 2, 4);
+    load_weights(4'b0001, 0);
+    continual = new();
+    channel = make_channel(3.0, 0.01, 3.0);
+    queue_symbol(1, 0, 0.0);
+    for (int l = 1; l <= symbols; l++)
+      queue_symbol(0, l, real'(l));
+    drain();
+    if (cubic_symbols != symbols)
+      fail($sformatf("%0d of %0d data symbols ran cubic", cubic_symbols, symbols));
   endtask
