@@ -86,6 +86,7 @@ module estimate_path
   logic [$clog2(t2_pkg::CONTINUAL_DEPTH+1)-1:0] continual_level;
   logic            continual_push_lost;
   logic            output_blocked;
+  logic            output_behind;
   logic            continual_head_valid;
   logic [1:0]      continual_head_id;
   logic [14:0]     continual_head_carrier;
@@ -205,6 +206,7 @@ module estimate_path
     .continual_level   (continual_level),
     .continual_flight  (continual_flight),
     .output_blocked    (output_blocked),
+    .output_behind     (output_behind),
     .reload_start      (reload_start),
     .reload_set        (reload_set),
     .reload_busy       (reload_busy),
@@ -423,6 +425,7 @@ module estimate_path
     .continual_carrier (continual_head_carrier),
     .continual_taken   (continual_pop),
     .output_blocked    (output_blocked),
+    .output_behind     (output_behind),
     .window_write      (window_write),
     .window_last       (window_last),
     .window_value      (window_value),

@@ -23,6 +23,7 @@ module symbol_control
   input  logic [$clog2(t2_pkg::CONTINUAL_DEPTH+1)-1:0] continual_level,
   input  logic [1:0]      continual_flight,
   input  logic            output_blocked,
+  input  logic            output_behind,
 
   output logic            reload_start,
   output logic [3:0]      reload_set,
@@ -127,7 +128,7 @@ module symbol_control
   // Cubic needs four groups in the store, so only the one-bank layout
   assign cubic_allowed = (23'(dsp_config.symbol_words) << slot_shift(dsp_config.dy_code)) <= 23'd1024;
 
-  assign ready_to_open = state == EXAMINE && presented_start && !statistics_wait && !reload_busy;
+  assign ready_to_open = state == EXAMINE && presented_start && !statistics_wait && !reload_busy && !output_behind;
   assign reload_start = ready_to_open && reload_needed && output_idle;
 
   // Find the last carrier of the symbol from registers
@@ -144,7 +145,7 @@ module symbol_control
 
   // Sequence the input stream
   // fft_ready drops after every last carrier, because a registered ready cannot hold a carrier 0 that needs a
-  // reload or older statistics unless it has been seen first.
+  // reload, older statistics or a slipped output to catch up unless it has been seen first.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       state <= WAIT_CONFIG;

@@ -20,6 +20,7 @@ module tap_network
   input  logic [14:0]                     continual_carrier,
   output logic                            continual_taken,
   output logic                            output_blocked,
+  output logic                            output_behind,
 
   input  logic                            window_write,
   input  logic                            window_last,
@@ -50,6 +51,9 @@ module tap_network
   // The counts carry one value beyond SLOTS, so that the overfill check still sees an overflow.
   localparam int SLOTS = FILTER_TAPS + RIGHT;
   localparam int COUNT_BITS = $clog2(SLOTS + 2);
+
+  // Carriers left to plan in the cycle in which a symbol's last carrier is accepted, with the output on time
+  localparam int ON_TIME_LEFT = t2_pkg::OUTPUT_LAG + RIGHT + 3;
 
   localparam logic [1:0] KIND_DATA = 2'd0;
   localparam logic [1:0] KIND_SCATTERED = 2'd1;
@@ -267,6 +271,19 @@ module tap_network
   // No entry can leave the continual queue then until another carrier is accepted.
   assign output_blocked = plan_active && !plan_lag_open && plan_id == progress_id && !progress_done
                        && plan_history == '0;
+
+  // Flag an output that has slipped behind the input
+  // Symbol control holds the next carrier 0 while the flag is set, because only a pause of the input wins back the
+  // cycles that delayed reads and a late symbol start have cost the plans. The flag follows the plan a cycle late,
+  // which the limit allows for.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      output_behind <= 1'b0;
+    end else begin
+      output_behind <= plan_id != progress_id
+                    || (plan_active && 16'(plan_symbol.carriers) > 16'(plan_carrier) + 16'(ON_TIME_LEFT));
+    end
+  end
 
   // Classify the carrier for est_kind, taking continual pilots from the head of their queue
   assign continual_match = continual_valid && continual_id == filter_symbol.id && continual_carrier == carrier;
