@@ -269,9 +269,10 @@ A carrier is accepted at a rising edge of ``clk_dsp`` where ``fft_valid`` and ``
 - ``rst_dsp_n`` is asserted, or the apply that follows its release has not landed.
 - The weight set that the symbol wants is being reloaded, or waits for the previous symbol's last estimate.
 - The statistics of the data symbol two before it are not yet complete.
+- The estimates of earlier symbols have slipped behind their lag, until they have caught up. A carrier 0 is accepted only while at most 108 of them are still to come (specification, Estimate stream).
 - The continual queue is nearly full.
 
-The continual queue carries each continual pilot of a symbol that gives estimates from the extractor to ``est_kind``. It holds 16 entries and is nearly full when its entries, the flagged carriers of data symbols accepted in the last three cycles that have not reached it, and one carrier for a high ``fft_ready`` add up to 16. Inside a symbol, ``fft_ready`` drops only for this reason and for ``rst_dsp_n``, and never for more than 107 consecutive cycles, plus one for each read that a bank write delays meanwhile (specification, Overflow).
+The continual queue carries each continual pilot of a symbol that gives estimates from the extractor to ``est_kind``. It holds 16 entries and is nearly full when its entries, the flagged carriers of data symbols accepted in the last three cycles that have not reached it, and one carrier for a high ``fft_ready`` add up to 16. Inside a symbol, ``fft_ready`` drops only for this reason and for ``rst_dsp_n``, and never for more than 107 consecutive cycles, plus one for each cycle that the estimates slip from the previous symbol's carrier 0 on (specification, Overflow).
 
 No flag pattern can stop the stream. When the queue is full and its entries wait for carriers that the hold keeps out, the stream is let in, and a continual pilot that then finds the queue full is lost from ``est_kind``: its carrier leaves with ``est_kind`` 0, while its estimate still leaves on ``est_cp_*``. The continual pilot accepted at edge n is lost when 16 earlier continual pilots of symbols that give estimates, not lost themselves, have their estimates registered at edge n + 7 or later. Every loss sets ``CP_LOST`` in ``STATUS``. A pattern that the hold alone lets through loses no pilot, so losses begin only with patterns such as 16 flagged carriers in a row.
 

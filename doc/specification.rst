@@ -193,7 +193,7 @@ A push that finds 16 entries and no entry leaving in the same cycle is lost. The
 
 A lost push sets a flag on the ``clk_dsp`` side, which the next status snapshot carries to ``CP_LOST`` in ``STATUS`` (bit 5) and clears. ``CP_LOST`` stays set until software writes 1 to it, so every loss is seen, whichever cycle it falls in. ``rst_dsp_n`` clears the ``clk_dsp`` flag and ``rst_ring_n`` clears ``CP_LOST`` (interface document, Registers).
 
-The hold ends once the filter has planned up to the lag of the symbol being input. Within a symbol the filter is at most R + 1 carriers behind that point, plus one carrier for each read that a bank write has delayed, and at a symbol's start it also has the previous symbol's last L carriers to plan. The planned carriers leave the plan 6 cycles later, and one cycle more for the registered ``fft_ready``. Inside a symbol, from the acceptance of its carrier 0 to that of its last carrier, ``fft_ready`` is therefore low for at most L + R + 9 + s consecutive cycles, 107 at F = 4, where s is the number of reads that bank writes delay in that time. ``rst_dsp_n`` is the only other cause, and drops ``fft_ready`` at once.
+The hold ends once the filter has planned up to the lag of the symbol being input. Within a symbol the filter is at most R + 1 carriers behind that point, plus one carrier for each cycle that the output has slipped since the previous symbol's carrier 0 was accepted (Estimate stream), and at a symbol's start it also has the previous symbol's last L carriers to plan. The planned carriers leave the plan 6 cycles later, and one cycle more for the registered ``fft_ready``. Inside a symbol, from the acceptance of its carrier 0 to that of its last carrier, ``fft_ready`` is therefore low for at most L + R + 9 + s consecutive cycles, 107 at F = 4, where s is the number of cycles slipped from the acceptance of the previous symbol's carrier 0 on: one for each read that a bank write delays, and one for a symbol start after a symbol of grid spacing 3 (Estimate pipeline). ``rst_dsp_n`` is the only other cause, and drops ``fft_ready`` at once.
 
 Pilot history
 -------------
@@ -349,14 +349,16 @@ The output lags the input by L = 96 carriers. The estimate of carrier k is regis
 
 L covers the largest look-ahead of any filter size, so F can change without moving the lag. With F = 6 and Dx = 24, carrier 24c needs column c + 3, whose current pilot arrives 72 carriers later and is written into its bank 4 cycles after that, so the column can be read as soon as the lag lets carrier 24c go. A P2 symbol's pilots wait for the same lag in a delay line of 40 estimates, since P2 does not pass the banks.
 
-The estimate of carrier k is registered at least 11 cycles after carrier k + L is accepted, and one cycle after the estimate before it at the earliest. A symbol's first estimate waits R cycles more for its first columns, with R as under Estimate pipeline (2 at F = 4), and the carriers behind it keep that distance until the FFT pauses. Each read that a bank write delays adds a cycle (see below). With the FFT offering a carrier every cycle, a 32K symbol of 27,841 carriers therefore takes 27,841 + L + 10 + R = 27,949 cycles from its first accepted carrier to its last estimate, plus the delayed reads, against the limit of 27,841 + 512 = 28,353.
+The estimate of carrier k is registered at least 11 cycles after carrier k + L is accepted, and one cycle after the estimate before it at the earliest. A symbol's first estimate waits R cycles more for its first columns, with R as under Estimate pipeline (2 at F = 4), and the carriers behind it keep that distance until the FFT pauses. Beyond that distance the output slips a cycle for each read that a bank write delays, and a cycle at the start of each symbol that follows one of grid spacing 3 (see below). Only a pause of the input wins a slipped cycle back, so symbol control makes one. It holds a presented carrier 0 (``fft_ready`` low) until the output has caught up, so a symbol's carrier 0 is accepted only at an edge before which at most L + R + 10 estimates of earlier symbols (108 at F = 4) remain unregistered, the count with no slip. The slip of any estimate is then at most the cycles slipped since the carrier 0 of the symbol before its own was accepted.
+
+With the FFT offering a carrier every cycle, a 32K symbol of 27,841 carriers takes 27,841 + L + 10 + R = 27,949 cycles from its first accepted carrier to its last estimate, plus the cycles that its own symbol and the symbol before it slip, against the limit of 27,841 + 512 = 28,353. The 32K patterns have Dx >= 6, and the testbench's 32K streams (PP2 and PP8) slip no cycle. The slip costs the input as many cycles of ``fft_ready`` low at the next carrier 0, so a stream of PP1 symbols (1K to 16K) takes at least Nc + 2 cycles of input a symbol instead of Nc + 1.
 
 Estimate pipeline
 ^^^^^^^^^^^^^^^^^
 
 The filter plans each carrier 6 cycles before it registers the carrier's taps, one carrier a cycle at most, in output order across symbols. A carrier is planned when the output lag lets it go and every column that it uses has been read, or is read in the same cycle. Columns are read only when a plan needs them. With R the filter taps right of the center (2 at F = 4 and 5, 3 at F = 6), the first carrier of column c asks for column c + R, and the read sequencer reads it in the cycle in which that carrier is planned. The read also waits until the column's current pilot, if any, has been written.
 
-A symbol's first carrier uses columns 0 to R. Columns 0 to R − 1, the head columns, enter the pipeline in the R cycles before column R, once the lag lets carrier 0 go and the previous symbol has at most R − c carriers left to plan. The read side takes the next symbol as soon as the previous symbol's last column has passed the interpolator, so these reads overlap the previous symbol's last plans, and consecutive symbols follow without a gap in the plans. While the FFT offers a carrier every cycle, every symbol's carriers are therefore planned R cycles after their lag opens.
+A symbol's first carrier uses columns 0 to R. Columns 0 to R − 1, the head columns, enter the pipeline in the R cycles before column R, once the lag lets carrier 0 go and the previous symbol has at most R − c carriers left to plan. The read side takes the next symbol as soon as the previous symbol's last column has passed the interpolator, so these reads overlap the previous symbol's last plans, and consecutive symbols follow without a gap in the plans, except after a symbol of grid spacing 3 (see below). While the FFT offers a carrier every cycle, every symbol's carriers are therefore planned R cycles after their lag opens, plus the slip described below.
 
 Edge 0 is the clock edge at which a bank's address register loads with a read address.
 
@@ -402,6 +404,20 @@ Each bank's 64-bit output register sits at its pins, and the lane that the colum
 A column read with a plan reaches the window at edge 5, the planned carrier's taps are registered at edge 6, and its estimate at edge 9. That carrier is the first to use the column, so every such read meets the bound of 9 cycles exactly.
 
 When a bank write and a read meet on one bank in one cycle, the write goes first. The read and the carrier planned with it both follow in the next cycle, so the read still takes 9 cycles to its estimate, and the output slips by one cycle. This is the write contention that the bound excepts. The slip is counted in the symbol's time, and the testbench reports the number of delayed reads.
+
+At a grid spacing of 3 (Dx = 3, or Dp = 3 in a P2 symbol) a symbol's last column is read with the plan of carrier Nc - 7, and the read side takes the next symbol only after that column has passed the interpolator. The head columns of the next symbol then enter a cycle later than the examination cycle at the input allows for, and the output slips one more cycle at that symbol's start, unless the input pauses or a reload waits for the output first. At larger spacings the last column is read early enough.
+
+Slip bound
+^^^^^^^^^^
+
+The tap network registers a flag that the output is behind. It is set while the filter plans an older symbol than the latest one to give estimates, or has more than L + R + 3 carriers of that symbol left to plan, which is the count with no slip in the cycle in which the symbol's last carrier is accepted. Symbol control opens a symbol only while the flag is clear. The flag lags the plan by a cycle, so the decision at a carrier 0 sees the output of two cycles before its acceptance, and every symbol starts with the output on time within the reads delayed in those two cycles. Each hold cycle lets the filter plan one more carrier while no carrier enters, so the hold lasts as many cycles as the output has slipped.
+
+The resources sized for the nominal lag keep their margins, because a symbol adds its slip to an output that starts on time:
+
+- P2 delay line. With no slip, a P2 symbol keeps at most 33 estimates in the line at Dp = 3 and 17 at Dp = 6. Every Dp cycles of slip add one estimate at most, so the 40 entries leave room for 21 cycles of slip at Dp = 3. A P2 column reads no bank, and only the previous symbol's last L + R + 10 carriers are planned from the banks while the P2 streams. Those reads and the P2's bank writes both recur every Dx cycles, so once a write has delayed a read the two are out of step until the FFT pauses, and a pause gives back at least the cycle that a new meeting costs. A P2 symbol therefore slips by at most the two cycles of the decision, the cycle of its start and one delayed read.
+- Banks. The oldest cubic tap of a column lies in the bank of group g1 - 3, which group g1 + 1 writes. The first symbol that can write it is the next one, and its writes into the word of column c, whose columns lie within 2 Dy of c, come at least Nc + 1 - 2 Dx Dy cycles after carrier c Dx was accepted. The read of column c follows that acceptance by at most L + R + 10 cycles plus the slip. A read is delayed only by a write, and a symbol makes at most ceil(C / Dy) data writes or C P2 writes, so the slip stays far below the margin of Nc + 1 - 2 Dx Dy - (L + R + 10) cycles, 722 at 1K PP1.
+- Head copies. A head column is read when the lag lets carrier 0 go, plus R cycles and the slip, long before the next symbol starts writing, as the timing argument under Head copy requires.
+- Symbol ids. A carrier 0 is accepted only while the filter plans the latest symbol that gives estimates, so the input is never more than one symbol ahead of the plans, and the 2-bit ids that the lag gate and the read side compare never wrap.
 
 Head copy
 ^^^^^^^^^
@@ -662,3 +678,4 @@ Limits of this specification
 - The head copy's timing argument assumes symbols of at least 853 carriers. With much shorter symbols the next symbol can start writing before a head column is read, which the RTL assertion on head words reports.
 - The statistics of a data symbol act two data symbols later.
 - A class change between symbols holds ``fft_ready`` low for the previous symbol's last L carriers and the reload, up to about 140 cycles.
+- After a symbol of grid spacing 3 the output slips a cycle at the next symbol's start, which the hold at the carrier 0 after it gives back, so a stream of PP1 symbols takes Nc + 2 cycles a symbol (Estimate pipeline).
