@@ -185,6 +185,7 @@ module t2_estimator_tb;
   int slips_at_start = 0;
   int start_wait = 0;
   int start_wait_worst = 0;
+  int start_wait_cycles = 0;
   int kind_seen[4] = '{0, 0, 0, 0};
   int class_seen[4] = '{0, 0, 0, 0};
   int cubic_symbols = 0;
@@ -628,6 +629,7 @@ module t2_estimator_tb;
           start_wait = 0;
         end else begin
           start_wait++;
+          start_wait_cycles++;
         end
       end
       if (ready_low_due && fft_ready)
@@ -1454,6 +1456,8 @@ module t2_estimator_tb;
       $display("summary: %0d pushes found the continual queue full with a pop in the same cycle",
                queue_model.full_with_pop);
     $display("summary: fft_ready low inside symbols %0d times for %0d cycles", ready_low_holds, ready_low_cycles);
+    $display("summary: presented carriers 0 waited %0d cycles in all, at most %0d at once", start_wait_cycles,
+             start_wait_worst);
     if (hold_worst != 0)
       $display("summary: longest hold %0d cycles from carrier %0d of symbol l = %0d, bound %0d", hold_worst,
                hold_worst_carrier, hold_worst_index, hold_worst_bound);
