@@ -142,6 +142,7 @@ The specification lists its limits in its last section. Those that reach the chi
 - Every bank read takes 9 cycles to its first estimate, and the first two columns of each data symbol, read from the head copies at each bank, take 9 and 8 (``scripts/latency_check.sh``). After an apply that changes ``SYMBOL_WORDS`` without a P2, which a DVB-T2 stream never makes, those two columns are read from the banks and take 11 and 10 cycles until the next P2.
 - No flag pattern on ``fft_cp`` stops the FFT stream. A pattern that would fill the continual queue while the filter waits for input, such as 16 flagged carriers in a row after a bit error or a misread L1, loses continual pilots from ``est_kind``: such a carrier leaves with ``est_kind`` 0, its estimate still leaves on ``est_cp_*``, and ``CP_LOST`` sets in ``STATUS`` (interface document, the FFT stream). Take the continual-pilot positions for the equalizer from ``est_cp_carrier``, which stays complete, rather than from ``est_kind``, or treat the symbols before a ``CP_LOST`` as suspect. Software clears ``CP_LOST`` by writing 1 to bit 5 of ``STATUS``.
 - A change of weight class between symbols holds ``fft_ready`` low until the previous symbol's last estimate has left and the weights have reloaded.
+- A symbol's carrier 0 is held until the estimates of earlier symbols are back on time. After a symbol of grid spacing 3, such as every PP1 symbol, this costs one more cycle of ``fft_ready`` low, so a PP1 stream takes Nc + 2 cycles a symbol (testbench runs ``slip_p2`` and ``slip_cubic``).
 - A data symbol uses the channel statistics of the data symbol two before it.
 
 Views
