@@ -22,14 +22,14 @@ OPENROAD := openroad -no_init -threads $(THREADS) -exit
 FLOW_TCL := flow/common.tcl flow/settings.tcl
 PIN_ORDER := $(wildcard flow/pins/*_order.txt)
 
-.PHONY: synth floorplan place picture cts base patch route eco antenna final buses views signoff clean FORCE
+.PHONY: synth floorplan place picture cts route eco antenna final buses views signoff clean FORCE
 
 synth: $(BUILD)/synth/1_synth.v
 floorplan: $(BUILD)/floorplan/2_floorplan.odb
 place: $(BUILD)/place/3_place.odb
 
 cts: $(BUILD)/cts/4_cts.odb
-route: patch
+route: $(BUILD)/route/5_route.odb
 eco: $(BUILD)/eco/5_eco.odb
 antenna: $(BUILD)/antenna/5_antenna.odb
 final: $(BUILD)/final/$(DESIGN)_shift_fast_1p32V_m40C.lib
@@ -88,41 +88,13 @@ $(BUILD)/cts/inputs.sha256: FORCE | $(BUILD)/place/3_place.odb
 $(BUILD)/cts/4_cts.odb: $(BUILD)/cts/inputs.sha256
 	$(LATE_OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts/cts.log
 
-# Release 1.1, the start of the patch: its files from its commit, built
-# by its own Makefile in a folder of its own
-RELEASE_BASE := 94c08a8d2f2f20690748235288e573c11d04205c
-BASE := build/release_1.1
-BASE_BUILD := $(BASE)/build/$(DESIGN)
-BASE_FINAL := $(BASE_BUILD)/final/6_final.odb
+# Global route, congestion map, antennas, detailed route and fill,
+# then parasitics at three corners for the ECO
+$(BUILD)/route/inputs.sha256: FORCE | $(BUILD)/cts/4_cts.odb
+	$(call hash_inputs,$(BUILD)/cts/4_cts.odb $(BUILD)/synth/views.tcl flow/route.tcl flow/extract.tcl $(LATE_TCL) constraints/func.sdc)
 
-base: $(BASE_FINAL)
-
-$(BASE)/commit.txt:
-	rm -rf $(BASE)
-	mkdir -p $(BASE)
-	git archive $(RELEASE_BASE) | tar -x -C $(BASE)
-	echo $(RELEASE_BASE) > $@
-
-$(BASE_FINAL): $(BASE)/commit.txt
-	$(MAKE) --no-print-directory -C $(BASE) final buses THREADS=$(THREADS)
-
-# Functional patch on release 1.1's final database: the changed and new
-# registers' cones from the new netlist, the dead gates swept, spare groups,
-# the new cells legalized with every released cell locked, incremental
-# routing and fill, then parasitics at three corners for the repair
-PATCH_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $(foreach size,1024x32 1024x64 512x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_typ_1p20V_25C.lib)
-
-patch: $(BUILD)/route/5_route.odb
-
-$(BUILD)/patch/inputs.sha256: FORCE | $(BUILD)/synth/1_synth.v $(BASE_FINAL)
-	$(call hash_inputs,$(BASE)/commit.txt $(BASE_FINAL) $(BASE_BUILD)/synth/1_synth.v $(BUILD)/synth/1_synth.v $(BUILD)/synth/views.tcl flow/patch_diff.py flow/patch.tcl flow/spares.tcl flow/extract.tcl $(LATE_TCL) constraints/func.sdc)
-
-$(BUILD)/route/5_route.odb: $(BUILD)/patch/inputs.sha256
-	flow/patch_diff.py $(BASE_BUILD)/synth/1_synth.v $(BUILD)/synth/1_synth.v $(BUILD)/patch/patch.json \
-	  --liberty $(PATCH_LIBERTY) 2>&1 | tee $(BUILD)/patch/patch_diff.log
-	QT_QPA_PLATFORM=offscreen PATCH_BASE=$(BASE_FINAL) $(LATE_OPENROAD) flow/patch.tcl 2>&1 | tee $(BUILD)/patch/patch.log
-	scripts/frozen_except.py $(BUILD)/patch/patch.json $(BUILD)/patch/removed_cells.txt $(BUILD)/patch/frozen.toml
+$(BUILD)/route/5_route.odb: $(BUILD)/route/inputs.sha256
+	QT_QPA_PLATFORM=offscreen $(LATE_OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route/route.log
 	EXTRACT_DATABASE=$(BUILD)/route/5_route.odb $(LATE_OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/route/extract.log
 
 # Setup and hold ECO on the extracted routed database
@@ -180,13 +152,11 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?= --release
 signoff: $(BUILD)/final/$(DESIGN)_shift_fast_1p32V_m40C.lib $(BUILD)/final/6_final.buses.rpt
 	status=0; \
-	cmp $(BUILD)/patch/frozen.toml signoff/$(DESIGN).frozen.toml || { echo "FAIL frozen settings: signoff/$(DESIGN).frozen.toml differs from this build's"; status=1; }; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN) || status=1; \
 	scripts/scan_shift_sim.sh $(BUILD)/final/6_final.v || status=1; \
 	scripts/four_state_sim.sh || status=1; \
 	scripts/latency_check.sh || status=1; \
 	CHECK_DB=$(BUILD)/final/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	CHECK_DB=$(BUILD)/final/6_final.odb SPARE_REPORT=$(BUILD)/final/spares.rpt $(OPENROAD) scripts/check_spares.tcl || status=1; \
 	for corner in slow fast; do \
 	  PORT_CLOCK_CORNER=$$corner $(LATE_OPENROAD) scripts/port_clocks.tcl || status=1; \
 	done; \

@@ -1,4 +1,4 @@
-include = ["signoff/t2_estimator.limits.toml", "signoff/t2_estimator.frozen.toml"]
+include = ["signoff/t2_estimator.limits.toml"]
 design = "design.json"
 
 [files]
