@@ -319,24 +319,34 @@ package t2_bench_pkg;
     return pattern;
   endfunction
 
+  // Carrier values that a test gives in place of the channel's
+  class carrier_values;
+    int re[MAX_CARRIERS];
+    int im[MAX_CARRIERS];
+  endclass
+
   // A symbol for the FFT driver to send, with the cycles that fft_valid stays low before some of its carriers
   class symbol_job;
     bit p2;
+    bit pn;
     int index;
     real time_index;
     channel_model channel;
     continual_pattern continual;
     int tune;
+    carrier_values given;
     int pause[int];
 
     function new(bit p2_symbol, int symbol_index, real symbol_time, channel_model symbol_channel,
                  continual_pattern symbol_continual, int tune_kind);
       p2 = p2_symbol;
+      pn = symbol_index % 2;
       index = symbol_index;
       time_index = symbol_time;
       channel = symbol_channel;
       continual = symbol_continual;
       tune = tune_kind;
+      given = null;
     endfunction
   endclass
 

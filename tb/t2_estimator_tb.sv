@@ -199,6 +199,21 @@ module t2_estimator_tb;
   longint previous_estimate_cycle = -1;
   int slips = 0;
 
+  // Outputs kept for the tests that check them against figures of their own
+  typedef struct {
+    int symbol;
+    bit p2;
+    bit pn;
+    int carrier;
+    int kind;
+    int re;
+    int im;
+  } output_record_t;
+
+  bit record_outputs = 0;
+  output_record_t estimate_record[$];
+  output_record_t continual_record[$];
+
   function automatic void compare_estimate(tracked_symbol t, int k);
     symbol_record r;
     int still;
@@ -313,6 +328,9 @@ module t2_estimator_tb;
       if (kind_errors <= 3)
         fail($sformatf("symbol %0d carrier %0d: est_kind %0d, expected %0d", r.index, k, est_kind, kind));
     end
+
+    if (record_outputs)
+      estimate_record.push_back('{r.index, r.p2, r.pn, k, int'(est_kind), int'($signed(est_re)), int'($signed(est_im))});
 
     // Values, now or once the symbol is complete
     t.got_re[k] = shortint'($signed(est_re));
@@ -433,6 +451,9 @@ module t2_estimator_tb;
       return;
     end
     d = continual_due.pop_front();
+    if (record_outputs)
+      continual_record.push_back('{-1, 0, 0, int'(est_cp_carrier), KIND_CONTINUAL, int'($signed(est_cp_re)),
+                                   int'($signed(est_cp_im))});
     if (est_cp_carrier != d.carrier || int'($signed(est_cp_re)) != d.re || int'($signed(est_cp_im)) != d.im ||
         dsp_cycle != d.cycle) begin
       continual_errors++;
@@ -1225,13 +1246,18 @@ module t2_estimator_tb;
       end else begin
         job = fft_jobs.pop_front();
         c = apply_pending ? apply_config : dsp_config;
-        source_symbol = new(c, job.p2, job.index % 2, job.index);
+        source_symbol = new(c, job.p2, job.pn, job.index);
         for (int k = 0; k < c.carriers; k++)
           source_symbol.continual_flag[k] = job.continual.flag[k];
-        make_symbol(c, job.p2, job.index % 2, job.index, fft_size, job.time_index, job.channel, random,
+        make_symbol(c, job.p2, job.pn, job.index, fft_size, job.time_index, job.channel, random,
                     source_symbol);
         if (job.tune != TUNE_NONE)
           tune_symbol(c, job, source_symbol);
+        if (job.given != null)
+          for (int k = 0; k < c.carriers; k++) begin
+            source_symbol.re[k] = job.given.re[k];
+            source_symbol.im[k] = job.given.im[k];
+          end
         for (int k = 0; k < c.carriers; k++) begin
           if (k == 0)
             while (apply_pending || (table_pending && !allow_table_overlap)) begin
@@ -1266,7 +1292,7 @@ module t2_estimator_tb;
           end
           fft_valid = 1;
           fft_p2 = job.p2;
-          fft_pn = job.index[0];
+          fft_pn = job.pn;
           fft_cp = source_symbol.continual_flag[k];
           fft_symbol = job.index[11:0];
           fft_carrier = k[14:0];
@@ -1296,6 +1322,17 @@ module t2_estimator_tb;
   task automatic wait_symbols();
     while (fft_jobs_done < fft_jobs_issued)
       @(negedge clk_dsp);
+  endtask
+
+  // A symbol with the given carrier values and PN bit
+  task automatic queue_given(bit p2, int index, bit pn, carrier_values values);
+    symbol_job job;
+    job = new(p2, index, 0.0, channel, continual, TUNE_NONE);
+    job.pn = pn;
+    job.given = values;
+    job.pause = pause_plan;
+    fft_jobs.push_back(job);
+    fft_jobs_issued++;
   endtask
 
   task automatic send_symbol(bit p2, int index, real time_index);

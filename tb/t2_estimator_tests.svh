@@ -5,6 +5,9 @@
       "workload": return 3.0e6;
       "wrap": return 12.0e6;
       "p1": return 4.0e6;
+      "sequence": return 3.0e6;
+      "normal_mode": return 6.0e6;
+      "extended_mode": return 12.0e6;
       default: return 2.5e6;
     endcase
   endfunction
@@ -68,6 +71,9 @@
       "continual_pressure": test_continual_pressure();
       "continual_overflow": test_continual_overflow();
       "layout": test_layout();
+      "sequence": test_sequence();
+      "normal_mode": test_normal_mode();
+      "extended_mode": test_extended_mode();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1153,4 +1159,289 @@
     check_cp_lost(0, "after one flag in 9 carriers");
     pause_plan.delete();
     $display("  longest wait of a presented carrier 0: %0d cycles", start_wait_worst);
+  endtask
+
+  // Reference sequence and carrier modes, checked against the standard's figures rather than the model
+
+  // Bits w(k) of the standard's PRBS x^11 + x^2 + 1, all ones at the first active carrier
+  function automatic void standard_sequence(output bit w[MAX_CARRIERS]);
+    for (int k = 0; k < MAX_CARRIERS; k++)
+      w[k] = (k < 11) ? 1'b1 : w[k - 11] ^ w[k - 9];
+  endfunction
+
+  // K_ext of the 8K, 16K and 32K modes, and whether the carrier count is the extended mode's
+  function automatic int standard_extension(int carriers, output bit extended);
+    extended = 0;
+    case (carriers)
+      6817: return 48;
+      13633: return 144;
+      27265: return 288;
+      6913: begin
+        extended = 1;
+        return 48;
+      end
+      13921: begin
+        extended = 1;
+        return 144;
+      end
+      27841: begin
+        extended = 1;
+        return 288;
+      end
+      default: return 0;
+    endcase
+  endfunction
+
+  // Index into w of carrier k, counted from the first active carrier of the mode in use
+  function automatic int standard_index(int carriers, int k);
+    bit extended;
+    int extension;
+    extension = standard_extension(carriers, extended);
+    return extended ? k : k + extension;
+  endfunction
+
+  // Kind of carrier k of symbol l by the standard's pilot rules
+  function automatic int standard_kind(int carriers, int dx, int dy, int dp, bit p2, int l, int k, bit flag);
+    bit extended;
+    int extension;
+    int period;
+    extension = standard_extension(carriers, extended);
+    period = dx * dy;
+    if (p2)
+      return (k % dp == 0) ? KIND_P2 : KIND_DATA;
+    if (((k - (extended ? extension : 0)) % period + period) % period == dx * (l % dy))
+      return KIND_SCATTERED;
+    return flag ? KIND_CONTINUAL : KIND_DATA;
+  endfunction
+
+  // Start again from rst_dsp_n, so that the history is empty and the apply after the release has landed
+  task automatic restart_datapath();
+    drain();
+    @(negedge clk_dsp);
+    rst_dsp_n = 0;
+    dsp_wait(20);
+    rst_dsp_n = 1;
+    dsp_wait(60);
+  endtask
+
+  // Write every gain as 2048, so that a pilot sent as 800 estimates as 200
+  task automatic unit_gains();
+    ring_burst_frame(1, REG_GAIN_P2, 2048);
+    ring_burst_frame(1, REG_GAIN_SP, 2048);
+    ring_burst_frame(1, REG_GAIN_CP, 2048);
+    ring_burst_settle();
+    apply();
+  endtask
+
+  // Check every recorded est_cp estimate against (200, 0), and their count
+  task automatic check_continual_record(string what, int expected);
+    int off;
+    int first_off;
+    off = 0;
+    first_off = -1;
+    foreach (continual_record[i])
+      if (continual_record[i].re != 200 || continual_record[i].im != 0) begin
+        off++;
+        if (first_off < 0)
+          first_off = continual_record[i].carrier;
+      end
+    $display("  %s: %0d of %0d continual-pilot estimates differ from (200, 0), %0d expected from the flags", what, off,
+             continual_record.size(), expected);
+    if (off != 0)
+      fail($sformatf("%s: %0d continual-pilot estimates differ from (200, 0), the first at carrier %0d", what, off,
+                     first_off));
+    if (continual_record.size() != expected)
+      fail($sformatf("%s: %0d continual-pilot estimates, %0d expected", what, continual_record.size(), expected));
+    continual_record.delete();
+  endtask
+
+  // Two data symbols (l = 3 and 4, PN 0) without a P2, every carrier sent as 800 (1 - 2 w), flags where k mod 29 = 5
+  task automatic send_signed_pair(string what, int carriers, int dx, int dy, bit w[MAX_CARRIERS]);
+    carrier_values values;
+    int expected;
+    values = new();
+    for (int k = 0; k < carriers; k++) begin
+      values.re[k] = w[standard_index(carriers, k)] ? -800 : 800;
+      values.im[k] = 0;
+    end
+    continual = regular_pattern(29, 5);
+    expected = 0;
+    for (int l = 3; l <= 4; l++)
+      for (int k = 0; k < carriers; k++)
+        if (standard_kind(carriers, dx, dy, 3, 0, l, k, continual.flag[k]) == KIND_CONTINUAL)
+          expected++;
+    continual_record.delete();
+    record_outputs = 1;
+    queue_given(0, 3, 0, values);
+    queue_given(0, 4, 0, values);
+    drain();
+    record_outputs = 0;
+    check_continual_record(what, expected);
+  endtask
+
+  // A P2 and data symbols through a flat channel, every pilot at the standard's places sent as 800 with the
+  // standard's sign and every other carrier as a random point, so that each estimate is (200, 0) and est_kind shows
+  // where the block found its pilots
+  task automatic send_flat_frame(string what, int size, int carriers, int dx_code, int dy_code, int dp_code,
+                                 int data_symbols, bit w[MAX_CARRIERS]);
+    int dx;
+    int dy;
+    int dp;
+    int expected_continual;
+    int value_off;
+    int kind_off;
+    int scattered;
+    int first_value_off;
+    int first_kind_off;
+    dx = spacing_of_code(dx_code);
+    dy = dy_of_code(dy_code);
+    dp = dp_code ? 6 : 3;
+    restart_datapath();
+    configure(size, carriers, dx_code, dy_code, dp_code, 1, 4);
+    unit_gains();
+    load_weights((1 << dx_code) | (1 << dp_code), 0);
+    channel = make_channel(0.0, 0.0, 0.0);
+    continual = regular_pattern(29, 5);
+    expected_continual = 0;
+    record_outputs = 1;
+    estimate_record.delete();
+    continual_record.delete();
+    for (int l = 0; l <= data_symbols; l++) begin
+      carrier_values values;
+      bit pn;
+      values = new();
+      pn = l % 2;
+      for (int k = 0; k < carriers; k++) begin
+        int kind;
+        kind = standard_kind(carriers, dx, dy, dp, l == 0, l, k, continual.flag[k]);
+        if (kind == KIND_DATA) begin
+          values.re[k] = (random.next() & 32'h100) ? 500 : -500;
+          values.im[k] = (random.next() & 32'h100) ? 500 : -500;
+        end else begin
+          values.re[k] = (w[standard_index(carriers, k)] ^ pn) ? -800 : 800;
+          values.im[k] = 0;
+        end
+        if (kind == KIND_CONTINUAL)
+          expected_continual++;
+      end
+      queue_given(l == 0, l, pn, values);
+    end
+    drain();
+    record_outputs = 0;
+
+    // Compare every estimate with the flat channel and every est_kind with the standard's pilot places
+    value_off = 0;
+    kind_off = 0;
+    scattered = 0;
+    first_value_off = -1;
+    first_kind_off = -1;
+    foreach (estimate_record[i]) begin
+      output_record_t e;
+      int kind;
+      e = estimate_record[i];
+      kind = standard_kind(carriers, dx, dy, dp, e.p2, e.symbol, e.carrier, continual.flag[e.carrier]);
+      if (e.re != 200 || e.im != 0) begin
+        value_off++;
+        if (first_value_off < 0)
+          first_value_off = i;
+      end
+      if (e.kind != kind) begin
+        kind_off++;
+        if (first_kind_off < 0)
+          first_kind_off = i;
+      end
+      if (e.kind == KIND_SCATTERED)
+        scattered++;
+    end
+    $display("  %s: %0d estimates, %0d of them differ from (200, 0), %0d est_kind off the standard's, %0d scattered",
+             what, estimate_record.size(), value_off, kind_off, scattered);
+    if (estimate_record.size() != (data_symbols + 1) * carriers)
+      fail($sformatf("%s: %0d estimates, %0d expected", what, estimate_record.size(), (data_symbols + 1) * carriers));
+    if (value_off != 0)
+      fail($sformatf("%s: %0d estimates differ from (200, 0), the first l = %0d carrier %0d (%0d, %0d)", what,
+                     value_off, estimate_record[first_value_off].symbol, estimate_record[first_value_off].carrier,
+                     estimate_record[first_value_off].re, estimate_record[first_value_off].im));
+    if (kind_off != 0)
+      fail($sformatf("%s: %0d est_kind differ from the standard's pilot places, the first l = %0d carrier %0d kind %0d",
+                     what, kind_off, estimate_record[first_kind_off].symbol, estimate_record[first_kind_off].carrier,
+                     estimate_record[first_kind_off].kind));
+    estimate_record.delete();
+    check_continual_record(what, expected_continual);
+  endtask
+
+  // The standard's first 40 bits, the model's generator, and 2K continual, scattered and P2 pilots
+
+  task automatic test_sequence();
+    string first_bits;
+    bit w[MAX_CARRIERS];
+    bit model_bits[MAX_CARRIERS];
+    int differ;
+    int first_differ;
+    first_bits = "1111111111100000000011000000011110000011";
+    $display("sequence: the standard's PRBS, then 2K PP2 pilots signed by it");
+
+    // Check the bench's generator against the standard's first 40 bits
+    standard_sequence(w);
+    differ = 0;
+    for (int k = 0; k < 40; k++)
+      if (w[k] != (first_bits[k] == "1"))
+        differ++;
+    $display("  the bench's generator differs from the standard's first 40 bits in %0d", differ);
+    if (differ != 0)
+      fail("the bench's PRBS differs from the standard's first 40 bits");
+
+    // Check the model's generator against it over every carrier index
+    reference_bits(MAX_CARRIERS, model_bits);
+    differ = 0;
+    first_differ = -1;
+    for (int k = 0; k < MAX_CARRIERS; k++)
+      if (model_bits[k] != w[k]) begin
+        differ++;
+        if (first_differ < 0)
+          first_differ = k;
+      end
+    $display("  the model's generator differs from the standard's at %0d of %0d indices", differ, MAX_CARRIERS);
+    if (differ != 0)
+      fail($sformatf("the model's reference sequence differs from the standard's at %0d indices, the first at k = %0d",
+                     differ, first_differ));
+
+    // Two data symbols without a P2, every continual pilot at +200
+    restart_datapath();
+    configure(2048, 1705, 1, 0, 0, 0, 0);
+    ring_write(REG_GAIN_CP, 2048);
+    apply();
+    load_weights(4'b0010, 0);
+    send_signed_pair("2K PP2 continual pilots", 1705, 6, 2, w);
+
+    // Scattered and P2 pilots of a seeded frame
+    send_flat_frame("2K PP2 frame", 2048, 1705, 1, 0, 0, 4, w);
+  endtask
+
+  // Normal carrier mode of 8K, 16K and 32K, the sequence indexed from the extended mode's first carrier
+
+  task automatic test_normal_mode();
+    bit w[MAX_CARRIERS];
+    $display("normal_mode: 8K, 16K and 32K normal carrier mode, pilots signed by w(k + K_ext)");
+    standard_sequence(w);
+    restart_datapath();
+    configure(16384, 13633, 1, 0, 0, 0, 0);
+    ring_write(REG_GAIN_CP, 2048);
+    apply();
+    load_weights(4'b0010, 0);
+    send_signed_pair("16K normal PP2 continual pilots", 13633, 6, 2, w);
+    send_flat_frame("8K normal PP7 frame", 8192, 6817, 3, 1, 1, 5, w);
+    send_flat_frame("16K normal PP2 frame", 16384, 13633, 1, 0, 0, 2, w);
+    send_flat_frame("32K normal PP4 frame", 32768, 27265, 2, 0, 1, 2, w);
+  endtask
+
+  // Extended carrier mode of 8K and 16K with PP7 and PP8, whose scattered grid K_ext moves by symbols
+
+  task automatic test_extended_mode();
+    bit w[MAX_CARRIERS];
+    $display("extended_mode: 8K and 16K extended carrier mode, PP7 and PP8, scattered pilots at (k - K_ext) mod (Dx Dy)");
+    standard_sequence(w);
+    send_flat_frame("8K extended PP7 frame", 8192, 6913, 3, 1, 1, 8, w);
+    send_flat_frame("8K extended PP8 frame", 8192, 6913, 1, 2, 1, 20, w);
+    send_flat_frame("16K extended PP7 frame", 16384, 13921, 3, 1, 1, 8, w);
+    send_flat_frame("16K extended PP8 frame", 16384, 13921, 1, 2, 1, 18, w);
   endtask
