@@ -148,10 +148,10 @@ An 11-bit register x[10:0] is set to all ones at carrier 0 of every symbol. At c
 .. code-block:: text
 
    w(k) = x[10]
-   x    <- {x[9:0], x[10] ^ x[1]}       after each carrier (x^11 + x^2 + 1)
+   x    <- {x[9:0], x[10] ^ x[8]}       after each carrier (x^11 + x^2 + 1)
    r(k) = w(k) ^ fft_pn
 
-where ``fft_pn`` is the frame's PN bit for the symbol, given with each carrier by the upstream frame controller.
+where ``fft_pn`` is the frame's PN bit for the symbol, given with each carrier by the upstream frame controller. The register gives the standard's sequence, w(k + 11) = w(k) xor w(k + 2), whose first bits are 1111111111100000000011000000011110000011.
 
 Least-squares estimate
 ^^^^^^^^^^^^^^^^^^^^^^

@@ -247,7 +247,7 @@ package t2_model_pkg;
     x = 11'h7ff;
     for (int k = 0; k < count; k++) begin
       bits[k] = x[10];
-      x = {x[9:0], x[10] ^ x[1]};
+      x = {x[9:0], x[10] ^ x[8]};
     end
   endfunction
 

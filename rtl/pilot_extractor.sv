@@ -173,7 +173,7 @@ module pilot_extractor (
       column <= column_next;
       grid_next <= phase_next == 5'd0 && (column_next & dy_mask) == (carrier_symbol[3:0] & dy_mask);
       p2_phase <= (p2_phase_now == dp_last) ? 3'd0 : p2_phase_now + 3'd1;
-      sequence_state <= {sequence_now[9:0], sequence_now[10] ^ sequence_now[1]};
+      sequence_state <= {sequence_now[9:0], sequence_now[10] ^ sequence_now[8]};
     end
   end
 
