@@ -68,7 +68,7 @@
             "plusargs": ["+test=workload", "+test=frames", "+test=patterns_a", "+test=patterns_b", "+test=weights",
                          "+test=reset_dsp", "+test=reset_ring", "+test=pp1_16k,layout", "+test=wrap",
                          "+test=ring,continual", "+test=p1", "+test=decisions,continual_pressure,continual_overflow",
-                         "+test=sequence,normal_mode,extended_mode"]},
+                         "+test=sequence,normal_mode", "+test=extended_mode"]},
   "spec": "doc/specification.rst",
   "model": "model/t2_model_pkg.sv",
   "macros": [

@@ -7,7 +7,7 @@
       "p1": return 4.0e6;
       "sequence": return 3.0e6;
       "normal_mode": return 6.0e6;
-      "extended_mode": return 12.0e6;
+      "extended_mode": return 25.0e6;
       default: return 2.5e6;
     endcase
   endfunction
@@ -1279,11 +1279,13 @@
     check_continual_record(what, expected);
   endtask
 
-  // A P2 and data symbols through a flat channel, every pilot at the standard's places sent as 800 with the
-  // standard's sign and every other carrier as a random point, so that each estimate is (200, 0) and est_kind shows
-  // where the block found its pilots
+  // A P2 and data symbols through a channel that is flat in frequency and linear in time, every pilot at the
+  // standard's places sent with the standard's sign and every other carrier as a random point
+  // Scattered pilots of symbol l are sent as 800 + slope l, the P2 and continual pilots as 800. Linear interpolation
+  // then gives 200 + slope l / 4 on every carrier of a data symbol whose taps all come from data symbols, which is
+  // every symbol from l = 2 Dy on, and 200 on every carrier of the P2. With no slope every estimate is 200.
   task automatic send_flat_frame(string what, int size, int carriers, int dx_code, int dy_code, int dp_code,
-                                 int data_symbols, bit w[MAX_CARRIERS]);
+                                 int data_symbols, bit w[MAX_CARRIERS], int slope = 0);
     int dx;
     int dy;
     int dp;
@@ -1291,6 +1293,7 @@
     int value_off;
     int kind_off;
     int scattered;
+    int judged;
     int first_value_off;
     int first_kind_off;
     dx = spacing_of_code(dx_code);
@@ -1318,7 +1321,9 @@
           values.re[k] = (random.next() & 32'h100) ? 500 : -500;
           values.im[k] = (random.next() & 32'h100) ? 500 : -500;
         end else begin
-          values.re[k] = (w[standard_index(carriers, k)] ^ pn) ? -800 : 800;
+          int level;
+          level = (kind == KIND_SCATTERED) ? 800 + slope * l : 800;
+          values.re[k] = (w[standard_index(carriers, k)] ^ pn) ? -level : level;
           values.im[k] = 0;
         end
         if (kind == KIND_CONTINUAL)
@@ -1329,10 +1334,11 @@
     drain();
     record_outputs = 0;
 
-    // Compare every estimate with the flat channel and every est_kind with the standard's pilot places
+    // Compare the estimates with the channel and every est_kind with the standard's pilot places
     value_off = 0;
     kind_off = 0;
     scattered = 0;
+    judged = 0;
     first_value_off = -1;
     first_kind_off = -1;
     foreach (estimate_record[i]) begin
@@ -1340,10 +1346,13 @@
       int kind;
       e = estimate_record[i];
       kind = standard_kind(carriers, dx, dy, dp, e.p2, e.symbol, e.carrier, continual.flag[e.carrier]);
-      if (e.re != 200 || e.im != 0) begin
-        value_off++;
-        if (first_value_off < 0)
-          first_value_off = i;
+      if (slope == 0 || e.p2 || e.symbol >= 2 * dy) begin
+        judged++;
+        if (e.re != 200 + (e.p2 ? 0 : slope * e.symbol / 4) || e.im != 0) begin
+          value_off++;
+          if (first_value_off < 0)
+            first_value_off = i;
+        end
       end
       if (e.kind != kind) begin
         kind_off++;
@@ -1353,12 +1362,12 @@
       if (e.kind == KIND_SCATTERED)
         scattered++;
     end
-    $display("  %s: %0d estimates, %0d of them differ from (200, 0), %0d est_kind off the standard's, %0d scattered",
-             what, estimate_record.size(), value_off, kind_off, scattered);
+    $display("  %s: %0d estimates, %0d of the %0d judged differ from the channel, %0d est_kind off the standard's, %0d scattered",
+             what, estimate_record.size(), value_off, judged, kind_off, scattered);
     if (estimate_record.size() != (data_symbols + 1) * carriers)
       fail($sformatf("%s: %0d estimates, %0d expected", what, estimate_record.size(), (data_symbols + 1) * carriers));
     if (value_off != 0)
-      fail($sformatf("%s: %0d estimates differ from (200, 0), the first l = %0d carrier %0d (%0d, %0d)", what,
+      fail($sformatf("%s: %0d estimates differ from the channel, the first l = %0d carrier %0d (%0d, %0d)", what,
                      value_off, estimate_record[first_value_off].symbol, estimate_record[first_value_off].carrier,
                      estimate_record[first_value_off].re, estimate_record[first_value_off].im));
     if (kind_off != 0)
@@ -1440,8 +1449,19 @@
     bit w[MAX_CARRIERS];
     $display("extended_mode: 8K and 16K extended carrier mode, PP7 and PP8, scattered pilots at (k - K_ext) mod (Dx Dy)");
     standard_sequence(w);
-    send_flat_frame("8K extended PP7 frame", 8192, 6913, 3, 1, 1, 8, w);
-    send_flat_frame("8K extended PP8 frame", 8192, 6913, 1, 2, 1, 20, w);
-    send_flat_frame("16K extended PP7 frame", 16384, 13921, 3, 1, 1, 8, w);
-    send_flat_frame("16K extended PP8 frame", 16384, 13921, 1, 2, 1, 18, w);
+
+    // A channel linear in time, which the taps extrapolate exactly only from the right symbols
+    send_flat_frame("8K extended PP7 frame", 8192, 6913, 3, 1, 1, 10, w, 16);
+    send_flat_frame("8K extended PP8 frame", 8192, 6913, 1, 2, 1, 34, w, 16);
+    send_flat_frame("16K extended PP7 frame", 16384, 13921, 3, 1, 1, 10, w, 16);
+    send_flat_frame("16K extended PP8 frame", 16384, 13921, 1, 2, 1, 34, w, 16);
+
+    // A multipath channel against the model, cubic and linear
+    restart_datapath();
+    load_weights(4'b1111, 0);
+    run_pattern("PP7 8K extended", 8192, 6913, 3, 1, 1, 12, 3.0);
+    run_pattern("PP8 8K extended", 8192, 6913, 1, 2, 1, 36, 1.0);
+    if (cubic_symbols == 0 || linear_symbols == 0)
+      fail($sformatf("extended patterns ran %0d cubic and %0d linear symbols, both are needed", cubic_symbols,
+                     linear_symbols));
   endtask
