@@ -185,14 +185,14 @@ The pin order on each edge follows the table, from west to east on the north and
      - north
      - ``clk_dsp``
      - 3.6 ns
-     - symbol index l in the frame, P2 symbols first
+     - the standard's symbol index l in the frame, 0 for the first P2 symbol
    * - ``fft_carrier``
      - in
      - 15
      - north
      - ``clk_dsp``
      - 3.6 ns
-     - carrier index k, 0 to Nc - 1 in order within a symbol
+     - carrier index k from the first active carrier of the mode in use, 0 to Nc - 1 in order within a symbol
    * - ``fft_re``, ``fft_im``
      - in
      - 12 each
@@ -264,6 +264,34 @@ The FFT stream
 
 A carrier is accepted at a rising edge of ``clk_dsp`` where ``fft_valid`` and ``fft_ready`` are both high. While ``fft_valid`` is high and ``fft_ready`` low, the FFT must hold every ``fft_*`` input. Within a symbol, carriers arrive in index order from 0 to Nc - 1, and ``fft_symbol``, ``fft_p2`` and ``fft_pn`` are constant. ``fft_cp`` comes with each carrier and marks the continual pilots of the standard's tables. It is ignored in P2 symbols and on scattered pilots.
 
+You present each 8 MHz DVB-T2 mode by its count of active carriers in ``CARRIERS``, from which the block takes the carrier mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - FFT
+     - Normal carrier mode
+     - Extended carrier mode
+   * - 1K, 2K, 4K
+     - 853, 1705, 3409
+     - none
+   * - 8K
+     - 6817
+     - 6913
+   * - 16K
+     - 13633
+     - 13921
+   * - 32K
+     - 27265
+     - 27841
+
+``fft_carrier`` counts from the first active carrier of the mode in use, so carrier 0 of the extended mode lies K_ext carriers (48, 144 or 288) below carrier 0 of the normal mode. ``fft_symbol`` carries the standard's symbol index l, and only its four low bits matter to the pilots. The block then applies the standard's reference sequence and scattered grid for that mode (specification, Classification). Any other value of ``CARRIERS`` is taken as a mode without an extended counterpart.
+
+Edge pilots and the pilots of a frame-closing symbol are not kinds of their own, since a data symbol's carriers are classed only by the scattered grid of its ``fft_symbol`` and by ``fft_cp``:
+
+- An edge pilot of a data symbol, carrier 0 or Nc - 1, has ``est_kind`` 1 in the symbols whose scattered grid passes through it. In the others it has 2 if ``fft_cp`` marks it and 0 if not. In a P2 symbol both edge carriers lie on the P2 grid in every 8 MHz mode and have ``est_kind`` 3.
+- A frame-closing symbol is sent as a data symbol with its own index l. Its pilots on the scattered grid of l have ``est_kind`` 1 and enter the history like any scattered pilot. Its other pilots have ``est_kind`` 2 where ``fft_cp`` marks them and 0 elsewhere, and no estimate uses their values, except on ``est_cp_*`` for those marked. Marking all of them can exceed the density that the continual queue carries, so the stream is then held or continual pilots are lost from ``est_kind`` as described below.
+
 ``fft_ready`` is high during a symbol unless the continual queue is nearly full. It is low for one cycle after every symbol's last carrier, while the next carrier 0 is examined, and can stay low before that carrier 0 for these reasons:
 
 - ``rst_dsp_n`` is asserted, or the apply that follows its release has not landed.
@@ -316,7 +344,7 @@ All registers are 16 bits and belong to the ``clk_ring`` domain. A register that
      - W, R
      - 27841
      - yes
-     - bits 14:0 Nc
+     - bits 14:0 Nc, the active carriers of the mode in use, which also give the carrier mode (The FFT stream)
    * - 0x11
      - ``PATTERN``
      - W, R

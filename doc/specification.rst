@@ -117,6 +117,30 @@ Pilot extractor
 Classification
 ^^^^^^^^^^^^^^
 
+The standard ties the reference sequence and the scattered grid to the carriers' frequencies. In 8K, 16K and 32K the extended carrier mode adds K_ext carriers at each edge of the normal mode, so the same carrier has an index K_ext higher in the extended mode. The block takes the mode from ``CARRIERS`` and counts k from the first active carrier of the mode in use. The mode sets S, the index of the reference sequence at carrier 0, and K, the offset of the scattered grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CARRIERS``
+     - Mode
+     - S
+     - K
+   * - 6817, 13633, 27265
+     - 8K, 16K, 32K normal
+     - 48, 144, 288 (K_ext)
+     - 0
+   * - 6913, 13921, 27841
+     - 8K, 16K, 32K extended
+     - 0
+     - 48, 144, 288 (K_ext)
+   * - 853, 1705, 3409 and any other value
+     - 1K, 2K, 4K, which have no extended mode
+     - 0
+     - 0
+
+Because Dx divides K_ext, the scattered grid's offset is a shift of the symbol index. The grid symbol lg = l + K / Dx places the scattered pilots and the columns that a data symbol carries. lg mod Dy differs from l mod Dy only for PP7 and PP8 in 8K and 16K extended, by 2 and 8 symbols.
+
 Each carrier k of symbol l is of one kind, which ``est_kind`` later repeats:
 
 .. list-table::
@@ -130,7 +154,7 @@ Each carrier k of symbol l is of one kind, which ``est_kind`` later repeats:
      - none of the others
    * - scattered pilot
      - 1
-     - data symbol, and k mod (Dx Dy) = Dx (l mod Dy)
+     - data symbol, and (k - K) mod (Dx Dy) = Dx (l mod Dy), which is k mod (Dx Dy) = Dx (lg mod Dy)
    * - continual pilot
      - 2
      - data symbol, not scattered, and ``fft_cp`` is set
@@ -143,15 +167,16 @@ The frame controller sets ``fft_cp`` on the carriers that the standard's continu
 Reference sequence
 ^^^^^^^^^^^^^^^^^^
 
-An 11-bit register x[10:0] is set to all ones at carrier 0 of every symbol. At carrier k the reference bit is
+The standard's sequence w comes from the generator x^11 + x^2 + 1, all ones at index 0, so w(n + 11) = w(n) xor w(n + 2). Its first bits are 1111111111100000000011000000011110000011. Carrier k takes w(k + S), with S from the table under Classification, from an 11-bit register x[10:0] that is loaded at carrier 0 of every symbol with the state at index S:
 
 .. code-block:: text
 
-   w(k) = x[10]
-   x    <- {x[9:0], x[10] ^ x[8]}       after each carrier (x^11 + x^2 + 1)
-   r(k) = w(k) ^ fft_pn
+   x    = 0x7ff, 0x7f6, 0x45c, 0x5ef    at carrier 0, for S = 0, 48, 144, 288
+   w    = x[10]
+   x    <- {x[9:0], x[10] ^ x[8]}       after each carrier
+   r(k) = w(k + S) ^ fft_pn
 
-where ``fft_pn`` is the frame's PN bit for the symbol, given with each carrier by the upstream frame controller. The register gives the standard's sequence, w(k + 11) = w(k) xor w(k + 2), whose first bits are 1111111111100000000011000000011110000011.
+where ``fft_pn`` is the frame's PN bit for the symbol, given with each carrier by the upstream frame controller.
 
 Least-squares estimate
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -201,7 +226,7 @@ Pilot history
 Layout
 ^^^^^^
 
-The history holds scattered pilots on the Dx grid, column c = k / Dx. A data symbol carries column c when c mod Dy = l mod Dy. A stored symbol holds the columns that one symbol carries, in ascending order. Column c has slot rho = c mod Dy and index j = floor(c / Dy) in its stored symbol, and lies in word w = floor(j / 3) at lane f = j mod 3.
+The history holds scattered pilots on the Dx grid, column c = k / Dx. A data symbol carries column c when c mod Dy = lg mod Dy, with the grid symbol lg of Classification. A stored symbol holds the columns that one symbol carries, in ascending order. Column c has slot rho = c mod Dy and index j = floor(c / Dy) in its stored symbol, and lies in word w = floor(j / 3) at lane f = j mod 3.
 
 .. code-block:: text
 
@@ -245,7 +270,7 @@ For column c of data symbol l, with t = m mod Dy and q = floor(m / Dy):
 
 .. code-block:: text
 
-   d  = (l - c) mod Dy                 symbols since the column's latest occurrence
+   d  = (lg - c) mod Dy                symbols since the column's latest occurrence
    g1 = (d <= t) ? q + 1 : q           group of that occurrence
    tap i (i = 0 .. T-1) is in group g1 - i, at the address of column c
 

@@ -230,18 +230,45 @@ package t2_model_pkg;
 
   // Pilot extractor
 
+  // Index of the reference sequence at carrier 0, K_ext in the normal carrier mode of 8K, 16K and 32K
+  function automatic int sequence_start(int carriers);
+    case (carriers)
+      6817: return 48;
+      13633: return 144;
+      27265: return 288;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Carriers by which the scattered grid moves, K_ext in the extended carrier mode of 8K, 16K and 32K
+  function automatic int grid_offset(int carriers);
+    case (carriers)
+      6913: return 48;
+      13921: return 144;
+      27841: return 288;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Symbol index that places the carried columns, l + K_ext / Dx in the extended carrier mode
+  function automatic int grid_symbol(model_config_t c, int symbol);
+    return symbol + grid_offset(c.carriers) / c.dx;
+  endfunction
+
   // A flagged carrier of a data symbol is a continual pilot unless it is a scattered pilot, and P2 ignores the flag
   function automatic int carrier_kind(model_config_t c, bit p2, int symbol, int k, bit continual_flag);
+    int period;
+    period = c.dx * c.dy;
     if (p2)
       return (k % c.dp == 0) ? KIND_P2 : KIND_DATA;
-    if (k % (c.dx * c.dy) == c.dx * (symbol % c.dy))
+    if (((k - grid_offset(c.carriers)) % period + period) % period == c.dx * (symbol % c.dy))
       return KIND_SCATTERED;
     if (continual_flag)
       return KIND_CONTINUAL;
     return KIND_DATA;
   endfunction
 
-  // Reference bits of one symbol before the PN bit, w(k) for k = 0 .. count - 1
+  // Reference sequence before the PN bit, w(k) for k = 0 .. count - 1
   function automatic void reference_bits(int count, output bit bits[MAX_CARRIERS]);
     bit [10:0] x;
     x = 11'h7ff;
@@ -462,6 +489,11 @@ package t2_model_pkg;
       reset();
     endfunction
 
+    // Reference bit of carrier k before the PN bit
+    function bit reference(model_config_t c, int k);
+      return reference_bit[k + sequence_start(c.carriers)];
+    endfunction
+
     function void reset();
       seeded = 0;
       have_first_data = 0;
@@ -613,7 +645,7 @@ package t2_model_pkg;
       im = 0;
       if (carrier_kind(s.cfg, s.p2, s.index, k, s.continual_flag[k]) != KIND_CONTINUAL)
         return 0;
-      negate = reference_bit[k] ^ s.pn;
+      negate = reference(s.cfg, k) ^ s.pn;
       re = least_squares(s.re[k], s.cfg.gain_cp, negate);
       im = least_squares(s.im[k], s.cfg.gain_cp, negate);
       return 1;
@@ -624,14 +656,14 @@ package t2_model_pkg;
       model_config_t c;
       c = s.cfg;
       carried_count = 0;
-      for (int column = s.index % c.dy; column < c.columns; column += c.dy) begin
+      for (int column = grid_symbol(c, s.index) % c.dy; column < c.columns; column += c.dy) begin
         int k;
         int n;
         k = column * c.dx;
         n = carried_count;
         carried_column[n] = column;
-        carried_re[n] = least_squares(s.re[k], c.gain_sp, reference_bit[k] ^ s.pn);
-        carried_im[n] = least_squares(s.im[k], c.gain_sp, reference_bit[k] ^ s.pn);
+        carried_re[n] = least_squares(s.re[k], c.gain_sp, reference(c, k) ^ s.pn);
+        carried_im[n] = least_squares(s.im[k], c.gain_sp, reference(c, k) ^ s.pn);
         carried_has_tap1[n] = s.seeded && history_read(c, group - 1, column, carried_tap1_re[n], carried_tap1_im[n]);
         carried_count++;
       end
@@ -685,7 +717,7 @@ package t2_model_pkg;
         ls_im[k] = 0;
         if (kind != KIND_DATA) begin
           bit negate;
-          negate = reference_bit[k] ^ s.pn;
+          negate = reference(c, k) ^ s.pn;
           ls_re[k] = least_squares(s.re[k], kind_gain(c, kind), negate);
           ls_im[k] = least_squares(s.im[k], kind_gain(c, kind), negate);
         end
@@ -713,7 +745,7 @@ package t2_model_pkg;
         q = s.data_number / c.dy;
         t = s.data_number % c.dy;
         group = q + 1;
-        slot = s.index % c.dy;
+        slot = grid_symbol(c, s.index) % c.dy;
         column_count = c.columns;
 
         // Store the carried columns
@@ -731,7 +763,7 @@ package t2_model_pkg;
           bit available[4];
           longint sum_re;
           longint sum_im;
-          d = ((s.index - column) % c.dy + c.dy) % c.dy;
+          d = ((grid_symbol(c, s.index) - column) % c.dy + c.dy) % c.dy;
           first_group = (d <= t) ? q + 1 : q;
           taps = s.cubic ? 4 : 2;
           for (int i = 0; i < taps; i++)

@@ -72,6 +72,7 @@ module estimate_path
   logic [11:0]     carrier_re;
   logic [11:0]     carrier_im;
   t2_pkg::config_t held_config;
+  t2_pkg::mode_t   held_mode;
 
   logic            pilot_valid;
   logic            pilot_p2;
@@ -198,6 +199,7 @@ module estimate_path
     .fft_ready         (fft_ready),
     .carrier_keep      (carrier_keep),
     .held_config       (held_config),
+    .held_mode         (held_mode),
     .carrier_valid     (carrier_valid),
     .carrier_p2        (carrier_p2),
     .carrier_symbol    (carrier_symbol),
@@ -231,6 +233,7 @@ module estimate_path
     .clk              (clk),
     .reset_n          (reset_n),
     .dsp_config       (held_config),
+    .symbol_mode      (held_mode),
     .carrier_valid    (carrier_valid),
     .carrier_p2       (carrier_p2),
     .carrier_pn       (carrier_pn),

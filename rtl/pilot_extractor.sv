@@ -4,6 +4,7 @@ module pilot_extractor (
   input  logic            clk,
   input  logic            reset_n,
   input  t2_pkg::config_t dsp_config,
+  input  t2_pkg::mode_t   symbol_mode,
   input  logic            carrier_valid,
   input  logic            carrier_p2,
   input  logic            carrier_pn,
@@ -39,6 +40,7 @@ module pilot_extractor (
   logic [11:0] held_gain_p2;
   logic [11:0] held_gain_sp;
   logic [11:0] held_gain_cp;
+  logic [3:0]  held_grid_shift;
 
   logic [1:0]  dx_code;
   logic [1:0]  dy_code;
@@ -46,6 +48,7 @@ module pilot_extractor (
   logic [11:0] gain_p2;
   logic [11:0] gain_sp;
   logic [11:0] gain_cp;
+  logic [3:0]  grid_symbol;
 
   logic [4:0]  phase;
   logic [3:0]  column;
@@ -96,6 +99,7 @@ module pilot_extractor (
       held_gain_p2 <= dsp_config.gain_p2;
       held_gain_sp <= dsp_config.gain_sp;
       held_gain_cp <= dsp_config.gain_cp;
+      held_grid_shift <= symbol_mode.grid_shift;
     end
   end
 
@@ -107,11 +111,14 @@ module pilot_extractor (
   assign gain_sp = first ? dsp_config.gain_sp : held_gain_sp;
   assign gain_cp = first ? dsp_config.gain_cp : held_gain_cp;
 
+  // Move the symbol index of the scattered grid in the extended carrier mode
+  assign grid_symbol = carrier_symbol[3:0] + (first ? symbol_mode.grid_shift : held_grid_shift);
+
   // Restart the position counters at carrier 0
   assign phase_now = first ? 5'd0 : phase;
   assign column_now = first ? 4'd0 : column;
   assign p2_phase_now = first ? 3'd0 : p2_phase;
-  assign sequence_now = first ? 11'h7ff : sequence_state;
+  assign sequence_now = first ? symbol_mode.sequence_start : sequence_state;
 
   // Decode the spacings
   always_comb begin
@@ -139,8 +146,9 @@ module pilot_extractor (
   // Classify the carrier
   // The grid test of the next carrier is registered with this one, so the
   // gain select ahead of the multiplier waits only for carrier_first. At
-  // carrier 0 the phase and column are 0, so the test needs the symbol alone.
-  assign grid_first = (carrier_symbol[3:0] & first_dy_mask) == 4'h0;
+  // carrier 0 the phase and column are 0, so the test needs the symbol alone,
+  // against the origin slot that symbol control decoded with the mode.
+  assign grid_first = (carrier_symbol[3:0] & first_dy_mask) == symbol_mode.origin_slot;
   assign grid_now = first ? grid_first : grid_next;
   assign scattered = !carrier_p2 && grid_now;
   assign continual = !carrier_p2 && !scattered && carrier_cp;
@@ -171,7 +179,7 @@ module pilot_extractor (
     if (carrier_valid) begin
       phase <= phase_next;
       column <= column_next;
-      grid_next <= phase_next == 5'd0 && (column_next & dy_mask) == (carrier_symbol[3:0] & dy_mask);
+      grid_next <= phase_next == 5'd0 && (column_next & dy_mask) == (grid_symbol & dy_mask);
       p2_phase <= (p2_phase_now == dp_last) ? 3'd0 : p2_phase_now + 3'd1;
       sequence_state <= {sequence_now[9:0], sequence_now[10] ^ sequence_now[8]};
     end

@@ -14,6 +14,7 @@ module symbol_control
   output logic            fft_ready,
   output logic            carrier_keep,
   output t2_pkg::config_t held_config,
+  output t2_pkg::mode_t   held_mode,
 
   input  logic            carrier_valid,
   input  logic            carrier_p2,
@@ -93,6 +94,7 @@ module symbol_control
   logic [2:0]   start_shift;
   logic [11:0]  start_data_index;
   logic [11:0]  start_quotient;
+  logic [3:0]   start_grid_symbol;
   logic [3:0]   start_slot;
   logic         start_two_bank;
   logic [3:0]   start_write_slot;
@@ -201,6 +203,7 @@ module symbol_control
   always_ff @(posedge clk) begin
     if (state == EXAMINE) begin
       held_config <= dsp_config;
+      held_mode <= t2_pkg::carrier_mode(dsp_config);
       pending_class <= wanted_class;
       pending_cubic <= !fft_p2 && mode_cubic && cubic_allowed;
     end
@@ -223,7 +226,8 @@ module symbol_control
   assign start_shift = slot_shift(held_config.dy_code);
   assign start_data_index = carrier_symbol - first_data_symbol;
   assign start_quotient = start_data_index >> start_shift;
-  assign start_slot = carrier_symbol[3:0] & start_mask;
+  assign start_grid_symbol = carrier_symbol[3:0] + held_mode.grid_shift;
+  assign start_slot = start_grid_symbol & start_mask;
   assign start_two_bank = (23'(held_config.symbol_words) << start_shift) > 23'd1024;
   assign start_write_slot = start_two_bank ? (start_slot & (start_mask >> 1)) : start_slot;
   assign start_estimating = carrier_p2 || seeded;

@@ -109,7 +109,9 @@ package t2_bench_pkg;
                                       real time_index, channel_model channel, random_source random,
                                       symbol_record s);
     bit reference_bit[MAX_CARRIERS];
-    reference_bits(c.carriers, reference_bit);
+    int start;
+    start = sequence_start(c.carriers);
+    reference_bits(c.carriers + start, reference_bit);
     channel.symbol_response(fft_size, c.carriers, time_index);
     for (int k = 0; k < c.carriers; k++) begin
       real x_re;
@@ -124,15 +126,15 @@ package t2_bench_pkg;
           x_im = (random.next() & 32'h100) ? 0.7071 : -0.7071;
         end
         KIND_SCATTERED: begin
-          x_re = (reference_bit[k] ^ pn) ? -BOOST_SP : BOOST_SP;
+          x_re = (reference_bit[k + start] ^ pn) ? -BOOST_SP : BOOST_SP;
           x_im = 0.0;
         end
         KIND_CONTINUAL: begin
-          x_re = (reference_bit[k] ^ pn) ? -BOOST_CP : BOOST_CP;
+          x_re = (reference_bit[k + start] ^ pn) ? -BOOST_CP : BOOST_CP;
           x_im = 0.0;
         end
         default: begin
-          x_re = (reference_bit[k] ^ pn) ? -BOOST_P2 : BOOST_P2;
+          x_re = (reference_bit[k + start] ^ pn) ? -BOOST_P2 : BOOST_P2;
           x_im = 0.0;
         end
       endcase

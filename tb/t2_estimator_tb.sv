@@ -1142,17 +1142,15 @@ module t2_estimator_tb;
     int side_im;
     int k;
     bit negate;
-    bit reference[MAX_CARRIERS];
     kind = job.tune;
     s.seeded = model.seeded;
     model.gather_carried(s, model.next_group(c, job.index));
-    reference_bits(c.carriers, reference);
 
     // Alternate the sign of the pilots from column to column, for a negative frequency correlation
     if (kind == TUNE_ALTERNATE) begin
       for (n = 0; n < model.carried_count; n++) begin
         k = model.carried_column[n] * c.dx;
-        negate = reference[k] ^ s.pn;
+        negate = model.reference(c, k) ^ s.pn;
         s.re[k] = carrier_for((n % 2) ? -120 : 120, c.gain_sp, negate);
         s.im[k] = carrier_for(0, c.gain_sp, negate);
       end
@@ -1214,7 +1212,7 @@ module t2_estimator_tb;
 
     // Write the carrier and check the margin with the whole symbol
     k = model.carried_column[n] * c.dx;
-    negate = reference[k] ^ s.pn;
+    negate = model.reference(c, k) ^ s.pn;
     s.re[k] = carrier_for(best_re, c.gain_sp, negate);
     s.im[k] = carrier_for(best_im, c.gain_sp, negate);
     model.gather_carried(s, model.next_group(c, job.index));
