@@ -66,9 +66,9 @@
             "files": ["model/t2_model_pkg.sv", "tb/t2_bench_pkg.sv", "tb/t2_estimator_tb.sv"],
             "inc": ["tb"], "data": [], "seconds": 16,
             "plusargs": ["+test=workload", "+test=frames", "+test=patterns_a", "+test=patterns_b", "+test=weights",
-                         "+test=reset_dsp", "+test=reset_ring", "+test=pp1_16k,layout", "+test=wrap",
-                         "+test=ring,continual", "+test=p1", "+test=decisions,continual_pressure,continual_overflow",
-                         "+test=sequence,normal_mode", "+test=extended_mode"]},
+                         "+test=reset_dsp", "+test=reset_ring,extended_mode", "+test=pp1_16k,layout", "+test=wrap",
+                         "+test=ring,continual,sequence,normal_mode", "+test=p1",
+                         "+test=decisions,continual_pressure,continual_overflow"]},
   "spec": "doc/specification.rst",
   "model": "model/t2_model_pkg.sv",
   "macros": [
