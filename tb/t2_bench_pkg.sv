@@ -109,7 +109,9 @@ package t2_bench_pkg;
                                       real time_index, channel_model channel, random_source random,
                                       symbol_record s);
     bit reference_bit[MAX_CARRIERS];
-    reference_bits(c.carriers, reference_bit);
+    int start;
+    start = sequence_start(c.carriers);
+    reference_bits(c.carriers + start, reference_bit);
     channel.symbol_response(fft_size, c.carriers, time_index);
     for (int k = 0; k < c.carriers; k++) begin
       real x_re;
@@ -124,15 +126,15 @@ package t2_bench_pkg;
           x_im = (random.next() & 32'h100) ? 0.7071 : -0.7071;
         end
         KIND_SCATTERED: begin
-          x_re = (reference_bit[k] ^ pn) ? -BOOST_SP : BOOST_SP;
+          x_re = (reference_bit[k + start] ^ pn) ? -BOOST_SP : BOOST_SP;
           x_im = 0.0;
         end
         KIND_CONTINUAL: begin
-          x_re = (reference_bit[k] ^ pn) ? -BOOST_CP : BOOST_CP;
+          x_re = (reference_bit[k + start] ^ pn) ? -BOOST_CP : BOOST_CP;
           x_im = 0.0;
         end
         default: begin
-          x_re = (reference_bit[k] ^ pn) ? -BOOST_P2 : BOOST_P2;
+          x_re = (reference_bit[k + start] ^ pn) ? -BOOST_P2 : BOOST_P2;
           x_im = 0.0;
         end
       endcase
@@ -319,24 +321,34 @@ package t2_bench_pkg;
     return pattern;
   endfunction
 
+  // Carrier values that a test gives in place of the channel's
+  class carrier_values;
+    int re[MAX_CARRIERS];
+    int im[MAX_CARRIERS];
+  endclass
+
   // A symbol for the FFT driver to send, with the cycles that fft_valid stays low before some of its carriers
   class symbol_job;
     bit p2;
+    bit pn;
     int index;
     real time_index;
     channel_model channel;
     continual_pattern continual;
     int tune;
+    carrier_values given;
     int pause[int];
 
     function new(bit p2_symbol, int symbol_index, real symbol_time, channel_model symbol_channel,
                  continual_pattern symbol_continual, int tune_kind);
       p2 = p2_symbol;
+      pn = symbol_index % 2;
       index = symbol_index;
       time_index = symbol_time;
       channel = symbol_channel;
       continual = symbol_continual;
       tune = tune_kind;
+      given = null;
     endfunction
   endclass
 
