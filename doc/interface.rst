@@ -292,13 +292,15 @@ Edge pilots and the pilots of a frame-closing symbol are not kinds of their own,
 - An edge pilot of a data symbol, carrier 0 or Nc - 1, has ``est_kind`` 1 in the symbols whose scattered grid passes through it. In the others it has 2 if ``fft_cp`` marks it and 0 if not. In a P2 symbol both edge carriers lie on the P2 grid in every 8 MHz mode and have ``est_kind`` 3.
 - A frame-closing symbol is sent as a data symbol with its own index l. Its pilots on the scattered grid of l have ``est_kind`` 1 and enter the history like any scattered pilot. Its other pilots have ``est_kind`` 2 where ``fft_cp`` marks them and 0 elsewhere, and no estimate uses their values, except on ``est_cp_*`` for those marked. Marking all of them can exceed the density that the continual queue carries, so the stream is then held or continual pilots are lost from ``est_kind`` as described below.
 
-``fft_ready`` is high during a symbol unless the continual queue is nearly full. It is low for one cycle after every symbol's last carrier, while the next carrier 0 is examined, and can stay low before that carrier 0 for these reasons:
+``fft_ready`` is high during a symbol unless the continual queue is nearly full. It is low for at least one cycle after every symbol's last carrier, while the next carrier 0 is examined. While carrier 0 waits, it is examined in every cycle, and the configuration applied by the cycle before its acceptance counts, its weight set included. ``fft_ready`` can stay low before that carrier 0 for these reasons:
 
 - ``rst_dsp_n`` is asserted, or the apply that follows its release has not landed.
 - The weight set that the symbol wants is being reloaded, or waits for the previous symbol's last estimate.
 - The statistics of the data symbol two before it are not yet complete.
 - The estimates of earlier symbols have slipped behind their lag, until they have caught up. A carrier 0 is accepted only while at most 108 of them are still to come (specification, Estimate stream).
 - The continual queue is nearly full.
+
+Between symbols and after the apply that follows ``rst_dsp_n``, ``fft_ready`` stays low until a carrier is offered, so the FFT raises ``fft_valid`` without waiting for ``fft_ready``. A carrier other than 0 offered then is accepted and discarded, with the rest of its symbol.
 
 The continual queue carries each continual pilot of a symbol that gives estimates from the extractor to ``est_kind``. It holds 16 entries and is nearly full when its entries, the flagged carriers of data symbols accepted in the last three cycles that have not reached it, and one carrier for a high ``fft_ready`` add up to 16. Inside a symbol, ``fft_ready`` drops only for this reason and for ``rst_dsp_n``, and never for more than 107 consecutive cycles, plus one for each cycle that the estimates slip from the previous symbol's carrier 0 on (specification, Overflow).
 

@@ -7,7 +7,7 @@ Two streams pass through it. Time-domain samples enter on the west edge at 9.142
 
 Every result is bit-exact to the reference model in ``model/``. The ports and registers are listed in the interface document, which is the reference for verification.
 
-The RTL is frozen at commit ``3a3712e``, the continual overflow change of release 1.2 made on the RTL of release 1.1 (commit ``2f993e4``), together with the outline that the Floorplan section derives from it. Release 1.2 is built as an ECO on release 1.1's final database, so that everything that the change does not touch keeps its place and timing. From then on an RTL change needs a reason from a report, a review or a failing test, and the reason goes into the commit and the run record that follows it. The first freeze, at commit ``8267479``, fixed the outline, and the RTL changes since then answer the findings S1, S2, S4 and S1d of the design review. The head copies of S1d came after release 1.0, which was built from commit ``5c6dbc7``.
+The RTL is frozen at commit ``f9f06bd``, which carries release 1.1's RTL (commit ``2f993e4``) with the continual overflow change and the repairs of the reference sequence, the carrier modes, the output slip, the table write during ``rst_dsp_n`` and the request edge under ``rst_ring_n``. The outline is the one that the Floorplan section derives. Release 1.2 is laid out from this RTL by a new run of the flow. From then on an RTL change needs a reason from a report, a review or a failing test, and the reason goes into the commit and the run record that follows it. The first freeze, at commit ``8267479``, fixed the outline, and the RTL changes since then answer the findings S1, S2, S4 and S1d of the design review. The head copies of S1d came after release 1.0, which was built from commit ``5c6dbc7``.
 
 Clocks, resets and modes
 ------------------------
@@ -47,7 +47,7 @@ While ``rst_ring_n`` is asserted, the ring ignores ``ring_in_*``, drives ``ring_
 
 In ``shift`` mode every reset synchronizer is bypassed, so ``rst_dsp_n`` and ``rst_ring_n`` reach the registers directly, and every clock gate is forced open.
 
-Every functional flop is on a scan chain, the three flops that release 1.2 adds among them, each on the chain of its clock next to its nearest neighbour. The spare flops are on no chain. Their clock, reset, data and scan inputs are tied low with the rest of their group, so they sit in reset, and a metal change that puts one to use also decides its chain.
+Every flop is on a scan chain, and the block has no spare cells.
 
 Number formats
 --------------
@@ -83,7 +83,7 @@ A complex value is a pair (re, im), and every complex operation rounds and satur
 Symbol parameters
 -----------------
 
-A symbol takes the pattern registers of the configuration applied by the cycle in which its first carrier is examined, one cycle before it is accepted, and keeps them to its last estimate. An apply that lands during a symbol therefore takes effect at the next symbol.
+A symbol takes the pattern registers of the configuration applied by the cycle before its first carrier is accepted, and keeps them to its last estimate. While carrier 0 waits, it is examined in every cycle, and the configuration applied by the cycle before its acceptance counts, its weight set included. An apply that lands during a symbol therefore takes effect at the next symbol.
 
 .. list-table::
    :header-rows: 1
