@@ -161,6 +161,11 @@ foreach name [electrical_drivers 1] {
   incr buffered
 }
 
+# Size the cells near a slew or capacitance limit, and keep those that have
+# no larger size for a buffer at their pin after the setup repair. Left
+# alone, run 032's two sg13g2_nor2_2 drivers of 1 mm wires failed sign-off's
+# capacitance limit with 308 and 304 fF against 300.
+set unsized_drivers [dict create]
 for {set round 0} {$round < 3} {incr round} {
   set drivers [electrical_drivers]
   if {[llength $drivers] == 0} {
@@ -171,6 +176,11 @@ for {set round 0} {$round < 3} {incr round} {
     set larger [larger_cell $master]
     if {$larger eq ""} {
       puts "No larger cell than $master for $name"
+      foreach iterm [[$block findInst [string map {[ \\[ ] \\]} $name]] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set unsized_drivers $iterm $name
+        }
+      }
       continue
     }
     replace_cell $name $larger
@@ -216,16 +226,26 @@ foreach path [find_timing_paths -path_delay max -scenes slow -slack_max [expr {$
     }
   }
 }
-set stage_buffers 0
+set stage_nets [dict create]
 dict for {iterm pin} $slow_drivers {
+  dict set stage_nets $iterm [get_nets -of_objects $pin]
+}
+dict for {iterm name} $unsized_drivers {
+  if {![dict exists $stage_nets $iterm]} {
+    puts "Electrical stage $name/[[$iterm getMTerm] getName]: near its limit with no larger size"
+    dict set stage_nets $iterm [get_nets [[$iterm getNet] getName]]
+  }
+}
+set stage_buffers 0
+dict for {iterm net} $stage_nets {
   set box [$iterm getBBox]
   set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -location $location \
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location $location \
     -buffer_name eco_stage_buffer_$stage_buffers -net_name eco_stage_net_$stage_buffers
   incr stage_buffers
 }
-puts "Buffered $stage_buffers slow stages"
+puts "Buffered $stage_buffers slow and electrical stages"
 
 repair_timing -hold -hold_margin 0.08 -verbose
 
