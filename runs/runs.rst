@@ -276,3 +276,30 @@ Each row is one run of the flow that decided something. Its record, in this fold
      - 0
      - 0 router violations; ``frozen`` passed after the ECO (1,445 cells added, 17 removed, 1 resized, none moved, 1,127 nets rerouted)
      - spares at 149.4 um; not signed off
+   * - 030 five RTL repairs on the testbench
+     - ``f9f06bd``
+     - testbench, coverage and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - each repair's test fails before it and passes after; merged bench passes, coverage 99.0% of lines and 97.6% of branches, mutants 28 of 30 and 20 of 20
+   * - 031 new flow run on the continual overflow RTL
+     - ``f583c86`` (RTL ``3a3712e``)
+     - synthesis to the final views, no sign-off
+     - -0.190 (OpenROAD, final slow SPEF)
+     - -
+     - -
+     - 0
+     - -
+     - 1,192 channel tiles over 90%; the pilot extractor's gain select spread east of its multiplier
+   * - 032 release 1.2 laid out
+     - ``c45c3dc`` (RTL ``f9f06bd``)
+     - final views, ``make signoff``
+     - +0.029 (sign-off)
+     - 0
+     - +0.085 (fast)
+     - 0
+     - 0
+     - 50.3%, 399 channel tiles over 90%; ``electrical`` fails on two NOR2 drivers at 308 and 304 fF against 300
