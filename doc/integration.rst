@@ -39,14 +39,14 @@ Layers and power
 
 Signals use Metal2 to Metal5 inside the block. The power grid uses Metal1 followpins, horizontal Metal5 straps, which also cross the SRAMs' Metal4 supply pins, and vertical TopMetal1 straps at a pitch of 75.6 um. The TopMetal1 straps are the block's supply pins, ``VDD`` and ``VSS``. TopMetal2 is free for the chip, which joins the TopMetal1 straps from above.
 
-The limit of 3% static IR drop applies to the block under the sustained workload, fed at its TopMetal1 pins. The chip's own drop down to those pins adds to it, so the chip's budget must leave room for the block's own 0.14% (1.63 mV on VDD and 1.19 mV on VSS at 58.6 mW, run 023).
+The limit of 3% static IR drop applies to the block under the sustained workload, fed at its TopMetal1 pins. The chip's own drop down to those pins adds to it, so the chip's budget must leave room for the block's own 0.13% (1.13 mV on VDD and 1.53 mV on VSS at 58.7 mW, run 033).
 
 Clocks and resets
 -----------------
 
 ``clk_dsp`` and ``clk_ring`` are asynchronous, and every crossing between them is a request and acknowledge handshake with held data. Port budgets count from the mean clock arrival at the registers, so the chip's clock tree must deliver both clocks with the insertion delay that the block's Liberty views give.
 
-The table gives the clock arrival at the registers of each port group in the final database (run 023, ``scripts/port_clocks.tcl``), from the clock pin, on extracted parasitics. Balance the chip's tree against the mean of each group.
+The table gives the clock arrival at the registers of each port group in the final database (run 033, ``scripts/port_clocks.tcl``), from the clock pin, on extracted parasitics. Balance the chip's tree against the mean of each group.
 
 .. list-table::
    :header-rows: 1
@@ -61,54 +61,54 @@ The table gives the clock arrival at the registers of each port group in the fin
    * - ``fft_*`` inputs
      - ``clk_dsp``
      - 88
-     - 3.927
-     - 0.082
+     - 3.939
+     - 0.065
      - 1.750
-     - 0.052
+     - 0.029
    * - ``fft_ready``
      - ``clk_dsp``
      - 1
-     - 3.918
+     - 3.928
      - 0
-     - 1.750
+     - 1.745
      - 0
    * - ``est_*``
      - ``clk_dsp``
      - 75
-     - 3.985
-     - 0.434
-     - 1.796
-     - 0.261
+     - 3.946
+     - 0.094
+     - 1.757
+     - 0.042
    * - ``smp_*``
      - ``clk_dsp``
      - 21
-     - 3.903
-     - 0.024
-     - 1.747
-     - 0.017
+     - 3.940
+     - 0.013
+     - 1.761
+     - 0.007
    * - ``p1_*``
      - ``clk_dsp``
      - 29
-     - 3.909
-     - 0.025
-     - 1.748
-     - 0.014
+     - 4.001
+     - 0.221
+     - 1.796
+     - 0.150
    * - ``ring_in_*``
      - ``clk_ring``
-     - 27
-     - 2.292
-     - 0.033
-     - 1.048
-     - 0.027
+     - 28
+     - 2.207
+     - 0.069
+     - 1.006
+     - 0.051
    * - ``ring_out_*``
      - ``clk_ring``
      - 26
-     - 2.294
-     - 0.019
-     - 1.057
-     - 0.012
+     - 2.165
+     - 0.143
+     - 0.991
+     - 0.065
 
-The Liberty views of release 1.1's final database, written the new way (Liberty views), give the insertion delay at each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, behind the budget's driver less its delay into the pin capacitance, and without derates. Release 1.1's views as shipped gave 2.400 and 3.731 ns for ``clk_dsp`` at the slow corner, from an ideal edge. The earliest ``clk_dsp`` arrival is that of the SRAM clock pins, which the tree clocks two stages early. The port groups' registers lie near the latest arrival, as the table above shows.
+The Liberty views of release 1.2 (run 033) give the insertion delay at each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, behind the budget's driver less its delay into the pin capacitance, and without derates. The table gives the rising edge's figures. Release 1.1's views as shipped gave 2.400 and 3.731 ns for ``clk_dsp`` at the slow corner, from an ideal edge, and its views written the new way 2.465 and 3.800 ns. The earliest ``clk_dsp`` arrival is that of the SRAM clock pins, which the tree clocks two stages early. The port groups' registers lie near the latest arrival, as the table above shows.
 
 .. list-table::
    :header-rows: 1
@@ -118,20 +118,20 @@ The Liberty views of release 1.1's final database, written the new way (Liberty 
      - Typical, min and max (ns)
      - Fast, min and max (ns)
    * - ``clk_dsp``
-     - 2.465, 3.800
-     - 1.623, 2.495
-     - 1.160, 1.782
+     - 2.488, 3.792
+     - 1.604, 2.472
+     - 1.128, 1.753
    * - ``clk_ring``
-     - 1.897, 2.152
-     - 1.249, 1.435
-     - 0.889, 1.035
+     - 1.738, 2.068
+     - 1.148, 1.390
+     - 0.817, 1.006
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer inside the block. You can release them in either order. After ``rst_dsp_n`` is released, the block takes one apply of the ring's configuration before it accepts carriers, so the ring must be out of reset for the datapath to start.
 
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 6 on ``clk_dsp`` and chain 7 on ``clk_ring``, so that no chain crosses a clock domain. Release 1.2 adds its three new flops to the chains, each after its nearest scan flop of the same clock, so three chains are one flop longer than in release 1.1. The spare flops are on no chain. Shift with ``scan_mode`` and ``scan_en`` high and both clocks at 40 ns. ``scan_mode`` bypasses the reset synchronizers and opens every clock gate. In the functional mode, tie ``scan_mode`` and ``scan_en`` low.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 6 on ``clk_dsp`` and chain 7 on ``clk_ring``, so that no chain crosses a clock domain. Shift with ``scan_mode`` and ``scan_en`` high and both clocks at 40 ns. ``scan_mode`` bypasses the reset synchronizers and opens every clock gate. In the functional mode, tie ``scan_mode`` and ``scan_en`` low.
 
 Known limits
 ------------
@@ -233,7 +233,7 @@ Constraints
 Release 1.2
 -----------
 
-Release 1.2 carries one functional change, the continual overflow change, made as an ECO on release 1.1's final database, and adds spare cells for later metal-only changes. The pins, pin order, outline, power grid and clock trees, and the place of every cell that the patch does not remove, are those of release 1.1. Sign-off's ``frozen`` check compares the database with release 1.1's and lists every difference. It passed on the routed patch of runs 027 to 029 (run 029: 1,443 cells added, 17 removed, none resized or moved). Release 1.2 is not signed off yet. Its routed patch meets setup with +0.107 ns and hold with +0.057 ns on the extracted routing (run 029), but the final database, the views and sign-off are still to run, so the port timing table below waits for them.
+Release 1.2 is the RTL of commit ``f9f06bd`` laid out by a new run of the flow. It carries the continual overflow change and five repairs: the standard's reference sequence, the carrier modes of 8K, 16K and 32K, the bound on the output slip, the table write sent during ``rst_dsp_n``, and the request edge of the ring crossings under ``rst_ring_n``. The pins, pin order, outline, macro places and power grid come from the same floorplan scripts as release 1.1 and are unchanged. Every standard cell, the clock trees and the routing are new, and the block has no spare cells.
 
 What changed at the ports:
 
@@ -246,30 +246,29 @@ What changed at the ports:
    * - Pins, layers, pin order, outline, supply straps
      - as listed above
      - unchanged
+   * - ``est_*`` and ``est_cp_*`` values
+     - pilots signed by a sequence that differs from the standard's from carrier 13 on, and by the normal mode's index and the extended mode's grid of carrier 0
+     - the standard's reference sequence and scattered grid in every 8 MHz mode, which ``CARRIERS`` selects (interface document, the FFT stream)
    * - ``fft_ready``
      - low until ``rst_dsp_n`` after a flag pattern that fills the continual queue while the filter waits for input
-     - never held for good. Inside a symbol it is low for at most 107 consecutive cycles, plus one for each read that a bank write delays
+     - never held for good. Inside a symbol it is low for at most 107 consecutive cycles, plus one for each cycle that the estimates slip. A carrier 0 also waits while the estimates of earlier symbols are behind their lag, one cycle a symbol in a PP1 stream
    * - ``est_kind``
      - 2 for every continual pilot
-     - 0 for a continual pilot lost to such a pattern, otherwise as before. Every pattern that release 1.1 carries gives the same outputs in every cycle
+     - 0 for a continual pilot lost to such a pattern, otherwise as before
    * - ``STATUS``
      - bit 5 reads 0, writes ignored
      - bit 5 is ``CP_LOST``, set by a loss and cleared by a write of 1 to it or by ``rst_ring_n``. The other bits ignore writes as before
-
-Spare cells
-~~~~~~~~~~~
-
-The block holds 105 spare groups. Each group has one ``sg13g2_sdfrbpq_1`` (scan flop with reset), ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_inv_1``, ``sg13g2_mux2_1`` and ``sg13g2_buf_1``, named ``spare_G_KIND``, and one ``sg13g2_tielo`` (``spare_G_tie``) whose net ``spare_G_low`` ties every input of the group, the flop's clock, reset and scan inputs included. The outputs are open, and every spare cell is marked dont_touch. That is 105 cells of each kind, 840 in all. The groups stand on a hexagonal grid of five rows, the outer rows 60 um inside the core, about 255 um apart in each row and offset by half a pitch between rows. A centre that falls on an SRAM moves to the SRAM's nearest free edge, and a group is added where a logic cell would otherwise lie more than 147 um from every group. ``scripts/check_spares.tcl`` lists every group with its position, and gives the largest distance from a logic cell to the nearest complete group, which must stay within 150 um (149.4 um on the routed patch of run 027, and 286.2 um there with five groups removed, which fails). ``make signoff`` writes the list to ``build/t2_estimator/final/spares.rpt``.
-
-To use a spare in a metal-only change, cut its input from ``spare_G_low`` and connect it, and for the flop connect its clock to a leaf of the clock tree and its reset to the reset net of its neighbours. The flops are on no scan chain.
+   * - ``TABLE_WRITE``
+     - a write sent during ``rst_dsp_n`` reads done and is lost
+     - the write waits with ``TABLE_BUSY`` at 1 and lands after the release
 
 Checks to repeat at the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The chip's DRC, LVS and antenna checks with the new GDS and netlist, because the patch changes the base layers.
-* Chip timing with the new Liberty views. ``scripts/view_difference.py`` tabulates each port group's figures in release 1.2's views and their difference from release 1.1's views written the same way, once release 1.2's views exist. Release 1.1's views as shipped were timed from an ideal clock edge, and at the slow corner their clock came up to 75 ps early against the views of this release (Timing-model correlation).
-* Scan: three chains are one flop longer, so the chip's scan patterns must be generated again from the new netlist.
-* Software: ``STATUS`` bit 5 and its clearing.
+* The chip's DRC, LVS and antenna checks with the new GDS and netlist.
+* Chip timing with the new Liberty views, and the balance of the chip's clock tree against the new port-register arrivals (Clocks and resets).
+* Scan: the chains are stitched anew, so the chip's scan patterns must be generated again from the new netlist.
+* Software: ``STATUS`` bit 5 and its clearing, and ``TABLE_BUSY`` during ``rst_dsp_n``.
 
 Timing-model correlation
 ------------------------
@@ -293,7 +292,7 @@ It fails when any difference exceeds 0.025 ns, half the hold uncertainty, at any
    VIEW_MODE=func VIEW_CORNER=slow FLOW_BUILD=build/t2_estimator \
      openroad -no_init -exit scripts/view_correlation.tcl
 
-Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructuredText in ``correlation_MODE_CORNER.rst`` to ``build/t2_estimator/final/``. ``VIEW_LIBERTY`` names another view file to compare. The tables below come from release 1.1's final database (runs 023 and 026) with views written the new way, since release 1.2's final database is not built yet. All six mode and corner runs passed within 0.001 ns. Release 1.1's views as shipped, from an ideal clock edge, fail the slow corner at this tolerance, with differences up to 0.075 ns on the ``ring_out_*`` outputs, and a typical view given as the slow one fails with every figure beyond it.
+Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructuredText in ``correlation_MODE_CORNER.rst`` to ``build/t2_estimator/final/``. ``VIEW_LIBERTY`` names another view file to compare. The tables below come from release 1.2's final database (run 033), where all six mode and corner runs passed within 0.001 ns. On release 1.1's database, the views as shipped, from an ideal clock edge, failed the slow corner at this tolerance, with differences up to 0.075 ns on the ``ring_out_*`` outputs, and a typical view given as the slow one failed with every figure beyond it.
 
 
 ``func``, slow corner:
@@ -310,73 +309,73 @@ Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructur
      - Difference (ns)
    * - ``fft_*`` inputs
      - setup slack
-     - 0.554
-     - 0.554
-     - +0.000
+     - 0.110
+     - 0.110
+     - -0.000
    * - ``fft_*`` inputs
      - hold slack
-     - 0.303
-     - 0.303
+     - 0.311
+     - 0.311
      - +0.000
    * - ``fft_ready``
      - clock to output, late
-     - 4.908
-     - 4.908
-     - +0.000
+     - 5.213
+     - 5.213
+     - -0.000
    * - ``fft_ready``
      - clock to output, early
-     - 4.379
-     - 4.379
-     - +0.000
+     - 4.627
+     - 4.627
+     - -0.000
    * - ``est_*``
      - clock to output, late
-     - 5.797
-     - 5.797
+     - 6.677
+     - 6.677
      - -0.000
    * - ``est_*``
      - clock to output, early
-     - 4.019
-     - 4.019
-     - +0.000
+     - 4.063
+     - 4.064
+     - -0.000
    * - ``smp_*``
      - setup slack
-     - 1.539
-     - 1.539
+     - 1.710
+     - 1.710
      - -0.000
    * - ``smp_*``
      - hold slack
-     - 0.555
-     - 0.555
+     - 0.509
+     - 0.509
      - +0.000
    * - ``p1_*``
      - clock to output, late
-     - 4.763
-     - 4.763
-     - -0.000
+     - 5.058
+     - 5.059
+     - -0.001
    * - ``p1_*``
      - clock to output, early
-     - 4.121
-     - 4.121
+     - 4.123
+     - 4.123
      - -0.000
    * - ``ring_in_*``
      - setup slack
-     - 16.272
-     - 16.272
+     - 13.727
+     - 13.727
      - -0.000
    * - ``ring_in_*``
      - hold slack
-     - 0.551
-     - 0.551
+     - 0.479
+     - 0.478
      - +0.000
    * - ``ring_out_*``
      - clock to output, late
-     - 3.836
-     - 3.836
+     - 4.202
+     - 4.202
      - -0.000
    * - ``ring_out_*``
      - clock to output, early
-     - 3.023
-     - 3.023
+     - 3.127
+     - 3.127
      - -0.000
 
 ``func``, typical corner:
@@ -393,73 +392,73 @@ Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructur
      - Difference (ns)
    * - ``fft_*`` inputs
      - setup slack
-     - 2.374
-     - 2.374
+     - 2.089
+     - 2.089
      - +0.000
    * - ``fft_*`` inputs
      - hold slack
-     - 0.159
-     - 0.159
-     - -0.000
+     - 0.140
+     - 0.140
+     - +0.000
    * - ``fft_ready``
      - clock to output, late
-     - 3.106
-     - 3.107
+     - 3.280
+     - 3.280
      - -0.000
    * - ``fft_ready``
      - clock to output, early
-     - 2.766
-     - 2.767
+     - 2.904
+     - 2.904
      - -0.000
    * - ``est_*``
      - clock to output, late
-     - 3.609
-     - 3.609
+     - 4.126
+     - 4.126
      - -0.000
    * - ``est_*``
      - clock to output, early
-     - 2.566
-     - 2.566
+     - 2.595
+     - 2.595
      - -0.000
    * - ``smp_*``
      - setup slack
-     - 2.563
-     - 2.563
+     - 2.666
+     - 2.666
      - -0.000
    * - ``smp_*``
      - hold slack
-     - 0.302
-     - 0.302
-     - -0.000
+     - 0.277
+     - 0.277
+     - +0.000
    * - ``p1_*``
      - clock to output, late
-     - 3.024
-     - 3.025
-     - -0.001
+     - 3.246
+     - 3.246
+     - -0.000
    * - ``p1_*``
      - clock to output, early
-     - 2.627
-     - 2.628
+     - 2.629
+     - 2.629
      - -0.000
    * - ``ring_in_*``
      - setup slack
-     - 17.570
-     - 17.571
-     - -0.000
+     - 16.163
+     - 16.163
+     - +0.000
    * - ``ring_in_*``
      - hold slack
-     - 0.352
-     - 0.352
+     - 0.284
+     - 0.284
      - +0.000
    * - ``ring_out_*``
      - clock to output, late
-     - 2.412
-     - 2.413
+     - 2.605
+     - 2.606
      - -0.000
    * - ``ring_out_*``
      - clock to output, early
-     - 1.914
-     - 1.914
+     - 1.956
+     - 1.956
      - -0.000
 
 ``func``, fast corner:
@@ -476,73 +475,73 @@ Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructur
      - Difference (ns)
    * - ``fft_*`` inputs
      - setup slack
-     - 3.381
-     - 3.381
-     - +0.000
+     - 3.190
+     - 3.190
+     - -0.000
    * - ``fft_*`` inputs
      - hold slack
-     - 0.085
-     - 0.085
+     - 0.053
+     - 0.052
      - +0.000
    * - ``fft_ready``
      - clock to output, late
-     - 2.122
-     - 2.122
+     - 2.222
+     - 2.222
      - -0.000
    * - ``fft_ready``
      - clock to output, early
-     - 1.898
-     - 1.898
+     - 1.978
+     - 1.979
      - -0.000
    * - ``est_*``
      - clock to output, late
-     - 2.469
-     - 2.469
+     - 2.725
+     - 2.725
      - -0.000
    * - ``est_*``
      - clock to output, early
-     - 1.777
-     - 1.777
+     - 1.787
+     - 1.787
      - -0.000
    * - ``smp_*``
      - setup slack
-     - 3.157
-     - 3.157
+     - 3.219
+     - 3.219
      - -0.000
    * - ``smp_*``
      - hold slack
-     - 0.173
-     - 0.173
-     - +0.000
+     - 0.162
+     - 0.162
+     - -0.000
    * - ``p1_*``
      - clock to output, late
-     - 2.078
-     - 2.078
+     - 2.249
+     - 2.249
      - -0.001
    * - ``p1_*``
      - clock to output, early
-     - 1.817
-     - 1.817
+     - 1.818
+     - 1.819
      - -0.000
    * - ``ring_in_*``
      - setup slack
-     - 18.396
-     - 18.396
-     - -0.000
+     - 17.501
+     - 17.501
+     - +0.000
    * - ``ring_in_*``
      - hold slack
-     - 0.156
-     - 0.155
+     - 0.174
+     - 0.174
      - +0.000
    * - ``ring_out_*``
      - clock to output, late
-     - 1.610
-     - 1.610
+     - 1.700
+     - 1.700
      - -0.000
    * - ``ring_out_*``
      - clock to output, early
-     - 1.307
-     - 1.307
+     - 1.314
+     - 1.314
      - -0.000
 
 ``shift``, slow corner:
@@ -559,93 +558,93 @@ Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructur
      - Difference (ns)
    * - ``fft_*`` inputs
      - setup slack
-     - 15.040
-     - 15.040
-     - +0.000
+     - 14.596
+     - 14.596
+     - -0.000
    * - ``fft_*`` inputs
      - hold slack
-     - 0.303
-     - 0.303
+     - 0.311
+     - 0.311
      - +0.000
    * - ``fft_ready``
      - clock to output, late
-     - 4.960
-     - 4.960
+     - 5.261
+     - 5.261
      - -0.000
    * - ``fft_ready``
      - clock to output, early
-     - 4.420
-     - 4.420
-     - +0.000
+     - 4.665
+     - 4.666
+     - -0.000
    * - ``est_*``
      - clock to output, late
-     - 5.855
-     - 5.855
+     - 6.735
+     - 6.735
      - -0.000
    * - ``est_*``
      - clock to output, early
-     - 4.057
-     - 4.057
-     - +0.000
+     - 4.102
+     - 4.103
+     - -0.000
    * - ``smp_*``
      - setup slack
-     - 17.025
-     - 17.025
+     - 17.196
+     - 17.196
      - -0.000
    * - ``smp_*``
      - hold slack
-     - 0.555
-     - 0.555
+     - 0.509
+     - 0.509
      - +0.000
    * - ``p1_*``
      - clock to output, late
-     - 4.763
-     - 4.763
-     - -0.000
+     - 5.058
+     - 5.059
+     - -0.001
    * - ``p1_*``
      - clock to output, early
-     - 4.121
-     - 4.122
+     - 4.123
+     - 4.123
      - -0.000
    * - ``ring_in_*``
      - setup slack
-     - 16.272
-     - 16.272
+     - 13.727
+     - 13.727
      - -0.000
    * - ``ring_in_*``
      - hold slack
-     - 0.551
-     - 0.551
+     - 0.479
+     - 0.478
      - +0.000
    * - ``ring_out_*``
      - clock to output, late
-     - 3.836
-     - 3.836
+     - 4.202
+     - 4.202
      - -0.000
    * - ``ring_out_*``
      - clock to output, early
-     - 3.023
-     - 3.023
+     - 3.127
+     - 3.127
      - -0.000
    * - ``scan_in*``
      - setup slack
-     - 17.532
-     - 17.532
+     - 17.620
+     - 17.620
      - -0.000
    * - ``scan_in*``
      - hold slack
-     - 0.504
-     - 0.504
-     - -0.000
+     - 0.393
+     - 0.393
+     - +0.000
    * - ``scan_out*``
      - clock to output, late
-     - 6.319
-     - 6.319
+     - 6.183
+     - 6.184
      - -0.000
    * - ``scan_out*``
      - clock to output, early
-     - 4.338
-     - 4.338
+     - 3.997
+     - 3.997
      - -0.000
 
 ``shift``, typical corner:
@@ -662,93 +661,93 @@ Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructur
      - Difference (ns)
    * - ``fft_*`` inputs
      - setup slack
-     - 16.860
-     - 16.860
+     - 16.575
+     - 16.575
      - +0.000
    * - ``fft_*`` inputs
      - hold slack
-     - 0.159
-     - 0.159
-     - -0.000
+     - 0.140
+     - 0.140
+     - +0.000
    * - ``fft_ready``
      - clock to output, late
-     - 3.139
-     - 3.139
+     - 3.310
+     - 3.311
      - -0.000
    * - ``fft_ready``
      - clock to output, early
-     - 2.792
-     - 2.792
+     - 2.927
+     - 2.927
      - -0.000
    * - ``est_*``
      - clock to output, late
-     - 3.646
-     - 3.646
+     - 4.163
+     - 4.164
      - -0.000
    * - ``est_*``
      - clock to output, early
-     - 2.589
-     - 2.590
+     - 2.618
+     - 2.619
      - -0.000
    * - ``smp_*``
      - setup slack
-     - 18.049
-     - 18.049
+     - 18.152
+     - 18.152
      - -0.000
    * - ``smp_*``
      - hold slack
-     - 0.302
-     - 0.302
-     - -0.000
+     - 0.277
+     - 0.277
+     - +0.000
    * - ``p1_*``
      - clock to output, late
-     - 3.024
-     - 3.025
-     - -0.001
+     - 3.246
+     - 3.246
+     - -0.000
    * - ``p1_*``
      - clock to output, early
-     - 2.627
-     - 2.628
+     - 2.629
+     - 2.629
      - -0.000
    * - ``ring_in_*``
      - setup slack
-     - 17.570
-     - 17.571
-     - -0.000
+     - 16.163
+     - 16.163
+     - +0.000
    * - ``ring_in_*``
      - hold slack
-     - 0.352
-     - 0.352
+     - 0.284
+     - 0.284
      - +0.000
    * - ``ring_out_*``
      - clock to output, late
-     - 2.412
-     - 2.413
+     - 2.605
+     - 2.606
      - -0.000
    * - ``ring_out_*``
      - clock to output, early
-     - 1.914
-     - 1.914
+     - 1.956
+     - 1.956
      - -0.000
    * - ``scan_in*``
      - setup slack
-     - 18.242
-     - 18.242
+     - 18.359
+     - 18.359
      - +0.000
    * - ``scan_in*``
      - hold slack
-     - 0.239
-     - 0.239
-     - -0.000
+     - 0.210
+     - 0.210
+     - +0.000
    * - ``scan_out*``
      - clock to output, late
-     - 4.026
-     - 4.026
+     - 3.949
+     - 3.949
      - -0.000
    * - ``scan_out*``
      - clock to output, early
-     - 2.783
-     - 2.783
+     - 2.566
+     - 2.566
      - -0.000
 
 ``shift``, fast corner:
@@ -765,91 +764,91 @@ Each run writes ``correlation_MODE_CORNER.rpt`` and the same table as reStructur
      - Difference (ns)
    * - ``fft_*`` inputs
      - setup slack
-     - 17.867
-     - 17.867
-     - +0.000
+     - 17.676
+     - 17.676
+     - -0.000
    * - ``fft_*`` inputs
      - hold slack
-     - 0.085
-     - 0.085
+     - 0.053
+     - 0.052
      - +0.000
    * - ``fft_ready``
      - clock to output, late
-     - 2.143
-     - 2.143
+     - 2.242
+     - 2.242
      - -0.000
    * - ``fft_ready``
      - clock to output, early
-     - 1.915
-     - 1.915
+     - 1.994
+     - 1.994
      - -0.000
    * - ``est_*``
      - clock to output, late
-     - 2.492
-     - 2.492
+     - 2.748
+     - 2.749
      - -0.000
    * - ``est_*``
      - clock to output, early
-     - 1.793
-     - 1.793
+     - 1.803
+     - 1.803
      - -0.000
    * - ``smp_*``
      - setup slack
-     - 18.643
-     - 18.643
+     - 18.705
+     - 18.705
      - -0.000
    * - ``smp_*``
      - hold slack
-     - 0.173
-     - 0.173
-     - +0.000
+     - 0.162
+     - 0.162
+     - -0.000
    * - ``p1_*``
      - clock to output, late
-     - 2.078
-     - 2.078
+     - 2.249
+     - 2.249
      - -0.001
    * - ``p1_*``
      - clock to output, early
-     - 1.817
-     - 1.817
+     - 1.818
+     - 1.819
      - -0.000
    * - ``ring_in_*``
      - setup slack
-     - 18.396
-     - 18.396
-     - -0.000
+     - 17.501
+     - 17.501
+     - +0.000
    * - ``ring_in_*``
      - hold slack
-     - 0.156
-     - 0.155
+     - 0.174
+     - 0.174
      - +0.000
    * - ``ring_out_*``
      - clock to output, late
-     - 1.610
-     - 1.610
+     - 1.700
+     - 1.700
      - -0.000
    * - ``ring_out_*``
      - clock to output, early
-     - 1.307
-     - 1.307
+     - 1.314
+     - 1.314
      - -0.000
    * - ``scan_in*``
      - setup slack
-     - 18.659
-     - 18.659
-     - -0.000
+     - 18.763
+     - 18.763
+     - +0.000
    * - ``scan_in*``
      - hold slack
-     - 0.115
-     - 0.114
+     - 0.117
+     - 0.117
      - +0.000
    * - ``scan_out*``
      - clock to output, late
-     - 2.767
-     - 2.767
+     - 2.747
+     - 2.747
      - -0.000
    * - ``scan_out*``
      - clock to output, early
-     - 1.932
-     - 1.932
+     - 1.768
+     - 1.768
      - -0.000

@@ -573,7 +573,7 @@ The apply waits four cycles after ``APPLY`` passes node 0, so that register writ
 Size
 ----
 
-The requirements estimate about 32,000 cells. Synthesis of this RTL at F = 4, the bottom of the filter's range, gives 50,764 logic cells, of which 6,880 are registers, without the ABC buffers and the tie cells, as sign-off counts them. The plan of this specification is that count. The table splits the count of the RTL before the head copies (49,568 logic cells and 6,655 registers) by unit, from a synthesis that keeps the module boundaries, whose total is larger (53,222), because flat synthesis merges logic across them. The head copies, their write flags and the longer column descriptor add 1,196 logic cells and 225 registers to the bank controller and read sequencer.
+The requirements estimate about 32,000 cells. Synthesis of this RTL at F = 4, the bottom of the filter's range, gives 50,924 logic cells, of which 6,900 are registers, without the ABC buffers and the tie cells, as sign-off counts them. The plan of this specification is that count. Release 1.1's RTL gave 50,764 and 6,880, and the continual overflow change and the repairs add the rest. The table splits the count of the RTL before the head copies (49,568 logic cells and 6,655 registers) by unit, from a synthesis that keeps the module boundaries, whose total is larger (53,222), because flat synthesis merges logic across them. The head copies, their write flags and the longer column descriptor add 1,196 logic cells and 225 registers to the bank controller and read sequencer.
 
 .. list-table::
    :header-rows: 1

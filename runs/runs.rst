@@ -303,3 +303,12 @@ Each row is one run of the flow that decided something. Its record, in this fold
      - 0
      - 0
      - 50.3%, 399 channel tiles over 90%; ``electrical`` fails on two NOR2 drivers at 308 and 304 fF against 300
+   * - 033 release 1.2, make signoff from an empty build folder
+     - ``6e3aa21`` (RTL ``f9f06bd``)
+     - synthesis to the final views, ``make signoff`` with ``--release``
+     - +0.030 (sign-off)
+     - 0
+     - +0.083 (fast)
+     - 0
+     - 0
+     - 50.3%, 67,895 placed cells; ``SIGNOFF PASS`` and every own script passed

@@ -2,46 +2,49 @@
 
 t2_estimator is the DVB-T2 P1 detector and scattered-pilot channel estimator of a single-tuner demodulator, hardened flat as one macro on IHP SG13G2 at 109.714 MHz. It sits in a 5:1 strip between the FFT to the north and the equalizer to the south. FFT carriers enter on the north edge at one carrier per cycle and leave as channel estimates on the south edge, beside the least-squares estimates of the continual pilots. Time-domain samples enter and P1 results leave on the west edge, and a register ring on its own 25 MHz clock runs from west to east. Seven SRAM macros hold the P1 history, four symbols of pilot history and the Wiener filter's weight table.
 
-![Routed design, run 023](runs/023_final_layout.png)
+![Routed design, run 033](runs/033_final_layout.png)
 
-The picture is the final database of run 023, 5,121.60 x 1,024.38 um: flops coloured by unit (P1 blue, ring cyan, extractor orange, bank-side registers red, interpolator purple, tap network, filter and P2 delay line green, weights yellow, statistics brown, control pink), other cells grey and the SRAMs dark. The four pilot banks stand around the center column, the P1 detector at the west end and the weight table at the east.
+The picture is the final database of run 033, 5,121.60 x 1,024.38 um: flops coloured by unit (P1 blue, ring cyan, extractor orange, bank-side registers red, interpolator purple, tap network, filter and P2 delay line green, weights yellow, statistics brown, control pink), other cells grey and the SRAMs dark. The four pilot banks stand around the center column, the P1 detector at the west end and the weight table at the east.
 
-The RTL frozen at commit `2f993e4` is **signed off**: run 023 gave `SIGNOFF PASS` with every check of the `signoff` command in both modes, as a `--release` run, on the final database that the flow of commit `3cc19bf` builds from it, and every one of the project's own scripts passed on the same database. `make signoff` from an empty build folder (run 024) rebuilt the same databases byte for byte (the GDS apart from its time stamps) and gave `SIGNOFF PASS` in both modes, the kit's extra DRC rules included, with every own script passing. This RTL reads the first two columns of each symbol from copies of the head words at each bank, so that every read meets the limit of 9 cycles to its first estimate.
+Release 1.2 is the RTL frozen at commit `f9f06bd`, laid out by the flow of commit `6e3aa21`. It carries release 1.1's RTL with the continual overflow change and five repairs: the standard's reference sequence, the carrier modes of 8K, 16K and 32K, a bound on the output slip, a table write sent during `rst_dsp_n`, and the request edge of the ring crossings under `rst_ring_n`. It is **signed off**: `make signoff` from an empty build folder (run 033) gave `SIGNOFF PASS` with every check of the `signoff` command in both modes, as a `--release` run, and every one of the project's own scripts passed on the same database. The first layout of this RTL (run 032) failed only sign-off's capacitance limit, on two drivers that the ECO stage now buffers.
 
-Release 1.0 (run 013, RTL `5c6dbc7`) was signed off before the head copies, and missed that limit for the first two reads of each symbol, where sign-off does not look.
-
-Release 1.2 is in progress and **not signed off**: the continual overflow change (RTL frozen at commit `3a3712e`), by which no flag pattern on `fft_cp` stops the FFT stream, made as an ECO on release 1.1's final database, with spare cell groups. Its first patch (run 027) kept every released cell in place and passed sign-off's `frozen` check, but missed setup by 3.715 ns on the patched `fft_valid` to `fft_ready` path, because the patch stage placed and routed the synthesized cones without repair. The patch stage now repairs the new cells alone before routing (commit `98ee1d6`), and pulls each gate toward the register that its cone feeds (commit `1d50ef1`). In run 029 the routed and extracted patch meets setup with +0.107 ns and hold with +0.057 ns before the ECO stage's repair, release 1.1's margins, and passes sign-off's `frozen` check (1,443 cells added, 17 removed, none resized or moved, 1,120 nets rerouted). The ECO, antenna and final stages followed, and sign-off's `equiv` check proved the final netlist equal to the new synthesized one register by register, with `frozen` passing on the final database. The views of release 1.2, `make signoff` with `--release` and every own script, the recording of `runs/signoff.csv` and the clean rebuild from an empty build folder are still to run. The figures below are release 1.1's.
+Release 1.1 (commit `94c08a8`, RTL `2f993e4`, run 023) stays signed off and buildable from its commit. The continual overflow change was first made as an ECO on its final database, with spare cells (runs 027 to 029). The five repairs reach too much of the RTL for such a patch, so release 1.2 is a new run of the flow, and it has no spare cells. The scripts of that ECO stay in the tree and run at commit `135a8f5` (Release 1.2 below).
 
 ## Targets
 
-Figures come from the RTL frozen at `2f993e4` and the flow of commit `3cc19bf`, through the runs named beside them. Run 023 is the sign-off run of that database. Release 1.0's figures (run 013) stand beside some of them.
+Figures come from the RTL frozen at `f9f06bd` and the flow of commit `6e3aa21`, through the runs named beside them. Run 033 is the sign-off run of that database, and release 1.1's figures (run 023) stand beside some of them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_dsp` setup at slow_1p08V_125C | 9.114 ns, 0.27 ns uncertainty, 5% OCV, maximum RC | +0.104 ns WNS, TNS 0 (`returned_column[20]` to `tap_value[3][6]`); release 1.0 +0.135 ns | runs/023 |
-| Hold at slow and fast, both modes | 50 ps uncertainty, minimum RC at fast | +0.057 ns (fast, both modes, to the weight table's `A_DIN[12]`), +0.136 ns at slow | runs/023 |
-| `clk_ring` | 40 ns | met, inside the figures above | runs/023 |
-| Scan shift | 40 ns on both clocks | setup and hold met in `shift`; all eight chains flush in simulation | runs/023 |
-| Throughput, 32K data symbol | 28,353 cycles | 27,949 cycles | bench `+test=workload`, runs/023 |
-| Latency, bank read address to estimate | 9 cycles, without write contention | 9 cycles for all 219,555 bank reads with a plan, at most 9 for all 644 head columns, read from their copies; 11 for the 15 head columns read from the banks after a change of W without a P2, which a DVB-T2 stream never makes, and up to 12 for the 16 reads that a bank write delayed, both counted apart. Release 1.0 took 11 and 10 cycles for the first two reads of each symbol | `scripts/latency_check.sh`, runs/023 and runs/024 |
-| Cells | about 32,000 in the requirements; 64,000 in the limits, 1.5 times allowed without buffers and ties | 50,764 logic cells and 6,880 registers after synthesis (sign-off's count), the specification's plan; 67,586 placed cells with the tree, repair, ties and diodes | runs/023 |
-| Outline | 5:1, fixed at RTL freeze from 46% | 5,121.60 x 1,024.38 um (4.9997:1), 50.2% at the end | runs/023 |
-| Port budgets | 3.6 / 4.6 / 20 ns by interface | met at every corner; port-register skew 0.39 ns | runs/023 |
-| Signal layers | Metal2 to Metal5, grid on Metal5 and TopMetal1 | as specified; no TopMetal2 | runs/023 |
-| Static IR drop | 3% per rail | 0.14% (1.63 mV) on VDD and 0.10% on VSS at 58.6 mW | runs/023 |
-| Congestion map of the center | a report in `runs/` | no overflow, peak 100% in the channel, 523 channel tiles over 90% (run 019's placement, which runs 021 and 023 keep; 67 in run 017 and 311 at the first freeze) | runs/019 |
-| Bus lengths and slacks | a report in `runs/` | bank buses 1,004 to 2,273 um from the farthest DOUT pin, setup slack 1.73 to 2.77 ns; table bus 1,104 um, 4.08 ns | runs/023 |
-| DRC and LVS by the kit's decks | clean | 0 DRC markers in the release run, LVS clean (SRAMs as black boxes); 0 router and antenna violations; the kit's extra rules, which a release run leaves out, found no marker on the same GDS in run 024 | runs/023, runs/024 |
-| Antennas, stricter deck | ratio 200, up to 220 may stand | no gate marked on the final GDS; the antenna stage placed 24 diodes for the 7 gates that the deck marked on the ECO's layout (worst ratio 249.0), on every SRAM input pin within 3.5 um of a gate inside an SRAM. Run 021, with a diode on the nearest pin alone, left three gates inside SRAMs marked (worst 239.5) | runs/023, runs/021 |
+| `clk_dsp` setup at slow_1p08V_125C | 9.114 ns, 0.27 ns uncertainty, 5% OCV, maximum RC | +0.030 ns WNS, TNS 0 (`fft_carrier[0]` to the weight store's `read_count[3]`); release 1.1 +0.104 ns | runs/033 |
+| Hold at slow and fast, both modes | 50 ps uncertainty, minimum RC at fast | +0.083 ns (fast, both modes, `u_p1.sample_newer[4]` to `multiplier_a_re[4]`), +0.258 ns at slow; release 1.1 +0.057 ns | runs/033 |
+| `clk_ring` | 40 ns | met, inside the figures above | runs/033 |
+| Scan shift | 40 ns on both clocks | setup and hold met in `shift`; all eight chains flush in simulation (seven of 908 flops and one of 544) | runs/033 |
+| Throughput, 32K data symbol | 28,353 cycles | 27,949 cycles | bench `+test=workload`, runs/033 |
+| Latency, bank read address to estimate | 9 cycles, without write contention | 9 cycles for all 568,395 bank reads with a plan, at most 9 for all 2,118 head columns, read from their copies; 11 for the 14 head columns read from the banks after a change of W without a P2, which a DVB-T2 stream never makes, and up to 12 for the 14 reads that a bank write delayed, both counted apart | `scripts/latency_check.sh`, runs/033 |
+| Cells | about 32,000 in the requirements; 64,000 in the limits, 1.5 times allowed without buffers and ties | 50,924 logic cells and 6,900 registers after synthesis (sign-off's count), the specification's plan; 67,895 placed cells with the tree, repair, ties and diodes | runs/033 |
+| Outline | 5:1, fixed at RTL freeze from 46% | 5,121.60 x 1,024.38 um (4.9997:1), 50.3% at the end | runs/033 |
+| Port budgets | 3.6 / 4.6 / 20 ns by interface | met at every corner; port-register skew 0.41 ns | runs/033 |
+| Signal layers | Metal2 to Metal5, grid on Metal5 and TopMetal1 | as specified; no TopMetal2 | runs/033 |
+| Static IR drop | 3% per rail | 0.094% (1.13 mV) on VDD and 0.127% (1.53 mV) on VSS at 58.7 mW | runs/033 |
+| Congestion map of the center | a report in `runs/` | no overflow, peak 100% in the channel, 399 channel tiles over 90% (523 in run 019, whose placement release 1.1 kept) | runs/032, runs/033 |
+| Bus lengths and slacks | a report in `runs/` | bank buses 1,081 to 1,894 um from the farthest DOUT pin (up to 2,107 um routed), setup slack 1.89 to 2.17 ns; table bus 1,155 um, 4.20 ns | runs/033 |
+| DRC and LVS by the kit's decks | clean | 0 DRC markers in the release run, LVS clean (SRAMs as black boxes); 0 router and antenna violations. The kit's extra rules, which a release run leaves out, were not run on this GDS | runs/033 |
+| Antennas, stricter deck | ratio 200, up to 220 may stand | no gate marked on the final GDS; the antenna stage placed 20 diodes for the 10 gates that the deck marked on the ECO's layout (worst ratio 216.2) | runs/033 |
 
 ## What is closed and what is open
 
-Closed in release 1.2 (RTL `3a3712e`):
+Closed in release 1.2 (RTL `f9f06bd`):
 
-- The continual overflow change: no flag pattern on `fft_cp` stops the FFT stream. The hold of release 1.1 stays and is released only in the one state that it could never leave, a continual pilot that then finds the queue full is lost from `est_kind` (never from `est_cp_*`), and `CP_LOST` in `STATUS` records the loss until software writes 1 to it. Every pattern that release 1.1 carries gives the same outputs and the same `fft_ready` in every cycle. The change was reviewed before its RTL (nine faults, Q1 to Q9 in `doc/design_review.rst`, and the change as review row S6).
-- The bench: `+test=continual_overflow` (densities of one in 9 to 6, runs of 16, 17 and 20, every carrier flagged, pauses at several positions, symbols without estimates, a flagged P2, `CP_LOST` over the ring) and `+test=continual_pressure` with release 1.1's holds. The new test fails on release 1.1's RTL and passes on the change (runs/025). Coverage 98.98% of lines and 97.54% of branches, mutants 28 of 30 and 20 of 20 in control logic, the same two equivalent survivors.
-- The ECO flow: release 1.1 rebuilt from its commit by `make base` with figures equal to its `runs/signoff.csv` (runs/026), the register diff, the patch with its sweep, spare groups, locked legalization and incremental routing, and `signoff/t2_estimator.frozen.toml` generated from the patch. `scripts/check_spares.tcl` lists the groups and the largest distance from a logic cell to a complete group, and fails on a database with groups removed.
-- Timing views written with the clock ports driven as in flat timing, and the correlation tolerance tightened to 0.025 ns at every corner. On release 1.1's database all six correlations pass within 0.001 ns, and release 1.1's shipped views fail the slow corner at that tolerance by up to 0.075 ns.
+- The reference sequence is the standard's PRBS x^11 + x^2 + 1 in the specification, the model and the RTL. Release 1.1 tapped the wrong bit and agreed with the standard only on carriers 0 to 12, in every estimate of a real signal.
+- The carrier modes: the block takes the mode from `CARRIERS`, starts the sequence at K_ext in the normal mode of 8K, 16K and 32K, and moves the scattered grid by K_ext in the extended mode, which changes the pilots of 8K and 16K PP7 and PP8. The interface document gives how each 8 MHz mode is presented and how edge pilots and a frame-closing symbol's pilots appear on `est_kind`.
+- The output slip is bounded: a carrier 0 waits while the estimates of earlier symbols are behind their lag, so at most 108 of them remain when a carrier 0 is accepted, and the P2 delay line and the oldest cubic tap keep their margins. A PP1 stream takes Nc + 2 cycles a symbol, and the 32K workload is never held.
+- A `TABLE_WRITE` sent during `rst_dsp_n` waits with `TABLE_BUSY` at 1 and lands after the release. Both ring crossings capture their word at one edge and raise the request at a later one only while the ring reset has stayed released, so a `rst_ring_n` at the request edge can no longer send a partly reset word.
+- Each repair has its own test, which fails on the RTL before the repair and passes after it (runs/030): `sequence`, `normal_mode` and `extended_mode` judge the outputs by the standard's figures rather than the model, `slip_p2` and `slip_cubic` run the failing streams, and `table_in_reset` and `reset_at_request` the resets. Coverage 99.0% of lines and 97.6% of branches, mutants 28 of 30 and 20 of 20 in control logic, with the same two equivalent survivors.
+- The continual overflow change: no flag pattern on `fft_cp` stops the FFT stream. The hold of release 1.1 stays and is released only in the one state that it could never leave, a continual pilot that then finds the queue full is lost from `est_kind` (never from `est_cp_*`), and `CP_LOST` in `STATUS` records the loss until software writes 1 to it. The change was reviewed before its RTL (nine faults, Q1 to Q9 in `doc/design_review.rst`, and the change as review row S6), and `+test=continual_overflow` fails on release 1.1's RTL (runs/025).
+- Fourteen places of the specification and the interface that left the behaviour open or stated it wrongly, among them the P1 angle (482 carriers' spacing, not 964), the busy bits' timing, the `STATUS` bits around a P2, a reset and a reload, and `fft_ready` between symbols.
+- The ECO stage buffers a driver near its slew or capacitance limit that has no larger size (run 032 failed `electrical` on two NOR2 drivers of 1 mm wires).
+- Timing views written with the clock ports driven as in flat timing, and a correlation tolerance of 0.025 ns at every corner.
 - Releases are named by commit hash.
 
 Closed in release 1.1:
@@ -57,17 +60,19 @@ Closed in release 1.1:
 
 Open, or not judged by sign-off:
 
-- The placement is sensitive to small netlist changes: the same floorplan gave 67 channel tiles over 90% for `9f8be76` and 523 for `2f993e4`, whose netlist has 250 more cells after ABC, and symbol control landed far from the `fft_*` pins in the second draw.
-- A head column's descriptor enters the read pipeline 11 and 10 cycles before its first estimate, as before, and its taps are read from the copy at edge 2, 9 and 8 cycles before it. The specification's Head copy section gives the argument. At F = 6 (not built) column 0 would take 10 cycles, and after an apply that changes `SYMBOL_WORDS` without a P2 the head columns are read from the banks at 11 and 10 cycles until the next P2.
-- The center logic does not stay in the plan's center column. The interpolator, the tap network and the filter settle east of it, toward the weight flops beside the table, and the P2 delay line between the P1 SRAMs and `u_bank0`. Bank buses therefore run up to 2.3 mm from the farthest DOUT pin, against about 1.2 mm in the plan, and estimate registers up to 2 mm from the `est_*` pins. Timing is met with this placement: the `est_*` outputs keep 3.31 ns of setup slack at the slow corner and the bank buses at least 1.73 ns (runs/023). Run 015 tried the alternatives to global route. With the `est_*` pins moved east over the estimate registers, the filter and tap network follow them, the interpolator's paths to the tap network set the worst slack after the tree (-0.348 ns against -0.008), and the channel holds 310 tiles over 90% against 87. A placement region over the column broke timing (-2.79 ns) or global routing (48,744 overflow). The pull east comes from the weight store's 1,152-bit weight bus to the tap network, which ties the tap network and filter to the weight flops beside the table, and the column is too small for the four units at the placement density. The floorplan therefore stays as it is. Macro moves were not tried.
+- Setup at the slow corner is met by +0.030 ns, a third of release 1.1's margin, on a port path from `fft_carrier[0]` into the weight store. The placement is sensitive to netlist changes: on the same floorplan the continual overflow RTL alone placed the pilot extractor's gain select 530 um from its multiplier and missed by 0.190 ns after the ECO (runs/031), and the repaired RTL closed (runs/032). Earlier, `9f8be76` and `2f993e4` gave 67 and 523 channel tiles over 90%.
+- Release 1.2 has no spare cells, so a later fix needs the base layers again. The spare groups and their check belong to the ECO of commit `135a8f5`.
+- A head column's descriptor enters the read pipeline 11 and 10 cycles before its first estimate, and its taps are read from the copy at edge 2, 9 and 8 cycles before it. The specification's Head copy section gives the argument. At F = 6 (not built) column 0 would take 10 cycles, and after an apply that changes `SYMBOL_WORDS` without a P2 the head columns are read from the banks at 11 and 10 cycles until the next P2.
+- The center logic does not stay in the plan's center column. The interpolator, the tap network and the filter settle east of it, toward the weight flops beside the table, and the P2 delay line between the P1 SRAMs and `u_bank0`. Bank buses therefore run up to 1.9 mm from the farthest DOUT pin (2.1 mm routed), against about 1.2 mm in the plan. Timing is met with this placement (bank buses keep 1.89 ns of setup slack). Run 015 tried the alternatives to global route: pins moved east over the estimate registers (-0.348 ns after the tree) and a placement region over the column (-2.79 ns, or 48,744 overflow). The pull east comes from the weight store's 1,152-bit weight bus to the tap network, and the column is too small for the four units at the placement density. Macro moves were not tried.
 - The head copies assume symbols of at least 853 carriers, and after an apply that raises `SYMBOL_WORDS` without a P2 some taps fall on bank words that no symbol has written, whose estimates the specification leaves undefined (specification, Limits). The model reports such reads as errors.
-- Which SRAM input carried each of the three gates that run 021's antenna stage left marked was not traced in the SRAM's layout. The antenna stage therefore puts diodes on every input pin within 3.5 um of a marked gate inside an SRAM (24 diodes in run 023, where 7 gates were marked).
-- Release 1.1's shipped Liberty views have their clock about 70 ps early at the slow corner against flat timing. Release 1.2's views are written the new way.
-- The register diff proves restructured cones of up to 200 gates; 915 larger ones (arithmetic) rest on 1,024 random vectors, and sign-off's `equiv` check of the patched layout against the new netlist is what covers them.
+- The slip bound was simulated at F = 4 only. The P2 delay line's margin (33 of 40 entries seen in the bench) is argued in the specification, not tested over every pattern.
+- The crossings' repair needs the asserted `rst_ring_n` to reach the armed and pending flags less than one `clk_ring` period after it reaches the ring's registers. No constraint checks it, and a zero-delay simulation cannot show the race itself, so an assertion in each crossing stands for the test.
+- The `est_kind` of edge pilots and of a frame-closing symbol's pilots, which the interface document states from the RTL's classification, is not tested on its own, and the standard's continual-pilot tables are the frame controller's part.
 - A push that finds the continual queue full while an entry leaves in the same cycle never occurs in the bench, and a hand-made mutant that loses such a push passed it. A `CP_LOST` snapshot landing in the cycle of a write of 1, and `rst_dsp_n` clearing a loss that no snapshot has taken, are not placed by the bench (runs/025).
+- Which SRAM input carries each gate that the stricter antenna deck marks inside an SRAM was not traced in the SRAM's layout. The antenna stage therefore puts diodes on every input pin within 3.5 um of such a gate.
+- Release 1.1's shipped Liberty views have their clock about 70 ps early at the slow corner against flat timing. Release 1.2's views are written the new way.
 - Metal density is not checked on the block, and is left to the chip's fill. The IR drop is static, with ideal supplies at the TopMetal1 pins.
 - From a random start, the RTL bench fails in Verilator, because the synchronized reset starts at 0 with no falling edge and the registers on idle gated clocks keep their random values. Gate simulation from three random starts passes in sign-off.
-- In release 1.1, a flag pattern on `fft_cp` that fills the continual queue while the filter waits for input (16 flagged carriers in a row) holds the FFT stream until `rst_dsp_n`. The continual overflow change of release 1.2 removes this, and its test fails on release 1.1 (runs/025).
 
 ## Using it
 
@@ -79,10 +84,9 @@ The test command, which CI runs:
 
 Other targets:
 
-    make base                       # release 1.1 from its commit, built in build/release_1.1 by its own Makefile
-    make synth patch                # the new netlist, and the patch on release 1.1's final database
+    make synth                      # the netlist
     make eco antenna final          # timing repair, the antenna diodes and the hand-off views
-    make floorplan place cts        # the current RTL from scratch (CI's flow check), not part of a release
+    make floorplan place cts route  # the stages up to the routed database (CI runs up to place)
     make views                      # abstract read-back and timing-model correlation
     make buses                      # length and slack of the bank and table buses
     make signoff                    # everything above, then signoff run and the own scripts
@@ -91,19 +95,14 @@ Other targets:
     scripts/scan_shift_sim.sh NETLIST   # scan shift through every chain
     scripts/latency_check.sh        # read-address-to-estimate latency over every bench run
     scripts/antenna_strict.sh GDS DIR   # the stricter antenna deck on a GDS
-    CHECK_DB=ODB openroad -exit scripts/check_spares.tcl   # spare groups and their reach
 
 The build folder is `build/`. The flow's databases are under `build/t2_estimator/<stage>/`, and the hand-off views under `build/t2_estimator/final/`. The flow runs with 8 threads (`THREADS`), and its results repeat at that count. The block is flat, so sign-off's timing is the flat timing of the whole macro.
 
 ## Release 1.2
 
-Release 1.2 carries the continual overflow change (RTL frozen at commit `3a3712e`), made as an ECO on release 1.1's final database, and adds spare cells. `make signoff` builds it from committed files alone:
+Release 1.2 is commit `6e3aa21`, whose files build it. Its database is that of run 033, in which `make signoff` built the block from an empty build folder: the RTL frozen at commit `f9f06bd` through the flow of commit `6e3aa21`, signed off by `signoff run signoff/t2_estimator.toml --release` (`runs/033_release.txt`) with every own script passing. The hand-off views are listed under Release 1.1 and are written the same way. `doc/integration.rst` says what changed for the chip and which of its checks must be repeated.
 
-1. `make base` extracts release 1.1 (commit `94c08a8`) with `git archive` into `build/release_1.1` and builds it there with its own Makefile. Its figures equal release 1.1's `runs/signoff.csv`, and its databases repeat (runs/026).
-2. `make synth` synthesizes the new RTL with release 1.1's settings.
-3. `make patch` compares the two netlists endpoint by endpoint (`flow/patch_diff.py`: equal cone structure, random vectors, then a Yosys proof of each restructured cone of up to 200 gates). It finds three changed endpoints (`fft_ready`, the queue's `level[0]` and ring node 0's `out_data[5]`) and three new registers. `flow/patch.tcl` brings their cones into release 1.1's final database, sweeps the gates that then drive nothing (17), adds the new registers on the nearest leaf of their clock tree and on the nearest scan chain, places each new gate between the mean of its pins and the register that its cone feeds, adds 105 spare groups (`flow/spares.tcl`), repairs the new cells on placement parasitics with every released cell and net held, legalizes only the new cells with every released cell locked, and routes incrementally.
-4. `make eco antenna final` repairs timing on the extracted parasitics, places the antenna diodes and writes the final database and the hand-off views, as for release 1.1.
-5. `make signoff` (not yet run on release 1.2) runs `signoff run --release`, whose configuration now freezes the ports, pins, pin order, outline, placement and clock trees against release 1.1's final database (`signoff/t2_estimator.frozen.toml`, written by `scripts/frozen_except.py`), and every own script, the spare check among them.
+The continual overflow change was first built as an ECO on release 1.1's final database (runs 026 to 029). That route is not part of release 1.2 and runs at commit `135a8f5`, whose Makefile holds its targets: `make base` builds release 1.1 from its commit in `build/release_1.1`, and `make patch` takes the changed cones into its final database with `flow/patch_diff.py`, `flow/patch.tcl` and the spare groups of `flow/spares.tcl`. `scripts/check_spares.tcl`, `scripts/frozen_except.py` and `signoff/t2_estimator.frozen.toml` belong to it too. They stay in the tree, outside the build and CI.
 
 ## Release 1.1
 
@@ -137,7 +136,7 @@ Release 1.0 is commit `a5c6c62`. Its database is that of run 013, which `signoff
 | `model/` | the bit-exact reference model |
 | `tb/` | the testbench, its tests, the latency monitor and the four-state and scan benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | synthesis settings, the OpenROAD stages, the patch stage and its register diff, and the spare groups, with the pin-order files in `flow/pins/` |
+| `flow/` | synthesis settings and the OpenROAD stages, with the pin-order files in `flow/pins/`, and the patch stage, register diff and spare groups of the ECO at commit `135a8f5` |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `scripts/` | the project's own checks and report scripts, and the generator of the frozen settings |
 | `doc/` | specification, interface, integration notes, design review |
