@@ -17,6 +17,6 @@ The ECO stage sized 73 cells and buffered six slow stages, and the final databas
    ...
    product_im_1[20]/D                                        -0.190 ns slack
 
-A repair at placement with ``-max_wire_length 400`` was then tried on the repaired RTL (commit ``c14ec68``, on a branch). It read -0.235 ns after placement against -0.534 ns without it, but its 4,187 buffers reached the scan data pins, and the clock tree stage stopped on six unconstrained ``SCD`` endpoints. It was not pursued, because the repaired RTL's own placement closed without it (run 032).
+A repair at placement with ``-max_wire_length 400`` was then tried on the repaired RTL, in a flow change that was not kept. It read -0.235 ns after placement against -0.534 ns without it, but its 4,187 buffers reached the scan data pins, and the clock tree stage stopped on six unconstrained ``SCD`` endpoints. It was not pursued, because the repaired RTL's own placement closed without it (run 032).
 
 This run decided nothing about the release. It showed that the floorplan places a changed netlist differently, and that the pilot extractor's gain select is the path that suffers when the placer spreads the extractor.
